@@ -1,0 +1,383 @@
+Voxel sorter specification
+==========================
+
+The voxel sorter orders the frustum points of up to six cameras by the
+bird's-eye-view cell that each point falls in. A frame is sorted in two
+passes over the same points. Pass 1 counts the points of every cell in
+histogram banks. A prefix sum turns the counts into start offsets. Pass 2
+generates the same points again and writes each point's index to its sorted
+position in the NPU's shared SRAM over four scatter channels. The end offsets
+of all cells are then copied into the interval table, which the pooling engine
+reads while the next frame is sorted.
+
+The block runs at 1.0 GHz on ASAP7 at the SS corner (0.63 V, 100 C). It is one
+top level, ``voxel_sorter``, holding four copies of one hardened partition,
+``sort_partition``, named ``u_partition0`` to ``u_partition3``. Ports and
+registers are listed in the interface description (*Voxel sorter interface*).
+
+Frame sequence
+--------------
+
+A frame starts when ``frame_start`` is high in a cycle in which ``frame_busy``
+is low. The frame controller then steps through these phases.
+
+======== =========================================================== ==========================
+phase    operation                                                   cycles (six cameras)
+======== =========================================================== ==========================
+load     the staging parameters are broadcast to all partitions       101 words, about 110
+pass 1   points are generated, quantized and counted                 about 59,600 at 3.4 per cycle
+prefix   bank words are read in cell order and counts replaced by     4,096 plus latency
+         start offsets
+pass 2   points are generated again, and each point's index is       about 59,600
+         scattered to its position
+copy     waits until the previous table is released, then copies      1,024 plus latency
+         end offsets into the interval table and clears the banks
+done     waits until every scatter path is empty, then pulses         a few
+         ``frame_done``
+======== =========================================================== ==========================
+
+``frame_busy`` is high from the assertion of ``rst_n`` until the clear that
+follows reset has finished, and from an accepted ``frame_start`` until the
+cycle after the ``frame_done`` pulse. A ``frame_start`` while ``frame_busy``
+is high is ignored, and each such cycle increments the IGNORED_STARTS
+register. ``frame_parity`` toggles at every accepted ``frame_start``, so the
+NPU can place alternate frames in alternate halves of its output area.
+
+The interval table belongs to the pooling engine from ``frame_done`` until
+it pulses ``frame_release``. The copy of the next frame waits for that
+release. After reset the table counts as released.
+
+Numbering and formats
+---------------------
+
+=================== ==================================================================
+quantity            definition
+=================== ==================================================================
+camera k            0 to CAMERA_COUNT - 1, CAMERA_COUNT is 1 to 6
+pixel (v, u)        row v 0 to 15, column u 0 to 43
+depth bin d         0 to 47
+point index p       ((k x 16 + v) x 44 + u) x 48 + d, 18 bits, at most 202,751
+cell index c        cy x 128 + cx, for cx 0 to 127 and cy 0 to 95, 14 bits
+bank word w         c / 3, field c mod 3, 4,096 words of three 18-bit fields
+owning partition    w mod 4 (bits 1:0 of w)
+bank in partition   (w / 4) mod 4 (bits 3:2 of w)
+row in bank         w / 16 (bits 11:4 of w), 0 to 255
+interval word a     c / 6 = w / 2, entry c mod 6, 2,048 words of six 18-bit end offsets
+interval SRAM       a mod 8, row a / 8
+=================== ==================================================================
+
+A bank word holds field 0 (cell 3w) in bits 17:0, field 1 in bits 35:18 and
+field 2 in bits 53:36 of its SRAM word. Bits 63:54 are written as zero. An
+interval word holds entry e in bits 18e+17 to 18e. Counts, start offsets and
+end offsets fit 18 bits, because a frame has at most 202,752 points.
+
+All parameters are two's complement unless marked unsigned.
+
+=============== ============ ======================= ===================================
+value           width        unit                    notes
+=============== ============ ======================= ===================================
+m(i,j)          16, signed   2^-14                   camera matrix, row i, column j
+t(i)            24, signed   2^-8 m                  camera translation, i = x, y, z
+depth(d)        16, unsigned 2^-8 m                  depth table, 48 entries
+ray(i)          24, signed   2^-14                   per pixel
+ego(i)          24, signed   2^-8 m                  per point
+X_MIN, Y_MIN    24, signed   2^-8 m                  lower grid bounds
+Z_MIN, Z_MAX    24, signed   2^-8 m                  height bounds
+CELL_SHIFT      4, unsigned  cell edge 2^CELL_SHIFT  0 to 15
+                             in units of 2^-8 m
+=============== ============ ======================= ===================================
+
+Per pixel the ray unit forms, for i = x, y, z::
+
+    ray(i) = m(i,0) * u + m(i,1) * v + m(i,2)
+
+The sum is exact in 24 bits, because the magnitude is below 2^15 x 59.
+
+Per point the scale-and-translate pipeline forms::
+
+    product(i) = depth(d) * ray(i)                  (exact, 41 bits signed)
+    scaled(i)  = product(i) >>> 14                  (arithmetic shift, rounds toward minus infinity)
+    ego(i)     = saturate24(scaled(i) + t(i))       (25-bit sum clamped to -2^23 .. 2^23 - 1)
+
+The quantizer forms::
+
+    cx = (ego(x) - X_MIN) >>> CELL_SHIFT            (25-bit difference)
+    cy = (ego(y) - Y_MIN) >>> CELL_SHIFT
+
+A point is kept when 0 <= cx <= 127, 0 <= cy <= 95 and
+Z_MIN <= ego(z) < Z_MAX. Every other point is dropped in both passes, so no
+point wraps into a legal cell. A dropped point still counts as a processed
+point for throughput. The bounds are half-open, so a point exactly on
+X_MIN + 128 x 2^CELL_SHIFT, on Y_MIN + 96 x 2^CELL_SHIFT or on Z_MAX is
+dropped. The division by three is done as ``w = (c * 21846) >> 16``, which is
+exact for every c below 12,288.
+
+Partition
+---------
+
+Each partition holds these units, in the order in which a point passes them.
+
+=================== ==========================================================================
+unit                function
+=================== ==========================================================================
+parameter table     active copy of the matrices, translations, depth table, bounds and phase,
+                    written over the ``cfg_`` bus
+pixel queue         four entries of pixel work, with a credit returned for each entry that leaves
+ray unit            forms the three ray components of one pixel, once per pixel
+point generator     steps the depth bin through 48 values from the pixel's start bin
+scale-and-translate depth x ray + translation, three 16 x 24 products, one point per cycle
+quantizer           bounds check, cell x and y, bank word, field, destination partition and bank
+egress stage        a skid queue, then one registered lane to each destination partition,
+                    sent only with a credit for that lane
+ingress             four lanes in, each into a four-entry lane buffer with a credit returned
+                    when an entry leaves, then a local switch into the bank queues
+bank queue (four)   QUEUE_DEPTH entries each (8 in this design)
+histogram bank      ``histogram_ram`` around one ``fakeram_256x64``; read-modify-write with
+(four)              same-cell forwarding from the held word
+scatter stage       a two-entry record queue per bank, round-robin onto the partition's
+                    scatter output, sent only with a credit
+table port          prefix and copy access to any bank word from the top
+=================== ==========================================================================
+
+Point generation
+~~~~~~~~~~~~~~~~
+
+A pixel work item carries the camera, row, column, start bin and the point
+index of its depth bin 0. The partition generates 48 points for each item,
+with depth bins start, start + 1 and so on, wrapping from 47 to 0. The point
+index is the item's base index plus the depth bin. The generator issues a
+point only when the egress skid queue has room for it and for every point
+still in the pipeline, so the pipeline itself never stalls.
+
+Histogram bank
+~~~~~~~~~~~~~~
+
+Each bank keeps one held word: a valid bit, its row and its 54 data bits.
+Every cycle the bank takes at most one increment from its queue.
+
+* When the increment's row equals the held row and the held word is valid,
+  the bank adds one to the field in the held word and writes the result to
+  the SRAM and to the held word in the same cycle.
+* Otherwise the bank reads the row in this cycle. In the next cycle it takes
+  the SRAM output, adds one to the field, merges the field into the word,
+  writes the word back and loads it as the held word. This compare, 18-bit
+  increment and merge complete in one cycle.
+
+So a bank retires one increment a cycle to the held word, and one new word
+every two cycles. In pass 2 the value of the field before the increment is
+the point's position, and the bank writes the record (position, point index)
+into its record queue. A bank stalls while its record queue has no room.
+
+The held word is invalidated by every table-port write, by every write of
+the phase word and while reset is asserted.
+
+Table port
+~~~~~~~~~~
+
+The table port takes at most one operation per cycle: a read, a write, or a
+read with clear. A read returns the word on ``table_read_data`` with
+``table_read_valid`` exactly three cycles after the operation is on the
+partition's pins. A read with clear also writes zero to the same word in the
+next cycle. The top issues table operations only in the prefix and copy
+phases, when no increment is in the banks, and never two operations to one
+bank in consecutive cycles.
+
+Top
+---
+
+=================== ==========================================================================
+unit                function
+=================== ==========================================================================
+AHB slave           32-bit AHB-Lite on ``hclk``; local registers answer at once, register
+                    file accesses wait for the handshake
+register file       ``clk`` domain; staging parameters, camera count, status and counters,
+                    reached from the AHB side by a request and acknowledge handshake
+frame controller    sequences the phases and drives ``frame_busy``, ``frame_done`` and
+                    ``frame_parity``
+dispatcher          partition j takes columns 11j to 11j + 10 of every row of every camera,
+                    in camera, row, column order, with start bin 12j
+crossbar            16 lanes, each a direct connection from a source partition's egress pin
+                    register to a destination partition's ingress pin register, with its
+                    credit line back
+prefix unit         reads bank words in cell order, one per cycle, and writes start offsets back
+copy unit           reads the four bank words 4i to 4i + 3 in one cycle (one from each
+                    partition) with clear, and writes interval words 2i and 2i + 1
+interval table      eight ``interval_ram`` around ``fakeram_256x128``
+interval read port  accepts a read while ``interval_ready`` is high and returns it exactly
+                    three cycles later
+scatter pipeline    for each partition, a credited hop into an eight-entry buffer, then a
+                    registered valid/ready stage at the east edge
+=================== ==========================================================================
+
+Parameters written over AHB go to the staging registers and take effect at
+the next ``frame_start``. Register file accesses that arrive in the load
+phase are held with wait states until the broadcast ends.
+
+Prefix sum
+~~~~~~~~~~
+
+For word w with counts f0, f1 and f2 and running sum s (zero at word 0), the
+prefix unit writes back s, s + f0 and s + f0 + f1, and carries
+s + f0 + f1 + f2 to word w + 1. Reads go to partition w mod 4 in cycle w of
+the phase, and each write is sent to its partition in a cycle in which that
+partition has no read. The start offset of cell c is the number of kept
+points in all cells below c, and its end offset is the start offset of cell
+c + 1 (the total of kept points for the last cell).
+
+Copy and interval reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``interval_ready`` is low during the copy and during the clear after reset,
+and high otherwise, so the copy never stalls and no read sees two frames. A
+read accepted in cycle n (``interval_valid`` and ``interval_ready`` high)
+returns with ``interval_data_valid`` high and the word on ``interval_data``
+in cycle n + 3. Reads may be accepted in every cycle. The order of point
+indices within one cell's interval is free, and the set is exact.
+
+Credits
+-------
+
+Every valid/ready hop that crosses a partition's edge has registers at both
+pins, so the ready loop is four cycles long. These hops run on credits
+instead. The sender holds one credit for each entry of the receiver's buffer,
+spends one for each transfer and gets one back for each pulse on the
+registered credit line, which the receiver raises for one cycle when an
+entry leaves its buffer.
+
+============= ======================= ============================ =========
+hop           sender                  receiver buffer              credits
+============= ======================= ============================ =========
+pixel work    dispatcher              pixel queue                  4
+crossbar lane egress stage            lane buffer                  4
+scatter       partition scatter stage top scatter buffer           8
+============= ======================= ============================ =========
+
+A sender's credit count returns to its reset value only after a reset of
+both ends.
+
+Resets
+------
+
+``rst_n`` is the core reset, asynchronous and active low. It enters a
+``reset_synchronizer``, whose first two flops assert asynchronously and
+release after two ``clk`` edges, followed by one more ``clk`` register. The
+core logic and the port gates both use that registered reset, so every port
+output changes only after a ``clk`` edge.
+
+* A transfer at the first ``clk`` edge after ``rst_n`` falls completes as
+  usual. From then on ``scatterN_valid``, ``interval_ready``,
+  ``interval_data_valid`` and ``frame_done`` are low and ``frame_busy`` is high.
+* The core logic resets synchronously from the next edge. A read accepted
+  before that is not returned, and a frame in progress is abandoned.
+* After ``rst_n`` rises the core leaves reset at the third ``clk`` edge,
+  clears the histogram banks and the interval table (256 cycles), then lowers
+  ``frame_busy`` and raises ``interval_ready``. The first ``frame_start``
+  that is accepted is one in the cycle after ``frame_busy`` falls.
+* ``rst_n`` must stay low for at least 16 ns, which covers the
+  synchronizer, the two reset stages to each partition, the clock gates'
+  latches and the AHB side's notice of the reset.
+
+``hresetn`` is the AHB reset, active low, asserted and released in step with
+``hclk``, and used directly as the AHB domain's synchronous reset. An access
+in the first cycle after its release is served. It must stay low for at
+least four ``hclk`` cycles.
+
+* A reset of one domain alone leaves the other running. Each domain's reset
+  state reaches the other through a ``bit_synchronizer``.
+* While the core is in reset, every register file access ends with an ERROR
+  response. AHB local registers still answer.
+* The handshake's address, write data and read data are held in capture
+  registers that no reset clears. A register write in flight when
+  ``hresetn`` asserts is either done in full with the captured address and
+  data, or not done at all. A register access in flight when ``rst_n``
+  asserts ends with ERROR unless its acknowledge had already been raised
+  before the core reset, in which case it ends with OKAY and the data
+  captured before the reset.
+* Every ``clock_gate`` is held open while its domain's reset is asserted,
+  so a synchronous reset reaches the flops behind it.
+
+Clocks and test
+---------------
+
+``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
+Logic uses reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` both
+clock ports run at 100 MHz and ``scan_enable`` and ``test_mode`` are held
+high. Every flop but those of the reset synchronizers is on a scan chain of
+one clock domain. Chains hold at most 1,000 flops. A partition has eight
+chains, which come out to their own top ports (``scan_in`` bits 8j to
+8j + 7 for ``u_partitionj``), and the top has eight of its own (bits 32 to
+39, of which bit 39 is the ``hclk`` chain). Scan flops are swapped in after
+the floorplan and stitched by location after a first global placement. In
+``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` reaches the
+logic directly.
+
+Clock gates (``clock_gate``, an ICG cell with its test enable driven by
+``test_mode`` or ``scan_enable``) cover the point generator, each bank
+pipeline and the register file's write groups. Synchronizers stand behind
+``bit_synchronizer``.
+
+Throughput
+----------
+
+A two-camera frame has 67,584 points, or 16,896 cycles per pass at the peak
+of four points per cycle. The required average of 3.4 points per cycle over
+both passes allows 39,755 cycles for both passes together, so stalls may cost
+at most 15%. PASS1_CYCLES and PASS2_CYCLES count each pass from the first
+pixel dispatched to the cycle in which the pass is seen to be empty, pass 2
+including the drain of the scatter paths. The testbench's workload run reads
+them and prints ``FIGURE points_per_cycle``.
+
+Pass 1 runs near the peak because four increments a cycle over 16 banks
+load each bank to 0.25 of a cycle, against a capacity of 0.5 new words and
+1.0 increments to the held word. Pass 2 is bounded by the scatter channels,
+each of which takes one record a cycle. Consecutive bank words go to
+different partitions, so any local cluster of points is shared by all four
+channels.
+
+Floorplan
+---------
+
+The top is a 1.5:1 rectangle. The four partitions sit in a 2x2 array with
+12 um channels: ``u_partition0`` southwest, ``u_partition1`` southeast,
+``u_partition2`` northwest and ``u_partition3`` northeast, in orientations N,
+FN, FS and S, so every partition's crossbar, table and clock pins face the
+crossing of the channels. A north strip above the array holds the eight
+interval SRAMs in mirrored pairs, the interval read logic, the prefix and
+copy units and, at its west end, the register file and the AHB slave. The
+interval port is on the north edge, AHB and frame control on the west edge,
+the scatter channels on the east edge and ``clk`` at the southwest corner.
+
+A partition is sized for 52% utilization, counting standard cells, taps and
+macros over the core area. Its four SRAMs stand unrotated along the outer
+long edge in two mirrored pairs, pins on M4 facing the bank logic.
+Partitions route on M1 to M6 and the top on M1 to M7. Top signals cross a
+partition only on M7. The partition's grid is M1 and M2 rails with M5 and M6
+straps, and the top adds M7 straps and an M8 and M9 mesh fed from bump
+sites. The static drop limit of 3% is shared as 1% in the partition and 2%
+at the top.
+
+Clock tree and budgets
+----------------------
+
+The top trunk runs on M6 and M7 from the southwest corner to the channel
+crossing and splits to the four partition clock pins, with branches to the
+north strip and the east scatter stages. Inside a partition the trunk runs
+on M5 and M6 from the corner pin to the cluster buffers. The planned
+insertion delay is 170 ps to a partition's clock pin and 230 ps inside it,
+400 ps in all, against a limit of 595 ps, with skew of at most 100 ps over
+the registers of all levels.
+
+Port budgets count from the mean clock arrival. The derate on the clock path
+that a port register does not share with the mean reference costs about 16%
+of that unshared latency, so port registers sit on short branches within
+50 ps of the mean arrival.
+
+Setup is timed at SS with 5% OCV times the late derate of 1.06, and hold at
+FF with 5% OCV times the early derate of 0.96, with 30 ps setup and 8 ps hold
+uncertainty, 60 ps maximum transition on data nets and 40 ps on clock nets.
+SLVT cells are at most 25% of the cells. A crossbar lane crosses the channel
+crossing in one cycle, from a register at the source partition's pin to one
+at the destination partition's pin. The table, configuration and pixel
+buses take two registered stages through the vertical channel to the north
+strip.
