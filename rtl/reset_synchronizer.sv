@@ -1,0 +1,37 @@
+module reset_synchronizer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic first_asserted;
+  logic second_asserted;
+  logic reset_register;
+
+  // both flops clear asynchronously, so QN reads 1 while reset is asserted;
+  // they stay off the scan chains
+  DFFASRHQNx1_ASAP7_75t_R u_first (
+    .QN(first_asserted),
+    .D(1'b1),
+    .RESETN(rst_n),
+    .SETN(1'b1),
+    .CLK(clk)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_second (
+    .QN(second_asserted),
+    .D(~first_asserted),
+    .RESETN(rst_n),
+    .SETN(1'b1),
+    .CLK(clk)
+  );
+
+  always_ff @(posedge clk) begin
+    reset_register <= second_asserted;
+  end
+
+  // test mode hands the reset straight to the tester
+  assign reset = test_mode ? ~rst_n : reset_register;
+
+endmodule
