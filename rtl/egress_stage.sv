@@ -1,5 +1,5 @@
 module egress_stage #(
-  parameter int SKID_DEPTH = 16
+  parameter int SKID_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         reset,

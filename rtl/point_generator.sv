@@ -67,12 +67,10 @@ module point_generator (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      point_depth <= (bin <= LAST_BIN) ? depth_table[bin] : 16'd0;
-      point_ray <= ray;
-      point_translation <= translation;
-      point_index <= base + 18'(bin);
-    end
+    point_depth <= (bin <= LAST_BIN) ? depth_table[bin] : 16'd0;
+    point_ray <= ray;
+    point_translation <= translation;
+    point_index <= base + 18'(bin);
   end
 
 endmodule

@@ -68,12 +68,10 @@ module quantizer (
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      offset_x <= {ego[0][23], ego[0]} - {x_min[23], x_min};
-      offset_y <= {ego[1][23], ego[1]} - {y_min[23], y_min};
-      height_inside <= ($signed(ego[2]) >= $signed(z_min)) && ($signed(ego[2]) < $signed(z_max));
-      offset_point <= sum_index;
-    end
+    offset_x <= {ego[0][23], ego[0]} - {x_min[23], x_min};
+    offset_y <= {ego[1][23], ego[1]} - {y_min[23], y_min};
+    height_inside <= ($signed(ego[2]) >= $signed(z_min)) && ($signed(ego[2]) < $signed(z_max));
+    offset_point <= sum_index;
   end
 
   // cell coordinates and bounds
@@ -92,10 +90,8 @@ module quantizer (
   end
 
   always_ff @(posedge clk) begin
-    if (offset_valid) begin
-      cell_number <= {cell_y[6:0], cell_x[6:0]};
-      cell_point <= offset_point;
-    end
+    cell_number <= {cell_y[6:0], cell_x[6:0]};
+    cell_point <= offset_point;
   end
 
   // word = (cell x 21846) >> 16, in two partial sums
@@ -108,12 +104,10 @@ module quantizer (
   end
 
   always_ff @(posedge clk) begin
-    if (cell_valid) begin
-      word_low <= 21'(cell_number) * 21'd86;
-      word_high <= 28'(cell_number) * 28'd21760;
-      word_cell_low <= cell_number[1:0];
-      word_point <= pass2 ? cell_point : 18'd0;
-    end
+    word_low <= 21'(cell_number) * 21'd86;
+    word_high <= 28'(cell_number) * 28'd21760;
+    word_cell_low <= cell_number[1:0];
+    word_point <= pass2 ? cell_point : 18'd0;
   end
 
   // field = cell - 3 x word, which is cell + word modulo 4
@@ -129,10 +123,8 @@ module quantizer (
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      record_destination <= word[1:0];
-      record <= {word_point, field, word[3:2], word[11:4]};
-    end
+    record_destination <= word[1:0];
+    record <= {word_point, field, word[3:2], word[11:4]};
   end
 
 endmodule

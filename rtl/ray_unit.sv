@@ -21,7 +21,7 @@ module ray_unit (
   logic [1:0] term_component;
   logic [1:0] term_column;
   logic [5:0] coefficient_index;
-  logic [4:0] translation_index;
+  logic [2:0] pixel_camera;
   logic [5:0] column;
   logic [3:0] row;
   logic [2:0] camera;
@@ -75,7 +75,7 @@ module ray_unit (
       term_component <= 2'd0;
       term_column <= 2'd0;
       coefficient_index <= 6'({camera, 3'b000}) + 6'(camera);
-      translation_index <= 5'({camera, 1'b0}) + 5'(camera);
+      pixel_camera <= camera;
       column <= pixel[12:7];
       row <= pixel[6:3];
       base <= pixel[36:19];
@@ -101,17 +101,15 @@ module ray_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (issuing) begin
-      select_coefficient <= (coefficient_index < 6'd54) ? matrix[coefficient_index] : 16'd0;
-      select_component <= term_component;
-      select_first <= (term_column == 2'd0);
-      select_last <= (term_component == 2'd2) && (term_column == 2'd2);
-      case (term_column)
-        2'd0: select_operand <= {1'b0, column};
-        2'd1: select_operand <= {3'b000, row};
-        default: select_operand <= 7'd1;
-      endcase
-    end
+    select_coefficient <= (coefficient_index < 6'd54) ? matrix[coefficient_index] : 16'd0;
+    select_component <= term_component;
+    select_first <= (term_column == 2'd0);
+    select_last <= (term_component == 2'd2) && (term_column == 2'd2);
+    case (term_column)
+      2'd0: select_operand <= {1'b0, column};
+      2'd1: select_operand <= {3'b000, row};
+      default: select_operand <= 7'd1;
+    endcase
   end
 
   // shared multiplier
@@ -124,12 +122,10 @@ module ray_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      product <= $signed(select_coefficient) * $signed(select_operand);
-      product_component <= select_component;
-      product_first <= select_first;
-      product_last <= select_last;
-    end
+    product <= $signed(select_coefficient) * $signed(select_operand);
+    product_component <= select_component;
+    product_first <= select_first;
+    product_last <= select_last;
   end
 
   // accumulate
@@ -148,12 +144,16 @@ module ray_unit (
     assign ray[component] = accumulator[component];
   end
 
-  // cameras 6 and 7 read zero
+  // translation of the camera, zero for cameras 6 and 7
   for (genvar component = 0; component < 3; component++) begin : g_translation
-    logic [4:0] index;
-
-    assign index = translation_index + 5'(component);
-    assign translation[component] = (index < 5'd18) ? translation_table[index] : 24'd0;
+    always_comb begin
+      translation[component] = 24'd0;
+      for (int index = 0; index < 6; index++) begin
+        if (pixel_camera == 3'(index)) begin
+          translation[component] = translation_table[3*index+component];
+        end
+      end
+    end
   end
 
 endmodule

@@ -31,18 +31,14 @@ module scale_translate (
   for (genvar component = 0; component < 3; component++) begin : g_partial
     for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
       always_ff @(posedge clk) begin
-        if (point_valid) begin
-          partial[component][nibble] <= $signed(point_ray[component]) * $signed({1'b0, point_depth[4*nibble+3:4*nibble]});
-        end
+        partial[component][nibble] <= $signed(point_ray[component]) * $signed({1'b0, point_depth[4*nibble+3:4*nibble]});
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (point_valid) begin
-      partial_translation <= point_translation;
-      partial_index <= point_index;
-    end
+    partial_translation <= point_translation;
+    partial_index <= point_index;
   end
 
   // sum of the products and the translation, scaled by 2^-14
@@ -65,16 +61,12 @@ module scale_translate (
                  + {{4{partial_translation[component][23]}}, partial_translation[component], 14'b0};
 
     always_ff @(posedge clk) begin
-      if (partial_valid) begin
-        sum[component] <= scaled;
-      end
+      sum[component] <= scaled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      sum_index <= partial_index;
-    end
+    sum_index <= partial_index;
   end
 
 endmodule

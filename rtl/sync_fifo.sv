@@ -61,7 +61,12 @@ module sync_fifo #(
     end
   end
 
-  assign head = storage[read_index];
+  // a depth that is no power of two leaves indexes that never occur
+  if (DEPTH == 2 ** INDEX_WIDTH) begin : g_full_range
+    assign head = storage[read_index];
+  end else begin : g_part_range
+    assign head = (read_index <= LAST_INDEX) ? storage[read_index] : '0;
+  end
 
   always @(posedge clk) begin
     if (!reset) begin
