@@ -1,0 +1,37 @@
+create_clock -name clk -period 1000 [get_ports clk]
+
+# test controls
+# functional mode: clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+# Sign-off holds scan_enable low in this mode. The flow leaves it free, so
+# that placement and hold repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # functional mode: scan flops take their functional data
+  set_case_analysis 0 [get_ports scan_enable]
+}
+
+source [file join [file dirname [info script]] grade.tcl]
+
+# drivers and loads
+# A timing view would count the clock port's driver into every arc, so the
+# views are written with WRITE_TIMING_VIEWS=1 and an undriven clock port.
+if {[info exists ::env(WRITE_TIMING_VIEWS)] && $::env(WRITE_TIMING_VIEWS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# partition ports
+# Every port is registered next to its pin. With 600 ps outside, each side of
+# a hop between partitions keeps 370 ps after uncertainty, and the top keeps
+# 230 ps for the channel wire and the skew between partition clock pins.
+set partition_inputs [all_inputs -no_clocks]
+set partition_outputs [all_outputs]
+set_input_delay {*}$outside -max 600 $partition_inputs
+set_input_delay {*}$outside -min 0 $partition_inputs
+set_output_delay {*}$outside -max 600 $partition_outputs
+set_output_delay {*}$outside -min 0 $partition_outputs
