@@ -1,0 +1,25 @@
+include = "signoff/sort_partition.limits.toml"
+design = "designs/sort_partition.json"
+
+[files]
+synth = "build/sort_partition/1_synth.v"
+def = "build/sort_partition/final.def"
+gds = "build/sort_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sort_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sort_partition_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

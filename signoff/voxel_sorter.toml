@@ -1,0 +1,57 @@
+include = "signoff/voxel_sorter.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/voxel_sorter/1_synth.v"
+def = "build/voxel_sorter/final.def"
+gds = "build/voxel_sorter/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voxel_sorter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voxel_sorter_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "sort_partition"
+lef = "build/sort_partition/sort_partition.lef"
+gds = "build/sort_partition/final.gds"
+lib = { slow = "build/sort_partition/sort_partition_slow.lib", fast = "build/sort_partition/sort_partition_fast.lib", typical = "build/sort_partition/sort_partition_typical.lib" }
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously by the two flops of the reset synchronizer and released by them on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_index", "u_ahb_slave.request_write", "u_ahb_slave.request_data", "u_register_file.read_data", "u_register_file.error"]
+reason = "capture registers held steady from before the request until after the synchronized acknowledge, and taken only under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_reset_synchronizer.reset_register", "hresetn"]
+reason = "register handshake request and acknowledge, and each domain's reset state, through bit_synchronizer"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
