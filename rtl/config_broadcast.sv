@@ -1,24 +1,19 @@
 module config_broadcast (
-  input  logic                  clk,
-  input  logic                  reset,
+  input  logic        clk,
+  input  logic        reset,
 
-  input  logic                  start,
-  input  logic                  full,
-  input  logic [1:0]            phase,
-  output logic                  done,
+  input  logic        start,
+  input  logic        full,
+  input  logic [1:0]  phase,
+  output logic        done,
 
-  input  logic [5:0][8:0][15:0] camera_matrix,
-  input  logic [5:0][2:0][23:0] camera_translation,
-  input  logic [47:0][15:0]     depth,
-  input  logic [23:0]           x_min,
-  input  logic [23:0]           y_min,
-  input  logic [23:0]           z_min,
-  input  logic [23:0]           z_max,
-  input  logic [3:0]            cell_shift,
+  // staging registers through the register file's read multiplexer
+  output logic [7:0]  register_index,
+  input  logic [31:0] register_value,
 
-  output logic                  cfg_valid,
-  output logic [6:0]            cfg_address,
-  output logic [31:0]           cfg_data
+  output logic        cfg_valid,
+  output logic [6:0]  cfg_address,
+  output logic [31:0] cfg_data
 );
 
   localparam logic [6:0] LAST_WORD = 7'd100;
@@ -27,32 +22,40 @@ module config_broadcast (
   // cycles from the phase word leaving here until every partition has taken it
   localparam logic [2:0] SETTLE_CYCLES = 3'd6;
 
-  logic                  active;
-  logic                  phase_next;
-  logic [6:0]            word;
-  logic [1:0]            phase_word;
-  logic [2:0]            settle;
-  logic [127:0][31:0]    words;
+  logic       active;
+  logic       phase_next;
+  logic [6:0] word;
+  logic [1:0] phase_word;
+  logic [2:0] settle;
 
-  // configuration word map
+  // register behind each configuration word; depth words are read in pairs
   always_comb begin
-    words = '0;
+    register_index = '0;
     for (int camera = 0; camera < 6; camera++) begin
       for (int element = 0; element < 9; element++) begin
-        words[9 * camera + element][15:0] = camera_matrix[camera][element];
+        if (word == 7'(9 * camera + element)) begin
+          register_index = 8'(64 + 16 * camera + element);
+        end
       end
       for (int axis = 0; axis < 3; axis++) begin
-        words[54 + 3 * camera + axis][23:0] = camera_translation[camera][axis];
+        if (word == 7'(54 + 3 * camera + axis)) begin
+          register_index = 8'(64 + 16 * camera + 9 + axis);
+        end
       end
     end
     for (int pair = 0; pair < 24; pair++) begin
-      words[72 + pair] = {depth[2 * pair + 1], depth[2 * pair]};
+      if (word == 7'(72 + pair)) begin
+        register_index = 8'(192 + 2 * pair);
+      end
     end
-    words[96][23:0] = x_min;
-    words[97][23:0] = y_min;
-    words[98][23:0] = z_min;
-    words[99][23:0] = z_max;
-    words[100][3:0] = cell_shift;
+    for (int bound = 0; bound < 4; bound++) begin
+      if (word == 7'(96 + bound)) begin
+        register_index = 8'(6 + bound);
+      end
+    end
+    if (word == LAST_WORD) begin
+      register_index = 8'h05;
+    end
   end
 
   // word sequence, then the phase word
@@ -93,7 +96,7 @@ module config_broadcast (
   always_ff @(posedge clk) begin
     if (active) begin
       cfg_address <= phase_next ? PHASE_ADDRESS : word;
-      cfg_data <= phase_next ? {30'd0, phase_word} : words[word];
+      cfg_data <= phase_next ? {30'd0, phase_word} : register_value;
     end
   end
 

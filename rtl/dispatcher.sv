@@ -86,20 +86,9 @@ module dispatcher (
       end
     end
 
-    // registered item toward the partition
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        pixel_valid[partition] <= 1'b0;
-      end else begin
-        pixel_valid[partition] <= send[partition];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (send[partition]) begin
-        pixel_data[partition] <= {base[partition], START_BIN, FIRST_COLUMN + 6'(column[partition]), row[partition], camera[partition]};
-      end
-    end
+    // the item goes straight from the counters into the channel registers
+    assign pixel_valid[partition] = send[partition];
+    assign pixel_data[partition] = {base[partition], START_BIN, FIRST_COLUMN + 6'(column[partition]), row[partition], camera[partition]};
 
     credit_needed: assert property (@(posedge clk) disable iff (reset) send[partition] |-> credits[partition] != 0);
     credit_bound: assert property (@(posedge clk) disable iff (reset) credits[partition] <= 3'(CREDITS));

@@ -5,11 +5,14 @@ module prefix_unit (
   input  logic               start,
   output logic               done,
 
-  output logic [3:0]         operation_valid,
-  output logic [3:0]         operation_write,
-  output logic [3:0][1:0]    operation_bank,
-  output logic [3:0][7:0]    operation_row,
-  output logic [3:0][53:0]   operation_data,
+  // at most one read and one write a cycle, each to one partition
+  output logic [3:0]         read_valid,
+  output logic [1:0]         read_bank,
+  output logic [7:0]         read_row,
+  output logic [3:0]         write_valid,
+  output logic [1:0]         write_bank,
+  output logic [7:0]         write_row,
+  output logic [53:0]        write_data,
   input  logic [3:0]         return_valid,
   input  logic [3:0][53:0]   return_data
 );
@@ -129,42 +132,39 @@ module prefix_unit (
 
   // one operation per partition per cycle; a write lands two cycles after
   // the partition's read slot, so it never meets a read or its own bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= '0;
+      write_valid <= '0;
+    end else begin
+      read_valid <= reading ? 4'(1 << read_word[1:0]) : 4'd0;
+      write_valid <= partial_valid ? 4'(1 << partial_word[1:0]) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_word[3:2];
+    read_row <= read_word[11:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      write_bank <= partial_word[3:2];
+      write_row <= partial_word[11:4];
+      write_data <= offsets;
+    end
+  end
+
   for (genvar partition = 0; partition < 4; partition++) begin : g_partition
-    logic read_here;
-    logic write_here;
+    logic operation_valid;
+    logic [1:0] operation_bank;
 
-    assign read_here = reading && (read_word[1:0] == partition);
-    assign write_here = partial_valid && (partial_word[1:0] == partition);
+    assign operation_valid = read_valid[partition] || write_valid[partition];
+    assign operation_bank = read_valid[partition] ? read_bank : write_bank;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        operation_valid[partition] <= 1'b0;
-      end else begin
-        operation_valid[partition] <= read_here || write_here;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (read_here) begin
-        operation_write[partition] <= 1'b0;
-        operation_bank[partition] <= read_word[3:2];
-        operation_row[partition] <= read_word[11:4];
-      end else if (write_here) begin
-        operation_write[partition] <= 1'b1;
-        operation_bank[partition] <= partial_word[3:2];
-        operation_row[partition] <= partial_word[11:4];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (write_here) begin
-        operation_data[partition] <= offsets;
-      end
-    end
-
-    write_in_free_slot: assert property (@(posedge clk) disable iff (reset) !(read_here && write_here));
-    bank_spacing: assert property (@(posedge clk) disable iff (reset) operation_valid[partition] && $past(operation_valid[partition]) |-> operation_bank[partition] != $past(operation_bank[partition]));
-    return_order: assert property (@(posedge clk) disable iff (reset) summing && return_valid[partition] |-> return_word[1:0] == partition);
+    write_in_free_slot: assert property (@(posedge clk) disable iff (reset) !(read_valid[partition] && write_valid[partition]));
+    bank_spacing: assert property (@(posedge clk) disable iff (reset) operation_valid && $past(operation_valid) |-> operation_bank != $past(operation_bank));
+    return_order: assert property (@(posedge clk) disable iff (reset) summing && return_valid[partition] |-> return_word[1:0] == 2'(partition));
   end
 
   // done once the last start offset has reached its bank

@@ -1,68 +1,62 @@
 module register_file (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_enable,
-  input  logic                  test_mode,
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_enable,
+  input  logic        test_mode,
 
   // request from the bus side, held stable while it is raised
-  input  logic                  request,
-  input  logic                  ahb_reset,
-  input  logic [7:0]            request_index,
-  input  logic                  request_write,
-  input  logic [23:0]           request_data,
-  output logic                  acknowledge,
-  output logic [31:0]           read_data,
-  output logic                  error,
+  input  logic        request,
+  input  logic        ahb_reset,
+  input  logic [7:0]  request_index,
+  input  logic        request_write,
+  input  logic [23:0] request_data,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  output logic        error,
 
   // frame state
-  input  logic                  hold,
-  input  logic                  frame_busy,
-  input  logic                  frame_parity,
-  input  logic [2:0]            phase,
-  input  logic                  table_released,
-  input  logic [15:0]           ignored_starts,
-  input  logic [15:0]           frame_count,
-  input  logic [23:0]           pass1_cycles,
-  input  logic [23:0]           pass2_cycles,
-  output logic                  ignored_starts_clear,
+  input  logic        hold,
+  input  logic        frame_busy,
+  input  logic        frame_parity,
+  input  logic [2:0]  phase,
+  input  logic        table_released,
+  input  logic [15:0] ignored_starts,
+  input  logic [15:0] frame_count,
+  input  logic [23:0] pass1_cycles,
+  input  logic [23:0] pass2_cycles,
+  output logic        ignored_starts_clear,
 
-  // staging parameters
-  output logic [2:0]            camera_count,
-  output logic [3:0]            cell_shift,
-  output logic [23:0]           x_min,
-  output logic [23:0]           y_min,
-  output logic [23:0]           z_min,
-  output logic [23:0]           z_max,
-  output logic [5:0][8:0][15:0] camera_matrix,
-  output logic [5:0][2:0][23:0] camera_translation,
-  output logic [47:0][15:0]     depth
+  // staging parameters, read by the broadcast in the load phase
+  output logic [2:0]  camera_count,
+  input  logic [7:0]  broadcast_index,
+  output logic [31:0] broadcast_value
 );
 
   localparam logic [7:0] CAMERA_COUNT = 8'h04;
   localparam logic [7:0] CELL_SHIFT = 8'h05;
   localparam logic [7:0] X_MIN = 8'h06;
-  localparam logic [7:0] Y_MIN = 8'h07;
-  localparam logic [7:0] Z_MIN = 8'h08;
-  localparam logic [7:0] Z_MAX = 8'h09;
   localparam logic [7:0] FRAME_STATUS = 8'h0a;
   localparam logic [7:0] IGNORED_STARTS = 8'h0b;
   localparam logic [7:0] FRAME_COUNT = 8'h0c;
   localparam logic [7:0] PASS1_CYCLES = 8'h0d;
   localparam logic [7:0] PASS2_CYCLES = 8'h0e;
+  localparam logic [7:0] CAMERA_BASE = 8'h40;
+  localparam logic [7:0] DEPTH_BASE = 8'hc0;
 
-  logic        request_seen;
-  logic        ahb_in_reset;
-  logic        access;
-  logic        count_error;
-  logic        write_access;
-  logic        test_enable;
-  logic        control_write;
-  logic        control_clk;
-  logic [5:0]  camera_write;
-  logic [5:0]  camera_clk;
-  logic        depth_write;
-  logic        depth_clk;
-  logic [31:0] read_value;
+  logic                  request_seen;
+  logic                  ahb_in_reset;
+  logic                  access;
+  logic                  count_error;
+  logic                  write_access;
+  logic                  test_enable;
+  logic [23:0]           write_data;
+  logic [3:0]            cell_shift;
+  logic [3:0][23:0]      bounds;
+  logic [5:0][8:0][15:0] matrix;
+  logic [5:0][2:0][23:0] translation;
+  logic [47:0][15:0]     depth;
+  logic [7:0]            read_index;
+  logic [31:0]           value;
 
   // handshake, core side
   bit_synchronizer #(
@@ -98,153 +92,146 @@ module register_file (
 
   assign count_error = request_write && (request_index == CAMERA_COUNT) && (request_data[2:0] == 3'd0 || request_data[2:0] == 3'd7);
   assign write_access = access && request_write && !count_error;
+  assign ignored_starts_clear = write_access && (request_index == IGNORED_STARTS);
 
   always_ff @(posedge clk) begin
     if (access) begin
-      read_data <= request_write ? 32'd0 : read_value;
       error <= count_error;
+      if (request_write) begin
+        read_data <= '0;
+      end else if (request_index[7:6] == 2'b11) begin
+        read_data <= {16'd0, request_index[0] ? value[31:16] : value[15:0]};
+      end else begin
+        read_data <= value;
+      end
     end
   end
 
-  // write groups
+  // One clock gate per register, all fed from one write bus. The gates
+  // stand open in reset, when the bus carries zero, so the registers need
+  // no enable or reset logic of their own.
   assign test_enable = test_mode || scan_enable;
-  assign control_write = write_access && (request_index >= CAMERA_COUNT) && (request_index <= Z_MAX);
-  assign depth_write = write_access && (request_index[7:6] == 2'b11);
-  assign ignored_starts_clear = write_access && (request_index == IGNORED_STARTS);
+  assign write_data = reset ? 24'd0 : request_data;
 
-  clock_gate u_control_gate (
+  staging_register #(
+    .WIDTH(3)
+  ) u_camera_count (
     .clk(clk),
     .reset(reset),
-    .enable(control_write),
     .test_enable(test_enable),
-    .gated_clk(control_clk)
+    .write(write_access && request_index == CAMERA_COUNT),
+    .data(reset ? 3'd6 : request_data[2:0]),
+    .value(camera_count)
   );
 
-  always_ff @(posedge control_clk) begin
-    if (reset) begin
-      camera_count <= 3'd6;
-      cell_shift <= 4'd7;
-      x_min <= '0;
-      y_min <= '0;
-      z_min <= '0;
-      z_max <= '0;
-    end else if (control_write) begin
-      if (request_index == CAMERA_COUNT) begin
-        camera_count <= request_data[2:0];
-      end
-      if (request_index == CELL_SHIFT) begin
-        cell_shift <= request_data[3:0];
-      end
-      if (request_index == X_MIN) begin
-        x_min <= request_data[23:0];
-      end
-      if (request_index == Y_MIN) begin
-        y_min <= request_data[23:0];
-      end
-      if (request_index == Z_MIN) begin
-        z_min <= request_data[23:0];
-      end
-      if (request_index == Z_MAX) begin
-        z_max <= request_data[23:0];
-      end
-    end
+  staging_register #(
+    .WIDTH(4)
+  ) u_cell_shift (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .write(write_access && request_index == CELL_SHIFT),
+    .data(reset ? 4'd7 : request_data[3:0]),
+    .value(cell_shift)
+  );
+
+  for (genvar bound = 0; bound < 4; bound++) begin : g_bound
+    staging_register #(
+      .WIDTH(24)
+    ) u_bound (
+      .clk(clk),
+      .reset(reset),
+      .test_enable(test_enable),
+      .write(write_access && request_index == X_MIN + 8'(bound)),
+      .data(write_data),
+      .value(bounds[bound])
+    );
   end
 
   // camera k at words 0x40 + 16k, nine matrix elements then three translations
   for (genvar camera = 0; camera < 6; camera++) begin : g_camera
-    logic [8:0][15:0] matrix;
-    logic [2:0][23:0] translation;
+    for (genvar element = 0; element < 9; element++) begin : g_matrix
+      staging_register #(
+        .WIDTH(16)
+      ) u_matrix (
+        .clk(clk),
+        .reset(reset),
+        .test_enable(test_enable),
+        .write(write_access && request_index == CAMERA_BASE + 8'(16 * camera + element)),
+        .data(write_data[15:0]),
+        .value(matrix[camera][element])
+      );
+    end
 
-    assign camera_write[camera] = write_access && (request_index[7:4] == 4'(4 + camera));
+    for (genvar axis = 0; axis < 3; axis++) begin : g_translation
+      staging_register #(
+        .WIDTH(24)
+      ) u_translation (
+        .clk(clk),
+        .reset(reset),
+        .test_enable(test_enable),
+        .write(write_access && request_index == CAMERA_BASE + 8'(16 * camera + 9 + axis)),
+        .data(write_data),
+        .value(translation[camera][axis])
+      );
+    end
+  end
 
-    clock_gate u_camera_gate (
+  for (genvar bin = 0; bin < 48; bin++) begin : g_depth
+    staging_register #(
+      .WIDTH(16)
+    ) u_depth (
       .clk(clk),
       .reset(reset),
-      .enable(camera_write[camera]),
       .test_enable(test_enable),
-      .gated_clk(camera_clk[camera])
+      .write(write_access && request_index == DEPTH_BASE + 8'(bin)),
+      .data(write_data[15:0]),
+      .value(depth[bin])
     );
-
-    always_ff @(posedge camera_clk[camera]) begin
-      if (reset) begin
-        matrix <= '0;
-        translation <= '0;
-      end else if (camera_write[camera]) begin
-        for (int element = 0; element < 9; element++) begin
-          if (request_index[3:0] == 4'(element)) begin
-            matrix[element] <= request_data[15:0];
-          end
-        end
-        for (int axis = 0; axis < 3; axis++) begin
-          if (request_index[3:0] == 4'(9 + axis)) begin
-            translation[axis] <= request_data[23:0];
-          end
-        end
-      end
-    end
-
-    assign camera_matrix[camera] = matrix;
-    assign camera_translation[camera] = translation;
   end
 
-  // depth table at words 0xc0 to 0xef
-  clock_gate u_depth_gate (
-    .clk(clk),
-    .reset(reset),
-    .enable(depth_write),
-    .test_enable(test_enable),
-    .gated_clk(depth_clk)
-  );
+  // Read multiplexer, shared with the broadcast, which has it to itself
+  // in the load phase. Depth words are read in pairs, as the broadcast
+  // sends them, and a bus read takes its half.
+  assign read_index = hold ? broadcast_index : request_index;
 
-  always_ff @(posedge depth_clk) begin
-    if (reset) begin
-      depth <= '0;
-    end else if (depth_write) begin
-      for (int bin = 0; bin < 48; bin++) begin
-        if (request_index[5:0] == 6'(bin)) begin
-          depth[bin] <= request_data[15:0];
-        end
-      end
-    end
-  end
-
-  // read multiplexer
   always_comb begin
-    read_value = '0;
-    case (request_index)
-      CAMERA_COUNT: read_value[2:0] = camera_count;
-      CELL_SHIFT: read_value[3:0] = cell_shift;
-      X_MIN: read_value[23:0] = x_min;
-      Y_MIN: read_value[23:0] = y_min;
-      Z_MIN: read_value[23:0] = z_min;
-      Z_MAX: read_value[23:0] = z_max;
-      FRAME_STATUS: read_value[8:0] = {table_released, 1'b0, phase, 2'b00, frame_parity, frame_busy};
-      IGNORED_STARTS: read_value[15:0] = ignored_starts;
-      FRAME_COUNT: read_value[15:0] = frame_count;
-      PASS1_CYCLES: read_value[23:0] = pass1_cycles;
-      PASS2_CYCLES: read_value[23:0] = pass2_cycles;
+    value = '0;
+    case (read_index)
+      CAMERA_COUNT: value[2:0] = camera_count;
+      CELL_SHIFT: value[3:0] = cell_shift;
+      FRAME_STATUS: value[8:0] = {table_released, 1'b0, phase, 2'b00, frame_parity, frame_busy};
+      IGNORED_STARTS: value[15:0] = ignored_starts;
+      FRAME_COUNT: value[15:0] = frame_count;
+      PASS1_CYCLES: value[23:0] = pass1_cycles;
+      PASS2_CYCLES: value[23:0] = pass2_cycles;
       default: begin
-        for (int bin = 0; bin < 48; bin++) begin
-          if (request_index == 8'(8'hc0 + bin)) begin
-            read_value[15:0] = depth[bin];
+        for (int bound = 0; bound < 4; bound++) begin
+          if (read_index == X_MIN + 8'(bound)) begin
+            value[23:0] = bounds[bound];
           end
         end
         for (int camera = 0; camera < 6; camera++) begin
-          if (request_index[7:4] == 4'(4 + camera)) begin
-            for (int element = 0; element < 9; element++) begin
-              if (request_index[3:0] == 4'(element)) begin
-                read_value[15:0] = camera_matrix[camera][element];
-              end
+          for (int element = 0; element < 9; element++) begin
+            if (read_index == CAMERA_BASE + 8'(16 * camera + element)) begin
+              value[15:0] = matrix[camera][element];
             end
-            for (int axis = 0; axis < 3; axis++) begin
-              if (request_index[3:0] == 4'(9 + axis)) begin
-                read_value[23:0] = camera_translation[camera][axis];
-              end
+          end
+          for (int axis = 0; axis < 3; axis++) begin
+            if (read_index == CAMERA_BASE + 8'(16 * camera + 9 + axis)) begin
+              value[23:0] = translation[camera][axis];
             end
+          end
+        end
+        for (int pair = 0; pair < 24; pair++) begin
+          if (read_index[7:1] == 7'((DEPTH_BASE + 8'(2 * pair)) >> 1)) begin
+            value = {depth[2 * pair + 1], depth[2 * pair]};
           end
         end
       end
     endcase
   end
+
+  assign broadcast_value = value;
 
 endmodule

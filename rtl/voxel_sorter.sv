@@ -50,6 +50,7 @@ module voxel_sorter (
 
   // resets
   logic                  core_reset;
+  logic                  port_reset;
   logic [1:0]            partition_reset_stage;
   logic                  partition_reset;
 
@@ -64,14 +65,8 @@ module voxel_sorter (
 
   // staging parameters
   logic [2:0]            camera_count;
-  logic [3:0]            cell_shift;
-  logic [23:0]           x_min;
-  logic [23:0]           y_min;
-  logic [23:0]           z_min;
-  logic [23:0]           z_max;
-  logic [5:0][8:0][15:0] camera_matrix;
-  logic [5:0][2:0][23:0] camera_translation;
-  logic [47:0][15:0]     depth;
+  logic [7:0]            broadcast_index;
+  logic [31:0]           broadcast_value;
 
   // frame control
   logic                  busy;
@@ -117,11 +112,13 @@ module voxel_sorter (
   logic [3:0]            pixel_credit;
 
   // table operations
-  logic [3:0]            prefix_valid;
-  logic [3:0]            prefix_write;
-  logic [3:0][1:0]       prefix_bank;
-  logic [3:0][7:0]       prefix_row;
-  logic [3:0][53:0]      prefix_data;
+  logic [3:0]            prefix_read_valid;
+  logic [1:0]            prefix_read_bank;
+  logic [7:0]            prefix_read_row;
+  logic [3:0]            prefix_write_valid;
+  logic [1:0]            prefix_write_bank;
+  logic [7:0]            prefix_write_row;
+  logic [53:0]           prefix_write_data;
   logic                  copy_valid;
   logic [1:0]            copy_bank;
   logic [7:0]            copy_row;
@@ -194,7 +191,8 @@ module voxel_sorter (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .port_reset(port_reset)
   );
 
   always_ff @(posedge clk) begin
@@ -251,14 +249,8 @@ module voxel_sorter (
     .pass2_cycles(pass2_cycles),
     .ignored_starts_clear(ignored_starts_clear),
     .camera_count(camera_count),
-    .cell_shift(cell_shift),
-    .x_min(x_min),
-    .y_min(y_min),
-    .z_min(z_min),
-    .z_max(z_max),
-    .camera_matrix(camera_matrix),
-    .camera_translation(camera_translation),
-    .depth(depth)
+    .broadcast_index(broadcast_index),
+    .broadcast_value(broadcast_value)
   );
 
   // frame sequence
@@ -306,14 +298,8 @@ module voxel_sorter (
     .full(broadcast_full),
     .phase(broadcast_phase),
     .done(broadcast_done),
-    .camera_matrix(camera_matrix),
-    .camera_translation(camera_translation),
-    .depth(depth),
-    .x_min(x_min),
-    .y_min(y_min),
-    .z_min(z_min),
-    .z_max(z_max),
-    .cell_shift(cell_shift),
+    .register_index(broadcast_index),
+    .register_value(broadcast_value),
     .cfg_valid(broadcast_valid),
     .cfg_address(broadcast_address),
     .cfg_data(broadcast_data)
@@ -351,11 +337,13 @@ module voxel_sorter (
     .reset(core_reset),
     .start(prefix_start),
     .done(prefix_done),
-    .operation_valid(prefix_valid),
-    .operation_write(prefix_write),
-    .operation_bank(prefix_bank),
-    .operation_row(prefix_row),
-    .operation_data(prefix_data),
+    .read_valid(prefix_read_valid),
+    .read_bank(prefix_read_bank),
+    .read_row(prefix_read_row),
+    .write_valid(prefix_write_valid),
+    .write_bank(prefix_write_bank),
+    .write_row(prefix_write_row),
+    .write_data(prefix_write_data),
     .return_valid(return_valid),
     .return_data(return_data)
   );
@@ -382,12 +370,20 @@ module voxel_sorter (
   // the prefix and copy phases never overlap
   always_comb begin
     for (int partition = 0; partition < 4; partition++) begin
-      operation_valid[partition] = prefix_valid[partition] || copy_valid;
-      operation_write[partition] = prefix_valid[partition] && prefix_write[partition];
+      operation_valid[partition] = prefix_read_valid[partition] || prefix_write_valid[partition] || copy_valid;
+      operation_write[partition] = prefix_write_valid[partition];
       operation_clear[partition] = copy_valid;
-      operation_bank[partition] = prefix_valid[partition] ? prefix_bank[partition] : copy_bank;
-      operation_row[partition] = prefix_valid[partition] ? prefix_row[partition] : copy_row;
-      operation_data[partition] = prefix_data[partition];
+      if (prefix_read_valid[partition]) begin
+        operation_bank[partition] = prefix_read_bank;
+        operation_row[partition] = prefix_read_row;
+      end else if (prefix_write_valid[partition]) begin
+        operation_bank[partition] = prefix_write_bank;
+        operation_row[partition] = prefix_write_row;
+      end else begin
+        operation_bank[partition] = copy_bank;
+        operation_row[partition] = copy_row;
+      end
+      operation_data[partition] = prefix_write_data;
     end
   end
 
@@ -734,15 +730,15 @@ module voxel_sorter (
     .read_data(table_read_words)
   );
 
-  // port gates, all from the registered core reset
-  assign frame_busy = busy || core_reset;
-  assign frame_done = done && !core_reset;
-  assign interval_ready = ready && !core_reset;
-  assign interval_data_valid = data_valid && !core_reset;
-  assign scatter0_valid = scatter_valid[0] && !core_reset;
-  assign scatter1_valid = scatter_valid[1] && !core_reset;
-  assign scatter2_valid = scatter_valid[2] && !core_reset;
-  assign scatter3_valid = scatter_valid[3] && !core_reset;
+  // port gates
+  assign frame_busy = busy || port_reset;
+  assign frame_done = done && !port_reset;
+  assign interval_ready = ready && !port_reset;
+  assign interval_data_valid = data_valid && !port_reset;
+  assign scatter0_valid = scatter_valid[0] && !port_reset;
+  assign scatter1_valid = scatter_valid[1] && !port_reset;
+  assign scatter2_valid = scatter_valid[2] && !port_reset;
+  assign scatter3_valid = scatter_valid[3] && !port_reset;
   assign scatter0_data = scatter_data[0];
   assign scatter1_data = scatter_data[1];
   assign scatter2_data = scatter_data[2];
