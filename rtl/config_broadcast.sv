@@ -26,37 +26,37 @@ module config_broadcast (
   logic       phase_next;
   logic [6:0] word;
   logic [1:0] phase_word;
+  logic [7:0] word_index;
+  logic       fetch_valid;
+  logic       fetch_phase;
+  logic [6:0] fetch_address;
   logic [2:0] settle;
 
   // register behind each configuration word; depth words are read in pairs
-  always_comb begin
-    register_index = '0;
+  function automatic logic [127:0][7:0] word_indexes();
+    logic [127:0][7:0] indexes;
+    indexes = '0;
     for (int camera = 0; camera < 6; camera++) begin
       for (int element = 0; element < 9; element++) begin
-        if (word == 7'(9 * camera + element)) begin
-          register_index = 8'(64 + 16 * camera + element);
-        end
+        indexes[9 * camera + element] = 8'(64 + 16 * camera + element);
       end
       for (int axis = 0; axis < 3; axis++) begin
-        if (word == 7'(54 + 3 * camera + axis)) begin
-          register_index = 8'(64 + 16 * camera + 9 + axis);
-        end
+        indexes[54 + 3 * camera + axis] = 8'(64 + 16 * camera + 9 + axis);
       end
     end
     for (int pair = 0; pair < 24; pair++) begin
-      if (word == 7'(72 + pair)) begin
-        register_index = 8'(192 + 2 * pair);
-      end
+      indexes[72 + pair] = 8'(192 + 2 * pair);
     end
     for (int bound = 0; bound < 4; bound++) begin
-      if (word == 7'(96 + bound)) begin
-        register_index = 8'(6 + bound);
-      end
+      indexes[96 + bound] = 8'(6 + bound);
     end
-    if (word == LAST_WORD) begin
-      register_index = 8'h05;
-    end
-  end
+    indexes[100] = 8'd5;
+    return indexes;
+  endfunction
+
+  localparam logic [127:0][7:0] WORD_INDEX = word_indexes();
+
+  assign word_index = WORD_INDEX[word];
 
   // word sequence, then the phase word
   always_ff @(posedge clk) begin
@@ -85,18 +85,29 @@ module config_broadcast (
     end
   end
 
+  // register index, then the word read through it
   always_ff @(posedge clk) begin
     if (reset) begin
+      fetch_valid <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= active;
+      fetch_valid <= active;
+      cfg_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (active) begin
-      cfg_address <= phase_next ? PHASE_ADDRESS : word;
-      cfg_data <= phase_next ? {30'd0, phase_word} : register_value;
+      fetch_phase <= phase_next;
+      fetch_address <= word;
+      register_index <= word_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      cfg_address <= fetch_phase ? PHASE_ADDRESS : fetch_address;
+      cfg_data <= fetch_phase ? {30'd0, phase_word} : register_value;
     end
   end
 
@@ -104,7 +115,7 @@ module config_broadcast (
   always_ff @(posedge clk) begin
     if (reset) begin
       settle <= '0;
-    end else if (active && phase_next) begin
+    end else if (fetch_valid && fetch_phase) begin
       settle <= SETTLE_CYCLES;
     end else if (settle != 0) begin
       settle <= settle - 3'd1;

@@ -309,7 +309,14 @@ module frame_controller (
     endcase
   end
 
-  assign load_phase = (state == LOAD);
+  // the register file's read multiplexer switches on this, so it is a register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_phase <= 1'b0;
+    end else begin
+      load_phase <= (state_next == LOAD);
+    end
+  end
 
   busy_only_outside_idle: assert property (@(posedge clk) disable iff (reset) frame_busy == (state != IDLE));
   done_after_drain: assert property (@(posedge clk) disable iff (reset) frame_done |-> scatter_empty);

@@ -1,15 +1,17 @@
-module reset_synchronizer (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic reset,
-  output logic port_reset
+module reset_synchronizer #(
+  parameter int PORT_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+  output logic                   reset,
+  output logic [PORT_COPIES-1:0] port_reset
 );
 
-  logic first_asserted;
-  logic second_asserted;
-  logic reset_register;
-  logic port_register;
+  logic                   first_asserted;
+  logic                   second_asserted;
+  logic                   reset_register;
+  logic [PORT_COPIES-1:0] port_register;
 
   // both flops clear asynchronously, so QN reads 1 while reset is asserted;
   // they stay off the scan chains
@@ -29,15 +31,15 @@ module reset_synchronizer (
     .CLK(clk)
   );
 
-  // the port gates take their own copy of the registered reset, so the
-  // reset tree of the core logic stays off the output paths
+  // The port gates take their own copies of the registered reset, one for
+  // each edge with ports, so the core's reset tree stays off the output paths.
   always_ff @(posedge clk) begin
     reset_register <= second_asserted;
-    port_register <= second_asserted;
+    port_register <= {PORT_COPIES{second_asserted}};
   end
 
   // test mode hands the reset straight to the tester
   assign reset = test_mode ? ~rst_n : reset_register;
-  assign port_reset = test_mode ? ~rst_n : port_register;
+  assign port_reset = test_mode ? {PORT_COPIES{~rst_n}} : port_register;
 
 endmodule

@@ -50,7 +50,9 @@ module voxel_sorter (
 
   // resets
   logic                  core_reset;
-  logic                  port_reset;
+  logic                  frame_port_reset;
+  logic                  interval_port_reset;
+  logic                  scatter_port_reset;
   logic [1:0]            partition_reset_stage;
   logic                  partition_reset;
 
@@ -187,12 +189,14 @@ module voxel_sorter (
   assign unused_scan = scan_in[39:32];
 
   // core reset and the two stages to the partitions
-  reset_synchronizer u_reset_synchronizer (
+  reset_synchronizer #(
+    .PORT_COPIES(3)
+  ) u_reset_synchronizer (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .reset(core_reset),
-    .port_reset(port_reset)
+    .port_reset({scatter_port_reset, interval_port_reset, frame_port_reset})
   );
 
   always_ff @(posedge clk) begin
@@ -731,14 +735,14 @@ module voxel_sorter (
   );
 
   // port gates
-  assign frame_busy = busy || port_reset;
-  assign frame_done = done && !port_reset;
-  assign interval_ready = ready && !port_reset;
-  assign interval_data_valid = data_valid && !port_reset;
-  assign scatter0_valid = scatter_valid[0] && !port_reset;
-  assign scatter1_valid = scatter_valid[1] && !port_reset;
-  assign scatter2_valid = scatter_valid[2] && !port_reset;
-  assign scatter3_valid = scatter_valid[3] && !port_reset;
+  assign frame_busy = busy || frame_port_reset;
+  assign frame_done = done && !frame_port_reset;
+  assign interval_ready = ready && !interval_port_reset;
+  assign interval_data_valid = data_valid && !interval_port_reset;
+  assign scatter0_valid = scatter_valid[0] && !scatter_port_reset;
+  assign scatter1_valid = scatter_valid[1] && !scatter_port_reset;
+  assign scatter2_valid = scatter_valid[2] && !scatter_port_reset;
+  assign scatter3_valid = scatter_valid[3] && !scatter_port_reset;
   assign scatter0_data = scatter_data[0];
   assign scatter1_data = scatter_data[1];
   assign scatter2_data = scatter_data[2];
