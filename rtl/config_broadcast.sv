@@ -32,7 +32,7 @@ module config_broadcast (
   logic [6:0] fetch_address;
   logic [2:0] settle;
 
-  // register behind each configuration word; depth words are read in pairs
+  // register behind each configuration word, depth words read in pairs
   function automatic logic [127:0][7:0] word_indexes();
     logic [127:0][7:0] indexes;
     indexes = '0;

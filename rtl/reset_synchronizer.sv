@@ -13,8 +13,8 @@ module reset_synchronizer #(
   logic                   reset_register;
   logic [PORT_COPIES-1:0] port_register;
 
-  // both flops clear asynchronously, so QN reads 1 while reset is asserted;
-  // they stay off the scan chains
+  // Both flops clear asynchronously, so QN reads 1 while reset is asserted.
+  // They stay off the scan chains.
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .QN(first_asserted),
     .D(1'b1),

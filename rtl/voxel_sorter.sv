@@ -65,7 +65,7 @@ module voxel_sorter (
   logic [31:0]           read_data;
   logic                  read_error;
 
-  // staging parameters
+  // staging registers as the broadcast reads them
   logic [2:0]            camera_count;
   logic [7:0]            broadcast_index;
   logic [31:0]           broadcast_value;
@@ -173,9 +173,9 @@ module voxel_sorter (
   logic [107:0]          write_odd;
   logic                  data_valid;
 
-  // the block decodes a 4 KB window, no register is wider than 24 bits and
-  // the AHB hints are ignored; the top's own scan inputs reach their chains
-  // when the chains are stitched
+  // The block decodes a 4 KB window, no register is wider than 24 bits and
+  // the AHB hints are ignored. The top's own scan inputs reach their chains
+  // when the chains are stitched.
   // verilator lint_off UNUSEDSIGNAL
   logic [19:0]           unused_address;
   logic [7:0]            unused_data;
