@@ -1,0 +1,48 @@
+# partition views
+set partition_master sort_partition
+set partition_views $repo/build/sort_partition
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
+set partition_lef $partition_views/$partition_master.lef
+set partition_liberty $partition_views/${partition_master}_$corner.lib
+
+# floorplan
+set die_aspect 1.5
+set edge_margin 8.0
+set partition_channel 12.0
+set partition_halo 1.08
+set tap_distance 25
+
+set sram_master fakeram_256x128
+set sram_pair_channel 20.0
+set sram_back_gap 4.32
+set sram_head_gap 36.0
+set sram_strip_gap 2.16
+set sram_north_band 8.0
+set sram_halo 1.08
+
+# pins
+set pin_spacing_tracks 2
+set pin_corner_gap 2.0
+
+# power grid
+set rail_width 0.018
+set strap_width 0.544
+set strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 25.0
+set bump_pitch 50.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
+set scan_chain_limit 1000
+set scan_excluded_cells {}
+set scan_no_chain_end {*metastable*}
+
+# placement
+set place_density 0.60
