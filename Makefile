@@ -1,0 +1,137 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+REPO := $(CURDIR)
+THREADS := 4
+BUILD := $(REPO)/build
+export FLOW_HOME
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION := sort_partition
+TOP := voxel_sorter
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
+LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
+
+.PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
+  place-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan \
+  synth-top floorplan-top pdn-top scan-top gpl-top place-top clean-partition FORCE
+all: place-partition abstract-partition
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so stages follow
+# content and not dates.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stages of one level: synthesis, then the router's stage scripts, each restarting
+# from the database that the stage before it saved
+define level_rules
+$(1)_BUILD := $(BUILD)/$(1)
+$(1)_SDC ?= constraints/$(1)_func.sdc
+$(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$(REPO)/$$($(1)_SDC)
+$(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/settings.tcl) $$($(1)_BLOCK_VIEWS)
+
+$$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
+	$$(call stamp,$$($(1)_SDC))
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
+	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$(REPO)/$$($(1)_SDC),$$($(1)_BLOCK_LIBS))
+
+$$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v flow/$(1)/floorplan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/2_floorplan.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/2_floorplan.log,flow/$(1)/floorplan.tcl)
+
+$$($(1)_BUILD)/3_pdn.stamp: $$($(1)_BUILD)/2_floorplan.odb flow/$(1)/pdn.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/3_pdn.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/3_pdn.log,flow/$(1)/pdn.tcl)
+
+$$($(1)_BUILD)/4_scan.stamp: $$($(1)_BUILD)/3_pdn.odb flow/$(1)/scan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/4_scan.odb: $$($(1)_BUILD)/4_scan.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/4_scan.log,flow/$(1)/scan.tcl)
+
+$$($(1)_BUILD)/5_gpl.stamp: $$($(1)_BUILD)/4_scan.odb flow/$(1)/gpl.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/5_gpl.odb: $$($(1)_BUILD)/5_gpl.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/5_gpl.log,flow/$(1)/gpl.tcl)
+
+$$($(1)_BUILD)/6_place.stamp: $$($(1)_BUILD)/5_gpl.odb flow/$(1)/place.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/6_place.odb: $$($(1)_BUILD)/6_place.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_place.log,flow/$(1)/place.tcl)
+endef
+
+# the top reads the placed partition through its abstract views
+$(TOP)_BLOCK_VIEWS = $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib \
+  $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
+$(TOP)_BLOCK_LIBS = $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
+
+$(eval $(call level_rules,$(PARTITION)))
+$(eval $(call level_rules,$(TOP)))
+
+P := $($(PARTITION)_BUILD)
+
+synth-partition: $(P)/1_synth.v
+floorplan-partition: $(P)/2_floorplan.odb
+pdn-partition: $(P)/3_pdn.odb
+scan-partition: $(P)/4_scan.odb
+gpl-partition: $(P)/5_gpl.odb
+place-partition: $(P)/6_place.odb $(P)/place.png
+
+synth-top: $($(TOP)_BUILD)/1_synth.v
+floorplan-top: $($(TOP)_BUILD)/2_floorplan.odb
+pdn-top: $($(TOP)_BUILD)/3_pdn.odb
+scan-top: $($(TOP)_BUILD)/4_scan.odb
+gpl-top: $($(TOP)_BUILD)/5_gpl.odb
+place-top: $($(TOP)_BUILD)/6_place.odb
+
+# picture of the placed partition
+$(P)/place.png: $(P)/6_place.odb flow/common/picture.tcl
+	DEF=$(P)/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(P)/logs/picture.log 2>&1
+
+# abstract views for the top, a session for each corner
+ABSTRACT_CORNERS := slow fast
+$(P)/abstract.stamp: $(P)/6_place.odb flow/common/abstract.tcl $($(PARTITION)_INPUTS) FORCE
+	$(stamp)
+$(P)/$(PARTITION).lef: $(P)/abstract.stamp
+	$($(PARTITION)_ENV) CORNER=slow VIEWS=lef $(call route,$(P)/logs/abstract_lef.log,flow/common/abstract.tcl)
+$(P)/$(PARTITION)_%.lib: $(P)/abstract.stamp
+	$($(PARTITION)_ENV) CORNER=$* VIEWS=liberty $(call route,$(P)/logs/abstract_$*.log,flow/common/abstract.tcl)
+abstract-partition: $(P)/$(PARTITION).lef $(foreach corner,$(ABSTRACT_CORNERS),$(P)/$(PARTITION)_$(corner).lib)
+
+# floorplan and scan targets of the placed partition
+check-floorplan-partition: $(P)/6_place.odb
+	$($(PARTITION)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$(P)/6_place.def) $(call route_shown,$(P)/logs/check_floorplan.log,flow/check_floorplan.tcl)
+
+test-check-floorplan: $(P)/6_place.odb
+	tests/check_floorplan/run.sh
+
+# equivalence of the placed, stitched netlist with the RTL
+# The checker refuses paths through links, so it runs in the resolved folder.
+EQUIVALENCE_DIR := $(realpath $(BUILD))/$(PARTITION)/equivalence
+eqcheck-partition: $(P)/6_place.odb
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$($(PARTITION)_ENV) NETLIST=$(EQUIVALENCE_DIR)/inputs/netlist.v REMOVE_PORTS=scan_out \
+	  $(call route,$(P)/logs/equivalence_netlist.log,flow/common/write_netlist.tcl)
+	cp -r $(P)/synth_stages $(EQUIVALENCE_DIR)/inputs/synth_stages
+	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$(EQUIVALENCE_DIR)/inputs/reference.v,$(RTL))
+	$(call equivalence_job,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$(EQUIVALENCE_DIR)/job.yaml)
+	$(call equivalence,$(EQUIVALENCE_DIR))
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	$(call lint_cells,$(BUILD)/lint/cells.v)
+	$(call lint,$(BUILD)/lint/cells.v,$(PARTITION) $(TOP),$(RTL))
+
+clean-partition:
+	rm -rf $(P)

@@ -1,0 +1,27 @@
+source [file dirname [info script]]/setup.tcl
+
+# the views take no driving cell, which a timing model would count into every arc
+set source $::env(SDC)
+set channel [open $source]
+set text [read $channel]
+close $channel
+set lines {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    lappend lines [string map [list {[file dirname [info script]]} [file dirname $source]] $line]
+  }
+}
+set ::env(SDC) $build/abstract.sdc
+set channel [open $::env(SDC) w]
+puts $channel [join $lines \n]
+close $channel
+set ::env(SIGNOFF_ROLE) $corner
+
+load_stage 6_place
+estimate_parasitics -placement
+
+if {$::env(VIEWS) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+} else {
+  write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+}

@@ -1,0 +1,102 @@
+set repo [file normalize [file dirname [info script]]/../..]
+source $repo/flow/common/platform.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+set settings $repo/flow/$level/settings.tcl
+if {[file exists $settings]} {
+  source $settings
+}
+
+# libraries
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+foreach lib $macro_libraries {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+
+# constraints and wire values
+proc read_constraints {} {
+  strict_queries {
+    read_sdc $::env(SDC)
+  }
+  source $::rc_script
+}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  set ::db [ord::get_db]
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+proc report_to {name body} {
+  file mkdir $::build/reports
+  sta::redirect_file_begin $::build/reports/$name.rpt
+  set status [catch {uplevel 1 $body} message options]
+  sta::redirect_file_end
+  return -options $options $message
+}
+
+# a constraint query that finds nothing stops the stage
+proc strict_queries {body} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [format {
+      set options {}
+      set patterns {}
+      while {[llength $args] > 0} {
+        set args [lassign $args word]
+        if {$word in {-filter -of_objects}} {
+          set args [lassign $args value]
+          lappend options $word $value
+        } elseif {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
+      if {"-quiet" ni $options} {
+        foreach pattern $patterns {
+          if {[llength [::loose_%1$s {*}$options $pattern]] == 0} {
+            error "%1$s $pattern matches nothing"
+          }
+        }
+      }
+      return [::loose_%1$s {*}$options $patterns]
+    } $query]
+  }
+  set status [catch {uplevel 1 $body} message options]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  return -options $options $message
+}
+
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    error "the constraints leave endpoints untimed"
+  }
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

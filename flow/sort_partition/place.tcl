@@ -1,0 +1,25 @@
+source [file dirname [info script]]/../common/setup.tcl
+source $repo/flow/common/reports.tcl
+
+load_stage 5_gpl
+set_layers
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+global_connect
+
+set congestion $build/reports/6_place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -placement
+report_stage 6_place
+report_to 6_place_routes {
+  report_congestion $congestion
+}
+save_stage 6_place

@@ -1,0 +1,39 @@
+# floorplan
+set core_utilization 0.52
+set core_aspect 0.40
+set placement_growth 0.32
+set tap_distance 25
+set core_margin_x 0.864
+set core_margin_y 1.08
+
+set sram_master fakeram_256x64
+set sram_channel 15.12
+set sram_halo 1.08
+
+# pins
+set pin_corner_gap 1.0
+set pin_spacing_tracks 2
+set north_pin_groups {clk egress_* ingress_* scatter_*}
+set east_pin_groups {table_* cfg_* pixel_* status_* reset test_mode scan_enable scan_in* scan_out*}
+
+# power grid
+set rail_width 0.018
+set strap_layers {M5 M6}
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chain_count 8
+set scan_chain_limit 1000
+set scan_excluded_cells {}
+set scan_no_chain_end {*u_sync*first*}
+
+# placement
+set place_density 0.65
+
+# targets held by check_floorplan
+set utilization_tolerance 0.02
+set pin_corner_share 0.6
