@@ -1,0 +1,30 @@
+source $::env(REPO)/flow/common/platform.tcl
+
+set top $::env(TOP)
+set out $::env(BUILD)
+set reports $out/reports
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+read_liberty -dont_use $dont_use_cells {*}[corner_libraries slow]
+read_liberty {*}$macro_libraries
+read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
+
+read_rtl -top $top {*}$::env(RTL_FILES)
+
+# registers as written, so that sign-off's register pairing holds
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out/synth_stages
+
+report_results > $reports/synth_results.rpt
+report_cell_usage > $reports/synth_cells.rpt
+report_design_area > $reports/synth_area.rpt
+report_checks -path_count 5 -fields {fanout cap slew} > $reports/synth_paths.rpt
+report_wns > $reports/synth_wns.rpt
+write_netlist $out/1_synth.v

@@ -1,0 +1,22 @@
+# synthesis
+synthesize = REPO=$(REPO) BUILD=$(1) TOP=$(2) RTL_FILES="$(3)" SDC=$(4) THREADS=$(THREADS) \
+  BLOCK_LIBS="$(5)" gatesyn --run-record $(1)/1_synth.record.json tools/synthesize.tcl > $(1)/logs/1_synth.log 2>&1
+
+# one stage of the router, from a stage script
+route = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
+
+# lint
+lint_cells = printf '%s\n' \
+  'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' \
+  'module DFFASRHQNx1_ASAP7_75t_R (input CLK, input D, input RESETN, input SETN, output QN); endmodule' \
+  'module fakeram_256x64 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [63:0] wd_in, output [63:0] rd_out); endmodule' \
+  'module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out); endmodule' > $(1)
+lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(2),--top $(top)) $(3)
+
+# equivalence: reference from the RTL, job from the template
+reference = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
+equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(2)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_job.yaml > $(3)
+equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+
+# the same, with the output on the console, for checks
+route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | grep -v -E '^(read |\[INFO )'
