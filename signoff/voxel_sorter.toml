@@ -47,8 +47,14 @@ reason = "capture registers held steady from before the request until after the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_reset_synchronizer.reset_register", "hresetn"]
-reason = "register handshake request and acknowledge, and each domain's reset state, through bit_synchronizer"
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_reset_synchronizer.reset_register"]
+reason = "register handshake request and acknowledge, and the core's reset state, each through a bit_synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_register_file.u_ahb_reset_synchronizer.metastable"]
+reason = "the AHB reset state enters the core through a bit_synchronizer; hresetn is otherwise synchronous to hclk"
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
