@@ -42,7 +42,7 @@ $(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flo
 $$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SDC))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
-	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$(REPO)/$$($(1)_SDC),$$($(1)_BLOCK_LIBS))
+	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$(REPO)/$$($(1)_SDC),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
 
 $$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v flow/$(1)/floorplan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
@@ -74,6 +74,7 @@ endef
 $(TOP)_BLOCK_VIEWS = $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib \
   $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
 $(TOP)_BLOCK_LIBS = $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
+$(TOP)_BLOCKS = $(PARTITION)
 
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))
