@@ -9,8 +9,14 @@ set_thread_count $::env(THREADS)
 
 read_liberty -dont_use $dont_use_cells {*}[corner_libraries slow]
 read_liberty {*}$macro_libraries
+if {$::env(BLOCK_LIBS) ne ""} {
+  read_liberty {*}$::env(BLOCK_LIBS)
+}
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 
+foreach block $::env(BLOCKS) {
+  read_rtl -blackbox $block
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
 
 # registers as written, so that sign-off's register pairing holds

@@ -1,6 +1,6 @@
 # synthesis
 synthesize = REPO=$(REPO) BUILD=$(1) TOP=$(2) RTL_FILES="$(3)" SDC=$(4) THREADS=$(THREADS) \
-  BLOCK_LIBS="$(5)" gatesyn --run-record $(1)/1_synth.record.json tools/synthesize.tcl > $(1)/logs/1_synth.log 2>&1
+  BLOCK_LIBS="$(5)" BLOCKS="$(6)" gatesyn --run-record $(1)/1_synth.record.json tools/synthesize.tcl > $(1)/logs/1_synth.log 2>&1
 
 # one stage of the router, from a stage script
 route = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
