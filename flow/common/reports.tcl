@@ -27,10 +27,13 @@ proc report_stage {name} {
   }
 }
 
-# places that the global route leaves over capacity, from its congestion report
+# places that the global route leaves over capacity; it writes no report where there are none
 proc report_congestion {file} {
-  set channel [open $file]
-  set places [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+  set places 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    set places [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
   puts "global route: $places places over capacity"
 }

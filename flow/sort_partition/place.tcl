@@ -16,6 +16,7 @@ check_placement
 global_connect
 
 set congestion $build/reports/6_place_congestion.rpt
+file delete $congestion
 global_route -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -placement
 report_stage 6_place

@@ -29,7 +29,7 @@ set clock_layers M4-M6
 set scan_chain_count 8
 set scan_chain_limit 1000
 set scan_excluded_cells {}
-set scan_no_chain_end {*u_sync*first*}
+set scan_no_chain_end {*metastable*}
 
 # placement
 set place_density 0.65
