@@ -41,6 +41,9 @@ module prefix_unit (
   logic [53:0] offsets;
   logic [3:0]  drain;
 
+  logic [3:0]      operation_valid;
+  logic [3:0][1:0] operation_bank;
+
   // reads in cell order, word w to partition w mod 4 in cycle w
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,17 +158,28 @@ module prefix_unit (
     end
   end
 
-  for (genvar partition = 0; partition < 4; partition++) begin : g_partition
-    logic operation_valid;
-    logic [1:0] operation_bank;
+  // slot rule at each partition's table port
+  function automatic logic banks_apart(input logic [3:0] valid, input logic [3:0][1:0] bank, input logic [3:0] previous_valid, input logic [3:0][1:0] previous_bank);
+    logic apart;
+    apart = 1'b1;
+    for (int partition = 0; partition < 4; partition++) begin
+      if (valid[partition] && previous_valid[partition] && bank[partition] == previous_bank[partition]) begin
+        apart = 1'b0;
+      end
+    end
+    return apart;
+  endfunction
 
-    assign operation_valid = read_valid[partition] || write_valid[partition];
-    assign operation_bank = read_valid[partition] ? read_bank : write_bank;
-
-    write_in_free_slot: assert property (@(posedge clk) disable iff (reset) !(read_valid[partition] && write_valid[partition]));
-    bank_spacing: assert property (@(posedge clk) disable iff (reset) operation_valid && $past(operation_valid) |-> operation_bank != $past(operation_bank));
-    return_order: assert property (@(posedge clk) disable iff (reset) summing && return_valid[partition] |-> return_word[1:0] == 2'(partition));
+  always_comb begin
+    for (int partition = 0; partition < 4; partition++) begin
+      operation_valid[partition] = read_valid[partition] || write_valid[partition];
+      operation_bank[partition] = read_valid[partition] ? read_bank : write_bank;
+    end
   end
+
+  write_in_free_slot: assert property (@(posedge clk) disable iff (reset) (read_valid & write_valid) == 4'd0);
+  bank_spacing: assert property (@(posedge clk) disable iff (reset) banks_apart(operation_valid, operation_bank, $past(operation_valid), $past(operation_bank)));
+  return_order: assert property (@(posedge clk) disable iff (reset) summing && returned |-> return_valid == 4'(1 << return_word[1:0]));
 
   // done once the last start offset has reached its bank
   always_ff @(posedge clk) begin
