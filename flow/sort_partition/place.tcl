@@ -23,4 +23,16 @@ report_stage 6_place
 report_to 6_place_routes {
   report_congestion $congestion
 }
+
+# static drop, with the grid fed from above along its M6 straps
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+  }
+}
+report_to 6_place_drop {
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -source_type STRAPS
+  }
+}
 save_stage 6_place

@@ -20,6 +20,7 @@ set east_pin_groups {table_* cfg_* pixel_* status_* reset test_mode scan_enable 
 set rail_width 0.018
 set strap_layers {M5 M6}
 set supply_pin_layer M6
+set sram_power 0.003
 
 # routing
 set signal_layers M2-M6
