@@ -65,9 +65,12 @@ same numbering. In the ``func`` mode ``scan_enable`` and ``test_mode`` are low.
 Registers
 ---------
 
-Only word accesses (``ahb_hsize`` 2) to the addresses below are accepted.
-Any other size, an address not listed, or a write to a read-only register
-ends with an ERROR response of two cycles and changes nothing. Local
+The block decodes ``ahb_haddr`` bits 11:0, so it occupies a 4 KB window
+that the fabric selects with ``ahb_hsel``, and higher address bits are not
+compared. Only word accesses (``ahb_hsize`` 2) to the offsets below are
+accepted. Any other size, an offset not listed, or a write to a read-only
+register ends with an ERROR response of two cycles and changes nothing.
+Write data bits 31:24 are ignored, since no register is wider than 24 bits. Local
 registers answer with no wait state. Register file accesses wait for the
 clock-domain handshake, take more wait states during the load phase, and end
 with ERROR while the core is in reset. Unused bits read as zero.
@@ -77,8 +80,9 @@ offset       name                kind reset     function
 ============ =================== ==== ========= =================================================
 0x000        ID                  RO   0x00010000 local, block version
 0x004        LOCAL_STATUS        RO   0x1       local, bit 0: the core is in reset
-0x010        CAMERA_COUNT        RW   6         bits 2:0, 1 to 6; a write of another value ends
-                                                with ERROR and keeps the old value
+0x010        CAMERA_COUNT        RW   6         bits 2:0, 1 to 6; a write whose bits 23:0 hold
+                                                another value ends with ERROR and keeps the
+                                                old value
 0x014        CELL_SHIFT          RW   7         bits 3:0
 0x018        X_MIN               RW   0         bits 23:0, signed, 2^-8 m
 0x01C        Y_MIN               RW   0         bits 23:0, signed

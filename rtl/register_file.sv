@@ -91,7 +91,7 @@ module register_file (
     end
   end
 
-  assign count_error = request_write && (request_index == CAMERA_COUNT) && (request_data[2:0] == 3'd0 || request_data[2:0] == 3'd7);
+  assign count_error = request_write && (request_index == CAMERA_COUNT) && (request_data == 24'd0 || request_data > 24'd6);
   assign write_access = access && request_write && !count_error;
   assign ignored_starts_clear = write_access && (request_index == IGNORED_STARTS);
 
