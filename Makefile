@@ -119,15 +119,14 @@ test-check-floorplan: $(P)/6_place.odb
 
 # equivalence of the placed, stitched netlist with the RTL
 # The checker refuses paths through links, so it runs in the resolved folder.
-EQUIVALENCE_DIR := $(realpath $(BUILD))/$(PARTITION)/equivalence
 eqcheck-partition: $(P)/6_place.odb
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
-	$($(PARTITION)_ENV) NETLIST=$(EQUIVALENCE_DIR)/inputs/netlist.v REMOVE_PORTS=scan_out \
-	  $(call route,$(P)/logs/equivalence_netlist.log,flow/common/write_netlist.tcl)
-	cp -r $(P)/synth_stages $(EQUIVALENCE_DIR)/inputs/synth_stages
-	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$(EQUIVALENCE_DIR)/inputs/reference.v,$(RTL))
-	$(call equivalence_job,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$(EQUIVALENCE_DIR)/job.yaml)
-	$(call equivalence,$(EQUIVALENCE_DIR))
+	folder=$$(realpath $(P))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
+	$($(PARTITION)_ENV) NETLIST=$$folder/inputs/netlist.v REMOVE_PORTS=scan_out \
+	  $(call route,$(P)/logs/equivalence_netlist.log,flow/common/write_netlist.tcl) && \
+	cp -r $(P)/synth_stages "$$folder/inputs/synth_stages" && \
+	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL)) && \
+	$(call equivalence_job,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder/job.yaml) && \
+	$(call equivalence,$$folder)
 
 lint:
 	@mkdir -p $(BUILD)/lint
