@@ -18,7 +18,7 @@ SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
-  place-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan \
+  place-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top place-top clean-partition FORCE
 all: place-partition abstract-partition
 
@@ -36,13 +36,15 @@ endef
 define level_rules
 $(1)_BUILD := $(BUILD)/$(1)
 $(1)_SDC ?= constraints/$(1)_func.sdc
-$(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$(REPO)/$$($(1)_SDC)
-$(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/settings.tcl) $$($(1)_BLOCK_VIEWS)
+$(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$$(abspath $$($(1)_SDC)) \
+  $$(if $$(FLOW_SETTINGS),FLOW_SETTINGS=$$(abspath $$(FLOW_SETTINGS)))
+$(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/settings.tcl) $$(FLOW_SETTINGS) \
+  $$($(1)_BLOCK_VIEWS)
 
 $$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SDC))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
-	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$(REPO)/$$($(1)_SDC),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
+	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$$(abspath $$($(1)_SDC)),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
 
 $$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v flow/$(1)/floorplan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
@@ -116,6 +118,10 @@ check-floorplan-partition: $(P)/6_place.odb
 
 test-check-floorplan: $(P)/6_place.odb
 	tests/check_floorplan/run.sh
+
+# the stages stop on constraints that match nothing or leave ends untimed, and on SRAMs that overlap
+test-flow-checks:
+	tests/flow_checks/run.sh
 
 # equivalence of the placed, stitched netlist with the RTL
 # The checker refuses paths through links, so it runs in the resolved folder.

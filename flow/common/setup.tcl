@@ -11,6 +11,9 @@ set settings $repo/flow/$level/settings.tcl
 if {[file exists $settings]} {
   source $settings
 }
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 
 # libraries
 read_lef $tech_lef

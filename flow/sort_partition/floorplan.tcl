@@ -71,7 +71,18 @@ set x3 [expr {$core_margin_x + floor(($width - $sram_width) / 0.054) * 0.054}]
 set x2 [expr {$x3 - $sram_channel - $sram_width}]
 set x1 [expr {$x2 - 2 * $sram_halo - $sram_width}]
 set x0 [expr {$x1 - $sram_channel - $sram_width}]
-foreach name $srams x [list $x0 $x1 $x2 $x3] orientation {MY R0 MY R0} {
+set positions [list $x0 $x1 $x2 $x3]
+foreach name $srams x $positions {
+  if {$x < $core_margin_x} {
+    error "$name is planned west of the core"
+  }
+  foreach other $srams other_x $positions {
+    if {$other ne $name && $x < $other_x + $sram_width && $other_x < $x + $sram_width} {
+      error "$name is planned over $other"
+    }
+  }
+}
+foreach name $srams x $positions orientation {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $core_margin_y] -orientation $orientation -exact
 }
 

@@ -3,6 +3,7 @@ source $repo/flow/common/reports.tcl
 
 load_stage 5_gpl
 set_layers
+check_constraints
 
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
