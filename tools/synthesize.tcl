@@ -24,7 +24,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SDC)
+read_sdc -read_dir /opt/signoff -read_dir $::env(REPO)/constraints $::env(SDC)
 
 synthesize -stages $out/synth_stages
 
