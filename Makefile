@@ -19,7 +19,7 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
   place-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
-  synth-top floorplan-top pdn-top scan-top gpl-top place-top clean-partition FORCE
+  synth-top floorplan-top pdn-top scan-top gpl-top place-top check-floorplan-top clean-partition FORCE
 all: place-partition abstract-partition
 
 # content stamps
@@ -115,6 +115,9 @@ abstract-partition: $(P)/$(PARTITION).lef $(foreach corner,$(ABSTRACT_CORNERS),$
 # floorplan and scan targets of the placed partition
 check-floorplan-partition: $(P)/6_place.odb
 	$($(PARTITION)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$(P)/6_place.def) $(call route_shown,$(P)/logs/check_floorplan.log,flow/check_floorplan.tcl)
+
+check-floorplan-top: $($(TOP)_BUILD)/6_place.odb
+	$($(TOP)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$($(TOP)_BUILD)/6_place.def) $(call route_shown,$($(TOP)_BUILD)/logs/check_floorplan.log,flow/check_floorplan_top.tcl)
 
 test-check-floorplan: $(P)/6_place.odb
 	tests/check_floorplan/run.sh
