@@ -14,7 +14,7 @@ lint_cells = printf '%s\n' \
 lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(2),--top $(top)) $(3)
 
 # equivalence: reference from the RTL, job from the template
-reference = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
+reference = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
 equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(2)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_job.yaml > $(3)
 equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
 
