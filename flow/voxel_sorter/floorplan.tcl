@@ -60,10 +60,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
 # partitions in a 2x2 array, their crossbar, table and clock corner at the crossing
+# place_macro puts pins on track, moving a partition by up to half a track, so
+# the channels are planned one track narrower to stay within the limit.
 set west [snap_down [expr {($width - $array_width) / 2}] 0.054]
-set east [expr {$west + $partition_width + $partition_channel}]
+set east [expr {$west + $partition_width + $partition_channel - 0.048}]
 set south $edge_margin
-set north [expr {$south + $partition_height + $partition_channel}]
+set north [expr {$south + $partition_height + $partition_channel - 0.064}]
 foreach name $partitions x [list $west $east $west $east] y [list $south $south $north $north] \
     orientation {R0 MY MX R180} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -75,7 +77,8 @@ foreach name $partitions x [list $west $east $west $east] y [list $south $south 
 # the table and configuration buses enter the strip.
 set head [expr {$west + $partition_width + $partition_channel / 2}]
 set pair_width [expr {2 * $sram_width + $sram_pair_channel}]
-set sram_y [expr {$north + $partition_height + $sram_strip_gap}]
+set strip_bottom [expr {$north + $partition_height}]
+set sram_y [expr {$strip_bottom + $sram_strip_gap}]
 set pair_x [list \
   [expr {$head - $sram_head_gap / 2 - 2 * $pair_width - $sram_back_gap}] \
   [expr {$head - $sram_head_gap / 2 - $pair_width}] \
@@ -89,6 +92,14 @@ foreach {even odd} $srams x $pair_x {
 
 # macro legality
 set core [$block getCoreArea]
+set south_west [[$block findInst [lindex $partitions 0]] getBBox]
+set north_east [[$block findInst [lindex $partitions 3]] getBBox]
+set vertical [expr {([$north_east xMin] - [$south_west xMax]) / double($dbu)}]
+set horizontal [expr {([$north_east yMin] - [$south_west yMax]) / double($dbu)}]
+puts [format "channels %.3f um and %.3f um" $vertical $horizontal]
+if {$vertical > $partition_channel || $horizontal > $partition_channel} {
+  error "a channel is wider than $partition_channel um"
+}
 set macros [concat $partitions $srams]
 foreach name $macros {
   set box [[$block findInst $name] getBBox]
@@ -132,7 +143,6 @@ place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boun
 
 # The partitions' scan, reset and test pins sit at the crossing, so their top
 # ports are on the south edge under the vertical channel.
-set strip_bottom [expr {$north + $partition_height}]
 set array_middle [expr {$south + $partition_height + $partition_channel / 2}]
 set_io_pin_constraint -pin_names [concat [ports_matching {rst_n scan_enable test_mode}] [scan_ports 0 31]] \
   -region bottom:[expr {$head - 30}]-[expr {$head + 30}]

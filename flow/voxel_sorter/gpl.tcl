@@ -4,8 +4,6 @@ read_liberty $partition_liberty
 load_stage 4_scan
 set_layers
 
-global_placement -density $place_density
-
 # clock port behind a flop, through buffers and clock gates
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -72,6 +70,8 @@ proc free_output {port} {
     set net $next
   }
 }
+
+global_placement -density $place_density
 
 # flops by clock
 set domains {}

@@ -41,7 +41,7 @@ set clock_layers M4-M7
 # scan
 set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
 set scan_chain_limit 1000
-set scan_excluded_cells {}
+set scan_excluded_cells {u_reset_synchronizer.u_first u_reset_synchronizer.u_second}
 set scan_no_chain_end {*metastable*}
 
 # placement
