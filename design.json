@@ -31,6 +31,7 @@
     "rtl/scatter_pipeline.sv",
     "rtl/scatter_stage.sv",
     "rtl/sort_partition.sv",
+    "rtl/staging_register.sv",
     "rtl/sync_fifo.sv",
     "rtl/table_port.sv",
     "rtl/voxel_sorter.sv"
@@ -63,6 +64,9 @@
   "bench": {
     "top": "voxel_sorter_tb",
     "files": [
+      "tb/ahb_master.sv",
+      "tb/interval_reader.sv",
+      "tb/scatter_sink.sv",
       "tb/voxel_sorter_tb.sv"
     ],
     "inc": [],

@@ -50,7 +50,11 @@
       "rtl/register_file.sv",
       "rtl/reset_synchronizer.sv",
       "rtl/scatter_pipeline.sv",
+      "rtl/staging_register.sv",
       "rtl/voxel_sorter.sv",
+      "tb/ahb_master.sv",
+      "tb/interval_reader.sv",
+      "tb/scatter_sink.sv",
       "tb/voxel_sorter_tb.sv"
     ],
     "inc": [],
