@@ -27,8 +27,8 @@ all: place-partition abstract-partition
 # content and not dates.
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # stages of one level: synthesis, then the router's stage scripts, each restarting
@@ -128,9 +128,10 @@ test-flow-checks:
 
 # equivalence of the placed, stitched netlist with the RTL
 # The checker refuses paths through links, so it runs in the resolved folder.
-eqcheck-partition: $(P)/6_place.odb
+EQUIVALENCE_STAGE ?= 6_place
+eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	folder=$$(realpath $(P))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
-	$($(PARTITION)_ENV) NETLIST=$$folder/inputs/netlist.v REMOVE_PORTS=scan_out \
+	$($(PARTITION)_ENV) STAGE=$(EQUIVALENCE_STAGE) NETLIST=$$folder/inputs/netlist.v REMOVE_PORTS=scan_out \
 	  $(call route,$(P)/logs/equivalence_netlist.log,flow/common/write_netlist.tcl) && \
 	cp -r $(P)/synth_stages "$$folder/inputs/synth_stages" && \
 	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL)) && \

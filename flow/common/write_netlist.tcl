@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage 6_place
+load_stage $::env(STAGE)
 
 # ports that the reference leaves out
 foreach pattern [split $::env(REMOVE_PORTS)] {
