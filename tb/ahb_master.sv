@@ -103,7 +103,7 @@ module ahb_master (
     result.status = status[1:0];
     result.waits = waits[15:0];
     result.rdata = rdata;
-    result.finish_ps = 64'($realtime * 1000.0);
+    result.finish_ps = $rtoi($realtime * 1000.0);
     result_queue.push_back(result);
   endfunction
 

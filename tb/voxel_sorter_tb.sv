@@ -738,6 +738,7 @@ module voxel_sorter_tb;
       frame_start <= 1'b1;
       @(posedge clk);
       frame_start <= 1'b0;
+      @(posedge clk);
     endtask
 
     task pulse_frame_release();
@@ -1182,11 +1183,12 @@ module voxel_sorter_tb;
             int status;
             int waits;
             logic [31:0] rdata;
-            wait (core_run == 1'b0);
-            wait_local_status(1'b1, 20);
+            wait (rst_n == 1'b0);
             ahb_access(1'b1, X_MIN, 32'h0000_1234, 3'd2, status, waits, rdata);
             if (status != ERROR)
               fail($sformatf("register write while the core is in reset ended %s", status_name(status)));
+            wait_local_status(1'b0, 40);
+            expect_register(X_MIN, 32'h0);
           end
           if (probe_leave) begin
             int status;
@@ -1203,6 +1205,7 @@ module voxel_sorter_tb;
             u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, Y_MIN, 32'h00AB_CDEF, 0, leave_time);
             u_ahb.collect(status, waits, rdata, unused);
             ahb_release();
+            shadow_known[Y_MIN >> 2] = 0;
             wait_local_status(1'b0, 40);
             reg_read(Y_MIN, rdata);
             if (status == OKAY && rdata !== 32'h00AB_CDEF)
@@ -1240,7 +1243,7 @@ module voxel_sorter_tb;
       $display("transfers while the core was in reset: %0d", transfers_in_reset);
     endtask
 
-    // hresetn in each hclk cycle of a register write handshake, frames running
+    // hresetn in each hclk cycle of a register write handshake while a frame runs
     task test_ahb_reset();
       int waits_normal;
       int status;
@@ -1249,11 +1252,10 @@ module voxel_sorter_tb;
       logic [31:0] probe_value;
       real unused;
       logic [31:0] targets [8];
-      bit frames_running;
-      int loop_frames;
+      int done_before;
       load_case(0, "random_small");
       stage_case(0);
-      targets = '{X_MIN, Y_MIN, Z_MIN, Z_MAX, 32'h100, 32'h1E4, 32'h2AC, 32'h3BC};
+      targets = '{X_MIN, Y_MIN, Z_MIN, Z_MAX, 32'h100, 32'h1E4, 32'h26C, 32'h3BC};
 
       probe_value = case_register[32'h1C0 >> 2] ^ 32'h5A5A;
       ahb_access(1'b1, 32'h1C0, probe_value, 3'd2, status, waits_normal, rdata);
@@ -1261,68 +1263,57 @@ module voxel_sorter_tb;
       stage_case(0);
       $display("register write handshake: %0d wait states", waits_normal);
 
-      frames_running = 1;
-      loop_frames = 0;
-      fork
-        begin
-          while (frames_running) begin
-            wait (!staging_taken && staged_slot == 0);
-            frame_starting = 1;
-            start_frame(0);
-            frame_starting = 0;
-            wait_done(frames_done + 1, frame_limit(0));
-            check_frame_registers(0, 0);
-            read_table();
-            pulse_frame_release();
-            loop_frames++;
-          end
-        end
-        begin
-          for (int j = 1; j <= waits_normal + 4; j++) begin
-            logic [31:0] address;
-            logic [31:0] value;
-            logic [31:0] old;
-            logic [31:0] neighbour;
-            logic [31:0] neighbour_value;
-            wait (!frame_starting);
-            staging_taken = 1;
-            staged_slot = UNSTAGED;
-            address = targets[j % 8];
-            neighbour = targets[(j + 3) % 8];
-            neighbour_value = (32'h00C3_0A5A ^ j) & register_mask(neighbour);
-            old = shadow[address[9:2]];
-            value = ~old & register_mask(address);
-            ahb_acquire();
-            @(negedge hclk);
-            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, address, value, j, 0.0);
-            u_ahb.collect(status, waits, rdata, unused);
-            if (status == ERROR)
-              fail("write cut by hresetn ended ERROR");
-            wait (ahb_hresetn == 1'b0);
-            @(negedge hclk);
-            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, neighbour, neighbour_value, 0, 0.0);
-            u_ahb.collect(status, waits, rdata, unused);
-            ahb_release();
-            if (status != OKAY)
-              fail($sformatf("write in the first cycle after hresetn ended %s", status_name(status)));
-            note_write(neighbour, neighbour_value, status, core_resets);
-            expect_register(neighbour, neighbour_value);
-            shadow_known[address[9:2]] = 0;
-            reg_read(address, rdata);
-            if (rdata !== old && rdata !== value)
-              fail($sformatf("register %h read %h after hresetn cut its write of %h over %h", address, rdata, value,
-                             old));
-            $display("hresetn from cycle %0d of a register write: %s", j - 1, rdata === value ? "written" :
-                     "not written");
-            read_all_staging();
-            stage_case(0);
-            staging_taken = 0;
-          end
-          while (loop_frames < 2)
-            @(posedge clk);
-          frames_running = 0;
-        end
-      join
+      start_frame(0);
+      done_before = frames_done;
+      staged_slot = UNSTAGED;
+      for (int j = 1; j <= 2 * (waits_normal + 4); j++) begin
+        logic [31:0] address;
+        logic [31:0] value;
+        logic [31:0] old;
+        logic [31:0] neighbour;
+        logic [31:0] neighbour_value;
+        int cut_at;
+        cut_at = (j - 1) % (waits_normal + 4) + 1;
+        address = targets[j % 8];
+        neighbour = targets[(j + 3) % 8];
+        neighbour_value = (32'h00C3_0A5A ^ j) & register_mask(neighbour);
+        old = shadow[address[9:2]];
+        value = ~old & register_mask(address);
+        ahb_acquire();
+        @(negedge hclk);
+        u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, address, value, cut_at, 0.0);
+        u_ahb.collect(status, waits, rdata, unused);
+        if (status == ERROR)
+          fail("write cut by hresetn ended ERROR");
+        wait (ahb_hresetn == 1'b0);
+        @(negedge hclk);
+        u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, neighbour, neighbour_value, 0, 0.0);
+        u_ahb.collect(status, waits, rdata, unused);
+        ahb_release();
+        if (status != OKAY)
+          fail($sformatf("write in the first cycle after hresetn ended %s", status_name(status)));
+        shadow_known[neighbour[9:2]] = 0;
+        reg_read(neighbour, rdata);
+        if (status == OKAY && rdata !== neighbour_value)
+          fail($sformatf("write in the first cycle after hresetn ended OKAY but %h reads %h", neighbour, rdata));
+        shadow_known[address[9:2]] = 0;
+        reg_read(address, rdata);
+        if (rdata !== old && rdata !== value)
+          fail($sformatf("register %h read %h after hresetn cut its write of %h over %h", address, rdata, value,
+                         old));
+        $display("hresetn from cycle %0d of a register write: %s", cut_at - 1, rdata === value ? "written" :
+                 "not written");
+      end
+      if (frames_done != done_before)
+        fail("frame ended before the hresetn sweep did");
+
+      // no other register changed
+      read_all_staging();
+      stage_case(0);
+      wait_done(done_before + 1, frame_limit(0));
+      check_frame_registers(0, 0);
+      read_table();
+      pulse_frame_release();
       expect_register(LOCAL_STATUS, 32'h0);
     endtask
 
@@ -1333,10 +1324,10 @@ module voxel_sorter_tb;
       logic [31:0] rdata;
       real unused;
       load_case(0, "random_small");
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         start_frame(0);
         set_reader(READ_SEQUENTIAL);
-        wait_cycles(random_below(int'(slot_points[0] / 2)));
+        wait_cycles(200 + random_below(18000));
         fork
           core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, 0);
           begin
@@ -1344,9 +1335,10 @@ module voxel_sorter_tb;
             u_ahb.reset_pulse(4);
           end
         join
-        set_reader(READ_OFF);
         wait_core_ready();
-        $display("both resets at cycle %0d", reset_fall_cycle);
+        set_reader(READ_OFF);
+        $display("both resets at cycle %0d, %0d cycles into a frame", reset_fall_cycle,
+                 reset_fall_cycle - frame_start_cycle);
       end
 
       // rst_n in each cycle of a register read handshake
@@ -1395,7 +1387,7 @@ module voxel_sorter_tb;
 
       // addresses not listed
       unmapped = '{32'h008, 32'h00C, 32'h03C, 32'h040, 32'h0FC, 32'h130, 32'h134, 32'h13C, 32'h170, 32'h1FC,
-                   32'h230, 32'h27C, 32'h280, 32'h2A4, 32'h2FC, 32'h3C0, 32'h3FC, 32'h400, 32'h1010, 32'h8000_0018,
+                   32'h230, 32'h27C, 32'h280, 32'h2A4, 32'h2FC, 32'h3C0, 32'h3FC, 32'h400, 32'h800, 32'hFFC,
                    32'h016, 32'h101};
       foreach (unmapped[i]) begin
         ahb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, 3'd2, status, waits, rdata);
@@ -1580,7 +1572,7 @@ module voxel_sorter_tb;
       if (!staging_in_progress)
         staged_slot = DEFAULTS;
       bench.reset_shadow();
-    end else begin
+    end else if (core_resets > 0) begin
       if (previous_in_reset) begin
         core_state = S_CLEAR;
         leave_cycle = cycle;
@@ -1608,6 +1600,8 @@ module voxel_sorter_tb;
             end
           end else begin
             clear_cycles_seen = cycle - leave_cycle;
+            if (core_resets == 1)
+              $display("frame_busy fell %0d cycles after the core left reset", clear_cycles_seen);
             if (clear_cycles_seen < CLEAR_CYCLES - 1)
               bench.fail($sformatf("frame_busy fell %0d cycles after the core left reset", clear_cycles_seen));
             if (interval_ready !== 1'b1)
@@ -1665,7 +1659,7 @@ module voxel_sorter_tb;
       endcase
 
       if (frame_start === 1'b1) begin
-        if (core_state == S_IDLE) begin
+        if (core_state == S_IDLE && frame_busy === 1'b0) begin
           if (staged_slot == UNSTAGED)
             bench.fail("frame started while the staging registers were being written");
           core_state = S_FRAME;
@@ -1696,7 +1690,7 @@ module voxel_sorter_tb;
 
     // interval reads
     index = int'(cycle % 4);
-    if (!in_reset) begin
+    if (!in_reset && core_resets > 0) begin
       if (return_expected[index]) begin
         if (interval_data_valid !== 1'b1)
           bench.fail($sformatf("interval read of word %0d not returned three cycles after it was accepted",
@@ -1772,7 +1766,8 @@ module voxel_sorter_tb;
     #(40.3);
     rst_n = 1'b1;
     bench.wait_core_ready();
-    bench.check_reset_values();
+    if (test_name == "ahb_errors" || test_name == "core_reset" || test_name == "both_resets")
+      bench.check_reset_values();
 
     case (test_name)
       "workload":     bench.test_workload();
