@@ -1,0 +1,44 @@
+ifndef CI_STEPS
+
+CI_DIR := $(BUILD)/constraints/ci
+CI_JOBS ?= 4
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# steps, in order; each one passes or fails on its own
+CI_STEPS := ci-function-partition ci-function-top place-partition eqcheck-partition \
+  check-floorplan-partition ci-early-partition ci-early-top
+
+.PHONY: test ci-function-partition ci-function-top ci-early-partition ci-early-top
+
+test:
+	@mkdir -p $(CI_DIR); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  echo "$$result $$step, $$(( $$(date +%s) - start )) s, log $(CI_DIR)/$$step.log"; \
+	  if [ $$result = FAIL ]; then tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" > $(CI_DIR)/summary.txt; \
+	cat $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# sign-off of the sources and the testbench at both levels
+ci-function-partition:
+	signoff run signoff/$(PARTITION).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).function
+
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
+
+# constraints before routing: the placed partition, and the top's netlist
+ci-early-partition: place-partition
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
+
+ci-early-top: abstract-partition synth-top
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
+
+endif
