@@ -28,8 +28,8 @@ set pin_corner_gap 2.0
 
 # power grid
 set rail_width 0.018
-set strap_width 0.544
-set strap_pitch 10.8
+set strap_width 0.288
+set strap_pitch 4.32
 set mesh_width 1.6
 set mesh_pitch 25.0
 set bump_pitch 50.0
