@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`default_nettype none
 
 module ahb_master (
   input  logic        hclk,
@@ -261,3 +262,5 @@ module ahb_master (
   endfunction
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`default_nettype none
 
 module interval_reader (
   input  logic        clk,
@@ -84,3 +85,5 @@ module interval_reader (
   end
 
 endmodule
+
+`default_nettype wire

@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`default_nettype none
 
 module scatter_sink #(
   parameter int CHANNEL = 0
@@ -84,3 +85,5 @@ module scatter_sink #(
   end
 
 endmodule
+
+`default_nettype wire

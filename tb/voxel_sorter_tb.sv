@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`default_nettype none
 
 module voxel_sorter_tb;
 
@@ -143,6 +144,11 @@ module voxel_sorter_tb;
     .scan_out            (scan_out)
   );
 
+  // core reset as the design sees it
+  logic sync_first = 1'b0;
+  logic sync_second = 1'b0;
+  logic core_run = 1'b1;
+
   // bench agents
   int   ahb_errors;
   int   sink_errors [4];
@@ -197,12 +203,7 @@ module voxel_sorter_tb;
     .sweep_accepted (reader_sweep_accepted)
   );
 
-  // core reset as the design sees it: two flops asserted at once and
-  // released on clk, then one more clk register
-  logic sync_first = 1'b0;
-  logic sync_second = 1'b0;
-  logic core_run = 1'b1;
-
+  // two flops asserted at once and released on clk, then one more clk register
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_first <= 1'b0;
@@ -1174,8 +1175,10 @@ module voxel_sorter_tb;
         int started;
         bit probe_reset;
         bit probe_leave;
+        bit probe_status;
         probe_reset = (k % 37 == 5);
         probe_leave = (k % 37 == 18);
+        probe_status = (k % 37 == 30);
         started = frames_started;
         fork
           core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, k);
@@ -1189,6 +1192,11 @@ module voxel_sorter_tb;
               fail($sformatf("register write while the core is in reset ended %s", status_name(status)));
             wait_local_status(1'b0, 40);
             expect_register(X_MIN, 32'h0);
+          end
+          if (probe_status) begin
+            wait (rst_n == 1'b0);
+            wait_local_status(1'b1, 12);
+            wait_local_status(1'b0, 40);
           end
           if (probe_leave) begin
             int status;
@@ -1790,3 +1798,5 @@ module voxel_sorter_tb;
   end
 
 endmodule
+
+`default_nettype wire
