@@ -59,9 +59,9 @@ initialize_floorplan -die_area "0 0 $width $height" \
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
-# partitions in a 2x2 array, their crossbar, table and clock corner at the crossing
-# place_macro puts pins on track, moving a partition by up to half a track, so
-# the channels are planned one track narrower to stay within the limit.
+# Partitions in a 2x2 array, each with its crossbar, table and clock corner at
+# the crossing. place_macro puts pins on track and may move a partition by half
+# a track, so the channels are planned one track narrower than the limit.
 set west [snap_down [expr {($width - $array_width) / 2}] 0.054]
 set east [expr {$west + $partition_width + $partition_channel - 0.048}]
 set south $edge_margin
