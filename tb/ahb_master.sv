@@ -242,8 +242,8 @@ module ahb_master (
     finish_ns = real'(result.finish_ps) / 1000.0;
   endtask
 
-  task automatic transfer(input logic write, input logic [31:0] address, input logic [31:0] wdata, input logic [2:0] size,
-                          output int status, output int waits, output logic [31:0] rdata);
+  task automatic transfer(input logic write, input logic [31:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata);
     real finish_ns;
     @(negedge hclk);
     issue(1'b1, NONSEQ, write, size, 3'd0, address, wdata, 0, 0.0);

@@ -379,7 +379,8 @@ module voxel_sorter_tb;
       points = int'(summary_memory[slot * 3 + 1]);
       kept = int'(summary_memory[slot * 3 + 2]);
       if (cameras < 1 || cameras > 6 || points != cameras * CAMERA_POINTS || kept > points)
-        fail($sformatf("case %s: summary %0d cameras, %0d points, %0d kept is not consistent", name, cameras, points, kept));
+        fail($sformatf("case %s: summary %0d cameras, %0d points, %0d kept is not consistent", name, cameras,
+                       points, kept));
       slot_cameras[slot] = cameras;
       slot_points[slot] = points;
       slot_kept[slot] = kept;
@@ -837,7 +838,8 @@ module voxel_sorter_tb;
       reg_read(PASS1_CYCLES, pass1);
       reg_read(PASS2_CYCLES, pass2);
       if (int'(pass1) < (points + 3) / 4 || int'(pass2) < (points + 3) / 4)
-        fail($sformatf("PASS1_CYCLES %0d or PASS2_CYCLES %0d below the peak rate for %0d points", pass1, pass2, points));
+        fail($sformatf("PASS1_CYCLES %0d or PASS2_CYCLES %0d below the peak rate for %0d points", pass1, pass2,
+                       points));
       if (longint'(pass1) + longint'(pass2) > span)
         fail($sformatf("PASS1_CYCLES %0d and PASS2_CYCLES %0d add up to more than the %0d cycles of the frame", pass1,
                        pass2, span));
@@ -1550,8 +1552,8 @@ module voxel_sorter_tb;
     if (in_reset) begin
       if (scatter_valid !== 4'b0 || interval_ready !== 1'b0 || interval_data_valid !== 1'b0
           || frame_done !== 1'b0 || frame_busy !== 1'b1)
-        bench.fail($sformatf("port not held while the core is in reset: valid %b ready %b data_valid %b done %b busy %b",
-                       scatter_valid, interval_ready, interval_data_valid, frame_done, frame_busy));
+        bench.fail($sformatf("port not held in reset: valid %b ready %b data_valid %b done %b busy %b",
+                             scatter_valid, interval_ready, interval_data_valid, frame_done, frame_busy));
       if (armed && previous_in_reset && frame_parity !== 1'b0)
         bench.fail("frame_parity not cleared by reset");
       for (int n = 0; n < 4; n++)
@@ -1591,7 +1593,7 @@ module voxel_sorter_tb;
       if (armed && $isunknown({frame_busy, frame_done, frame_parity, scatter_valid, interval_ready,
                                interval_data_valid}))
         bench.fail($sformatf("control output unknown: busy %b done %b parity %b valid %b ready %b data_valid %b",
-                       frame_busy, frame_done, frame_parity, scatter_valid, interval_ready, interval_data_valid));
+                             frame_busy, frame_done, frame_parity, scatter_valid, interval_ready, interval_data_valid));
       if (armed && frame_parity !== parity_model)
         bench.fail($sformatf("frame_parity %b, expected %b", frame_parity, parity_model));
 
@@ -1648,8 +1650,8 @@ module voxel_sorter_tb;
           if (frame_done === 1'b1) begin
             if (seen_count != slot_kept[frame_slot])
               bench.fail($sformatf("frame_done with %0d of %0d records taken (per channel %0d %0d %0d %0d)", seen_count,
-                             slot_kept[frame_slot], channel_seen[0], channel_seen[1], channel_seen[2],
-                             channel_seen[3]));
+                                   slot_kept[frame_slot], channel_seen[0], channel_seen[1], channel_seen[2],
+                                   channel_seen[3]));
             if (!copy_seen || copy_active)
               bench.fail("frame_done before the interval table was written");
             if (seen_count > 0 && largest_position != seen_count - 1)
@@ -1702,10 +1704,10 @@ module voxel_sorter_tb;
       if (return_expected[index]) begin
         if (interval_data_valid !== 1'b1)
           bench.fail($sformatf("interval read of word %0d not returned three cycles after it was accepted",
-                         return_address[index]));
+                               return_address[index]));
         else if (interval_data !== return_word[index])
           bench.fail($sformatf("interval word %0d read %h, expected %h", return_address[index], interval_data,
-                         return_word[index]));
+                               return_word[index]));
         else
           reads_matched++;
       end else if (interval_data_valid !== 1'b0) begin
