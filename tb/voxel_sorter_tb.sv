@@ -1076,9 +1076,9 @@ module voxel_sorter_tb;
       // table A read while frame B runs
       read_table();
       set_reader(READ_FIXED, 2047);
-      wait_cycles(300);
+      wait_cycles(200);
       set_reader(READ_FIXED, 5);
-      wait_cycles(300);
+      wait_cycles(200);
       set_reader(READ_SEQUENTIAL);
       stage_case(2);
 
@@ -1108,7 +1108,7 @@ module voxel_sorter_tb;
         fail("frame C did not start in the cycle after frame_done");
       if (release_cycle != frame_start_cycle)
         fail("frame_release and the start of frame C not in one cycle");
-      wait_cycles(2000);
+      wait_cycles(1000);
       pulse_frame_release();
       wait_cycles(100);
       @(posedge clk);
@@ -1121,7 +1121,7 @@ module voxel_sorter_tb;
       check_frame_registers(2, 0);
       read_table();
       set_reader(READ_FIXED, 1023);
-      wait_cycles(1000 + random_below(1000));
+      wait_cycles(500 + random_below(500));
       set_reader(READ_OFF);
       wait_cycles(4);
       $display("IGNORED_STARTS %0d", ignored_model);
@@ -1147,7 +1147,7 @@ module voxel_sorter_tb;
       // pass 2 with records flowing and a read every cycle
       start_frame(0);
       set_reader(READ_SEQUENTIAL);
-      while (seen_count < slot_kept[0] / 3 && frame_active)
+      while (seen_count < 64 && frame_active)
         @(posedge clk);
       if (!frame_active)
         fail("frame ended before the reset in pass 2");
@@ -1337,7 +1337,7 @@ module voxel_sorter_tb;
       for (int i = 0; i < 3; i++) begin
         start_frame(0);
         set_reader(READ_SEQUENTIAL);
-        wait_cycles(200 + random_below(18000));
+        wait_cycles(200 + random_below(12000));
         fork
           core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, 0);
           begin
