@@ -1,6 +1,6 @@
 ifndef CI_STEPS
 
-CI_DIR := $(BUILD)/constraints/ci
+CI_DIR = $(BUILD)/constraints/ci
 CI_JOBS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench
 
