@@ -943,9 +943,23 @@ module voxel_sorter_tb;
       run_frame(0, 1);
     endtask
 
+    // frame_start held through most of the frame saturates IGNORED_STARTS
     task test_six_camera();
+      int done_before;
       load_case(0, "six_camera");
-      run_frame(0);
+      start_frame(0);
+      done_before = frames_done;
+      @(posedge clk);
+      frame_start <= 1'b1;
+      for (int i = 0; i < 70000 && frame_done !== 1'b1; i++)
+        @(posedge clk);
+      frame_start <= 1'b0;
+      wait_done(done_before + 1, frame_limit(0));
+      if (ignored_model != 65535)
+        fail($sformatf("IGNORED_STARTS model at %0d, not saturated", ignored_model));
+      check_frame_registers(0, 0);
+      read_table();
+      pulse_frame_release();
       if (largest_position != MAX_POINTS - 1)
         fail($sformatf("largest position %0d, expected %0d", largest_position, MAX_POINTS - 1));
     endtask
