@@ -262,8 +262,6 @@ module voxel_sorter_tb;
   longint copy_cycles;
   int     staged_slot = DEFAULTS;
   bit     staging_in_progress = 0;
-  bit     staging_taken = 0;
-  bit     frame_starting = 0;
   int     frame_slot = DEFAULTS;
   bit     frame_active = 0;
   int     frames_started = 0;
@@ -313,8 +311,8 @@ module voxel_sorter_tb;
       if (finished)
         return;
       finished = 1;
-      $display("cycles %0d, frames started %0d, done %0d, records %0d, interval reads %0d (%0d dropped by reset)",
-               cycle, frames_started, frames_done, records_total, reads_accepted, reads_dropped);
+      $display("cycles %0d, frames started %0d, done %0d, abandoned %0d, records %0d, interval reads %0d, %0d dropped",
+               cycle, frames_started, frames_done, frames_abandoned, records_total, reads_accepted, reads_dropped);
       if (total_errors() == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -498,7 +496,7 @@ module voxel_sorter_tb;
     endfunction
 
     function int access_status(input logic write, input logic [31:0] address, input logic [31:0] data,
-                                         input logic [2:0] size);
+                               input logic [2:0] size);
       int kind;
       kind = register_kind(address);
       if (size != 3'd2 || kind == UNMAPPED)
@@ -609,7 +607,7 @@ module voxel_sorter_tb;
     endtask
 
     task ahb_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
-                              input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata);
+                    input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata);
       ahb_acquire();
       u_ahb.transfer(write, address, wdata, size, status, waits, rdata);
       ahb_release();
@@ -626,7 +624,7 @@ module voxel_sorter_tb;
 
     // the outcome of a write whose access may have met a reset
     function void note_write(input logic [31:0] address, input logic [31:0] data, input int status,
-                                       input int resets_before);
+                             input int resets_before);
       int word;
       word = int'(address[9:2]);
       if (register_kind(address) == STAGING) begin
@@ -688,10 +686,6 @@ module voxel_sorter_tb;
 
     task wait_cycles(input int count);
       repeat (count) @(posedge clk);
-    endtask
-
-    task wait_hclk(input int count);
-      repeat (count) @(posedge hclk);
     endtask
 
     // LOCAL_STATUS bit 0 polled every access deadline it reads the wanted value
