@@ -35,6 +35,11 @@ load_ff = 10
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the top's interval SRAM, for the testbench around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
