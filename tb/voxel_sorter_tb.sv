@@ -445,9 +445,11 @@ module voxel_sorter_tb;
                slot_channel_records[slot * 4 + 2], slot_channel_records[slot * 4 + 3]);
     endtask
 
-    // register map
-    function int register_kind(input logic [31:0] address);
+    // register map; the block decodes a 4 KB window
+    function int register_kind(input logic [31:0] full_address);
+      logic [31:0] address;
       int offset;
+      address = {20'h0, full_address[11:0]};
       if (address[1:0] != 2'b00 || address > 32'h3BC)
         return UNMAPPED;
       case (address)
@@ -468,8 +470,10 @@ module voxel_sorter_tb;
       return UNMAPPED;
     endfunction
 
-    function logic [31:0] register_mask(input logic [31:0] address);
+    function logic [31:0] register_mask(input logic [31:0] full_address);
+      logic [31:0] address;
       int offset;
+      address = {20'h0, full_address[11:0]};
       case (address)
         CAMERA_COUNT:                     return 32'h7;
         CELL_SHIFT:                       return 32'hF;
@@ -487,8 +491,8 @@ module voxel_sorter_tb;
       return 32'hFFFF_FFFF;
     endfunction
 
-    function logic [31:0] register_reset(input logic [31:0] address);
-      case (address)
+    function logic [31:0] register_reset(input logic [31:0] full_address);
+      case ({20'h0, full_address[11:0]})
         CAMERA_COUNT: return 32'd6;
         CELL_SHIFT:   return 32'd7;
         default:      return 32'd0;
@@ -503,7 +507,7 @@ module voxel_sorter_tb;
         return ERROR;
       if (write && (kind == LOCAL_RO || kind == FILE_RO))
         return ERROR;
-      if (write && address == CAMERA_COUNT && (data < 1 || data > 6))
+      if (write && address[11:0] == CAMERA_COUNT[11:0] && (data[23:0] < 1 || data[23:0] > 6))
         return ERROR;
       return OKAY;
     endfunction
@@ -635,7 +639,7 @@ module voxel_sorter_tb;
           shadow_known[word] = 0;
         end
       end
-      if (address == IGNORED_STARTS && status == OKAY)
+      if (address[11:0] == IGNORED_STARTS[11:0] && status == OKAY)
         ignored_model = 0;
     endfunction
 
@@ -667,7 +671,7 @@ module voxel_sorter_tb;
       if (status == OKAY && register_kind(address) == STAGING && shadow_known[address[9:2]]
           && data !== shadow[address[9:2]])
         fail($sformatf("register %h read %h, expected %h", address, data, shadow[address[9:2]]));
-      if (status == OKAY && address == ID && data !== ID_VALUE)
+      if (status == OKAY && address[11:0] == ID[11:0] && data !== ID_VALUE)
         fail($sformatf("ID read %h", data));
       if (status == OKAY && register_kind(address) != UNMAPPED && (data & ~register_mask(address)) != 0)
         fail($sformatf("register %h read %h with unused bits set", address, data));
@@ -1435,8 +1439,10 @@ module voxel_sorter_tb;
       read_only = '{ID, LOCAL_STATUS, FRAME_STATUS, FRAME_COUNT, PASS1_CYCLES, PASS2_CYCLES};
       foreach (read_only[i])
         reg_write(read_only[i], 32'hFFFF_FFFF);
-      reg_write(CAMERA_COUNT, 32'd0);
+        reg_write(CAMERA_COUNT, 32'd0);
       reg_write(CAMERA_COUNT, 32'd7);
+      reg_write(CAMERA_COUNT, 32'h0000_0102);
+      reg_write(CAMERA_COUNT, 32'h0080_0003);
       expect_register(ID, ID_VALUE);
       expect_register(LOCAL_STATUS, 32'h0);
       expect_register(FRAME_STATUS, 32'h100);
@@ -1444,6 +1450,16 @@ module voxel_sorter_tb;
       expect_register(PASS1_CYCLES, 32'h0);
       expect_register(PASS2_CYCLES, 32'h0);
       read_all_staging();
+
+      // higher address bits and write data bits 31:24 are not looked at
+      reg_write(32'h0001_F018, 32'hA5C3_2211);
+      expect_register(X_MIN, 32'h00C3_2211);
+      expect_register(32'hFFFF_E018, 32'h00C3_2211);
+      reg_write(32'h8000_0010, 32'hFF00_0004);
+      expect_register(CAMERA_COUNT, 32'h4);
+      expect_register(32'h0000_1000, ID_VALUE);
+      reg_write(32'h0000_1028, 32'h0);
+      reg_read(32'h0000_1400, rdata);
 
       // IDLE and BUSY, pipelined transfers, an ERROR between them, and a
       // slave that is not selected
