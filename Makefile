@@ -18,7 +18,7 @@ SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
-  place-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
+  place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top place-top check-floorplan-top clean-partition FORCE
 all: place-partition abstract-partition
 
@@ -72,6 +72,44 @@ $$($(1)_BUILD)/6_place.odb: $$($(1)_BUILD)/6_place.stamp
 	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_place.log,flow/$(1)/place.tcl)
 endef
 
+# clock tree, routing and the final layout, each stage restarting from the one before
+define route_rules
+$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_place.odb flow/$(1)/cts.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/7_cts.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/7_cts.log,flow/$(1)/cts.tcl)
+
+$$($(1)_BUILD)/8_grt.stamp: $$($(1)_BUILD)/7_cts.odb flow/$(1)/grt.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/8_grt.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/8_grt.log,flow/$(1)/grt.tcl)
+
+$$($(1)_BUILD)/9_route.stamp: $$($(1)_BUILD)/8_grt.odb flow/$(1)/route.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/9_route.odb: $$($(1)_BUILD)/9_route.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/9_route.log,flow/$(1)/route.tcl)
+
+$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/9_route.odb flow/$(1)/final.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/final.log,flow/$(1)/final.tcl)
+$$($(1)_BUILD)/final.png: $$($(1)_BUILD)/final.gds flow/common/picture.tcl
+	DEF=$$($(1)_BUILD)/final.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$$$USER \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $$($(1)_BUILD)/logs/final_picture.log 2>&1
+
+# hand-off views of the routed level, a session for each corner
+$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.gds flow/common/abstract.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views.stamp
+	$$($(1)_ENV) CORNER=slow VIEWS=lef STAGE=final SPEF=$$($(1)_BUILD)/views/$(1)_slow.spef VIEWS_DIR=$$($(1)_BUILD)/views \
+	  $$(call route,$$($(1)_BUILD)/logs/views_lef.log,flow/common/abstract.tcl)
+$$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/views.stamp
+	$$($(1)_ENV) CORNER=$$* VIEWS=liberty STAGE=final SPEF=$$($(1)_BUILD)/views/$(1)_$$*.spef VIEWS_DIR=$$($(1)_BUILD)/views \
+	  $$(call route,$$($(1)_BUILD)/logs/views_$$*.log,flow/common/abstract.tcl)
+endef
+
+VIEW_CORNERS := slow typical fast
+
 # the top reads the placed partition through its abstract views
 $(TOP)_BLOCK_VIEWS = $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib \
   $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
@@ -80,6 +118,7 @@ $(TOP)_BLOCKS = $(PARTITION)
 
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))
+$(eval $(call route_rules,$(PARTITION)))
 
 P := $($(PARTITION)_BUILD)
 
@@ -89,6 +128,11 @@ pdn-partition: $(P)/3_pdn.odb
 scan-partition: $(P)/4_scan.odb
 gpl-partition: $(P)/5_gpl.odb
 place-partition: $(P)/6_place.odb $(P)/place.png
+cts-partition: $(P)/7_cts.odb
+grt-partition: $(P)/8_grt.odb
+route-partition: $(P)/9_route.odb
+final-partition: $(P)/final.gds $(P)/final.png
+views-partition: $(P)/final.gds $(P)/views/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(P)/views/$(PARTITION)_$(corner).lib)
 
 synth-top: $($(TOP)_BUILD)/1_synth.v
 floorplan-top: $($(TOP)_BUILD)/2_floorplan.odb

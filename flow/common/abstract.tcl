@@ -17,11 +17,22 @@ puts $channel [join $lines \n]
 close $channel
 set ::env(SIGNOFF_ROLE) $corner
 
-load_stage 6_place
-estimate_parasitics -placement
-
-if {$::env(VIEWS) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+# The routed views are timed on the extracted wires with the built tree. The
+# SPEF goes in ahead of the constraints, which place the port budgets at the
+# mean clock arrival.
+if {[info exists ::env(SPEF)]} {
+  set clock_tree_built 1
+  read_db $build/$::env(STAGE).odb
+  read_spef $::env(SPEF)
+  read_constraints
 } else {
-  write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+  load_stage 6_place
+  estimate_parasitics -placement
+}
+
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $build}]
+if {$::env(VIEWS) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+} else {
+  write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 }

@@ -26,6 +26,11 @@ proc corner_libraries {corner} {
 # the SRAM views are typical only and in ns, so they go last
 set macro_libraries [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 
+# layouts for the GDS merge; the SRAM abstracts have none
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap flavor {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds}]
+set empty_cells {fakeram_.*}
+
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set rc_script $platform_dir/setRC.tcl

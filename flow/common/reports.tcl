@@ -22,6 +22,8 @@ proc report_stage {name} {
     report_wns
     report_tns
     report_worst_slack -max
+    report_worst_slack -min
+    report_tns -min
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
@@ -36,4 +38,85 @@ proc report_congestion {file} {
     close $channel
   }
   puts "global route: $places places over capacity"
+}
+
+proc report_clock_tree {name} {
+  set scenes [expr {[info exists ::corners] ? $::corners : [list $::corner]}]
+  report_to $name {
+    foreach scene $scenes {
+      puts "corner $scene"
+      report_clock_latency -corner $scene
+      report_clock_skew -corner $scene
+      report_clock_skew -hold -corner $scene
+    }
+  }
+}
+
+# Clock wire by layer, trunk and leaves apart. A trunk net drives only tree
+# cells and clock gates, a leaf net reaches a register or a macro.
+proc report_clock_wire {} {
+  set tech [$::db getTech]
+  lassign [lmap name [split $::clock_layers -] {[$tech findLayer $name] getRoutingLevel}] lowest highest
+  set shape [odb::dbShape]
+  set lengths {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
+        set kind leaf
+      }
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        dict incr lengths "$kind [$layer getName] [$layer getRoutingLevel]" [$shape getLength]
+      }
+    }
+  }
+  foreach kind {trunk leaf} {
+    set total 0
+    set upper 0
+    dict for {key length} $lengths {
+      lassign $key found layer level
+      if {$found ne $kind} {
+        continue
+      }
+      incr total $length
+      if {$level >= $lowest && $level <= $highest} {
+        incr upper $length
+      }
+      puts [format "%-6s %-3s %10.1f um" $kind $layer [expr {double($length) / $::dbu}]]
+    }
+    puts [format "%-6s share on %s %.1f%% of %.1f um" $kind $::clock_layers \
+      [expr {100.0 * $upper / max($total, 1)}] [expr {double($total) / $::dbu}]]
+  }
+}
+
+# worst slew at any pin of a clock net, over the corners loaded
+proc report_clock_slew {} {
+  set worst 0.0
+  set where ""
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "clock slew at most %.1f, at %s" $worst $where]
 }

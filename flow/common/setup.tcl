@@ -20,11 +20,18 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [corner_libraries $corner] {
-  read_liberty $lib
-}
-foreach lib $macro_libraries {
-  read_liberty $lib
+# A script that sets corners before this file times them all in one session.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [concat [corner_libraries $name] $macro_libraries] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [concat [corner_libraries $corner] $macro_libraries] {
+    read_liberty $lib
+  }
 }
 set_dont_use $dont_use_cells
 
@@ -83,7 +90,10 @@ proc strict_queries {body} {
           }
         }
       }
-      return [::loose_%1$s {*}$options $patterns]
+      if {[llength $patterns] > 0} {
+        lappend options $patterns
+      }
+      return [::loose_%1$s {*}$options]
     } $query]
   }
   set status [catch {uplevel 1 $body} message options]

@@ -86,6 +86,17 @@ foreach name $srams x $positions orientation {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $core_margin_y] -orientation $orientation -exact
 }
 
+# M4 tracks through the SRAM pins
+# Flush with the core, the SRAMs' M4 pins fall halfway between the platform's
+# tracks, where the router finds no access to them, so the M4 grid is laid
+# through the pins instead.
+set m4 [[$db getTech] findLayer M4]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set pin [[[$block findInst [lindex $srams 0]] findITerm addr_in\[0\]] getBBox]
+set m4_offset [expr {(([$pin yMin] + [$pin yMax]) / 2) % $m4_pitch}]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {double($m4_offset) / $dbu}] -y_pitch 0.048
+
 # taps; rows beside the SRAMs under the tap distance are dropped
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo

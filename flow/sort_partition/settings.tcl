@@ -24,7 +24,7 @@ set sram_power 0.003
 
 # routing
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 
 # scan
 set scan_chain_count 8
@@ -34,6 +34,18 @@ set scan_no_chain_end {*metastable*}
 
 # placement
 set place_density 0.65
+
+# clock tree and repair
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# so the partition keeps a margin.
+set clock_max_skew 30
+set hold_margin 10
+
+# fill, in each threshold flavor that the rows hold
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # targets held by check_floorplan
 set utilization_tolerance 0.02

@@ -1,0 +1,40 @@
+set corners {slow fast}
+source [file dirname [info script]]/../common/setup.tcl
+source $repo/flow/common/reports.tcl
+
+load_stage 6_place
+set_layers
+
+# clock wires
+# The trunk is routed on M5 and M6, so the tree is planned with their RC and
+# not with the platform's estimate for clocks, which is nearer M2.
+set_wire_rc -clock -layer M5
+
+# tree of LVT buffers
+# RVT buffers, the default pick, took nine levels and 330 ps of insertion.
+# With LVT the tree comes to the planned 230 ps, and SLVT would take it
+# below the top's budget for the partition.
+set clock_buffers {}
+foreach size {4 6f 8 10 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_L
+}
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# port budgets at the mean arrival
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 7_cts_tree
+
+# repair at both corners
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage 7_cts
+report_clock_tree 7_cts_clock
+save_stage 7_cts
