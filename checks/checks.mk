@@ -1,0 +1,210 @@
+BUILD ?= $(CURDIR)/build
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_PYTHON ?= python3
+
+# levels and the final files of each
+# The netlists and parasitics default to what the sign-off runs write; point
+# these at the flow's final files to check a layout that sign-off has not seen.
+CHECK_PARTITION ?= sort_partition
+CHECK_TOP ?= voxel_sorter
+CHECK_PARTITION_INSTANCES ?= u_partition0 u_partition1 u_partition2 u_partition3
+CHECK_PARTITION_DEF ?= $(BUILD)/$(CHECK_PARTITION)/final.def
+CHECK_TOP_DEF ?= $(BUILD)/$(CHECK_TOP)/final.def
+CHECK_PARTITION_NETLIST ?= $(BUILD)/signoff/$(CHECK_PARTITION)/layout/final.v
+CHECK_TOP_NETLIST ?= $(BUILD)/signoff/$(CHECK_TOP)/layout/final.v
+CHECK_PARTITION_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/SS.spef
+CHECK_PARTITION_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/FF.spef
+CHECK_TOP_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/SS.spef
+CHECK_TOP_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/FF.spef
+CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
+CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
+CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef
+
+# modes and corners
+CHECK_MODES ?= func shift
+CHECK_CORNERS ?= slow fast
+CHECK_PARTITION_SDC_func ?= constraints/$(CHECK_PARTITION)_func.sdc
+CHECK_PARTITION_SDC_shift ?= constraints/$(CHECK_PARTITION)_shift.sdc
+CHECK_TOP_SDC_func ?= constraints/$(CHECK_TOP)_func.sdc
+CHECK_TOP_SDC_shift ?= constraints/$(CHECK_TOP)_shift.sdc
+
+# kit views
+CHECK_LIBERTY_slow = $(shell tclsh flow/common/platform.tcl slow)
+CHECK_LIBERTY_fast = $(shell tclsh flow/common/platform.tcl fast)
+CHECK_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+CHECK_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CHECK_MACRO_MODELS ?= $(sort $(wildcard tb/models/*.v))
+CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+CHECK_BENCH ?= $(filter-out tb/voxel_sorter_tb.sv,$(sort $(wildcard tb/*.sv))) tb/voxel_sorter_tb.sv
+CHECK_BENCH_TOP ?= voxel_sorter_tb
+CHECK_RESET_RUNS ?= core_reset ahb_reset both_resets
+CHECK_PARTITION_SCAN_CLOCKS ?= clk
+CHECK_TOP_SCAN_CLOCKS ?= clk hclk
+
+# limits
+CHECK_INSERTION_PS ?= 595
+CHECK_SKEW_PS ?= 100
+CHECK_SLEW_PS ?= 40
+CHECK_UTILIZATION ?= 52
+CHECK_UTILIZATION_TOLERANCE ?= 2
+CHECK_SLVT_PCT ?= 25
+CHECK_TRUNK_PCT ?= 95
+CHECK_PARTITION_TRUNK_LAYERS ?= M5 M6
+CHECK_TOP_TRUNK_LAYERS ?= M6 M7
+CHECK_IR_PCT ?= 3
+CHECK_CHAIN_LIMIT ?= 1000
+
+CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
+  check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
+  check-scan-top check-reset-rtl check-reset-netlist
+
+.PHONY: own-checks test-own-checks $(CHECK_TARGETS)
+
+# every check, each run to its end
+own-checks:
+	@status=0; $(MAKE) --no-print-directory -k $(CHECK_TARGETS) || status=1; \
+	echo "own checks:"; cat $(foreach target,$(CHECK_TARGETS),$(CHECKS_BUILD)/$(target)/verdict) 2>/dev/null; \
+	exit $$status
+
+# timing sessions
+# One session for each mode and corner, since each corner's views are read
+# alone. Arguments: script, target, top module, netlists, parasitics for the
+# slow corner, for the fast corner, constraints for func, for shift.
+define check_sessions
+	@rm -rf $(CHECKS_BUILD)/$(2) && mkdir -p $(CHECKS_BUILD)/$(2)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    log=$(CHECKS_BUILD)/$(2)/$${mode}_$${corner}.log; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(CHECKS_BUILD)/$(2)/work CHECK_TOP=$(3) \
+	    CHECK_NETLISTS="$(4)" CHECK_SPEF_slow="$(5)" CHECK_SPEF_fast="$(6)" \
+	    CHECK_SDC_func="$(7)" CHECK_SDC_shift="$(8)" \
+	    CHECK_LIBERTY_slow="$(CHECK_LIBERTY_slow)" CHECK_LIBERTY_fast="$(CHECK_LIBERTY_fast)" \
+	    CHECK_INSERTION_PS=$(CHECK_INSERTION_PS) CHECK_SKEW_PS=$(CHECK_SKEW_PS) CHECK_SLEW_PS=$(CHECK_SLEW_PS) \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/$(1).tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(clock|timing|Error|PASS|FAIL)' $$log || true; \
+	    grep -q '^PASS ' $$log || { status=1; grep -q '^FAIL ' $$log || echo "FAIL $(2) $$mode $$corner: the session ended early, see $$log"; }; \
+	  done; \
+	done; \
+	$(call check_verdict,$(2))
+endef
+
+# the last line of a target: its verdict, also kept for the summary
+define check_verdict
+	verdict=$$([ $$status = 0 ] && echo PASS || echo FAIL); \
+	echo "$$verdict $(1)" | tee $(CHECKS_BUILD)/$(1)/verdict; \
+	exit $$status
+endef
+
+check_spef_partition = {} $(CHECK_PARTITION_SPEF_$(1))
+check_spef_top = {} $(CHECK_TOP_SPEF_$(1)) \
+  $(foreach instance,$(CHECK_PARTITION_INSTANCES),$(instance) $(CHECK_PARTITION_SPEF_$(1)))
+
+# clock tree: insertion delay, skew and slew
+check-clock-tree-partition:
+	$(call check_sessions,clock_tree,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),$(call check_spef_partition,slow),$(call check_spef_partition,fast),$(CHECK_PARTITION_SDC_func),$(CHECK_PARTITION_SDC_shift))
+
+check-clock-tree-top:
+	$(call check_sessions,clock_tree,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(call check_spef_top,slow),$(call check_spef_top,fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift))
+
+# setup and hold across the hierarchy
+check-flat-timing:
+	$(call check_sessions,flat_timing,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(call check_spef_top,slow),$(call check_spef_top,fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift))
+
+# layout files: one script on the final DEF
+# Arguments: target, command line.
+define check_layout
+	@rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; $(2) > $(CHECKS_BUILD)/$(1)/check.log 2>&1 || status=1; \
+	cat $(CHECKS_BUILD)/$(1)/check.log; \
+	$(call check_verdict,$(1))
+endef
+
+check-trunk-partition:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/trunk_layers.py --def $(CHECK_PARTITION_DEF) --lef $(CHECK_LEFS) \
+	  --level $(CHECK_PARTITION) --layers $(CHECK_PARTITION_TRUNK_LAYERS) --share $(CHECK_TRUNK_PCT))
+
+check-trunk-top:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/trunk_layers.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
+	  --level $(CHECK_TOP) --layers $(CHECK_TOP_TRUNK_LAYERS) --share $(CHECK_TRUNK_PCT))
+
+check-utilization-partition:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_PARTITION_DEF) --lef $(CHECK_LEFS) \
+	  --level $(CHECK_PARTITION) --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) \
+	  --slvt-limit $(CHECK_SLVT_PCT))
+
+check-utilization-top:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
+	  --level $(CHECK_TOP) --slvt-limit $(CHECK_SLVT_PCT))
+
+# static drop of both levels added per rail
+check-ir-sum:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/ir_budget.py --partition $(CHECK_PARTITION_REPORT) \
+	  --top $(CHECK_TOP_REPORT) --limit $(CHECK_IR_PCT))
+
+# simulations
+# The tools include defines simulate (four-state, from X) and simulate_gates
+# (the same with the cells' timing off), each called with a file list, a top
+# module and plusargs.
+check_simulator = $(if $(value $(1)),,$(error the tools include defines no $(1), which the own checks need))
+
+# scan shift through every chain, traced from the netlist
+# Arguments: target, top module, netlists, clock ports.
+define check_scan
+	@rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; \
+	$(CHECK_PYTHON) checks/scan_chains.py prepare --level $(2) --top $(2) --netlist $(3) --clock $(4) \
+	  --models $(CHECK_CELL_MODELS) --extra-files $(CHECK_MACRO_MODELS) --limit $(CHECK_CHAIN_LIMIT) \
+	  --work $(CHECKS_BUILD)/$(1) > $(CHECKS_BUILD)/$(1)/trace.log 2>&1 || status=1; \
+	cat $(CHECKS_BUILD)/$(1)/trace.log; \
+	if [ -s $(CHECKS_BUILD)/$(1)/files.f ]; then \
+	  simulation=0; \
+	  $(call simulate_gates,$(CHECKS_BUILD)/$(1)/files.f,scan_shift_tb,) > $(CHECKS_BUILD)/$(1)/shift.log 2>&1 || simulation=$$?; \
+	  $(CHECK_PYTHON) checks/scan_chains.py judge --level $(2) --work $(CHECKS_BUILD)/$(1) \
+	    --log $(CHECKS_BUILD)/$(1)/shift.log --status $$simulation || status=1; \
+	fi; \
+	$(call check_verdict,$(1))
+endef
+
+check-scan-partition:
+	$(call check_simulator,simulate_gates)
+	$(call check_scan,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),$(CHECK_PARTITION_SCAN_CLOCKS))
+
+check-scan-top:
+	$(call check_simulator,simulate_gates)
+	$(call check_scan,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SCAN_CLOCKS))
+
+# the testbench's reset runs, four-state from X
+# Arguments: target, simulator function, file list options.
+define check_resets
+	@rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; runs=; \
+	$(CHECK_PYTHON) checks/reset_runs.py files --top $(CHECK_TOP) --models $(CHECK_CELL_MODELS) $(3) \
+	  --macros $(CHECK_MACRO_MODELS) --bench $(CHECK_BENCH) --work $(CHECKS_BUILD)/$(1) \
+	  --output $(CHECKS_BUILD)/$(1)/files.f || status=1; \
+	if [ $$status = 0 ]; then \
+	  for run in $(CHECK_RESET_RUNS); do \
+	    simulation=0; \
+	    $(call $(2),$(CHECKS_BUILD)/$(1)/files.f,$(CHECK_BENCH_TOP),+test=$$run) \
+	      > $(CHECKS_BUILD)/$(1)/$$run.log 2>&1 || simulation=$$?; \
+	    runs="$$runs $$run:$$simulation:$(CHECKS_BUILD)/$(1)/$$run.log"; \
+	  done; \
+	  $(CHECK_PYTHON) checks/reset_runs.py judge --view $(1) --run $$runs || status=1; \
+	fi; \
+	$(call check_verdict,$(1))
+endef
+
+check-reset-rtl:
+	$(call check_simulator,simulate)
+	$(call check_resets,$@,simulate,--rtl $(CHECK_RTL))
+
+check-reset-netlist:
+	$(call check_simulator,simulate_gates)
+	$(call check_resets,$@,simulate_gates,--netlist $(CHECK_SYNTH_NETLISTS))
+
+# bad and good inputs of every check
+test-own-checks:
+	CHECK_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" CHECKS_BUILD=$(CHECKS_BUILD) \
+	  tests/checks/run.sh

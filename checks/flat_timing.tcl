@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set item "$mode $corner"
+set failed 0
+
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  if {![string is double -strict $worst] || abs($worst) > 1e20} {
+    puts "timing $item $check: no constrained path"
+    set failed 1
+    continue
+  }
+  set verdict [expr {$worst < 0 ? "FAIL" : "ok"}]
+  puts [format "timing %s %s: WNS %.1f ps, TNS %.1f ps: %s" $item $check $worst $total $verdict]
+  if {$worst < 0} {
+    set failed 1
+    report_checks -path_delay $side -group_path_count 5 -format end
+    report_checks -path_delay $side -digits 1
+  }
+}
+
+puts "[expr {$failed ? "FAIL" : "PASS"}] flat timing $item"
+exit $failed

@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+import json
+import os
+import sys
+
+FOLDER = sys.argv[1]
+GRADE = os.path.abspath("constraints/grade.tcl")
+
+
+def write(name, text):
+    path = os.path.join(FOLDER, name)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+# timing: a block used twice under a small top, with a clock buffer at each level
+
+def block(chain=0, name="small_block"):
+    lines = [
+        f"module {name} (clk, d, q);",
+        "  input clk;",
+        "  input d;",
+        "  output q;",
+        "  wire clk_leaf;",
+        "  wire n1;",
+        "  wire n2;",
+        "  BUFx4_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));",
+        "  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk_leaf), .D(d), .QN(n1));",
+    ]
+    source = "n1"
+    for index in range(chain):
+        lines.append(f"  wire p{index};")
+        lines.append(f"  INVx1_ASAP7_75t_R slow{index} (.A({source}), .Y(p{index}));")
+        source = f"p{index}"
+    lines += [
+        f"  DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk_leaf), .D({source}), .QN(n2));",
+        "  DFFHQNx1_ASAP7_75t_SL r3 (.CLK(clk_leaf), .D(n2), .QN(q));",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def top(delay=0):
+    lines = [
+        "module small_top (clk, d, q);",
+        "  input clk;",
+        "  input d;",
+        "  output q;",
+        "  wire clk_root;",
+        "  wire m;",
+        "  wire m_late;",
+        "  wire m_later;",
+        "  wire n;",
+        "  BUFx12f_ASAP7_75t_R root (.A(clk), .Y(clk_root));",
+        "  small_block u_block0 (.clk(clk_root), .d(d), .q(m));",
+        "  HB1xp67_ASAP7_75t_R hold0 (.A(m), .Y(m_late));",
+        "  HB1xp67_ASAP7_75t_R hold1 (.A(m_late), .Y(m_later));",
+        "  small_block u_block1 (.clk(clk_root), .d(m_later), .q(n));",
+    ]
+    clock = "clk_root"
+    for index in range(delay):
+        lines.append(f"  wire late{index};")
+        lines.append(f"  BUFx2_ASAP7_75t_R delay{index} (.A({clock}), .Y(late{index}));")
+        clock = f"late{index}"
+    lines += [
+        f"  DFFHQNx1_ASAP7_75t_R r_top (.CLK({clock}), .D(n), .QN(q));",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def spef(design, nets):
+    lines = [
+        '*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "0"', '*PROGRAM "0"',
+        '*VERSION "0"', '*DESIGN_FLOW "0"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+        "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
+    ]
+    for net, driver, loads, cap in nets:
+        lines += [f"*D_NET {net} {cap}", "*CONN"]
+        for pin, way in [(driver, "O")] + [(load, "I") for load in loads]:
+            lines.append(f"*P {pin} {way}" if ":" not in pin else f"*I {pin} {way}")
+        lines += ["*CAP", f"1 {net}:1 {cap}", "*RES", f"1 {driver} {net}:1 2"]
+        lines += [f"{index + 2} {net}:1 {load} 2" for index, load in enumerate(loads)]
+        lines += ["*END", ""]
+    return "\n".join(lines) + "\n"
+
+
+def block_spef(leaf_cap):
+    return spef("small_block", [
+        ("clk_leaf", "clock_buffer:Y", ["r1:CLK", "r2:CLK", "r3:CLK"], leaf_cap),
+        ("n2", "r2:QN", ["r3:D"], 0.5),
+    ])
+
+
+def sdc(period):
+    return "\n".join([
+        f"create_clock -name clk -period {period} [get_ports clk]",
+        f"source {GRADE}",
+        "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]",
+        "set_load 10 [all_outputs]",
+        "set_input_delay -clock clk -max 100 [get_ports d]",
+        "set_input_delay -clock clk -min 150 [get_ports d]",
+        "set_output_delay -clock clk -max 100 [get_ports q]",
+        "set_output_delay -clock clk -min 0 [get_ports q]",
+    ]) + "\n"
+
+
+write("timing/block.v", block())
+write("timing/block_slow_path.v", block(chain=120))
+write("timing/top.v", top())
+write("timing/top_late_register.v", top(delay=60))
+write("timing/block.spef", block_spef(1.5))
+write("timing/block_heavy_leaf.spef", block_spef(200))
+write("timing/top.spef", spef("small_top", [("clk_root", "root:Y", ["u_block0:clk", "u_block1:clk"], 2.0)]))
+write("timing/func.sdc", sdc(1000))
+write("timing/shift.sdc", sdc(10000))
+
+
+# scan: two chains in a block, one of its own in the top
+
+def scan_block(cross=False, stuck=False):
+    return "\n".join([
+        "module scan_block (clk, scan_enable, test_mode, d, scan_in, scan_out);",
+        "  input clk;",
+        "  input scan_enable;",
+        "  input test_mode;",
+        "  input d;",
+        "  input [1:0] scan_in;",
+        "  output [1:0] scan_out;",
+        "  wire a0, a1, a2, a3, a4, b0, b1, b2;",
+        "  SDFHx1_ASAP7_75t_R f00 (.CLK(clk), .D(d), .SE(scan_enable), .SI(scan_in[0]), .QN(a0));",
+        "  BUFx2_ASAP7_75t_L buffer0 (.A(a0), .Y(a1));",
+        f"  SDFHx1_ASAP7_75t_SL f01 (.CLK(clk), .D(d), .SE({'1' + chr(39) + 'b0' if stuck else 'scan_enable'}), .SI(a1), .QN(a2));",
+        "  SDFHx2_ASAP7_75t_L f02 (.CLK(clk), .D(a0), .SE(scan_enable), .SI(a2), .QN(a3));",
+        "  INVx1_ASAP7_75t_R invert0 (.A(a3), .Y(a4));",
+        "  assign scan_out[0] = a4;",
+        "  SDFHx1_ASAP7_75t_R f10 (.CLK(clk), .D(d), .SE(scan_enable), .SI(scan_in[1]), .QN(b0));",
+        f"  SDFHx1_ASAP7_75t_R f11 (.CLK(clk), .D(b0), .SE(scan_enable), .SI({'a2' if cross else 'b0'}), .QN(b1));",
+        "  SDFHx1_ASAP7_75t_R f12 (.CLK(clk), .D(b1), .SE(scan_enable), .SI(b1), .QN(b2));",
+        "  assign scan_out[1] = b2;",
+        "  TAPCELL_ASAP7_75t_R tap0 ();",
+        "endmodule",
+    ]) + "\n"
+
+
+def scan_top():
+    return "\n".join([
+        "module scan_top (clk, scan_enable, test_mode, d, scan_in, scan_out);",
+        "  input clk;",
+        "  input scan_enable;",
+        "  input test_mode;",
+        "  input d;",
+        "  input [2:0] scan_in;",
+        "  output [2:0] scan_out;",
+        "  wire t0;",
+        "  scan_block u_part (.clk(clk), .scan_enable(scan_enable), .test_mode(test_mode), .d(d),",
+        "    .scan_in(scan_in[1:0]), .scan_out({scan_out[1], scan_out[0]}));",
+        "  SDFHx1_ASAP7_75t_R g0 (.CLK(clk), .D(d), .SE(scan_enable), .SI(scan_in[2]), .QN(t0));",
+        "  BUFx2_ASAP7_75t_R buffer_out (.A(t0), .Y(scan_out[2]));",
+        "endmodule",
+    ]) + "\n"
+
+
+write("scan/block.v", scan_block())
+write("scan/block_crossed.v", scan_block(cross=True))
+write("scan/block_stuck.v", scan_block(stuck=True))
+write("scan/top.v", scan_top())
+
+
+# resets: a register with and without its reset, in RTL and in cells
+
+write("reset/demo.sv", "\n".join([
+    "module reset_demo (input logic clk, input logic rst_n, output logic ready);",
+    "  always_ff @(posedge clk)",
+    "    if (!rst_n)",
+    "      ready <= 1'b0;",
+    "    else",
+    "      ready <= 1'b1;",
+    "endmodule",
+]) + "\n")
+write("reset/demo_no_reset.sv", "\n".join([
+    "module reset_demo (input logic clk, input logic rst_n, output logic ready);",
+    "  always_ff @(posedge clk)",
+    "    ready <= ready;",
+    "endmodule",
+]) + "\n")
+write("reset/demo_cells.v", "\n".join([
+    "module reset_demo (clk, rst_n, ready);",
+    "  input clk;",
+    "  input rst_n;",
+    "  output ready;",
+    "  wire stored;",
+    "  DFFHQNx1_ASAP7_75t_L r (.CLK(clk), .D(rst_n), .QN(stored));",
+    "  INVx1_ASAP7_75t_SL invert (.A(stored), .Y(ready));",
+    "endmodule",
+]) + "\n")
+write("reset/demo_cells_no_reset.v", "\n".join([
+    "module reset_demo (clk, rst_n, ready);",
+    "  input clk;",
+    "  input rst_n;",
+    "  output ready;",
+    "  wire stored;",
+    "  DFFHQNx1_ASAP7_75t_L r (.CLK(clk), .D(ready), .QN(stored));",
+    "  INVx1_ASAP7_75t_SL invert (.A(stored), .Y(ready));",
+    "endmodule",
+]) + "\n")
+write("reset/demo_tb.sv", "\n".join([
+    "`timescale 1ns/1ps",
+    "module reset_demo_tb;",
+    "  logic clk = 1'b0;",
+    "  logic rst_n = 1'b0;",
+    "  wire ready;",
+    "  reset_demo dut (.clk(clk), .rst_n(rst_n), .ready(ready));",
+    "  always #5 clk = ~clk;",
+    "  initial begin",
+    "    repeat (4) @(posedge clk);",
+    "    rst_n = 1'b1;",
+    "    repeat (4) @(posedge clk);",
+    "    #1;",
+    "    $display(\"cycles 8, frames started 0, done 0\");",
+    "    if ($isunknown(ready)) begin",
+    "      $display(\"ERROR ready unknown after reset\");",
+    "      $display(\"BENCH FAIL\");",
+    "    end else begin",
+    "      $display(\"BENCH PASS\");",
+    "    end",
+    "    $finish;",
+    "  end",
+    "endmodule",
+]) + "\n")
+
+
+# layout: rows, cells and a routed clock tree in DEF
+
+def def_text(design, components, nets, rows=20, sites=200, ports=("clk",)):
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {sites * 54 + 2000} {rows * 270 + 2000} ) ;"]
+    for row in range(rows):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 1000 {1000 + row * 270} {'N' if row % 2 else 'FS'} "
+                     f"DO {sites} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for index, (name, master) in enumerate(components):
+        lines.append(f"    - {name} {master} + PLACED ( {1000 + (index % 100) * 108} {1000 + (index // 100) * 270} ) N ;")
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(ports)} ;")
+    for port in ports:
+        lines.append(f"    - {port} + NET {port} + DIRECTION INPUT + USE CLOCK ;")
+    lines.append("END PINS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, pins, wires in nets:
+        lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE CLOCK")
+        for number, (layer, points) in enumerate(wires):
+            path = " ".join(f"( {x} {y} )" for x, y in points)
+            lines.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {layer} {path}")
+        lines.append("      ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def utilization_def(count, slvt_count):
+    components = [(f"tap{index}", "TAPCELL_ASAP7_75t_R") for index in range(20)]
+    for index in range(count):
+        master = "DFFHQNx1_ASAP7_75t_SL" if index < slvt_count else "DFFHQNx1_ASAP7_75t_R"
+        components.append((f"flop{index}", master))
+    components += [(f"fill{index}", "FILLERxp5_ASAP7_75t_R") for index in range(30)]
+    return def_text("small_layout", components, [])
+
+
+# The core is 200 sites by 20 rows, 58.32 um2. A DFFHQNx1 is 1.08 x 0.27 um and a
+# tap 0.108 x 0.27 um, so 100 flops and 20 taps fill 51.0% of it and 118 flops 60.0%.
+write("layout/utilization.def", utilization_def(100, 20))
+write("layout/utilization_dense.def", utilization_def(118, 20))
+write("layout/utilization_slvt.def", utilization_def(100, 30))
+
+
+def trunk_def(trunk_layers, routed=True):
+    components = [("root", "BUFx12f_ASAP7_75t_R"), ("cluster0", "BUFx4_ASAP7_75t_R"),
+                  ("cluster1", "BUFx4_ASAP7_75t_R"), ("gate0", "ICGx1_ASAP7_75t_R")]
+    components += [(f"flop{index}", "DFFHQNx1_ASAP7_75t_R") for index in range(6)]
+    low, high = trunk_layers
+
+    def wires(*segments):
+        return list(segments) if routed else []
+
+    nets = [
+        ("clk", [("PIN", "clk"), ("root", "A")], wires(("M7", [(1000, 1000), (1000, 3000)]))),
+        ("clock_trunk", [("root", "Y"), ("cluster0", "A"), ("cluster1", "A"), ("gate0", "CLK")],
+         wires((high, [(1000, 3000), (9000, 3000)]), (low, [(9000, 3000), (9000, 4000)]),
+               (low, [(5000, 3000), (5000, 6000)]), ("M2", [(5000, 6000), (5200, 6000)]))),
+        ("clock_leaf0", [("cluster0", "Y"), ("flop0", "CLK"), ("flop1", "CLK")],
+         wires(("M2", [(9000, 4000), (7000, 4000)]), ("M3", [(7000, 4000), (7000, 5000)]))),
+        ("clock_leaf1", [("cluster1", "Y"), ("flop2", "CLK"), ("flop3", "CLK")],
+         wires(("M2", [(5000, 6000), (2000, 6000)]))),
+        ("clock_gated", [("gate0", "GCLK"), ("flop4", "CLK"), ("flop5", "CLK")],
+         wires(("M1", [(5200, 6000), (5200, 6500)]))),
+    ]
+    return def_text("small_tree", components, nets)
+
+
+write("layout/trunk.def", trunk_def(("M6", "M7")))
+write("layout/trunk_low.def", trunk_def(("M3", "M4")))
+write("layout/trunk_unrouted.def", trunk_def(("M6", "M7"), routed=False))
+
+
+# static drop reports of two levels
+
+def report(drops):
+    items = [{"name": f"drop/{net}", "status": "pass", "text": f"{value:.5g} % (at most 5), {value * 7:.3g} mV at x (1, 2)"}
+             for net, value in drops.items()]
+    return json.dumps({"verdict": "PASS", "checks": {"ir": {"status": "pass", "items": items, "figures": {}}}})
+
+
+write("ir/partition.json", report({"VDD": 0.8, "VSS": 0.7}))
+write("ir/top.json", report({"VDD": 1.9, "VSS": 1.6}))
+write("ir/top_high.json", report({"VDD": 2.3, "VSS": 1.6}))
+write("ir/top_no_ir.json", json.dumps({"verdict": "PARTIAL", "checks": {}}))

@@ -1,0 +1,105 @@
+#!/bin/bash
+set -u
+
+folder=${CHECKS_BUILD:-build/checks}/tests
+cases=$folder/cases
+rm -rf "$folder"
+mkdir -p "$cases"
+python3 tests/checks/make_cases.py "$cases" || exit 1
+
+failed=0
+expect() {
+  local want=$1 name=$2
+  shift 2
+  local log=$folder/$name.log
+  local got=PASS
+  $CHECK_MAKE CHECKS_BUILD="$folder/$name" "$@" > "$log" 2>&1 || got=FAIL
+  if [ "$got" = PASS ] && ! grep -q '^PASS ' "$log"; then
+    got="PASS without a PASS line"
+  fi
+  if [ "$got" = FAIL ] && ! grep -q '^FAIL ' "$log"; then
+    got="FAIL without a FAIL line"
+  fi
+  local verdict=ok
+  if [ "$got" != "$want" ]; then
+    verdict=WRONG
+    failed=1
+  fi
+  echo "test $name: expected $want, got $got: $verdict"
+  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
+}
+
+# small timing design
+timing=(CHECK_TOP=small_top CHECK_PARTITION=small_block "CHECK_PARTITION_INSTANCES=u_block0 u_block1"
+  CHECK_TOP_SDC_func=$cases/timing/func.sdc CHECK_TOP_SDC_shift=$cases/timing/shift.sdc
+  CHECK_PARTITION_SDC_func=$cases/timing/func.sdc CHECK_PARTITION_SDC_shift=$cases/timing/shift.sdc)
+spef_top=(CHECK_TOP_SPEF_slow=$cases/timing/top.spef CHECK_TOP_SPEF_fast=$cases/timing/top.spef)
+spef_block=(CHECK_PARTITION_SPEF_slow=$cases/timing/block.spef CHECK_PARTITION_SPEF_fast=$cases/timing/block.spef)
+spef_heavy=(CHECK_PARTITION_SPEF_slow=$cases/timing/block_heavy_leaf.spef
+  CHECK_PARTITION_SPEF_fast=$cases/timing/block_heavy_leaf.spef)
+
+# clock tree
+expect PASS clock_tree_good check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v
+expect PASS clock_tree_block_good check-clock-tree-partition "${timing[@]}" "${spef_block[@]}" \
+  CHECK_PARTITION_NETLIST=$cases/timing/block.v
+expect FAIL clock_tree_late_register check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_late_register.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=func CHECK_CORNERS=slow
+expect FAIL clock_tree_heavy_leaf check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_heavy[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=shift CHECK_CORNERS=fast
+expect FAIL clock_tree_no_spef check-clock-tree-top "${timing[@]}" "${spef_block[@]}" \
+  CHECK_TOP_SPEF_slow=$cases/timing/missing.spef CHECK_TOP_SPEF_fast=$cases/timing/missing.spef \
+  CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=func CHECK_CORNERS=slow
+
+# flat timing
+expect PASS flat_timing_good check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v
+expect FAIL flat_timing_slow_path check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block_slow_path.v \
+  CHECK_MODES=func CHECK_CORNERS=slow
+expect FAIL flat_timing_hold check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_late_register.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=func CHECK_CORNERS=fast
+
+# trunk layers
+lefs=CHECK_BLOCK_LEF=
+expect PASS trunk_good check-trunk-top CHECK_TOP_DEF=$cases/layout/trunk.def $lefs
+expect FAIL trunk_low_layers check-trunk-top CHECK_TOP_DEF=$cases/layout/trunk_low.def $lefs
+expect FAIL trunk_unrouted check-trunk-top CHECK_TOP_DEF=$cases/layout/trunk_unrouted.def $lefs
+expect FAIL trunk_no_def check-trunk-partition CHECK_PARTITION_DEF=$cases/layout/missing.def
+
+# utilization and Vt
+expect PASS utilization_good check-utilization-partition CHECK_PARTITION_DEF=$cases/layout/utilization.def
+expect FAIL utilization_dense check-utilization-partition CHECK_PARTITION_DEF=$cases/layout/utilization_dense.def
+expect FAIL utilization_slvt check-utilization-top CHECK_TOP_DEF=$cases/layout/utilization_slvt.def $lefs
+
+# static drop of both levels
+expect PASS ir_good check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top.json
+expect FAIL ir_high check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top_high.json
+expect FAIL ir_not_run check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top_no_ir.json
+
+# scan shift
+scan=(CHECK_PARTITION=scan_block CHECK_TOP=scan_top CHECK_MACRO_MODELS=)
+expect PASS scan_block_good check-scan-partition "${scan[@]}" CHECK_PARTITION_NETLIST=$cases/scan/block.v
+expect PASS scan_top_good check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
+  CHECK_TOP_NETLIST=$cases/scan/top.v CHECK_PARTITION_NETLIST=$cases/scan/block.v
+expect FAIL scan_crossed check-scan-partition "${scan[@]}" CHECK_PARTITION_NETLIST=$cases/scan/block_crossed.v
+expect FAIL scan_stuck_enable check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
+  CHECK_TOP_NETLIST=$cases/scan/top.v CHECK_PARTITION_NETLIST=$cases/scan/block_stuck.v
+
+# reset runs
+reset=(CHECK_TOP=reset_demo CHECK_BENCH=$cases/reset/demo_tb.sv CHECK_BENCH_TOP=reset_demo_tb CHECK_MACRO_MODELS=)
+expect PASS reset_rtl_good check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/demo.sv
+expect FAIL reset_rtl_no_reset check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/demo_no_reset.sv
+expect PASS reset_netlist_good check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells.v
+expect FAIL reset_netlist_no_reset check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells_no_reset.v
+
+if [ $failed = 0 ]; then
+  echo "PASS test-own-checks"
+else
+  echo "FAIL test-own-checks"
+fi
+exit $failed
