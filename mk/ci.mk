@@ -35,13 +35,13 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
 # constraints before routing: the placed partition, and the top's netlist
-# The top's early run reads the partition's views at all three corners.
+# The top's early run reads the placed partition's views at all three corners.
 ci-early-partition:
 	$(MAKE) --no-print-directory place-partition
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
 
 ci-early-top:
 	$(MAKE) --no-print-directory abstract-partition $(BUILD)/$(PARTITION)/$(PARTITION)_typical.lib synth-top
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -D partition_views=build/$(PARTITION) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
 
 endif

@@ -1,6 +1,10 @@
 include = "signoff/voxel_sorter.limits.toml"
 design = "design.json"
 
+# the routed partition's hand-off views; an early run may name the placed ones
+[vars]
+partition_views = "build/sort_partition/views"
+
 [files]
 synth = "build/voxel_sorter/1_synth.v"
 def = "build/voxel_sorter/final.def"
@@ -24,9 +28,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "sort_partition"
-lef = "build/sort_partition/sort_partition.lef"
+lef = "$partition_views/sort_partition.lef"
 gds = "build/sort_partition/final.gds"
-lib = { slow = "build/sort_partition/sort_partition_slow.lib", fast = "build/sort_partition/sort_partition_fast.lib", typical = "build/sort_partition/sort_partition_typical.lib" }
+lib = { slow = "$partition_views/sort_partition_slow.lib", fast = "$partition_views/sort_partition_fast.lib", typical = "$partition_views/sort_partition_typical.lib" }
 
 [[crossing]]
 scheme = "other"
