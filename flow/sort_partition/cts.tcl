@@ -30,6 +30,29 @@ report_clock_tree 7_cts_tree
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# a buffer at each port that still meets logic
+# Sign-off wants a buffer or pad at every switching port. The repairs leave
+# a few inputs straight on their reset gates, so these get a buffer that
+# later repairs may not take out.
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm $side] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $net
+      break
+    }
+  }
+}
+foreach net $bare {
+  set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net]
+}
+puts "port buffers added: [llength $bare]"
 detailed_placement
 check_placement
 global_connect
