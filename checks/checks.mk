@@ -64,8 +64,12 @@ CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-par
 
 # every check, each run to its end
 own-checks:
-	@status=0; $(MAKE) --no-print-directory -k $(CHECK_TARGETS) || status=1; \
-	echo "own checks:"; cat $(foreach target,$(CHECK_TARGETS),$(CHECKS_BUILD)/$(target)/verdict) 2>/dev/null; \
+	@rm -f $(foreach target,$(CHECK_TARGETS),$(CHECKS_BUILD)/$(target)/verdict)
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(CHECK_TARGETS) || status=1; \
+	echo "own checks:"; \
+	for target in $(CHECK_TARGETS); do \
+	  cat $(CHECKS_BUILD)/$$target/verdict 2>/dev/null || { echo "FAIL $$target: no verdict"; status=1; }; \
+	done; \
 	exit $$status
 
 # timing sessions

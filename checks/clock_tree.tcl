@@ -6,6 +6,12 @@ set slew_limit $::env(CHECK_SLEW_PS)
 set item "$mode $corner"
 set failed 0
 
+# SRAMs are known by their Liberty memory group, since the timer reads no LEF
+proc is_memory {cell} {
+  set library_cell [get_property $cell liberty_cell]
+  return [expr {$library_cell ne "" && [get_property $library_cell is_memory]}]
+}
+
 # pins of the tree, and the clock pins of macros
 set tree_pins {}
 set macro_sinks {}
@@ -14,7 +20,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   lappend tree_pins $pin
-  if {[get_property $pin direction] eq "input" && [get_property [$pin instance] is_macro]} {
+  if {[get_property $pin direction] eq "input" && [is_memory [$pin instance]]} {
     lappend macro_sinks $pin
   }
 }
@@ -24,7 +30,7 @@ foreach pin [get_pins -hierarchical *] {
 set flop_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
-  if {[get_property $cell is_macro]} {
+  if {[is_memory $cell]} {
     continue
   }
   set drives_clock 0
