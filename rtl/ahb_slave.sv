@@ -65,11 +65,13 @@ module ahb_slave (
     .q(acknowledge_seen)
   );
 
+  // The core's reset state is followed through hresetn, because a copy
+  // cleared to "in reset" would refuse the first access after hresetn rises.
   bit_synchronizer #(
     .RESET_VALUE(1'b1)
   ) u_core_reset_synchronizer (
     .clk(hclk),
-    .reset(!hresetn),
+    .reset(1'b0),
     .d(core_reset),
     .q(core_in_reset)
   );
