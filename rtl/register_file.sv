@@ -56,7 +56,6 @@ module register_file (
   logic [5:0][2:0][23:0] translation;
   logic [47:0][15:0]     depth;
   logic [7:0]            read_index;
-  logic [255:0][31:0]    registers;
   logic [31:0]           value;
 
   // handshake, core side
@@ -197,31 +196,40 @@ module register_file (
   assign read_index = hold ? broadcast_index : request_index;
 
   always_comb begin
-    registers = '0;
-    registers[CAMERA_COUNT][2:0] = camera_count;
-    registers[CELL_SHIFT][3:0] = cell_shift;
+    value = '0;
+    case (read_index)
+      CAMERA_COUNT: value[2:0] = camera_count;
+      CELL_SHIFT: value[3:0] = cell_shift;
+      FRAME_STATUS: value[8:0] = {table_released, 1'b0, phase, 2'b00, frame_parity, frame_busy};
+      IGNORED_STARTS: value[15:0] = ignored_starts;
+      FRAME_COUNT: value[15:0] = frame_count;
+      PASS1_CYCLES: value[23:0] = pass1_cycles;
+      PASS2_CYCLES: value[23:0] = pass2_cycles;
+      default: ;
+    endcase
     for (int bound = 0; bound < 4; bound++) begin
-      registers[X_MIN + 8'(bound)][23:0] = bounds[bound];
+      if (read_index == X_MIN + 8'(bound)) begin
+        value[23:0] = bounds[bound];
+      end
     end
-    registers[FRAME_STATUS][8:0] = {table_released, 1'b0, phase, 2'b00, frame_parity, frame_busy};
-    registers[IGNORED_STARTS][15:0] = ignored_starts;
-    registers[FRAME_COUNT][15:0] = frame_count;
-    registers[PASS1_CYCLES][23:0] = pass1_cycles;
-    registers[PASS2_CYCLES][23:0] = pass2_cycles;
     for (int camera = 0; camera < 6; camera++) begin
       for (int element = 0; element < 9; element++) begin
-        registers[CAMERA_BASE + 8'(16 * camera + element)][15:0] = matrix[camera][element];
+        if (read_index == CAMERA_BASE + 8'(16 * camera + element)) begin
+          value[15:0] = matrix[camera][element];
+        end
       end
       for (int axis = 0; axis < 3; axis++) begin
-        registers[CAMERA_BASE + 8'(16 * camera + 9 + axis)][23:0] = translation[camera][axis];
+        if (read_index == CAMERA_BASE + 8'(16 * camera + 9 + axis)) begin
+          value[23:0] = translation[camera][axis];
+        end
       end
     end
     for (int bin = 0; bin < 48; bin++) begin
-      registers[DEPTH_BASE + 8'(bin)] = {depth[bin | 1], depth[bin & ~1]};
+      if (read_index == DEPTH_BASE + 8'(bin)) begin
+        value = {depth[bin | 1], depth[bin & ~1]};
+      end
     end
   end
-
-  assign value = registers[read_index];
 
   assign broadcast_value = value;
 
