@@ -269,10 +269,17 @@ output changes only after a ``clk`` edge.
   ``interval_data_valid`` and ``frame_done`` are low and ``frame_busy`` is high.
 * The core logic resets synchronously from the next edge. A read accepted
   before that is not returned, and a frame in progress is abandoned.
-* After ``rst_n`` rises the core leaves reset at the third ``clk`` edge,
-  clears the histogram banks and the interval table (256 cycles), then lowers
-  ``frame_busy`` and raises ``interval_ready``. The first ``frame_start``
-  that is accepted is one in the cycle after ``frame_busy`` falls.
+* After ``rst_n`` rises, ``clk`` edges are counted from the first one at
+  which the synchronizer samples ``rst_n`` high, which is edge 1. The top's
+  logic leaves reset after edge 3. The partitions' logic leaves reset after
+  edge 6, because the reset takes two stages to each partition and a register
+  at its pin. The histogram banks clear their 256 rows at edges 7 to 262,
+  and the interval SRAMs theirs at edges 5 to 260. The partitions' idle
+  status returns through three registers and the frame controller waits for
+  eight quiet cycles in a row, so ``frame_busy`` falls and ``interval_ready``
+  rises at edge 273. A ``frame_start`` sampled at edge 274 is the first that
+  is accepted. One sampled at an earlier edge is ignored and counted in
+  IGNORED_STARTS.
 * ``rst_n`` must stay low for at least 16 ns, which covers the
   synchronizer, the two reset stages to each partition, the clock gates'
   latches and the AHB side's notice of the reset.
@@ -280,7 +287,8 @@ output changes only after a ``clk`` edge.
 ``hresetn`` is the AHB reset, active low, asserted and released in step with
 ``hclk``, and used directly as the AHB domain's synchronous reset. An access
 in the first cycle after its release is served. It must stay low for at
-least four ``hclk`` cycles.
+least four ``hclk`` cycles. The AHB side's copy of the core's reset state is
+not cleared by ``hresetn``, so that access sees the core as it is.
 
 * A reset of one domain alone leaves the other running. Each domain's reset
   state reaches the other through a ``bit_synchronizer``.
