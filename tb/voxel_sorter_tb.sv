@@ -13,7 +13,9 @@ module voxel_sorter_tb;
   localparam int UNSTAGED      = -1;
   localparam int REGISTER_LINES = 512;
   localparam int COPY_MIN      = 1024;
-  localparam int CLEAR_CYCLES  = 256;
+  localparam int RESET_LEVELS  = 6;
+  localparam int FIRST_START_EDGE = 274;
+  localparam int SWEEP_STEP    = 137;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
@@ -86,6 +88,8 @@ module voxel_sorter_tb;
   wire         ahb_hresp;
   logic        frame_start = 1'b0;
   logic        frame_release = 1'b0;
+  logic        frame_start_next = 1'b0;
+  logic        frame_release_next = 1'b0;
   wire         frame_busy;
   wire         frame_done;
   wire         frame_parity;
@@ -217,6 +221,14 @@ module voxel_sorter_tb;
   always @(posedge clk)
     core_run <= sync_second;
 
+  // The steps run in a class, whose writes Verilator shows to the design's
+  // logic one cycle late, so they set the next value and this process drives
+  // the sideband at the falling edge.
+  always @(negedge clk) begin
+    frame_start <= frame_start_next;
+    frame_release <= frame_release_next;
+  end
+
   // outcome
   int errors = 0;
   bit finished = 0;
@@ -248,8 +260,7 @@ module voxel_sorter_tb;
   bit     previous_in_reset = 0;
   int     core_resets = 0;
   longint reset_fall_cycle;
-  longint leave_cycle;
-  longint clear_cycles_seen;
+  longint release_edge_cycle;
   bit     clear_overrun;
   bit     parity_model = 1'b0;
   int     ignored_model = 0;
@@ -735,17 +746,17 @@ module voxel_sorter_tb;
 
     task pulse_frame_start();
       @(posedge clk);
-      frame_start <= 1'b1;
+      frame_start_next = 1'b1;
       @(posedge clk);
-      frame_start <= 1'b0;
+      frame_start_next = 1'b0;
       @(posedge clk);
     endtask
 
     task pulse_frame_release();
       @(posedge clk);
-      frame_release <= 1'b1;
+      frame_release_next = 1'b1;
       @(posedge clk);
-      frame_release <= 1'b0;
+      frame_release_next = 1'b0;
     endtask
 
     task wait_idle(input int limit);
@@ -892,8 +903,10 @@ module voxel_sorter_tb;
     endtask
 
     // rst_n low for length_ns, falling offset_ns after a clk edge; with start_at
-    // k, frame_start is high at the k-th clk edge after rst_n rises
-    task core_reset_pulse(input real offset_ns, input real length_ns, input int start_at);
+    // k, frame_start is high at the k-th clk edge after rst_n rises, and again
+    // at the edge second_start
+    task core_reset_pulse(input real offset_ns, input real length_ns, input int start_at,
+                          input int second_start = 0);
       int edges;
       edges = int'($ceil(length_ns / period_ns));
       @(posedge clk);
@@ -901,19 +914,33 @@ module voxel_sorter_tb;
       rst_n = 1'b0;
       repeat (edges) @(posedge clk);
       if (start_at == 1)
-        frame_start <= 1'b1;
+        frame_start_next = 1'b1;
       #(offset_ns);
       rst_n = 1'b1;
       if (start_at >= 1) begin
         repeat (start_at - 1) @(posedge clk);
-        frame_start <= 1'b1;
+        frame_start_next = 1'b1;
         @(posedge clk);
-        frame_start <= 1'b0;
+        frame_start_next = 1'b0;
+      end
+      if (second_start > start_at + 1) begin
+        repeat (second_start - start_at - 1) @(posedge clk);
+        frame_start_next = 1'b1;
+        @(posedge clk);
+        frame_start_next = 1'b0;
       end
     endtask
 
+    // edges after rst_n rises, edge 1 being the first that samples it high
+    task wait_reset_edge(input int number);
+      while (core_state == S_RESET)
+        @(posedge clk);
+      while (cycle - release_edge_cycle + 1 < number)
+        @(posedge clk);
+    endtask
+
     task wait_core_ready();
-      wait_idle(CLEAR_CYCLES + 400);
+      wait_idle(FIRST_START_EDGE + 150);
       wait_local_status(1'b0, 100);
     endtask
 
@@ -948,10 +975,10 @@ module voxel_sorter_tb;
       start_frame(0);
       done_before = frames_done;
       @(posedge clk);
-      frame_start <= 1'b1;
+      frame_start_next = 1'b1;
       for (int i = 0; i < 70000 && frame_done !== 1'b1; i++)
         @(posedge clk);
-      frame_start <= 1'b0;
+      frame_start_next = 1'b0;
       wait_done(done_before + 1, frame_limit(0));
       if (ignored_model != 65535)
         fail($sformatf("IGNORED_STARTS model at %0d, not saturated", ignored_model));
@@ -1049,10 +1076,10 @@ module voxel_sorter_tb;
       stage_case(0);
       wait_idle(1000);
       @(posedge clk);
-      frame_start <= 1'b1;
+      frame_start_next = 1'b1;
       wait_done_edge(frame_limit(0));
       @(posedge clk);
-      frame_start <= 1'b0;
+      frame_start_next = 1'b0;
       @(posedge clk);
       if (frames_started != 2 || frame_start_cycle != frame_done_cycle + 1)
         fail("second frame not started in the cycle after frame_done");
@@ -1077,7 +1104,7 @@ module voxel_sorter_tb;
       stage_case(0);
       wait_idle(1000);
       @(posedge clk);
-      frame_start <= 1'b1;
+      frame_start_next = 1'b1;
       wait_cycles(400);
       stage_case(1);
       wait_done_edge(frame_limit(0));
@@ -1112,9 +1139,9 @@ module voxel_sorter_tb;
       $display("frame B: frame_done %0d cycles after frame_release", cycle - released_at);
 
       // release B in the cycle that starts C
-      frame_release <= 1'b1;
+      frame_release_next = 1'b1;
       @(posedge clk);
-      frame_release <= 1'b0;
+      frame_release_next = 1'b0;
       @(posedge clk);
       if (frames_started != 3 || frame_start_cycle != frame_done_cycle + 1)
         fail("frame C did not start in the cycle after frame_done");
@@ -1124,7 +1151,7 @@ module voxel_sorter_tb;
       pulse_frame_release();
       wait_cycles(100);
       @(posedge clk);
-      frame_start <= 1'b0;
+      frame_start_next = 1'b0;
 
       // the reader keeps reading through C's copy; table C is then held
       wait_done(3, frame_limit(2));
@@ -1184,9 +1211,13 @@ module voxel_sorter_tb;
       set_reader(READ_OFF);
       check_reset_values();
 
-      // frame_start at cycle k after rst_n rises, one reset for each k
-      for (int k = 1; k <= 260; k++) begin
+      // A frame_start at edges k and k + SWEEP_STEP after rst_n rises, one
+      // reset for each k, tries every edge up to the first that accepts it.
+      // Two starts share a reset to halve the run, and they are far enough
+      // apart that each stands alone.
+      for (int k = 1; k <= SWEEP_STEP; k++) begin
         int started;
+        int expected;
         bit probe_reset;
         bit probe_leave;
         bit probe_status;
@@ -1194,8 +1225,9 @@ module voxel_sorter_tb;
         probe_leave = (k % 37 == 18);
         probe_status = (k % 37 == 30);
         started = frames_started;
+        expected = (k + SWEEP_STEP == FIRST_START_EDGE) ? 1 : 0;
         fork
-          core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, k);
+          core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, k, k + SWEEP_STEP);
           if (probe_reset) begin
             int status;
             int waits;
@@ -1240,21 +1272,22 @@ module voxel_sorter_tb;
             reg_write(Y_MIN, 32'h0);
           end
         join
-        wait_idle(CLEAR_CYCLES + 400);
+        wait_reset_edge(FIRST_START_EDGE + 2);
+        if (frames_started != started + expected)
+          fail($sformatf("%0d frames started after frame_start at edges %0d and %0d after rst_n rose",
+                         frames_started - started, k, k + SWEEP_STEP));
         if (frames_started == started) begin
-          @(posedge clk);
-          frame_start <= 1'b1;
-          @(posedge clk);
-          frame_start <= 1'b0;
-          @(posedge clk);
+          wait_idle(10);
+          pulse_frame_start();
+          if (frames_started != started + 1)
+            fail($sformatf("no frame started after the reset with frame_start at edges %0d and %0d", k,
+                           k + SWEEP_STEP));
         end
-        if (frames_started != started + 1)
-          fail($sformatf("no frame started after the reset with frame_start at cycle %0d", k));
-        if (k >= CLEAR_CYCLES - 4 || k % 16 == 3 || k <= 5) begin
+        if (k >= SWEEP_STEP - 8 || k % 16 == 3 || k <= 5) begin
           reg_read(IGNORED_STARTS, data);
           if (data !== 32'(ignored_model))
-            fail($sformatf("IGNORED_STARTS %0d, expected %0d, frame_start at cycle %0d after rst_n rose", data,
-                           ignored_model, k));
+            fail($sformatf("IGNORED_STARTS %0d, expected %0d, frame_start at edges %0d and %0d after rst_n rose",
+                           data, ignored_model, k, k + SWEEP_STEP));
         end
       end
 
@@ -1510,9 +1543,9 @@ module voxel_sorter_tb;
       ahb_acquire();
       wait_idle(1000);
       @(posedge clk);
-      frame_start <= 1'b1;
+      frame_start_next = 1'b1;
       @(posedge clk);
-      frame_start <= 1'b0;
+      frame_start_next = 1'b0;
       start_ns = $realtime;
       @(negedge hclk);
       u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h300, depth_value, 0, 0.0);
@@ -1607,9 +1640,10 @@ module voxel_sorter_tb;
         staged_slot = DEFAULTS;
       bench.reset_shadow();
     end else if (core_resets > 0) begin
+      // the bench's synchronizer model lets the core out at edge 4
       if (previous_in_reset) begin
         core_state = S_CLEAR;
-        leave_cycle = cycle;
+        release_edge_cycle = cycle - 3;
         clear_overrun = 0;
         armed = 1;
       end
@@ -1628,16 +1662,15 @@ module voxel_sorter_tb;
           if (frame_busy === 1'b1) begin
             if (interval_ready !== 1'b0)
               bench.fail("interval_ready high during the clear after reset");
-            if (cycle - leave_cycle > CLEAR_CYCLES + 2 && !clear_overrun) begin
-              bench.fail($sformatf("frame_busy still high %0d cycles after the core left reset", cycle - leave_cycle));
+            if (cycle - release_edge_cycle + 1 >= FIRST_START_EDGE && !clear_overrun) begin
+              bench.fail($sformatf("frame_busy still high at edge %0d after rst_n rose",
+                                   cycle - release_edge_cycle + 1));
               clear_overrun = 1;
             end
           end else begin
-            clear_cycles_seen = cycle - leave_cycle;
-            if (core_resets == 1)
-              $display("frame_busy fell %0d cycles after the core left reset", clear_cycles_seen);
-            if (clear_cycles_seen < CLEAR_CYCLES - 1)
-              bench.fail($sformatf("frame_busy fell %0d cycles after the core left reset", clear_cycles_seen));
+            if (cycle - release_edge_cycle + 1 != FIRST_START_EDGE)
+              bench.fail($sformatf("frame_busy low first at edge %0d after rst_n rose, expected %0d",
+                                   cycle - release_edge_cycle + 1, FIRST_START_EDGE));
             if (interval_ready !== 1'b1)
               bench.fail("interval_ready not raised when frame_busy fell after reset");
             core_state = S_IDLE;
@@ -1796,9 +1829,17 @@ module voxel_sorter_tb;
       end
     join_none
 
-    // power-on: both resets, then the clear
+    // power-on: both resets, then the clear. The design's assertions stay off
+    // until the first reset has been released at every level, because the
+    // state they look at is unknown until reset reaches it. The deepest reset
+    // register, at the partitions' pins, releases at the sixth clk edge after
+    // rst_n rises, and its gated flops take their first functional edge at
+    // the seventh.
+    $assertoff;
     #(40.3);
     rst_n = 1'b1;
+    repeat (RESET_LEVELS + 2) @(posedge clk);
+    $asserton;
     bench.wait_core_ready();
     if (test_name == "ahb_errors" || test_name == "core_reset" || test_name == "both_resets")
       bench.check_reset_values();
