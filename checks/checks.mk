@@ -152,7 +152,8 @@ check-ir-sum:
 # The tools include defines simulate (four-state, from X) and simulate_gates
 # (the same with the cells' timing off), each called with a file list, a top
 # module and plusargs.
-check_simulator = $(if $(value $(1)),,$(error the tools include defines no $(1), which the own checks need))
+check_simulator = $(if $(value $(1)),,@mkdir -p $(CHECKS_BUILD)/$@ && \
+  echo "FAIL $@: the tools include defines no $(1)" | tee $(CHECKS_BUILD)/$@/verdict && exit 1)
 
 # scan shift through every chain, traced from the netlist
 # Arguments: target, top module, netlists, clock ports.

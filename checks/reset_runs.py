@@ -44,11 +44,11 @@ def judge(options):
             failed = True
             continue
         summary = re.search(r"^cycles (\d+), frames started (\d+), done (\d+)", text, re.M)
-        errors = len(re.findall(r"\bERROR\b", text))
+        errors = len(re.findall(r"^(?:\d+ ERROR |ERROR:)", text, re.M))
         passed = status == "0" and "BENCH PASS" in text and "BENCH FAIL" not in text
         failed |= not passed
         cycles = summary.group(1) if summary else "no"
-        print(f"reset {name} {options.view}: {cycles} cycles, {errors} error lines, simulator status {status}, "
+        print(f"reset {name} {options.view}: {cycles} cycles, {errors} failed checks, simulator status {status}, "
               f"{'BENCH PASS' if 'BENCH PASS' in text else 'no BENCH PASS'}: {'ok' if passed else 'FAIL'}")
     print(f"{'FAIL' if failed else 'PASS'} reset runs {options.view}")
     return 1 if failed else 0

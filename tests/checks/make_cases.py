@@ -220,7 +220,7 @@ write("reset/demo_tb.sv", "\n".join([
     "    #1;",
     "    $display(\"cycles 8, frames started 0, done 0\");",
     "    if ($isunknown(ready)) begin",
-    "      $display(\"ERROR ready unknown after reset\");",
+    "      $display(\"%0t ERROR ready unknown after reset\", $realtime);",
     "      $display(\"BENCH FAIL\");",
     "    end else begin",
     "      $display(\"BENCH PASS\");",
