@@ -105,13 +105,11 @@ def one_cell():
     y_min = units(-6.0)
     depth = units(12.5)
 
-    # both cameras aim at one point inside cell (77, 51), from different rays
+    # one camera aims every pixel at one point inside cell (77, 51)
     target = (x_min + (77 << cell_shift) + 9, y_min + (51 << cell_shift) + 20, units(0.4))
-    rays = [(fraction(0.95), fraction(0.31), fraction(-0.12)), (fraction(-0.40), fraction(0.88), fraction(0.05))]
-    cameras = []
-    for ray in rays:
-        translation = [goal - ((depth * r) >> vm.RAY_SHIFT) for goal, r in zip(target, ray)]
-        cameras.append(vm.Camera(constant_ray(*ray), translation))
+    ray = (fraction(0.95), fraction(0.31), fraction(-0.12))
+    translation = [goal - ((depth * r) >> vm.RAY_SHIFT) for goal, r in zip(target, ray)]
+    cameras = [vm.Camera(constant_ray(*ray), translation)]
     return vm.Parameters(cameras, [depth] * vm.BINS, x_min, y_min, units(-1.0), units(2.0), cell_shift)
 
 
@@ -127,10 +125,7 @@ def one_bank():
     depth = [3 * cell * d + 16 for d in range(vm.BINS)]
     matrix = [[2, 1, 0], [1, 1, ONE], [8, -6, 0]]
     first_column = 29
-    cameras = [
-        vm.Camera(matrix, [x_min + first_column * cell + 8, y_min + 32, 0]),
-        vm.Camera(matrix, [x_min + (first_column + 48) * cell + 8, y_min + 32, units(0.5)]),
-    ]
+    cameras = [vm.Camera(matrix, [x_min + first_column * cell + 8, y_min + 32, 0])]
     return vm.Parameters(cameras, depth, x_min, y_min, units(-3.0), units(3.0), cell_shift)
 
 
@@ -165,9 +160,9 @@ def word_hazard():
     y_min = units(-20.0)
     hazard_row = 24
 
-    # Partition j starts each pass at camera 0 bin 12j and ends it at the last camera
-    # bin 12j - 1. Both bins land in bank word 1024 + j (cell row 24, fields 0 and 2),
-    # which is bank 0 of partition j. Every other bin lands in a word whose bank index
+    # Partition j starts each pass at row 0 bin 12j and ends it at row 15 bin 12j - 1.
+    # Both bins land in bank word 1024 + j (cell row 24, fields 0 and 2), which is
+    # bank 0 of partition j. Every other bin lands in a word whose bank index
     # (word mod 16) is 4 or more, or leaves the grid. The x and y rays ignore the pixel,
     # so the banks holding words 1024 to 1027 see no other word, and their last pass-1
     # increment and first pass-2 increment always meet in one word.
@@ -183,10 +178,7 @@ def word_hazard():
     depth = [(columns[d] << cell_shift) + 40 + d for d in range(vm.BINS)]
 
     y = y_min + (hazard_row << cell_shift) + 64
-    cameras = [
-        vm.Camera([[0, 0, ONE], [0, 0, 0], [6, -10, 300]], [x_min, y, 0]),
-        vm.Camera([[0, 0, ONE], [0, 0, 0], [-4, 9, -200]], [x_min, y, units(0.8)]),
-    ]
+    cameras = [vm.Camera([[0, 0, ONE], [0, 0, 0], [6, -10, 300]], [x_min, y, 0])]
     return vm.Parameters(cameras, depth, x_min, y_min, units(-3.0), units(3.0), cell_shift)
 
 

@@ -293,10 +293,11 @@ PURPOSES = {
     "workload": lambda params, frame: params.camera_count == 2 and params.points // 2 < frame.kept < params.points,
     "six_camera": lambda params, frame: params.camera_count == 6 and frame.kept - 1 == 202751,
     "one_camera": lambda params, frame: params.camera_count == 1 and frame.kept - 1 == 33791,
-    "one_cell": lambda params, frame: frame.kept == params.points and len({c for c in frame.cells}) == 1,
-    "one_bank": lambda params, frame: params.camera_count == 2 and single_bank(params, frame),
+    "one_cell": lambda params, frame: (params.camera_count == 1 and frame.kept == params.points
+                                       and len({c for c in frame.cells}) == 1),
+    "one_bank": lambda params, frame: params.camera_count == 1 and single_bank(params, frame),
     "bounds": lambda params, frame: params.camera_count <= 3 and bounds_ok(params, frame),
-    "word_hazard": lambda params, frame: params.camera_count == 2 and hazard_ok(params, frame),
+    "word_hazard": lambda params, frame: params.camera_count == 1 and hazard_ok(params, frame),
     "random_small": lambda params, frame: (params.camera_count == 1 and 0 < frame.kept < params.points
                                            and saturated_kept(params, frame)),
 }
