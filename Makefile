@@ -19,7 +19,8 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
-  synth-top floorplan-top pdn-top scan-top gpl-top place-top check-floorplan-top clean-partition FORCE
+  synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top grt-top route-top final-top views-top \
+  check-floorplan-top clean-partition FORCE
 all: place-partition abstract-partition
 
 # content stamps
@@ -110,15 +111,17 @@ endef
 
 VIEW_CORNERS := slow typical fast
 
-# the top reads the placed partition through its abstract views
-$(TOP)_BLOCK_VIEWS = $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib \
-  $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
-$(TOP)_BLOCK_LIBS = $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
+# the top reads the routed partition through its hand-off views
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views
+$(TOP)_BLOCK_VIEWS = $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)_slow.lib \
+  $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+$(TOP)_BLOCK_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 $(TOP)_BLOCKS = $(PARTITION)
 
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))
 $(eval $(call route_rules,$(PARTITION)))
+$(eval $(call route_rules,$(TOP)))
 
 P := $($(PARTITION)_BUILD)
 
@@ -140,6 +143,18 @@ pdn-top: $($(TOP)_BUILD)/3_pdn.odb
 scan-top: $($(TOP)_BUILD)/4_scan.odb
 gpl-top: $($(TOP)_BUILD)/5_gpl.odb
 place-top: $($(TOP)_BUILD)/6_place.odb
+cts-top: $($(TOP)_BUILD)/7_cts.odb
+grt-top: $($(TOP)_BUILD)/8_grt.odb
+route-top: $($(TOP)_BUILD)/9_route.odb
+final-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/final.png
+views-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/views/$(TOP).lef $($(TOP)_BUILD)/views/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$($(TOP)_BUILD)/views/$(TOP)_$(corner).spef)
+
+# The top's final stage also writes its netlist and parasitics, and its
+# picture needs the partition's LEF.
+$($(TOP)_BUILD)/views/$(TOP).v: $($(TOP)_BUILD)/final.gds ;
+$($(TOP)_BUILD)/views/$(TOP)_%.spef: $($(TOP)_BUILD)/final.gds ;
+$($(TOP)_BUILD)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
 
 # picture of the placed partition
 $(P)/place.png: $(P)/6_place.odb flow/common/picture.tcl

@@ -1,11 +1,12 @@
 # partition views
 set partition_master sort_partition
-set partition_views $repo/build/sort_partition
+set partition_views $repo/build/sort_partition/views
 if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views $::env(PARTITION_VIEWS)
 }
 set partition_lef $partition_views/$partition_master.lef
 set partition_liberty $partition_views/${partition_master}_$corner.lib
+set partition_gds $repo/build/sort_partition/final.gds
 
 # floorplan
 set die_aspect 1.5
@@ -36,7 +37,8 @@ set bump_pitch 50.0
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set top_routing_layer M7
 
 # scan
 set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
@@ -46,3 +48,19 @@ set scan_no_chain_end {*metastable*}
 
 # placement
 set place_density 0.60
+
+# clock tree and repair
+set clock_buffer_sizes {4 6f 8 10 12f 16f 24}
+set clock_max_skew 40
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_feed_buffer BUFx24_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+
+# fill, largest first, in each threshold voltage
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,149 @@
+set corners {slow fast}
+source [file dirname [info script]]/../common/setup.tcl
+source $repo/flow/common/reports.tcl
+
+foreach name $corners {
+  read_liberty -corner $name $partition_views/${partition_master}_$name.lib
+}
+load_stage 6_place
+set_layers
+
+# nets of a clock below its port, through buffers and inverters
+proc clock_nets {port} {
+  set found {}
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The interval SRAMs leave the clock before the tree is built, because the
+# tree builder would put them on the partitions' macro tree, far ahead of the
+# flops that read them. Each pair joins the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+set sram_clocks {}
+foreach name [lsort -dictionary $srams] {
+  set iterm [[$block findInst $name] findITerm clk]
+  lappend sram_clocks $iterm
+  set sram_clock_net [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# tree
+# The trunk runs on M6 and M7, so the tree is planned with their values. The
+# partitions' models carry their own insertion delay, which the builder
+# balances against the top's registers.
+set_wire_rc -clock -layers {M6 M7}
+set clock_buffers [lmap size $clock_buffer_sizes {string cat BUFx $size _ASAP7_75t_L}]
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+report_cts -out_file $build/reports/7_cts_builder.rpt
+
+# SRAM pairs on the register tree
+# A pair is clocked through two levels of buffers that stand in for the two
+# lowest levels of the nearest branch, fed by the net that feeds the branch's
+# buffer: one beside that buffer, and one at each SRAM's clock pin. Hung on a
+# leaf net directly, a pin's 25 fF behind up to 75 um of wire gave the SRAM
+# 160 ps of slew.
+set tree_nets [clock_nets $sram_clock_net]
+foreach {even odd} $sram_clocks {
+  lassign [pin_centre $even] even_x even_y
+  lassign [pin_centre $odd] odd_x odd_y
+  set x [expr {($even_x + $odd_x) / 2}]
+  set y [expr {($even_y + $odd_y) / 2}]
+  set nearest ""
+  foreach net $tree_nets {
+    if {[register_loads $net] == 0} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest [$driver getInst]
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  set branch ""
+  foreach candidate [[[$nearest findITerm A] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set branch [$candidate getInst]
+    }
+  }
+  set feeds {}
+  foreach iterm [list $even $odd] {
+    $iterm connect [[$branch findITerm A] getNet]
+    lassign [pin_centre $iterm] pin_x pin_y
+    set pin_buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+      -load_pins [get_pins [[$iterm getInst] getName]/clk] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name clkbuf_sram -net_name clknet_sram]
+    lappend feeds [get_pins [get_full_name $pin_buffer]/A]
+  }
+  lassign [$branch getLocation] branch_x branch_y
+  insert_buffer -buffer_cell $sram_feed_buffer -load_pins $feeds \
+    -location [list [expr {$branch_x / double($dbu)}] [expr {$branch_y / double($dbu)}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  puts [format "%s and %s clocked beside %s, %.1f um from leaf %s" [[$even getInst] getName] \
+    [[$odd getInst] getName] [$branch getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
+}
+
+# port budgets at the mean arrival
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 7_cts_tree
+
+# Setup and hold are repaired together, with test_mode held as in the
+# functional mode and scan_enable free, so that shift paths get their hold
+# cells. The setup checks from scan_enable are cut, because it is timed at
+# 10 ns in shift: failing at 1 ns, they let hold repair spend the setup slack
+# of every flop that it reaches.
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -setup -from [get_ports scan_enable]
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# reports in the functional mode of sign-off
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+estimate_parasitics -placement
+report_stage 7_cts
+report_clock_tree 7_cts_clock
+save_stage 7_cts

@@ -1,0 +1,67 @@
+set corners {slow fast}
+set clock_tree_built 1
+source [file dirname [info script]]/../common/setup.tcl
+source $repo/flow/common/reports.tcl
+
+foreach name $corners {
+  read_liberty -corner $name $partition_views/${partition_master}_$name.lib
+}
+load_stage 9_route
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+check_placement
+save_stage final
+
+# netlist and parasitics
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics.
+set views $build/views
+file mkdir $views
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $views/$level.v
+set_extraction_rules_file $extraction_rules
+extract_parasitics
+foreach name {slow typical fast} {
+  write_spef $views/${level}_$name.spef
+}
+
+# timing on the extracted wires, each corner with its own parasitics
+foreach name $corners {
+  read_spef -corner $name $views/${level}_$name.spef
+}
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+report_stage final
+report_clock_tree final_clock
+report_to final_clock_wire {
+  report_clock_wire
+  report_clock_slew
+}
+report_to final_checks {
+  check_placement
+  check_antennas
+  detailed_route -check_only
+}
+
+# static drop from the bump sites
+# The platform gives M8 and M9 no resistance, so they take the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+report_to final_drop {
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $build/bumps_$net.vsrc
+  }
+}
+
+# GDS with the layouts of the kit's cells and the partitions
+set gds_cells [concat $cell_gds [list $partition_gds]]
+foreach path $gds_cells {
+  if {![file exists $path]} {
+    error "no layout $path"
+  }
+}
+exec klayout -zz -r $repo/flow/voxel_sorter/stream_gds.py \
+  -rd tech=$layer_map \
+  -rd lefs=[join [concat [list $tech_lef] $cell_lefs $macro_lefs [list $partition_lef]]] \
+  -rd cells=[join $gds_cells] -rd empty=$empty_cells \
+  -rd def=$build/final.def -rd out=$build/final.gds >& $build/logs/final_stream.log

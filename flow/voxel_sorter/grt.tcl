@@ -1,0 +1,87 @@
+set corners {slow fast}
+set clock_tree_built 1
+source [file dirname [info script]]/../common/setup.tcl
+source $repo/flow/common/reports.tcl
+
+foreach name $corners {
+  read_liberty -corner $name $partition_views/${partition_master}_$name.lib
+}
+load_stage 7_cts
+set_layers
+
+# The router keeps only the tree's upper nets on the clock layers, so every
+# net from the port down to the nets that reach a register or an SRAM is held
+# there, the nets of the gated branches and into the partitions too.
+proc trunk_nets {port} {
+  set found {}
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set leaf 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} [$master getName]]} {
+        set leaf 1
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    if {!$leaf} {
+      lappend found [$net getName]
+    }
+    lappend pending {*}$next
+  }
+  return $found
+}
+source $repo/tools/route_layers.tcl
+set trunk [trunk_nets clk]
+hold_to_layers $trunk $clock_layers
+puts "[llength $trunk] trunk nets held to $clock_layers"
+
+# global route, which stops on overflow
+set congestion $build/reports/8_grt_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -guide_file $build/8_grt.guide
+report_to 8_grt_routes {
+  report_congestion $congestion
+}
+
+# repair on the routes
+# Setup and hold are repaired together, with test_mode held as in the
+# functional mode and scan_enable free, so that shift paths get their hold
+# cells. The setup checks from scan_enable are cut, because it is timed at
+# 10 ns in shift: failing at 1 ns, they let hold repair spend the setup slack
+# of every flop that it reaches.
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -setup -from [get_ports scan_enable]
+estimate_parasitics -global_routing
+report_stage 8_grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $congestion
+
+repair_antennas
+check_placement
+global_connect
+
+# reports in the functional mode of sign-off
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+estimate_parasitics -global_routing
+report_stage 8_grt
+report_clock_tree 8_grt_clock
+report_to 8_grt_antennas {
+  check_antennas
+}
+save_stage 8_grt
