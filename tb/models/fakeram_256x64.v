@@ -1,5 +1,3 @@
-// simulation model: a write stores the word, and the read data is unknown
-// after any edge without a select, so a late use of it shows up
 module fakeram_256x64 (
   output reg [63:0] rd_out,
   input      [7:0]  addr_in,
@@ -11,6 +9,8 @@ module fakeram_256x64 (
 
   reg [63:0] memory [0:255];
 
+  // a write stores the word, where the kit's model ORs it in. The read data
+  // goes unknown at an edge without a select, so that a late use shows up.
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
