@@ -128,22 +128,51 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
 
-# Setup and hold are repaired together, with test_mode held as in the
-# functional mode and scan_enable free, so that shift paths get their hold
-# cells. The setup checks from scan_enable are cut, because it is timed at
-# 10 ns in shift: failing at 1 ns, they let hold repair spend the setup slack
-# of every flop that it reaches.
+# Slew and load are repaired with the test controls free, because sign-off
+# judges the nets behind them in every mode. Setup and hold are repaired
+# together, with test_mode held as in the functional mode and scan_enable
+# free, so that shift paths get their hold cells. The setup checks from
+# scan_enable are cut, because it is timed at 10 ns in shift: failing at
+# 1 ns, they let hold repair spend the setup slack of every flop that it
+# reaches.
+repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_enable]
-repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+unset_case_analysis [get_ports test_mode]
+
+# a buffer at each port that still meets logic
+# Sign-off wants a buffer at every switching port, and the repairs took out
+# those of some inputs. These are kept from later repairs.
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm $side] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare [$net getName]
+      break
+    }
+  }
+}
+foreach net $bare {
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net]
+}
+puts "port buffers: [llength $bare] ([join $bare])"
 detailed_placement
 check_placement
 global_connect
 
+estimate_parasitics -placement
+report_to 7_cts_limits {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 # reports in the functional mode of sign-off
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
-estimate_parasitics -placement
 report_stage 7_cts
 report_clock_tree 7_cts_clock
 save_stage 7_cts

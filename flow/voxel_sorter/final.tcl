@@ -29,6 +29,11 @@ foreach name {slow typical fast} {
 foreach name $corners {
   read_spef -corner $name $views/${level}_$name.spef
 }
+report_to final_limits {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# reports in the functional mode of sign-off
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 report_stage final
 report_clock_tree final_clock

@@ -55,18 +55,19 @@ report_to 8_grt_routes {
 }
 
 # repair on the routes
-# Setup and hold are repaired together, with test_mode held as in the
-# functional mode and scan_enable free, so that shift paths get their hold
-# cells. The setup checks from scan_enable are cut, because it is timed at
-# 10 ns in shift: failing at 1 ns, they let hold repair spend the setup slack
-# of every flop that it reaches.
-set_case_analysis 0 [get_ports test_mode]
-set_false_path -setup -from [get_ports scan_enable]
+# Slew and load are repaired with the test controls free, and setup and
+# hold with test_mode held and the setup checks from scan_enable cut, as
+# after the tree.
 estimate_parasitics -global_routing
+set_false_path -setup -from [get_ports scan_enable]
+set_case_analysis 0 [get_ports test_mode]
 report_stage 8_grt_before_repair
+unset_case_analysis [get_ports test_mode]
 global_route -start_incremental
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+unset_case_analysis [get_ports test_mode]
 detailed_placement
 check_placement
 global_connect
@@ -76,9 +77,13 @@ repair_antennas
 check_placement
 global_connect
 
+estimate_parasitics -global_routing
+report_to 8_grt_limits {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 # reports in the functional mode of sign-off
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
-estimate_parasitics -global_routing
 report_stage 8_grt
 report_clock_tree 8_grt_clock
 report_to 8_grt_antennas {

@@ -21,9 +21,14 @@ detailed_route -output_drc $build/reports/9_route_drc.rpt -top_routing_layer $to
 # The database is saved before extraction, which drops the router's patches.
 save_stage 9_route
 
-set_case_analysis 0 [get_ports {scan_enable test_mode}]
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
+report_to 9_route_limits {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# reports in the functional mode of sign-off
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 report_stage 9_route
 report_clock_tree 9_route_clock
 report_to 9_route_checks {

@@ -56,6 +56,7 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set sram_feed_buffer BUFx24_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
+set port_buffer BUFx2_ASAP7_75t_L
 
 # fill, largest first, in each threshold voltage
 set fill_cells {}
