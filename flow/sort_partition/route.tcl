@@ -7,10 +7,12 @@ load_stage 8_grt
 set_layers
 
 # detailed route on the partition's layers
-# The time limit stops a route that does not converge, with its violations
-# left in the report.
+# M1 is left to the cells, because a router wire along a cell's M1 pin breaks
+# the deck's rule that a V0 must be exactly as wide as the M1 over it
+# (V0.M1.AUX.3). The time limit stops a route that does not converge, with
+# its violations left in the report.
 set violations $build/reports/9_route_drc.rpt
-detailed_route -output_drc $violations -bottom_routing_layer M1 -top_routing_layer M6 \
+detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M6 \
   -droute_time_limit 2400 -verbose 1
 
 # fill every gap in the rows, taps stay
