@@ -8,19 +8,6 @@ module clock_gate (
 
   logic gate_enable;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   // held open in reset so that synchronous resets reach the flops behind it
   assign gate_enable = enable | reset;
 
@@ -32,6 +19,6 @@ module clock_gate (
   );
 
   // the latch takes the reset of the previous cycle, seen at the falling edge
-  open_in_reset: assert property (@(negedge clk) $past(reset) && checking |-> gated_clk);
+  open_in_reset: assert property (@(negedge clk) $past(reset) |-> gated_clk);
 
 endmodule

@@ -30,19 +30,6 @@ module egress_stage #(
   logic [3:0]  credit_available;
   logic [3:0]  home;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   // every point in the pipeline holds a place in the skid queue
   assign room = (reserved < RESERVE_LIMIT);
 
@@ -95,13 +82,13 @@ module egress_stage #(
       end
     end
 
-    no_send_without_credit: assert property (@(posedge clk) disable iff (reset || !checking) lane_send |-> credit[lane] != 3'd0);
-    credit_bounded: assert property (@(posedge clk) disable iff (reset || !checking) credit[lane] <= LANE_CREDITS);
+    no_send_without_credit: assert property (@(posedge clk) disable iff (reset) lane_send |-> credit[lane] != 3'd0);
+    credit_bounded: assert property (@(posedge clk) disable iff (reset) credit[lane] <= LANE_CREDITS);
   end
 
   assign empty = (reserved == '0);
   assign credits_home = &home;
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset || !checking) record_valid |-> !skid_full);
+  no_push_when_full: assert property (@(posedge clk) disable iff (reset) record_valid |-> !skid_full);
 
 endmodule

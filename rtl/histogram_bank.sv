@@ -72,19 +72,6 @@ module histogram_bank (
     return result;
   endfunction
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   assign increment_index = increment[27:10];
   assign increment_field = increment[9:8];
   assign increment_row = increment[7:0];
@@ -201,7 +188,7 @@ module histogram_bank (
     end
   end
 
-  held_invalid_after_table_write: assert property (@(posedge clk) disable iff (reset || !checking) table_written |=> !held_valid);
-  no_record_when_full: assert property (@(posedge clk) disable iff (reset || !checking) record_push |-> !record_full);
+  held_invalid_after_table_write: assert property (@(posedge clk) disable iff (reset) table_written |=> !held_valid);
+  no_record_when_full: assert property (@(posedge clk) disable iff (reset) record_push |-> !record_full);
 
 endmodule

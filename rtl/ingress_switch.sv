@@ -19,19 +19,6 @@ module ingress_switch #(
   logic [3:0] bank_full;
   logic [27:0] bank_push_data [4];
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   // a lane record is index 29:12, field 11:10, bank 9:8, row 7:0
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0] priority_lane;
@@ -88,7 +75,7 @@ module ingress_switch #(
       .full      (bank_full[bank])
     );
 
-    no_push_when_full: assert property (@(posedge clk) disable iff (reset || !checking) bank_push[bank] |-> !bank_full[bank]);
+    no_push_when_full: assert property (@(posedge clk) disable iff (reset) bank_push[bank] |-> !bank_full[bank]);
   end
 
   assign lane_pop = grant[0] | grant[1] | grant[2] | grant[3];

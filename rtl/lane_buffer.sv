@@ -11,19 +11,6 @@ module lane_buffer (
 
   logic full;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   sync_fifo #(
     .WIDTH (30),
     .DEPTH (4)
@@ -46,6 +33,6 @@ module lane_buffer (
     end
   end
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset || !checking) push |-> !full);
+  no_push_when_full: assert property (@(posedge clk) disable iff (reset) push |-> !full);
 
 endmodule

@@ -11,19 +11,6 @@ module pixel_queue (
 
   logic full;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   sync_fifo #(
     .WIDTH (37),
     .DEPTH (4)
@@ -47,6 +34,6 @@ module pixel_queue (
     end
   end
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset || !checking) push |-> !full);
+  no_push_when_full: assert property (@(posedge clk) disable iff (reset) push |-> !full);
 
 endmodule

@@ -22,19 +22,6 @@ module scatter_stage (
   logic [3:0]  credit;
   logic        send;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_queue
     sync_fifo #(
       .WIDTH (36),
@@ -52,7 +39,7 @@ module scatter_stage (
 
     assign queue_pop[bank] = send && (pick == 2'(bank));
 
-    no_push_when_full: assert property (@(posedge clk) disable iff (reset || !checking) record_push[bank] |-> !record_full[bank]);
+    no_push_when_full: assert property (@(posedge clk) disable iff (reset) record_push[bank] |-> !record_full[bank]);
   end
 
   // round robin over the record queues
@@ -97,7 +84,7 @@ module scatter_stage (
 
   assign empty = &queue_empty;
 
-  no_send_without_credit: assert property (@(posedge clk) disable iff (reset || !checking) send |-> credit != 4'd0);
-  credit_bounded: assert property (@(posedge clk) disable iff (reset || !checking) credit <= SCATTER_CREDITS);
+  no_send_without_credit: assert property (@(posedge clk) disable iff (reset) send |-> credit != 4'd0);
+  credit_bounded: assert property (@(posedge clk) disable iff (reset) credit <= SCATTER_CREDITS);
 
 endmodule

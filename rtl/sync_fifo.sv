@@ -23,19 +23,6 @@ module sync_fifo #(
   logic [COUNT_WIDTH-1:0] count;
   logic [COUNT_WIDTH-1:0] count_next;
 
-  // checks start at the first reset, so that a random start state passes
-  logic checking;
-
-  initial begin
-    checking = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
   always_comb begin
     count_next = count;
     if (push && !pop) begin
@@ -82,7 +69,7 @@ module sync_fifo #(
   end
 
   always @(posedge clk) begin
-    if (!reset && checking) begin
+    if (!reset) begin
       assert (!(push && full)) else $error("sync_fifo: push while full");
       assert (!(pop && empty)) else $error("sync_fifo: pop while empty");
     end
