@@ -16,6 +16,7 @@ module voxel_sorter_tb;
   localparam int RESET_LEVELS  = 6;
   localparam int FIRST_START_EDGE = 274;
   localparam int SWEEP_STEP    = 137;
+  localparam int WORKLOAD_FRAME_CYCLES = 40761;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
@@ -963,9 +964,14 @@ module voxel_sorter_tb;
       end
     endtask
 
+    // The frame's length is pinned, so that a change of one cycle in any
+    // phase shows, even where the sort itself stays right.
     task test_workload();
       load_case(0, "workload");
       run_frame(0, 1);
+      if (frame_done_cycle - done_frame_start_cycle != WORKLOAD_FRAME_CYCLES)
+        fail($sformatf("workload frame took %0d cycles from frame_start to frame_done, recorded %0d",
+                       frame_done_cycle - done_frame_start_cycle, WORKLOAD_FRAME_CYCLES));
     endtask
 
     // frame_start held through most of the frame saturates IGNORED_STARTS
