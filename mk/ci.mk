@@ -1,8 +1,8 @@
 ifndef CI_STEPS
 
 CI_DIR = $(BUILD)/constraints/ci
-CI_JOBS ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # steps, in order; each one passes or fails on its own
 CI_STEPS := ci-function-partition ci-function-top place-partition eqcheck-partition \
