@@ -55,8 +55,9 @@ Findings
        ``frame_start`` while busy ignored and counted.
      - Runs ``core_reset``, ``ahb_reset`` and ``both_resets`` (each reset
        alone in mid-traffic and at its minimum length, the first access
-       after each reset, ``frame_start`` at every cycle 1 to 260 after
-       ``rst_n`` rises, transfers counted after each reset falls).
+       after each reset, ``frame_start`` at every edge 1 to 274 after the
+       synchronizer samples ``rst_n`` high, the first accepted at edge 274,
+       transfers counted after each reset falls).
    * - DR-4
      - If reads win over the copy, a reader hitting one SRAM every cycle
        stalls the copy forever and every stall loses cleared bank words. A
@@ -121,7 +122,8 @@ Findings
      - medium
      - The depth nearest the planned size among those at which the
        workload holds 3.4, else the smallest that holds it.
-     - Run ``workload`` (``FIGURE points_per_cycle``) at the chosen depth.
+     - Run ``workload`` (``FIGURE points_per_cycle``): 3.77 at depth 4,
+       3.81 at 8 and 3.83 at 16, so the planned depth of 8 holds 3.4.
    * - R2-1
      - A reset of one domain can change the handshake's payload before the
        other domain learns of it. An AHB write launched at time 0 reaches
