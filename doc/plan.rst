@@ -131,7 +131,7 @@ egress stage        a skid queue, then one registered lane to each destination p
                     sent only with a credit for that lane
 ingress             four lanes in, each into a four-entry lane buffer with a credit returned
                     when an entry leaves, then a local switch into the bank queues
-bank queue (four)   QUEUE_DEPTH entries each (8 in this design)
+bank queue (four)   QUEUE_DEPTH entries each (4 in this design, see Sizes)
 histogram bank      ``histogram_ram`` around one ``fakeram_256x64``; read-modify-write with
 (four)              same-cell forwarding from the held word
 scatter stage       a two-entry record queue per bank, round-robin onto the partition's
@@ -342,6 +342,27 @@ load each bank to 0.25 of a cycle, against a capacity of 0.5 new words and
 each of which takes one record a cycle. Consecutive bank words go to
 different partitions, so any local cluster of points is shared by all four
 channels.
+
+Sizes
+-----
+
+``QUEUE_DEPTH`` is the depth nearest the planned size of 24,000 cells per
+partition among the depths at which the workload holds 3.4 points per cycle.
+The synthesized partition, with every register kept in its written polarity,
+holds more cells than planned at every depth, so the smallest accepted depth
+is nearest.
+
+============= ========================= ============================
+depth         partition cells (synth)   workload points per cycle
+============= ========================= ============================
+4             26,349                    3.77
+8             28,519                    3.81
+16            not synthesized           3.83
+============= ========================= ============================
+
+The top holds about 15,400 cells after synthesis, against the plan's 14,000.
+About 6,000 cells at each level are inverters behind the flops, because
+every ASAP7 flop with a scan twin has only an inverted output.
 
 Floorplan
 ---------

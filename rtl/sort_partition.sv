@@ -1,5 +1,5 @@
 module sort_partition #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         reset,

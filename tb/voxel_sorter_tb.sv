@@ -16,7 +16,7 @@ module voxel_sorter_tb;
   localparam int RESET_LEVELS  = 6;
   localparam int FIRST_START_EDGE = 274;
   localparam int SWEEP_STEP    = 137;
-  localparam int WORKLOAD_FRAME_CYCLES = 40761;
+  localparam int WORKLOAD_FRAME_CYCLES = 41148;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
