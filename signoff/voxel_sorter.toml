@@ -32,6 +32,21 @@ lef = "$partition_views/sort_partition.lef"
 gds = "build/sort_partition/final.gds"
 lib = { slow = "$partition_views/sort_partition_slow.lib", fast = "$partition_views/sort_partition_fast.lib", typical = "$partition_views/sort_partition_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes a 4 KB window, and the fabric's ahb_hsel stands for the upper address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts and protection are ignored, and only ahb_htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 24 bits"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
