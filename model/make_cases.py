@@ -76,13 +76,20 @@ def six_camera():
         pinhole_camera(0.5, 0.9, 1.5, 110.0, 3.0),
         pinhole_camera(0.5, -0.9, 1.5, -110.0, 3.0),
     ]
+    depth = geometric_depths(1.0, 60.0)
+
+    # The height window is fitted to the points, lowest point on Z_MIN and highest
+    # one LSB under Z_MAX. Every point is kept, but a height error of any camera's
+    # row z drops a point at one end.
+    probe = vm.Parameters(cameras, depth, 0, 0, 0, 0, 9)
+    heights = [vm.point_ego(probe, *vm.point_fields(p))[2] for p in range(probe.points)]
     return vm.Parameters(
         cameras=cameras,
-        depth=geometric_depths(1.0, 60.0),
+        depth=depth,
         x_min=units(-128.0),
         y_min=units(-96.0),
-        z_min=units(-64.0),
-        z_max=units(64.0),
+        z_min=min(heights),
+        z_max=max(heights) + 1,
         cell_shift=9,
     )
 

@@ -284,6 +284,11 @@ def saturated_kept(params, frame):
     return False
 
 
+def height_fitted(params, frame):
+    heights = [vm.point_ego(params, *vm.point_fields(p))[2] for p in range(params.points)]
+    return min(heights) == params.z_min and max(heights) == params.z_max - 1
+
+
 def single_bank(params, frame):
     kept = {c for c in frame.cells if c != vm.DROPPED}
     return bool(kept) and len({vm.word_of_cell(c) % 16 for c in kept}) == 1
@@ -291,7 +296,8 @@ def single_bank(params, frame):
 
 PURPOSES = {
     "workload": lambda params, frame: params.camera_count == 2 and params.points // 2 < frame.kept < params.points,
-    "six_camera": lambda params, frame: params.camera_count == 6 and frame.kept - 1 == 202751,
+    "six_camera": lambda params, frame: (params.camera_count == 6 and frame.kept - 1 == 202751
+                                         and height_fitted(params, frame)),
     "one_camera": lambda params, frame: params.camera_count == 1 and frame.kept - 1 == 33791,
     "one_cell": lambda params, frame: (params.camera_count == 1 and frame.kept == params.points
                                        and len({c for c in frame.cells}) == 1),
