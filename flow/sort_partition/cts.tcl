@@ -12,8 +12,8 @@ set_wire_rc -clock -layer M5
 
 # tree of LVT buffers
 # RVT buffers, the default pick, took nine levels and 330 ps of insertion.
-# With LVT the tree comes to the planned 230 ps, and SLVT would take it
-# below the top's budget for the partition.
+# LVT buffers come to about the planned 230 ps, which the top's tree is
+# balanced against.
 set clock_buffers {}
 foreach size {4 6f 8 10 12f 16f 24} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_L
