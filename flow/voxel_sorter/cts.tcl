@@ -65,18 +65,34 @@ foreach name [lsort -dictionary $srams] {
 # tree
 # The trunk runs on M6 and M7, so the tree is planned with their values. The
 # partitions' models carry their own insertion delay, which the builder
-# balances against the top's registers.
+# balances against the top's registers. The tree aims well below the 40 ps
+# slew limit, because trunk nets of over 100 um planned at the limit came out
+# of routing at up to 57 ps.
 set_wire_rc -clock -layers {M6 M7}
 set clock_buffers [lmap size $clock_buffer_sizes {string cat BUFx $size _ASAP7_75t_L}]
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $build/reports/7_cts_builder.rpt
 
 # SRAM pairs on the register tree
-# A pair is clocked through two levels of buffers that stand in for the two
-# lowest levels of the nearest branch, fed by the net that feeds the branch's
-# buffer: one beside that buffer, and one at each SRAM's clock pin. Hung on a
-# leaf net directly, a pin's 25 fF behind up to 75 um of wire gave the SRAM
-# 160 ps of slew.
+# A pair is clocked through three levels of buffers, as many as stand between
+# the registers of the nearest leaf and the net that feeds the leaf's
+# grandparent: one beside the grandparent, one halfway to the pair, and one
+# at each SRAM's clock pin. Hung on a leaf net directly, a pin's 25 fF behind
+# up to 75 um of wire gave the SRAM 160 ps of slew.
+proc driver_of {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc place_buffer {cell pins x y} {
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / double($::dbu)}] \
+    [expr {$y / double($::dbu)}]] -buffer_name clkbuf_sram -net_name clknet_sram
+}
+
 set tree_nets [clock_nets $sram_clock_net]
 foreach {even odd} $sram_clocks {
   lassign [pin_centre $even] even_x even_y
@@ -99,27 +115,19 @@ foreach {even odd} $sram_clocks {
       }
     }
   }
-  set branch ""
-  foreach candidate [[[$nearest findITerm A] getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set branch [$candidate getInst]
-    }
-  }
+  set grandparent [driver_of [driver_of $nearest]]
   set feeds {}
   foreach iterm [list $even $odd] {
-    $iterm connect [[$branch findITerm A] getNet]
+    $iterm connect [[$grandparent findITerm A] getNet]
     lassign [pin_centre $iterm] pin_x pin_y
-    set pin_buffer [insert_buffer -buffer_cell $sram_clock_buffer \
-      -load_pins [get_pins [[$iterm getInst] getName]/clk] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name clkbuf_sram -net_name clknet_sram]
+    set pin_buffer [place_buffer $sram_clock_buffer [get_pins [[$iterm getInst] getName]/clk] $pin_x $pin_y]
     lappend feeds [get_pins [get_full_name $pin_buffer]/A]
   }
-  lassign [$branch getLocation] branch_x branch_y
-  insert_buffer -buffer_cell $sram_feed_buffer -load_pins $feeds \
-    -location [list [expr {$branch_x / double($dbu)}] [expr {$branch_y / double($dbu)}]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
+  lassign [$grandparent getLocation] feed_x feed_y
+  set middle [place_buffer $sram_clock_buffer $feeds [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]]
+  place_buffer $sram_feed_buffer [get_pins [get_full_name $middle]/A] $feed_x $feed_y
   puts [format "%s and %s clocked beside %s, %.1f um from leaf %s" [[$even getInst] getName] \
-    [[$odd getInst] getName] [$branch getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
+    [[$odd getInst] getName] [$grandparent getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
 }
 
 # port budgets at the mean arrival

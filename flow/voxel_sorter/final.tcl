@@ -59,8 +59,7 @@ report_to final_drop {
 }
 
 # GDS with the layouts of the kit's cells and the partitions
-set gds_cells [concat $cell_gds [list $partition_gds]]
-foreach path $gds_cells {
+foreach path [concat $cell_gds [list $partition_gds]] {
   if {![file exists $path]} {
     error "no layout $path"
   }
@@ -68,5 +67,5 @@ foreach path $gds_cells {
 exec klayout -zz -r $repo/flow/voxel_sorter/stream_gds.py \
   -rd tech=$layer_map \
   -rd lefs=[join [concat [list $tech_lef] $cell_lefs $macro_lefs [list $partition_lef]]] \
-  -rd cells=[join $gds_cells] -rd empty=$empty_cells \
+  -rd cells=[join $cell_gds] -rd blocks=$partition_gds -rd empty=$empty_cells \
   -rd def=$build/final.def -rd out=$build/final.gds >& $build/logs/final_stream.log

@@ -52,8 +52,9 @@ set place_density 0.60
 # clock tree and repair
 set clock_buffer_sizes {4 6f 8 10 12f 16f 24}
 set clock_max_skew 40
+set clock_max_slew 28
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
-set sram_feed_buffer BUFx24_ASAP7_75t_L
+set sram_feed_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -20,10 +21,28 @@ design = layout.top_cell()
 
 # Cells that are already filled keep their first layout, so the partitions'
 # copies of the kit's cells don't add a second one.
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+kit = set()
 for path in cells.split():
-    gds_options = pya.LoadLayoutOptions()
-    gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-    layout.read(path, gds_options)
+    library = pya.Layout()
+    library.read(path)
+    kit.update(cell.name for cell in library.each_cell())
+    layout.read(path, skip)
+
+# A block's own cells, such as its vias, take its name as a prefix, because
+# the router names vias alike in every design and they differ in size.
+for path in blocks.split():
+    block = pya.Layout()
+    block.read(path)
+    top = block.top_cell()
+    for cell in block.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.name not in kit:
+            cell.name = f"{top.name}_{cell.name}"
+    renamed = f"{out}.{top.name}.gds"
+    block.write(renamed)
+    layout.read(renamed, skip)
+    os.remove(renamed)
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != design.cell_index():
