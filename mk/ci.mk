@@ -6,7 +6,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # steps, in order; each one passes or fails on its own
 CI_STEPS := ci-function-partition ci-function-top place-partition eqcheck-partition \
-  check-floorplan-partition ci-early-partition ci-early-top
+  check-floorplan-partition ci-early-partition place-top check-floorplan-top ci-early-top
 
 .PHONY: test ci-function-partition ci-function-top ci-early-partition ci-early-top
 
@@ -34,14 +34,14 @@ ci-function-partition:
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
-# constraints before routing: the placed partition, and the top's netlist
+# constraints and taps of both placed levels
 # The top's early run reads the placed partition's views at all three corners.
 ci-early-partition:
 	$(MAKE) --no-print-directory place-partition
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
 
 ci-early-top:
-	$(MAKE) --no-print-directory abstract-partition $(BUILD)/$(PARTITION)/$(PARTITION)_typical.lib synth-top
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -D partition_views=build/$(PARTITION) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
+	$(MAKE) --no-print-directory place-top $(BUILD)/$(PARTITION)/$(PARTITION)_typical.lib
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_place.def -D partition_views=build/$(PARTITION) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
 
 endif
