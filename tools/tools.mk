@@ -20,3 +20,10 @@ equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
 
 # the same, with the output on the console, for checks
 route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | grep -v -E '^(read |\[INFO )'
+
+# four-state simulation from X: file list, top, plusargs
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 $(3)
+simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify $(3)
+
+# sign-off of one level: configuration, output folder
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2)
