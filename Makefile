@@ -204,3 +204,33 @@ lint:
 
 clean-partition:
 	rm -rf $(P)
+
+# CI steps and the project's own sign-off checks
+include mk/ci.mk
+include checks/checks.mk
+
+# whole rebuild and sign-off of both levels, partition first, then the own checks
+# Only SIGNOFF PASS at both levels with every own check passing ends with 0.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR = $(BUILD)/signoff
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition: views-partition
+	@mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_run,signoff/$(PARTITION).toml,$(SIGNOFF_DIR)/$(PARTITION)) > $(SIGNOFF_DIR)/$(PARTITION).log 2>&1 || true
+	@tail -n 1 $(SIGNOFF_DIR)/$(PARTITION).log
+
+signoff-top: views-top
+	@mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_run,signoff/$(TOP).toml,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || true
+	@tail -n 1 $(SIGNOFF_DIR)/$(TOP).log
+
+signoff:
+	$(MAKE) --no-print-directory signoff-partition
+	$(MAKE) --no-print-directory signoff-top
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	for level in $(PARTITION) $(TOP); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log); echo "$$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
