@@ -25,24 +25,33 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
-# flop clock pins
+# flop clock pins, by clock
 # Clock gates are tree pins, not sinks, so cells that drive a clock are left out.
+# Skew is judged within each clock, since the two clocks are asynchronous.
 set flop_sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[is_memory $cell]} {
+set clock_sinks [dict create]
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
     continue
   }
-  set drives_clock 0
-  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    if {[sta::is_clock $output]} {
-      set drives_clock 1
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[is_memory $cell]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend flop_sinks $pin
+      dict lappend clock_sinks [get_name $clock] $pin
     }
   }
-  if {!$drives_clock} {
-    lappend flop_sinks $pin
-  }
 }
+set flop_sinks [lsort -unique $flop_sinks]
 puts [format "clock %s: %d flop clock pins, %d macro clock pins, %d pins in the tree" $item \
   [llength $flop_sinks] [llength $macro_sinks] [llength $tree_pins]]
 if {[llength $flop_sinks] == 0 || [llength $tree_pins] == 0} {
@@ -57,8 +66,8 @@ if {[llength $flop_sinks] == 0 || [llength $tree_pins] == 0} {
 set unclocked {}
 set latest ""
 set latest_pin ""
-set latest_flop ""
-set earliest_flop ""
+set earliest [dict create]
+set latest_by_clock [dict create]
 foreach pin [concat $flop_sinks $macro_sinks] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
@@ -69,14 +78,19 @@ foreach pin [concat $flop_sinks $macro_sinks] {
     set latest $arrival
     set latest_pin [get_full_name $pin]
   }
-  if {[lsearch -exact $macro_sinks $pin] >= 0} {
-    continue
-  }
-  if {$latest_flop eq "" || $arrival > $latest_flop} {
-    set latest_flop $arrival
-  }
-  if {$earliest_flop eq "" || $arrival < $earliest_flop} {
-    set earliest_flop $arrival
+}
+dict for {clock pins} $clock_sinks {
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      continue
+    }
+    if {![dict exists $latest_by_clock $clock] || $arrival > [dict get $latest_by_clock $clock]} {
+      dict set latest_by_clock $clock $arrival
+    }
+    if {![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock]} {
+      dict set earliest $clock $arrival
+    }
   }
 }
 if {[llength $unclocked] > 0} {
@@ -84,7 +98,7 @@ if {[llength $unclocked] > 0} {
     [llength $unclocked] [lindex $unclocked 0]]
   set failed 1
 }
-if {$latest_flop eq ""} {
+if {[dict size $latest_by_clock] == 0} {
   puts "clock $item: no clock arrival at any flop"
   puts "FAIL clock tree $item"
   exit 1
@@ -92,11 +106,14 @@ if {$latest_flop eq ""} {
 set verdict [expr {$latest > $insertion_limit ? "FAIL" : "ok"}]
 puts [format "clock %s insertion: %.1f ps at %s (at most %s): %s" $item $latest $latest_pin $insertion_limit $verdict]
 set failed [expr {$failed || $verdict eq "FAIL"}]
-set skew [expr {$latest_flop - $earliest_flop}]
-set verdict [expr {$skew > $skew_limit ? "FAIL" : "ok"}]
-puts [format "clock %s skew: %.1f ps over the flops, from %.1f to %.1f ps (at most %s): %s" $item $skew \
-  $earliest_flop $latest_flop $skew_limit $verdict]
-set failed [expr {$failed || $verdict eq "FAIL"}]
+dict for {clock latest_flop} $latest_by_clock {
+  set earliest_flop [dict get $earliest $clock]
+  set skew [expr {$latest_flop - $earliest_flop}]
+  set verdict [expr {$skew > $skew_limit ? "FAIL" : "ok"}]
+  puts [format "clock %s skew of %s: %.1f ps over the flops, from %.1f to %.1f ps (at most %s): %s" $item $clock \
+    $skew $earliest_flop $latest_flop $skew_limit $verdict]
+  set failed [expr {$failed || $verdict eq "FAIL"}]
+}
 
 # slew at every pin of the tree
 set worst_slew 0.0
