@@ -15,8 +15,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+# M9 runs at half the M8 pitch and wide, because the partitions' current
+# crossed up to 15 um of M8 to reach an M9 strap and that set the drop.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
@@ -44,10 +46,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bumps form a checkerboard 50 um apart: VDD on every other VDD strap of M9,
-# VSS on the VSS straps between them, VSS rows halfway between VDD rows. Each
-# bump feeds its strap at three points under its 16 um pad. The list gives
-# the power sources of the drop analysis.
+# Bumps form a checkerboard 50 um apart: VDD on every fourth VDD strap of M9,
+# VSS on a VSS strap between each pair, VSS rows halfway between VDD rows.
+# Each bump feeds its strap at three points under its 16 um pad. The list
+# gives the power sources of the drop analysis.
 proc strap_centres {net_name layer_name} {
   set centres {}
   foreach swire [[$::block findNet $net_name] getSWires] {
@@ -68,11 +70,12 @@ set bump_edge 8.0
 set vdd_row [expr {fmod($die_height / 2, $bump_pitch)}]
 set bumps [open $build/bumps.csv w]
 puts $bumps "net,layer,x,y"
-foreach net {VDD VSS} parity {0 1} first_row [list $vdd_row [expr {$vdd_row + $bump_pitch / 2}]] {
+set bump_step [expr {round($bump_pitch / $m9_pitch)}]
+foreach net {VDD VSS} parity [list 0 [expr {$bump_step / 2}]] first_row [list $vdd_row [expr {$vdd_row + $bump_pitch / 2}]] {
   set vsrc [open $build/bumps_$net.vsrc w]
   set index 0
   foreach x [strap_centres $net M9] {
-    if {$index % 2 == $parity && $x > $bump_edge && $x < $die_width - $bump_edge} {
+    if {$index % $bump_step == $parity && $x > $bump_edge && $x < $die_width - $bump_edge} {
       for {set y $first_row} {$y < $die_height - $bump_edge} {set y [expr {$y + $bump_pitch}]} {
         foreach offset {-6 0 6} {
           puts $bumps [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]

@@ -31,8 +31,10 @@ set pin_corner_gap 2.0
 set rail_width 0.018
 set strap_width 0.288
 set strap_pitch 4.32
-set mesh_width 1.6
-set mesh_pitch 25.0
+set m8_width 1.6
+set m8_pitch 25.0
+set m9_width 5.0
+set m9_pitch 12.5
 set bump_pitch 50.0
 
 # routing
