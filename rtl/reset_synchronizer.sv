@@ -38,39 +38,8 @@ module reset_synchronizer #(
     port_register <= {PORT_COPIES{second_asserted}};
   end
 
-  // test mode bypass
-  // The select is built from kit cells, which synthesis keeps as placed, so
-  // rst_n can't be folded into the logic behind it and test_mode = 0 cuts it
-  // at the AO22 in timing and crossing checks.
-  logic functional_mode;
-  logic raw_reset;
-
-  INVx1_ASAP7_75t_R u_functional_mode (
-    .Y(functional_mode),
-    .A(test_mode)
-  );
-
-  INVx1_ASAP7_75t_R u_raw_reset (
-    .Y(raw_reset),
-    .A(rst_n)
-  );
-
-  AO22x1_ASAP7_75t_R u_reset_select (
-    .Y(reset),
-    .A1(test_mode),
-    .A2(raw_reset),
-    .B1(functional_mode),
-    .B2(reset_register)
-  );
-
-  for (genvar copy = 0; copy < PORT_COPIES; copy++) begin : g_port
-    AO22x1_ASAP7_75t_R u_select (
-      .Y(port_reset[copy]),
-      .A1(test_mode),
-      .A2(raw_reset),
-      .B1(functional_mode),
-      .B2(port_register[copy])
-    );
-  end
+  // test mode hands the reset straight to the tester
+  assign reset = test_mode ? ~rst_n : reset_register;
+  assign port_reset = test_mode ? {PORT_COPIES{~rst_n}} : port_register;
 
 endmodule
