@@ -15,8 +15,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-# M9 runs at half the M8 pitch and wide, because the partitions' current
-# crossed up to 15 um of M8 to reach an M9 strap and that set the drop.
+# M9 runs at a quarter of the M8 pitch, because the partitions' current
+# crossed up to 15 um of M8 to reach an M9 strap and that set the drop. Its
+# straps stay under the 2 um maximum width of M9.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_pitch
 add_pdn_connect -grid core -layers {M1 M2}

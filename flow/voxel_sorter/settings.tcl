@@ -33,8 +33,8 @@ set strap_width 0.288
 set strap_pitch 4.32
 set m8_width 1.6
 set m8_pitch 25.0
-set m9_width 5.0
-set m9_pitch 12.5
+set m9_width 1.8
+set m9_pitch 6.25
 set bump_pitch 50.0
 
 # routing
