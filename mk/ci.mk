@@ -2,7 +2,7 @@ ifndef CI_STEPS
 
 CI_DIR = $(BUILD)/constraints/ci
 CI_JOBS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # steps, in order; each one passes or fails on its own
 CI_STEPS := ci-function-partition ci-function-top place-partition eqcheck-partition \
