@@ -35,13 +35,13 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
 # constraints and taps of both placed levels
-# The top's early run reads the placed partition's views at all three corners.
+# The top's early run reads the partition's routed views at all three corners.
 ci-early-partition:
 	$(MAKE) --no-print-directory place-partition
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
 
 ci-early-top:
-	$(MAKE) --no-print-directory place-top $(BUILD)/$(PARTITION)/$(PARTITION)_typical.lib
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_place.def -D partition_views=build/$(PARTITION) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
+	$(MAKE) --no-print-directory place-top views-partition
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
 
 endif
