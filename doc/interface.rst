@@ -78,7 +78,7 @@ with ERROR while the core is in reset. Unused bits read as zero.
 ============ =================== ==== ========= =================================================
 offset       name                kind reset     function
 ============ =================== ==== ========= =================================================
-0x000        ID                  RO   0x00010000 local, block version
+0x000        ID                  RO   0x10000   local, block version
 0x004        LOCAL_STATUS        RO   0x1       local, bit 0: the core is in reset
 0x010        CAMERA_COUNT        RW   6         bits 2:0, 1 to 6; a write whose bits 23:0 hold
                                                 another value ends with ERROR and keeps the

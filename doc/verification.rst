@@ -82,7 +82,7 @@ bench           12 of 12 runs    12 of 12 runs
 line coverage   99.6%            100%             90%
 branch coverage 98.5%            98.8%            90%
 mutants, all    27 of 30         26 of 30         26 of 30
-mutants, control 20 of 20        19 of 20         14 of 20
+control mutants 20 of 20         19 of 20         14 of 20
 =============== ================ ================ ==============================
 
 Every survivor was examined. Mutant P90 (a matrix element's write enable)
@@ -91,21 +91,22 @@ and is caught since its height window was fitted to the points. The others
 were argued from the RTL to change no output of the assembled design, without
 a tool's proof:
 
-============ ======================================= ===========================================
-mutant       change                                  reason it changes no output
-============ ======================================= ===========================================
+============ ======================================== ============================================
+mutant       change                                   reason it changes no output
+============ ======================================== ============================================
 P2           bank 1's SRAM write on during a miss     the wrong word is rewritten with the right
-                                                     one in the next cycle, before any read
-P12          point path clock gate held open         only data registers under low valid bits load
-P22          bank 1 takes increments during the      no increment can exist during the clear
-             clear                                   after reset
-P92          depth entries 44 and 45 written on an   every frame's load rewrites the entry before
-             address alone                           a point is generated
-top 18       a state bit in the prefix start decode  the extra state never meets its trigger
-top 24       the quantizer's valid flop loses its    it is refilled from reset logic within a cycle
-             reset
-top 25       the error flop loads every cycle        its inputs are held through the handshake
-============ ======================================= ===========================================
+                                                      one in the next cycle, before any read
+P12          point path clock gate held open          only data registers under low valid bits
+                                                      load
+P22          bank 1 takes increments during the clear no increment can exist during the clear
+                                                      after reset
+P92          depth entries 44 and 45 written on an    every frame's load rewrites the entry before
+             address alone                            a point is generated
+top 18       a state bit in the prefix start decode   the extra state never meets its trigger
+top 24       the quantizer's valid flop loses its     it is refilled from reset logic within a
+             reset                                    cycle
+top 25       the error flop loads every cycle         its inputs are held through the handshake
+============ ======================================== ============================================
 
 Mutant P16 (the ray unit's select valid flop comes out of reset at 1) is a
 real fault that the testbench misses. It shows only when a core reset lands

@@ -7,20 +7,20 @@ flow's own report otherwise (the flow times both corners together with both
 derates, so it reads a little worse). The records beside this file give the
 paths, the causes and the fixes.
 
-=== ============== ============ ========= ==== ========= ======== ===== ================= ==========================
-run level          stage        setup     TNS  hold      overflow DRC   cells, die (um)   record
-=== ============== ============ ========= ==== ========= ======== ===== ================= ==========================
-1   sort_partition placement    +32.3     0    not rep.  0                49,769, 208 x 84  partition_first_placement
-2   voxel_sorter   placement    +46.3     0              1 edge           37,608, 448 x 299 top_route
-3   sort_partition route        +27.9 so  0    +10.5 so  0        0     49,768, 208 x 84  partition_route
-4   voxel_sorter   route        +6.3      0    +5.1      0        0     448 x 299         top_route
-5   voxel_sorter   route, fixed +20 so    0    +7.5 so   0        0                       top_route
-6   sort_partition route, QD 4  +27.0 so  0    +9.9 so   0        0     49,092, 205 x 84  queue_depth
-7   voxel_sorter   route, QD 4  +23.8 so  0    +9.0 so   0        0     39,255, 438 x 293 top_route (drop 2.19%)
-8   voxel_sorter   route, bypass                                  1,865                   top_route (taken back)
-9   sort_partition sign-off     +27.0 so  0    +9.9 so   0        0     49,092, 205 x 84  SIGNOFF PASS
-10  voxel_sorter   sign-off     +23.6 so  0    +9.0 so   0        0     39,255, 438 x 293 SIGNOFF OPEN
-=== ============== ============ ========= ==== ========= ======== ===== ================= ==========================
+=== ============== ============= ======== === ======== ======== ===== ================= =========================
+run level          stage         setup    TNS hold     overflow DRC   cells, die (um)   record
+=== ============== ============= ======== === ======== ======== ===== ================= =========================
+1   sort_partition placement     +32.3    0   not rep. 0              49,769, 208 x 84  partition_first_placement
+2   voxel_sorter   placement     +46.3    0            1 edge         37,608, 448 x 299 top_route
+3   sort_partition route         +27.9 so 0   +10.5 so 0        0     208 x 84          partition_route
+4   voxel_sorter   route         +6.3     0   +5.1     0        0     448 x 299         top_route
+5   voxel_sorter   route, fixed  +20 so   0   +7.5 so  0        0                       top_route
+6   sort_partition route, QD 4   +27.0 so 0   +9.9 so  0        0     49,092, 205 x 84  queue_depth
+7   voxel_sorter   route, QD 4   +23.8 so 0   +9.0 so  0        0     39,255, 438 x 293 top_route (drop 2.19%)
+8   voxel_sorter   route, bypass                                1,865                   top_route (taken back)
+9   sort_partition sign-off      +27.0 so 0   +9.9 so  0        0     49,092, 205 x 84  SIGNOFF PASS
+10  voxel_sorter   sign-off      +23.6 so 0   +9.0 so  0        0     39,255, 438 x 293 SIGNOFF OPEN
+=== ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
 the whole sign-off of the final layouts, at a queue depth of 4 with the top's
