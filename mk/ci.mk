@@ -5,10 +5,10 @@ CI_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # steps, in order; each one passes or fails on its own
-CI_STEPS := ci-function-partition ci-function-top place-partition eqcheck-partition \
+CI_STEPS := ci-function-partition ci-function-top place-partition ci-eqcheck-partition \
   check-floorplan-partition ci-early-partition place-top check-floorplan-top ci-early-top
 
-.PHONY: test ci-function-partition ci-function-top ci-early-partition ci-early-top
+.PHONY: test ci-function-partition ci-function-top ci-eqcheck-partition ci-early-partition ci-early-top
 
 test:
 	@mkdir -p $(CI_DIR); \
@@ -33,6 +33,12 @@ ci-function-partition:
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
+
+# equivalence of the placed partition with the RTL
+# The proof's search finished in about two minutes on six threads, and ran out
+# of its budget on four and on eight threads, so CI gives it six.
+ci-eqcheck-partition:
+	$(MAKE) --no-print-directory eqcheck-partition THREADS=6
 
 # constraints and taps of both placed levels
 # The top's early run reads the partition's routed views at all three corners.
