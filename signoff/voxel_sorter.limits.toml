@@ -83,3 +83,7 @@ macro_mw.fakeram_256x128 = 5.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 3.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 128400
