@@ -66,7 +66,7 @@ reason = "capture registers held steady from before the request until after the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_reset_synchronizer.reset_register"]
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_reset_synchronizer.reset_register_n"]
 reason = "register handshake request and acknowledge, and the core's reset state, each through a bit_synchronizer"
 
 [[crossing]]
