@@ -860,6 +860,8 @@ module voxel_sorter_tb;
       $display("frame %0d (%s): %0d points, %0d kept, pass 1 %0d, pass 2 %0d, frame_start to frame_done %0d cycles",
                frames_done, slot < SLOTS ? slot_name[slot] : "reset values", points, slot_kept[slot], pass1, pass2,
                span);
+      $display("frame %0d: copy %0d cycles with interval_ready low, %0d cycles outside the passes and the copy",
+               frames_done, copy_cycles, span - longint'(pass1) - longint'(pass2) - copy_cycles);
       if (figure) begin
         if (pass1 + pass2 == 0)
           fail("pass cycles are zero");
