@@ -402,11 +402,73 @@ that a port register does not share with the mean reference costs about 16%
 of that unshared latency, so port registers sit on short branches within
 50 ps of the mean arrival.
 
-Setup is timed at SS with 5% OCV times the late derate of 1.06, and hold at
-FF with 5% OCV times the early derate of 0.96, with 30 ps setup and 8 ps hold
-uncertainty, 60 ps maximum transition on data nets and 40 ps on clock nets.
 SLVT cells are at most 25% of the cells. A crossbar lane crosses the channel
 crossing in one cycle, from a register at the source partition's pin to one
 at the destination partition's pin. The table, configuration and pixel
 buses take two registered stages through the vertical channel to the north
 strip.
+
+Grade
+-----
+
+The grade is applied by ``constraints/grade.tcl``, which the constraints of
+every mode at both levels read after their clocks. It sets derates,
+transition limits and clock uncertainty over the installed kit, and each of
+them can only tighten what the kit's views give. Its numbers are in ps, the
+time unit of the kit's libraries, which are read before the SRAM views in ns.
+
+Sign-off requires 5% OCV, early and late, on cell and net delays. The grade
+adds a late derate of 1.06 for setup at SS and an early derate of 0.96 for
+hold at FF, each multiplied onto the OCV, so setup at SS is timed with late
+delays of 1.05 x 1.06 = 1.113 and hold at FF with early delays of
+0.95 x 0.96 = 0.912. Sign-off times one corner at a time and names its role
+in ``SIGNOFF_ROLE``, and the script then puts the grade only on the side that
+the corner checks. The flow's sessions name no role and load one or both
+corners, so they take both graded derates, which is never looser than
+sign-off.
+
+================================ ======= ======= ========== ==========
+session                          late    early   SRAM late  SRAM early
+================================ ======= ======= ========== ==========
+sign-off, slow corner            1.113   0.95    1.166      0.90
+sign-off, fast corner            1.05    0.912   1.10       0.864
+sign-off, typical corner         1.05    0.95    1.10       0.90
+flow, no role                    1.113   0.912   1.166      0.864
+================================ ======= ======= ========== ==========
+
+The SRAM views exist only at the typical corner (0.7 V, 25 C) and do not
+change with the corner, so sign-off requires 10% instead of 5% on instances
+that have only a typical view. The script sets it on the ``fakeram_*``
+library cells, with the same grade on top. A ``fakeram_256x64`` read of
+218 ps in its view is therefore timed at 254 ps for setup at SS and at 188 ps
+for hold at FF. The derates act on delays and not on the libraries' setup and
+hold checks, so the SRAM's 50 ps setup and hold stay as its view gives them.
+Figures of SRAM paths are estimates.
+
+On a path whose launch and capture clocks share their whole tree, the late
+derate leaves (1,000 ps - 30 ps - setup time) / 1.113 for the data path's
+underated delay, about 845 ps behind a ``DFFHQNx1`` with its 30 ps setup time
+at SS. Clock latency that the two ends do not share costs 1.113 - 0.95, or
+16% of its length, for setup at SS (the port budgets above), and
+1.05 - 0.912, or 14%, for hold at FF.
+
+The maximum transition is 60 ps on every net (``set_max_transition`` on the
+design) and 40 ps on clock paths (``-clock_path`` on every clock), at every
+corner, of which SS binds. The kit's Liberty limits are 320 ps on the
+standard cells' pins and a default of 227 ps in the SRAM views. The timer
+holds each pin to the smaller of its Liberty limit and the constraints'
+limit, so the script can tighten a Liberty limit but never loosen it. In a
+three-cell session a design limit of 1,000 ps left the Liberty's 320 ps in
+force. The same session showed that the timer's slew check does not apply
+the clock-path limit, so the own clock tree check measures the slew at every
+pin of the clock tree against 40 ps, in each mode at the slow and fast
+corners. The script sets no capacitance or fanout limit, so the Liberty's
+limits stand.
+
+The uncertainty is 30 ps for setup and 8 ps for hold on every clock, in both
+modes. The kit sets none. Clocks are propagated in sign-off and after the
+clock tree in the flow, so skew is timed from the tree itself and the
+uncertainty is margin for what the extracted layout does not show, such as
+the jitter of the clock source. Hold compares two paths launched by the same
+edge, where jitter between edges does not enter, so its margin is the
+smaller.
