@@ -79,7 +79,9 @@ def main():
     print(f"trunk {options.level}: {len(trunk)} trunk nets and {len(leaves)} leaf nets from "
           f"{' '.join(options.clock)}")
     for layer in sorted(layers):
-        print(f"trunk {options.level} {layer}: {layers[layer] / design.units:.1f} um")
+        role = "trunk layer" if layer in options.layers else "other layer"
+        layer_share = 100.0 * layers[layer] / total if total else 0.0
+        print(f"trunk {options.level} {layer}: {layers[layer] / design.units:.1f} um, {layer_share:.2f}% ({role})")
     if unrouted:
         print(f"trunk {options.level}: {len(unrouted)} trunk nets have no routed wire, such as {lefdef.rename(unrouted[0])}")
     if total == 0:
