@@ -459,11 +459,11 @@ standard cells' pins and a default of 227 ps in the SRAM views. The timer
 holds each pin to the smaller of its Liberty limit and the constraints'
 limit, so the script can tighten a Liberty limit but never loosen it. In a
 three-cell session a design limit of 1,000 ps left the Liberty's 320 ps in
-force. The same session showed that the timer's slew check does not apply
-the clock-path limit, so the own clock tree check measures the slew at every
-pin of the clock tree against 40 ps, in each mode at the slow and fast
-corners. The script sets no capacitance or fanout limit, so the Liberty's
-limits stand.
+force. With the grade's own settings the same session held the clock tree's
+pins to the design's 60 ps and not to the clock-path limit, so the own clock
+tree check measures the slew at every pin of the clock tree against 40 ps,
+in each mode at the slow and fast corners. The script sets no capacitance or
+fanout limit, so the Liberty's limits stand.
 
 The uncertainty is 30 ps for setup and 8 ps for hold on every clock, in both
 modes. The kit sets none. Clocks are propagated in sign-off and after the
