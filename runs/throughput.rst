@@ -27,13 +27,15 @@ points per cycle over both passes  3.77         2.76
 ================================== ============ ============
 
 The pass lengths are PASS1_CYCLES and PASS2_CYCLES as the testbench reads
-them. The copy is the time for which ``interval_ready`` is low, and the frame
-runs from the accepted ``frame_start`` to ``frame_done``. The load, the prefix
-and the phase-word broadcasts are not visible at the ports, so the testbench
-prints them as one figure (4,258 cycles in both runs). That figure was split
-by a monitor bound into ``frame_controller`` for this measurement, which read
-the controller's state and is not committed. These steps take the same time
-in both runs because they do not depend on the points.
+them. The copy is the time for which ``interval_ready`` is low. The frame runs
+from the accepted ``frame_start`` to ``frame_done``, and the workload's frame
+matches the 41,148 cycles to which the testbench pins it. The load, the
+prefix, the phase-word broadcasts, the copy wait and the done steps are not
+visible at the ports, so the testbench prints them as one figure (4,258 cycles
+in both runs). That figure was split by a monitor bound into
+``frame_controller`` for this measurement, which read the controller's state
+and is not committed. These steps take the same time in both runs because they
+do not depend on the points.
 
 The workload averages 135,168 / 35,856 = 3.77 points per cycle over both
 passes, 11% above the required 3.4. The requirement allows 39,755 cycles for
