@@ -52,8 +52,10 @@ set width [expr {max($width, $die_aspect * $height)}]
 set width [snap_up $width 0.108]
 set height [snap_up [expr {$width / $die_aspect}] 0.54]
 puts [format "die %.3f x %.3f um for partitions of %.3f x %.3f um" $width $height $partition_width $partition_height]
+if {abs($width - [lindex $die_outline 0]) > 0.001 || abs($height - [lindex $die_outline 1]) > 0.001} {
+  error [format "die %.3f x %.3f um is not the frozen outline %s" $width $height $die_outline]
+}
 
-set core_space 1.08
 initialize_floorplan -die_area "0 0 $width $height" \
   -core_area "$core_space $core_space [expr {$width - $core_space}] [expr {$height - $core_space}]" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
@@ -168,6 +170,31 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing_tracks -min_
 # taps, with rows kept clear of the macro edges
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# The band between the west die edge and the partitions takes wires only, so
+# its rows go. Logic that global placement had pulled into it left 1,865
+# routing violations there, in a layout where the register file had drifted
+# out of the strip.
+set band_east [[[$block findInst [lindex $partitions 0]] getBBox] xMin]
+set band_south [[[$block findInst [lindex $partitions 0]] getBBox] yMin]
+set band_north [[[$block findInst [lindex $partitions 2]] getBBox] yMax]
+set band_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $band_east && [$box yMin] >= $band_south && [$box yMax] <= $band_north} {
+    odb::dbRow_destroy $row
+    incr band_rows
+  }
+}
+set band_cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] ne "BLOCK" && [$box xMax] <= $band_east && [$box yMin] >= $band_south && [$box yMax] <= $band_north} {
+    odb::dbInst_destroy $inst
+    incr band_cells
+  }
+}
+puts "west band: $band_rows rows and $band_cells tap cells removed"
 
 report_design_area
 save_stage 2_floorplan

@@ -9,6 +9,10 @@ set partition_liberty $partition_views/${partition_master}_$corner.lib
 set partition_gds $repo/build/sort_partition/final.gds
 
 # floorplan
+# The outline is frozen, and the floorplan stage stops if the partitions'
+# size would give another.
+set die_outline {438.48 292.68}
+set core_space 1.08
 set die_aspect 1.5
 set edge_margin 8.0
 set partition_channel 12.0
@@ -36,6 +40,9 @@ set m8_pitch 25.0
 set m9_width 1.8
 set m9_pitch 6.25
 set bump_pitch 50.0
+set bump_edge 8.0
+set bump_feed_offsets {-6.0 0.0 6.0}
+set bump_sites $repo/signoff/voxel_sorter_bumps.toml
 
 # routing
 set signal_layers M2-M7
@@ -60,6 +67,10 @@ set sram_feed_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
+
+# routed ECO
+set eco_data_slew_margin 4
+set eco_clock_slew_margin 3
 
 # fill, largest first, in each threshold voltage
 set fill_cells {}
