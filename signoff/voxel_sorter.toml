@@ -1,4 +1,4 @@
-include = "signoff/voxel_sorter.limits.toml"
+include = ["signoff/voxel_sorter.limits.toml", "signoff/voxel_sorter_bumps.toml"]
 design = "design.json"
 
 # the routed partition's hand-off views; an early run may name the placed ones

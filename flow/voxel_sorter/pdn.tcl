@@ -47,10 +47,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bumps form a checkerboard 50 um apart: VDD on every fourth VDD strap of M9,
+# Bumps form a checkerboard 50 um apart: VDD on every eighth VDD strap of M9,
 # VSS on a VSS strap between each pair, VSS rows halfway between VDD rows.
-# Each bump feeds its strap at three points under its 16 um pad. The list
-# gives the power sources of the drop analysis.
+# Each bump feeds its strap at three points under its 16 um pad. Sign-off
+# reads the same sites from its configuration, which is generated from the
+# settings, so the stage stops where the two lists differ.
 proc strap_centres {net_name layer_name} {
   set centres {}
   foreach swire [[$::block findNet $net_name] getSWires] {
@@ -67,19 +68,21 @@ proc strap_centres {net_name layer_name} {
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set bump_edge 8.0
 set vdd_row [expr {fmod($die_height / 2, $bump_pitch)}]
 set bumps [open $build/bumps.csv w]
 puts $bumps "net,layer,x,y"
 set bump_step [expr {round($bump_pitch / $m9_pitch)}]
+set sites {}
 foreach net {VDD VSS} parity [list 0 [expr {$bump_step / 2}]] first_row [list $vdd_row [expr {$vdd_row + $bump_pitch / 2}]] {
   set vsrc [open $build/bumps_$net.vsrc w]
   set index 0
   foreach x [strap_centres $net M9] {
     if {$index % $bump_step == $parity && $x > $bump_edge && $x < $die_width - $bump_edge} {
       for {set y $first_row} {$y < $die_height - $bump_edge} {set y [expr {$y + $bump_pitch}]} {
-        foreach offset {-6 0 6} {
-          puts $bumps [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
+        foreach offset $bump_feed_offsets {
+          set site [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
+          puts $bumps $site
+          lappend sites $site
           puts $vsrc [format "%.3f, %.3f, 1.6, 0.63" $x [expr {$y + $offset}]]
         }
       }
@@ -89,6 +92,24 @@ foreach net {VDD VSS} parity [list 0 [expr {$bump_step / 2}]] first_row [list $v
   close $vsrc
 }
 close $bumps
+
+# the sign-off configuration's sources
+set configured {}
+set channel [open $bump_sites]
+set net ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^sources\.(\w+)} $line -> name]} {
+    set net $name
+  }
+  foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $line] {
+    lappend configured [format "%s,%s,%.3f,%.3f" $net $layer $x $y]
+  }
+}
+close $channel
+if {[lsort $sites] ne [lsort $configured]} {
+  error "the bump sites differ from $bump_sites ([llength $sites] here, [llength $configured] there): run signoff/bump_sites.py"
+}
+puts "bump sites: [llength $sites] feed points, as in $bump_sites"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
