@@ -18,7 +18,7 @@ SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
-  place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
+  place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top grt-top route-top final-top views-top \
   check-floorplan-top clean-partition FORCE
 all: place-partition abstract-partition
@@ -123,6 +123,13 @@ $(eval $(call level_rules,$(TOP)))
 $(eval $(call route_rules,$(PARTITION)))
 $(eval $(call route_rules,$(TOP)))
 
+# The top's final layout comes from a scripted ECO on its routed database.
+$($(TOP)_BUILD)/10_eco.stamp: $($(TOP)_BUILD)/9_route.odb flow/$(TOP)/eco.tcl $($(TOP)_INPUTS) FORCE
+	$(stamp)
+$($(TOP)_BUILD)/10_eco.odb: $($(TOP)_BUILD)/10_eco.stamp
+	$($(TOP)_ENV) $(call route,$($(TOP)_BUILD)/logs/10_eco.log,flow/$(TOP)/eco.tcl)
+$($(TOP)_BUILD)/final.stamp: $($(TOP)_BUILD)/10_eco.odb
+
 P := $($(PARTITION)_BUILD)
 
 synth-partition: $(P)/1_synth.v
@@ -146,6 +153,7 @@ place-top: $($(TOP)_BUILD)/6_place.odb
 cts-top: $($(TOP)_BUILD)/7_cts.odb
 grt-top: $($(TOP)_BUILD)/8_grt.odb
 route-top: $($(TOP)_BUILD)/9_route.odb
+eco-top: $($(TOP)_BUILD)/10_eco.odb
 final-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/final.png
 views-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/views/$(TOP).lef $($(TOP)_BUILD)/views/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$($(TOP)_BUILD)/views/$(TOP)_$(corner).spef)
