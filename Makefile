@@ -17,6 +17,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
+.PHONY: views handoff-partition handoff-top check-handoff-sdc test-handoff-sdc
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top grt-top route-top final-top views-top \
@@ -155,6 +156,65 @@ views-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/views/$(TOP).lef $($(TOP)_B
 $($(TOP)_BUILD)/views/$(TOP).v: $($(TOP)_BUILD)/final.gds ;
 $($(TOP)_BUILD)/views/$(TOP)_%.spef: $($(TOP)_BUILD)/final.gds ;
 $($(TOP)_BUILD)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
+
+# rest of the hand-off views of both levels
+# Each level adds a netlist with every cell and the constraints of each mode
+# and corner, and the top its timing models. The constraints are checked
+# against the project's on the routed level.
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := $(sort $(wildcard flow/views/*.tcl))
+T := $($(TOP)_BUILD)
+
+$(P)/views/$(PARTITION).v: $(P)/final.gds ;
+$(P)/views/$(PARTITION)_%.spef: $(P)/final.gds ;
+
+# port slacks of a hand-off file against the project's constraints: level,
+# mode, corner, hand-off file, report
+define check_handoff
+	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath constraints/$(1)_$(2).sdc) \
+	  SLACKS=$(abspath $(5)).project $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log,flow/views/port_slacks.tcl)
+	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$(3) HANDOFF_SDC=$(abspath $(4)) \
+	  SLACKS=$(abspath $(5)).handoff $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log,flow/views/port_slacks.tcl)
+	tclsh flow/views/compare_slacks.tcl $(5).project $(5).handoff | tee $(5).log
+	mv $(5).log $(5)
+endef
+
+define handoff_rules
+$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$(HANDOFF_SCRIPTS) \
+  $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc) $$($(1)_INPUTS) $(2) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
+	$$($(1)_ENV) NETLIST=$$@ $$(call route,$$($(1)_BUILD)/logs/views_physical.log,flow/views/netlist.tcl)
+$$($(1)_BUILD)/views/$(1)_%.sdc: $$($(1)_BUILD)/handoff.stamp
+	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SDC=$$(abspath constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc) HANDOFF_SDC=$$@ \
+	  $$(call route,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
+$$($(1)_BUILD)/reports/handoff_%.rpt: $$($(1)_BUILD)/views/$(1)_%.sdc
+	$$(call check_handoff,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
+endef
+
+$(eval $(call handoff_rules,$(PARTITION)))
+$(eval $(call handoff_rules,$(TOP),$(PARTITION_VIEWS)/$(PARTITION)_typical.lib))
+
+# timing models of the top, a session for each corner
+$(foreach corner,$(VIEW_CORNERS),$(T)/views/$(TOP)_$(corner).lib): $(T)/views/$(TOP)_%.lib: $(T)/handoff.stamp
+	$($(TOP)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$* LIBERTY=$@ \
+	  $(call route,$(T)/logs/views_$*_liberty.log,flow/views/timing_model.tcl)
+
+handoff_files = $(1)/views/$(2)_physical.v \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(2)_$(mode)_$(corner).sdc \
+  $(1)/reports/handoff_$(mode)_$(corner).rpt))
+handoff-partition: $(P)/views/$(PARTITION).v $(foreach corner,$(VIEW_CORNERS),$(P)/views/$(PARTITION)_$(corner).spef) \
+  $(call handoff_files,$(P),$(PARTITION))
+handoff-top: $(foreach corner,$(VIEW_CORNERS),$(T)/views/$(TOP)_$(corner).lib) $(call handoff_files,$(T),$(TOP))
+views: views-partition views-top handoff-partition handoff-top
+
+# the hand-off check on a file given by name, which must fail on a bad one
+check-handoff-sdc:
+	$(call check_handoff,$(CHECK_LEVEL),$(CHECK_MODE),$(CHECK_CORNER),$(CHECK_SDC),$(CHECK_REPORT))
+
+test-handoff-sdc: $(P)/views/$(PARTITION)_func_slow.sdc
+	tests/handoff_sdc/run.sh
 
 # picture of the placed partition
 $(P)/place.png: $(P)/6_place.odb flow/common/picture.tcl
