@@ -2,93 +2,395 @@ Integration notes
 =================
 
 The voxel sorter is delivered as one hard block, ``voxel_sorter``, which
-contains four copies of the hardened partition ``sort_partition``. Chip
-integration receives the top's views and places the block as a macro. The
-ports and registers are given in the interface description (*Voxel sorter
-interface*). This note covers what the chip needs beyond them.
+contains four placed copies of the hardened partition ``sort_partition``,
+eight interval SRAMs and the top logic. The chip places ``voxel_sorter`` as a
+macro, connects its edge pins and its M9 supply straps, and times it with the
+views below. The function of every port and register is given in the
+interface description (*Voxel sorter interface*). This note gives what the
+chip needs beyond it, so that integration needs no RTL.
+
+Each figure names the run that made it. Runs 9 and 10 are the whole sign-off
+runs of the partition and the top (``runs/README.rst``), and the own checks
+were run on the same layouts (``runs/own_checks.txt``). The hand-off
+constraints and their check were made by ``make views`` on those layouts
+(``runs/handoff_views.rst``). The figures will be taken again after the
+final sign-off run.
 
 Hand-off views
 --------------
 
-``make views-top`` and ``make views-partition`` write the views under
-``build/``. They are not committed and are rebuilt from the repository.
+``make views`` writes the views of both levels from the routed database of
+each level (``final.odb``, ``final.def`` and ``final.gds``, which the final
+stage writes). Views are build products under ``build/`` and are not
+committed.
 
-=============================================== ==============================================
-file                                            content
-=============================================== ==============================================
-``build/voxel_sorter/final.gds``                top layout with the partitions' layout and the
-                                                kit cells merged; SRAMs stay abstract
-``build/voxel_sorter/views/voxel_sorter.lef``   abstract, signal pins on the die edge
-``build/voxel_sorter/views/voxel_sorter.v``     netlist without taps and fill
-``build/voxel_sorter/views/*_<corner>.spef``    parasitics at the slow, typical and fast corner
-``build/sort_partition/final.gds``              partition layout
-``build/sort_partition/views/``                 partition LEF, Liberty by corner, netlist, SPEF
-``constraints/voxel_sorter_func.sdc``           functional constraints
-``constraints/voxel_sorter_shift.sdc``          scan shift constraints
-``constraints/grade.tcl``                       the grade's derates, limits and uncertainty
-=============================================== ==============================================
+================= ============================================= ===================== ========================
+view              file under ``build/voxel_sorter/``            corners and modes     written by
+================= ============================================= ===================== ========================
+GDS               ``final.gds``, the top with the partitions'   none                  final stage
+                  and the kit cells' layouts merged
+LEF               ``views/voxel_sorter.lef``, the abstract      none                  ``flow/common/``
+                  with pins, obstructions and supply pins                             ``abstract.tcl``
+Liberty           ``views/voxel_sorter_<corner>.lib``           slow, typical, fast   ``flow/views/``
+                                                                                      ``timing_model.tcl``
+netlist           ``views/voxel_sorter.v``, without fill,       none                  final stage
+                  decap and tap cells
+physical netlist  ``views/voxel_sorter_physical.v``, every      none                  ``flow/views/``
+                  cell with its supply connections                                    ``netlist.tcl``
+SPEF              ``views/voxel_sorter_<corner>.spef``          slow, typical, fast   final stage
+SDC               ``views/voxel_sorter_<mode>_<corner>.sdc``    func and shift, each  ``flow/views/``
+                                                                at every corner       ``handoff_sdc.tcl``
+================= ============================================= ===================== ========================
 
-The fakeram SRAM macros (``fakeram_256x64`` in each partition and
-``fakeram_256x128`` in the top) have abstract views only. Their timing rests
-on a typical-only model, so every figure that includes an SRAM path is an
-estimate.
+The partition has the same views under ``build/sort_partition/``. Its LEF
+and Liberty are the views that the top's flow reads, written by
+``make views-partition`` one corner per session. The partition's GDS is
+merged into the top's GDS, where the partition's own cells carry its name as
+a prefix.
+
+============ ============================ ======= ===========================
+corner       Liberty                      voltage temperature
+============ ============================ ======= ===========================
+slow         ASAP7 SS                     0.63 V  100 C
+typical      ASAP7 TT                     0.70 V  25 C
+fast         ASAP7 FF                     0.77 V  0 C
+============ ============================ ======= ===========================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same parasitics. The SRAM views (``fakeram_256x64`` in each partition
+and ``fakeram_256x128`` at the top) are abstracts with typical-only Liberty,
+so every timing and power figure that includes an SRAM is an estimate.
+
+The timing models are written without driving cells, since a driver on the
+clock port would be counted into every arc. They are written from the
+functional constraints with ``scan_enable`` left free, so they also hold the
+scan arcs. In the views of run 10 the top's models hold combinational arcs
+from ``rst_n`` to ``frame_busy``, ``frame_done``, ``interval_ready``,
+``interval_data_valid`` and the four ``scatterN_valid``. These paths run
+through the cell in which synthesis built the test-mode reset bypass with
+``rst_n`` on two inputs, so ``test_mode = 0`` does not cut them in timing.
+This is the open reset crossing listed in ``signoff/pending``. The
+specification has these outputs change only after a ``clk`` edge.
+
+Each view was checked as follows on the layouts of runs 9 and 10.
+
+=================== =====================================================================
+view                check
+=================== =====================================================================
+partition LEF and   written again from the same database and compared byte for byte
+Liberty             with the views that the top was built and signed off with: equal
+top LEF             written again and compared byte for byte with run 10's: equal
+top Liberty         read back at each corner: 478 signal pins, the same as the LEF
+netlists            instances counted against the DEF: 308,654 and 199,515 with every
+                    cell, 49,096 and 39,267 without fill, decap and tap cells
+SDC                 read in a clean session and compared with the project's constraints
+                    (below)
+=================== =====================================================================
+
+Hand-off constraints
+--------------------
+
+The project's constraints (``constraints/<level>_<mode>.sdc``) count the
+port budgets from the mean clock arrival at the registers, through a helper
+of the sign-off installation that picks the register nearest the mean as a
+reference pin. The hand-off files stand alone. Each one is generated for one
+mode and one corner by ``flow/views/handoff_sdc.tcl``, which times the
+routed level at that corner, reads the project's constraints and writes
+every constraint again with plain numbers and the comment that stands above
+it in the project's file. Every exception keeps its reason. The grade's
+derates are written as the values of that corner. Each port delay is the
+budget moved by the clock's arrival at the reference register: an input
+delay by the late arrival for ``-max`` and the early arrival for ``-min``,
+and an output delay the other way round. The arrival is stated in the file.
+
+==================== ======== ================ ================ ================
+level                clock    slow (ps)        typical (ps)     fast (ps)
+==================== ======== ================ ================ ================
+``sort_partition``   ``clk``  188.0 to 234.8   142.9 to 167.6   112.8 to 137.1
+``voxel_sorter``     ``clk``  355.3 to 441.2   272.3 to 317.6   217.6 to 259.7
+``voxel_sorter``     ``hclk`` 78.0 to 96.6     57.1 to 66.3     43.4 to 52.2
+==================== ======== ================ ================ ================
+
+The arrivals in the table are early to late at the reference register, in
+both modes.
+
+``make views`` checks every hand-off file against the project's constraints
+on the same routed database and SPEF. The project's constraints are read
+with the mode and corner that sign-off names. The hand-off file is read in a
+session that has sourced no file of the sign-off installation and in which
+the file may source nothing. The worst setup and hold slack through each data port, over
+the paths that a clock launches, is compared, and so is the worst slack of
+the whole level. ``make test-handoff-sdc`` shows the check failing on a
+budget moved by 5 ps, on a file that sources the helper, and on a file whose
+clocks stay ideal.
+
+With the common clock path credit turned off in both sessions, every port
+slack is equal within 0.01 ps at both levels, in both modes and at all three
+corners (2,068 slacks a file at the partition and 2,060 at the top). With
+the credit on, as sign-off times, the hand-off files can only lose slack at
+outputs. A number has no clock path to share with the register that launches
+the output, while the reference pin shares the clock tree's trunk with it.
+The losses are:
+
+==================== ===== ============================================ ===================================
+level                mode  largest loss (slow, typical, fast)           worst slack at slow, project and
+                                                                        hand-off
+==================== ===== ============================================ ===================================
+``sort_partition``   func  32.1, 14.2, 14.5 ps                          +21.2 and +21.2 ps
+``voxel_sorter``     func  61.1 ps at ``frame_parity``, 26.5, 27.4 ps   +18.6 and -8.2 ps (``scan_out[27]``)
+==================== ===== ============================================ ===================================
+
+So the hand-off file of the top in the func mode at the slow corner shows
+``scan_out[27]`` at -8.2 ps, where the project's constraints give +18.6 ps.
+The shift mode loses the same amounts against a 10 ns period. A second
+difference is not compared. ``rst_n`` has no clock and is bounded by
+``set_max_delay 1000 -ignore_clock_latency``. On its paths to outputs the
+timer drops the reference pin's arrival together with the clock latency,
+while the hand-off number keeps it, so these paths read 355 ps (slow) more
+slack from the hand-off file. Paths from ``rst_n`` to registers are compared
+and equal.
 
 Outline and pins
 ----------------
 
-The block is 447.984 um wide and 299.16 um high (1.5:1). The partitions
-measure 209.952 by 85.86 um and sit in a 2x2 array with channels just under
-12 um. Signals use M1 to M7. M8 and M9 carry the block's power mesh and are
-the layers on which the chip's grid connects.
+The top is 438.48 um wide and 292.68 um high (1.5:1), with a core of
+436.32 by 290.52 um. The partitions are 205.2 by 83.7 um and sit at
+(8.016, 8.0), (225.144, 8.0), (8.016, 103.66) and (225.144, 103.66) um in
+the orientations N, FN, FS and S, which leaves a vertical channel of
+11.93 um and a horizontal channel of 11.96 um. Signals use M1 to M7, and
+M8 and M9 carry the supply mesh. The top's LEF obstructs M1 to M9 over the
+whole die, so the chip routes no wire across the block and meets it only at
+its edge pins and its M9 supply straps.
 
-=============================== =================================================
-edge                            ports
-=============================== =================================================
-west, beside the north strip    ``ahb_``, ``hclk``, ``hresetn``, ``frame_``,
-                                ``scan_in[39]``, ``scan_out[39]``
-north                           ``interval_``, ``scan_`` bits 32 to 38
-east, at the horizontal channel ``scatter``
-south, under the channel        ``rst_n``, ``scan_enable``, ``test_mode``,
-                                ``scan_`` bits 0 to 31
-southwest corner                ``clk`` (M6)
-=============================== =================================================
+======================== ===== ========================= =============================================
+edge                     layer position (um)             ports
+======================== ===== ========================= =============================================
+west, southwest corner   M6    y = 4.0                   ``clk``
+west                     M4    y = 151.4 to 290.6        ``ahb_*``, ``hclk``, ``hresetn``,
+                                                         ``frame_*``, ``scan_in[39]``,
+                                                         ``scan_out[39]``
+north                    M5    x = 202.3 to 259.9        ``interval_*``
+north                    M5    x = 8.1 to 370.3          ``scan_in[38:32]``, ``scan_out[38:32]``
+south                    M5    x = 211.7 to 226.7        ``rst_n``, ``scan_enable``, ``test_mode``,
+                                                         ``scan_in[31:0]``, ``scan_out[31:0]``
+east                     M4    y = 90.4 to 104.9         ``scatterN_*``
+======================== ===== ========================= =============================================
 
-Signal pins are on M4 and M5, and the clock pin on M6.
+The south pins sit under the vertical channel and the east pins at the
+horizontal channel. The partition's own pins face the crossing of the
+channels: in its N orientation ``clk``, ``egress_*``, ``ingress_*`` and
+``scatter_*`` are on its north edge on M5, and the configuration, pixel,
+table, reset, status and test pins on its east edge on M6. The partition's
+LEF obstructs M1 to M6, and the top routes over it on M7.
 
-Clocks and resets
------------------
+Port budgets
+------------
 
-``clk`` must run at 1.0 GHz or below and ``hclk`` at 400 MHz or below. They
-are asynchronous to each other. The block's clock tree starts at the ``clk``
-pin, so the chip's tree must deliver ``clk`` to that pin with a sharp edge
-(the block's own limit for clock slew is 40 ps at the slow corner). Port
-budgets count from the block's mean clock arrival, so the chip times the
-ports with the block's Liberty or with the port budgets of the specification's
-limits (AHB 1.1 ns, scatter 0.5 ns, interval 0.4 ns, frame sideband 0.4 ns,
-in and out).
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
+with a 10 fF load. A budget is the part of the cycle that the chip may use
+outside the block. An input budget of B ps means that the input must be
+stable B ps after the clock edge reaches the block's registers, and an
+output budget of B ps means that the chip needs the output B ps before the
+next such edge. The edge is taken at the mean clock arrival at the
+registers, which is given under Clocks. Every ``-min`` budget is 0 ps, so the
+chip must hold each input until the clock edge has reached the registers.
 
-``rst_n`` is asynchronous and must stay low for at least 16 ns. ``hresetn``
-must be asserted and released in step with ``hclk`` and stay low for at
-least four ``hclk`` cycles. Either reset may be applied alone. The effect of
-each reset on the ports is given in the specification's Resets section.
+=================================================== ======= ============== ==============
+ports                                               clock   func (ps)      shift (ps)
+=================================================== ======= ============== ==============
+``frame_start``, ``frame_release`` (in)             clk     400            3,000
+``frame_busy``, ``frame_done``, ``frame_parity``    clk     400            3,000
+``scatterN_ready`` (in)                             clk     500            3,000
+``scatterN_valid``, ``scatterN_data``               clk     500            3,000
+``interval_valid``, ``interval_address`` (in)       clk     400            3,000
+``interval_ready``, ``interval_data_valid``,        clk     400            3,000
+``interval_data``
+``scan_in[38:0]`` (in), ``scan_out[38:0]``          clk     500            3,000
+``scan_enable``, ``test_mode`` (in)                 clk and 500            3,000 (clk)
+                                                    hclk
+``ahb_*`` inputs and outputs                        hclk    1,100          3,000
+``hresetn``, ``scan_in[39]`` (in), ``scan_out[39]`` hclk    500            3,000
+``rst_n`` (in)                                      none    1,000 to the   10,000 to the
+                                                            synchronizer   synchronizer
+=================================================== ======= ============== ==============
+
+``rst_n`` is asynchronous. Its delay to the first stages of the reset
+synchronizer is bounded by one ``clk`` period in the func mode and by one
+shift period in the shift mode, and it has no hold check.
+
+Inside the block every partition port is registered at its pin and takes a
+600 ps budget against the partition's own ``clk`` in the func mode and
+5,000 ps in the shift mode. These budgets are met within the top and need
+nothing from the chip.
+
+Clocks
+------
+
+``clk`` runs at up to 1.0 GHz and ``hclk`` at up to 400 MHz. Both enter at
+the west edge, ``clk`` at the southwest corner, and each has its own tree in
+the block. The chip must deliver each clock to its pin with a transition of
+at most 40 ps, which is the limit on every clock path, and the block is
+timed with a ``BUFx4_ASAP7_75t_L`` driving each clock pin. Clocks are
+propagated, with 30 ps setup and 8 ps hold uncertainty on each.
+
+====================================== ========= ========= ========= ==================================
+figure                                 slow      typical   fast      source
+====================================== ========= ========= ========= ==================================
+mean ``clk`` arrival, partition alone  214.4 ps  157.8 ps  127.1 ps  sign-off, run 9
+mean ``clk`` arrival, top registers    398.8 ps  295.6 ps  239.4 ps  sign-off, run 10
+mean ``hclk`` arrival                  88.3 ps   62.3 ps   48.3 ps   sign-off, run 10
+latest ``clk`` arrival, flat           461.6 ps  not       276.7 ps  own clock check, run 10
+                                                 measured
+``clk`` skew, flat over both levels    41.2 ps   not       23.6 ps   own clock check, run 10
+                                                 measured
+``hclk`` skew                          12.0 ps   not       14.2 ps   own clock check, run 10
+                                                 measured
+``clk`` skew, partition alone          16.1 ps   not       11.1 ps   own clock check, run 9
+                                                 measured
+port registers from the mean, ``clk``  15.0 ps   11.0 ps   8.5 ps    sign-off, run 10
+====================================== ========= ========= ========= ==================================
+
+The limits are 595 ps of insertion and 100 ps of skew. The top's slow timing
+model gives the ``clk`` tree as 350.6 to 363.2 ps (minimum) and 401.9 to
+414.4 ps (maximum) over its input transitions, and the ``hclk`` tree as 70.2
+to 93.6 ps. One pin of the ``hclk`` tree, the input of
+``clkbuf_2_4__f_hclk``, reads 41.3 ps of transition at the slow corner
+against the 40 ps limit, which is listed in ``signoff/pending``.
+
+``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
+no phase or frequency relation between them. They meet only in the register
+handshake between the AHB slave and the register file, and in the reset
+states that each domain passes to the other.
+
+========================= ============= ==================================================
+crossing                  direction     scheme
+========================= ============= ==================================================
+register request          hclk to clk   ``bit_synchronizer``, two flops
+register acknowledge      clk to hclk   ``bit_synchronizer``, two flops
+address and write data    hclk to clk   capture registers, held from before the request
+                                        until after the synchronized acknowledge
+read data and error flag  clk to hclk   capture registers, held from before the
+                                        acknowledge and taken under the synchronized one
+core reset state          clk to hclk   ``bit_synchronizer``
+AHB reset state           hclk to clk   ``bit_synchronizer``
+========================= ============= ==================================================
+
+Each crossing path is bounded by the capturing clock's period
+(``set_max_delay`` with ``-ignore_clock_latency``: 1,000 ps from ``hclk`` to
+``clk`` and 2,500 ps from ``clk`` to ``hclk``) and has no hold check.
+
+Resets
+------
+
+============ ============================ ================== =============================================
+reset        asserted                     minimum length     released
+============ ============================ ================== =============================================
+``rst_n``    low, asynchronously          16 ns              through two ``clk`` flops and one register
+``hresetn``  low, in step with ``hclk``   4 ``hclk`` cycles  in step with ``hclk``
+============ ============================ ================== =============================================
+
+The two resets may be applied in any order, alone or together. A reset of
+one domain alone leaves the other running, and each domain's reset state
+reaches the other through a ``bit_synchronizer``.
+
+After ``rst_n`` falls, a transfer at the first ``clk`` edge completes as
+usual. From then on ``scatterN_valid``, ``interval_ready``,
+``interval_data_valid`` and ``frame_done`` are low and ``frame_busy`` is high.
+A read accepted before the core logic resets is not returned, a frame in
+progress is abandoned, and every register file access ends with an ERROR
+response while AHB local registers still answer. After ``rst_n`` rises,
+``clk`` edges are counted from the first at which the synchronizer samples it
+high. The top leaves reset after edge 3 and the partitions after edge 6. The
+SRAMs are cleared up to edge 262, ``frame_busy`` falls and ``interval_ready``
+rises at edge 273, and a ``frame_start`` at edge 274 is the first that is
+accepted.
+
+``hresetn`` clears the AHB side only. An access in the first ``hclk`` cycle
+after its release is served. A register write in flight when ``hresetn``
+asserts is done in full or not at all, and the core is not disturbed.
 
 Test
 ----
 
-In ``shift`` mode both clocks run at 100 MHz and ``scan_enable`` and
-``test_mode`` are high. The block has 40 chains of at most 1,000 flops:
-``scan_in`` and ``scan_out`` bits 8j to 8j + 7 belong to ``u_partitionj``,
-bits 32 to 38 to the top's ``clk`` chains and bit 39 to its ``hclk`` chain.
-The flops are ASAP7 scan flops with an inverting output, so a chain may
-invert the shifted data. ``test_mode`` bypasses the reset synchronizer, whose
-flops are not on a chain.
+The shift mode holds ``scan_enable`` and ``test_mode`` high and runs both
+clocks at 100 MHz. ``test_mode`` bypasses the reset synchronizers, so
+``rst_n`` reaches the logic directly. In the func mode both test inputs are
+low.
+
+================== ================== ======== ======== =========================
+``scan_in`` bits   owner              clock    chains   flops a chain
+================== ================== ======== ======== =========================
+8j to 8j + 7       ``u_partitionj``   clk      8 each   779, the last 776
+32 to 38           top                clk      7        867
+39                 top                hclk     1        84
+================== ================== ======== ======== =========================
+
+The 40 chains were traced and shifted in simulation by the own scan check
+after runs 9 and 10. ASAP7 scan flops have an inverting output, so a chain
+may invert the data that it shifts. The flops of the reset synchronizers are
+on no chain. No ATPG patterns are delivered and
+no fault coverage is measured.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on the M9 mesh. The
-static drop budget is 3% of the supply, shared as 1% inside each partition
-and 2% at the top. The top's drop is analysed with current fed at the bump
-sites that ``flow/voxel_sorter/pdn.tcl`` lays out on a 50 um pitch, so the
-chip's bumps or grid must feed the mesh at least that densely. Analysis uses
-3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
+The grid is built as follows.
+
+================ ======================================================================
+level            grid
+================ ======================================================================
+partition        M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um pitch, M6 straps
+                 0.288 um wide at a 4.32 um pitch; supply pins on M6
+top              M1 and M2 rails, M7 straps 0.288 um wide at a 4.32 um pitch, M8 straps
+                 1.6 um wide at a 25 um pitch, M9 straps 1.8 um wide at a 6.25 um pitch;
+                 supply pins on M9
+================ ======================================================================
+
+The M9 straps of each net are 6.25 um apart and run over the full height of
+the block, the two nets alternating. The top's drop is analysed with the
+supply fed at bump sites that ``flow/voxel_sorter/pdn.tcl`` lays out: a
+checkerboard with the sites of each net 50 um apart in both directions and
+the ``VSS`` sites offset by 25 um in each direction from the ``VDD`` sites,
+40 sites per net, each feeding its M9 strap at three points under a 16 um
+pad. The chip's bumps or grid must feed the M9 straps at least that densely.
+
+The static drop limit of 3% is shared as 1% in each partition and 2% at the
+top, since their drops add.
+
+======================== ============= ============= ======================================
+drop                     VDD           VSS           source
+======================== ============= ============= ======================================
+partition                0.117%        0.199%        sign-off, run 9, fed at its M6 pins
+top                      1.519%        1.639%        sign-off, run 10, fed at its M9 pins
+sum                      1.636%        1.838%        own drop sum after run 10
+top from the bump sites  1.93%         1.94%         the flow's final stage, run 10's layout
+                                                     (``runs/top_route.rst``)
+======================== ============= ============= ======================================
+
+Sign-off reads the top's drop with the supply at the M9 pin shapes and not
+at the bump sites, which is listed in ``signoff/pending``.
+
+On the two-camera workload at the typical corner the block draws an
+estimated 182.7 mW, with each partition at 27.6 mW (sign-off power, runs 9
+and 10). The figures are estimates: the SRAMs count with the specification's
+3 mW for each 256x64 macro and 5 mW for each 256x128 macro, and the
+activity comes from a run without cell delays, so glitch power is left out.
+
+Interval port and frame control
+-------------------------------
+
+A read is accepted at a ``clk`` edge at which ``interval_valid`` and
+``interval_ready`` are both high, one read per cycle. A read accepted at
+edge n returns its word on ``interval_data`` with ``interval_data_valid``
+high at edge n + 3, so the latency is exactly three cycles. ``interval_ready``
+is low during the copy of a frame and during the clear after reset, and a
+read is not accepted then.
+
+The interval table holds the end offsets of one frame from its
+``frame_done`` pulse until the pooling engine pulses ``frame_release``. The
+copy of the next frame waits for that release, so the next frame's
+``frame_done`` cannot come before it. After reset the table counts as
+released, and a ``frame_release`` while it is released has no effect. A
+``frame_start`` is accepted only in a cycle in which ``frame_busy`` is low,
+and ``frame_parity`` toggles at each accepted one.

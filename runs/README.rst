@@ -32,3 +32,6 @@ check compares against.
 
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of runs 9 and 10.
+
+The hand-off views written from the layouts of runs 9 and 10, and the check
+of their constraints, are recorded in ``handoff_views.rst``.
