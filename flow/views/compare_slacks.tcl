@@ -6,7 +6,7 @@ proc read_slacks {path} {
   set found {}
   foreach line [split [string trim [read $channel]] \n] {
     if {[regexp {^design crpr=([01]) setup (\S+) hold (\S+)$} $line -> crpr setup hold]} {
-      dict set found design $crpr [list $setup $hold]
+      dict set found design $crpr level [list $setup $hold]
     } elseif {[regexp {^port crpr=([01]) (\S+) setup (\S+) hold (\S+)$} $line -> crpr name setup hold]} {
       dict set found port $crpr $name [list $setup $hold]
     } elseif {[regexp {^unclocked crpr=([01]) (\S+) registers (\S+) outputs (\S+)$} $line -> crpr name registers outputs]} {
@@ -52,11 +52,12 @@ set notes {}
 puts "project constraints: $project_file"
 puts "hand-off constraints: $handoff_file"
 
-# Without the common path credit every clocked port path must match. With it,
-# the hand-off file can only lose slack, since its numbers share no clock
-# path with the register that launches or captures.
+# Without the common path credit every clocked path through a port, and the
+# worst clocked path of the level, must match. With it, the hand-off file can
+# only lose slack, since its numbers share no clock path with the register
+# that launches or captures.
 foreach crpr {0 1} {
-  foreach kind {port unclocked} sides {{setup hold} {registers outputs}} {
+  foreach kind {design port unclocked} sides {{setup hold} {setup hold} {registers outputs}} {
     set expected_table [table $project $kind $crpr]
     set measured_table [table $handoff $kind $crpr]
     set names [lsort [dict keys $expected_table]]
@@ -88,7 +89,7 @@ foreach crpr {0 1} {
         } elseif {$crpr == 1 && $gap < -$tolerance} {
           puts [format "FAIL crpr=1 %s %s: hand-off %.3f is above the project's %.3f" $name $side $measured $expected]
           incr failures
-        } elseif {$crpr == 1 && $gap > $worst_gap} {
+        } elseif {$crpr == 1 && $kind eq "port" && $gap > $worst_gap} {
           set worst_gap $gap
           set worst_gap_at "$name $side"
         }
@@ -106,9 +107,9 @@ dict for {path values} $notes {
   puts [format "not compared, %s: project %.3f, hand-off %.3f" $path {*}$values]
 }
 foreach crpr {1 0} {
-  lassign [dict get $project design $crpr] setup hold
-  lassign [dict get $handoff design $crpr] handoff_setup handoff_hold
-  puts "design crpr=$crpr: project setup $setup hold $hold, hand-off setup $handoff_setup hold $handoff_hold"
+  lassign [dict get $project design $crpr level] setup hold
+  lassign [dict get $handoff design $crpr level] handoff_setup handoff_hold
+  puts "worst clocked slack, crpr=$crpr: project setup $setup hold $hold, hand-off setup $handoff_setup hold $handoff_hold"
 }
 if {$failures > 0} {
   puts FAIL

@@ -238,6 +238,16 @@ foreach entry $recorded {
   }
 }
 
+# A constraint command that is not recorded would drop out of the hand-off
+# file, so it stops the run.
+foreach file [array names file_lines] {
+  foreach text $file_lines($file) {
+    if {[regexp {^\s*((?:set|create|remove|group|reset)_\S+)} $text -> first] && $first ni $constraint_commands} {
+      error "$file: $first is not carried into the hand-off constraints"
+    }
+  }
+}
+
 proc comment_above {file line} {
   set lines $::file_lines($file)
   set index [expr {$line - 2}]

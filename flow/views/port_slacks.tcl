@@ -61,7 +61,7 @@ foreach clock [all_clocks] {
 set channel [open $::env(SLACKS) w]
 foreach crpr {1 0} {
   set ::sta_crpr_enabled $crpr
-  puts $channel "design crpr=$crpr setup [worst_slack -max] hold [worst_slack -min]"
+  puts $channel "design crpr=$crpr setup [worst_slack_of max -from [all_clocks]] hold [worst_slack_of min -from [all_clocks]]"
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
