@@ -120,13 +120,13 @@ with the mode and corner that sign-off names. The hand-off file is read in a
 session that has sourced no file of the sign-off installation and in which
 the file may source nothing. The worst setup and hold slack through each data port, over
 the paths that a clock launches, is compared, and so is the worst slack of
-the whole level. ``make test-handoff-sdc`` shows the check failing on a
+the level over those paths. ``make test-handoff-sdc`` shows the check failing on a
 budget moved by 5 ps, on a file that sources the helper, and on a file whose
 clocks stay ideal.
 
 With the common clock path credit turned off in both sessions, every port
 slack is equal within 0.01 ps at both levels, in both modes and at all three
-corners (2,068 slacks a file at the partition and 2,060 at the top). With
+corners (2,072 slacks a file at the partition and 2,064 at the top). With
 the credit on, as sign-off times, the hand-off files can only lose slack at
 outputs. A number has no clock path to share with the register that launches
 the output, while the reference pin shares the clock tree's trunk with it.
