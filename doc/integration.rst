@@ -78,11 +78,11 @@ Each view was checked as follows on the layouts of runs 9 and 10.
 view                check
 =================== =====================================================================
 partition LEF and   written again from the same database and compared byte for byte
-Liberty             with the views that the top was built and signed off with: equal
-top LEF             written again and compared byte for byte with run 10's: equal
-top Liberty         read back at each corner: 478 signal pins, the same as the LEF
-netlists            instances counted against the DEF: 308,654 and 199,515 with every
-                    cell, 49,096 and 39,267 without fill, decap and tap cells
+Liberty             with the views that the top was built and signed off with, and equal
+top LEF             written again and compared byte for byte with run 10's, and equal
+top Liberty         read back at each corner, with the 478 signal pins of the LEF
+netlists            instances counted against the DEF, 308,654 and 199,515 with every
+                    cell and 49,096 and 39,267 without fill, decap and tap cells
 SDC                 read in a clean session and compared with the project's constraints
                     (below)
 =================== =====================================================================
@@ -99,9 +99,9 @@ routed level at that corner, reads the project's constraints and writes
 every constraint again with plain numbers and the comment that stands above
 it in the project's file. Every exception keeps its reason. The grade's
 derates are written as the values of that corner. Each port delay is the
-budget moved by the clock's arrival at the reference register: an input
-delay by the late arrival for ``-max`` and the early arrival for ``-min``,
-and an output delay the other way round. The arrival is stated in the file.
+budget moved by the clock's arrival at the reference register. An input
+delay is moved by the late arrival for ``-max`` and by the early arrival for
+``-min``, and an output delay the other way round. The arrival is stated in the file.
 
 ==================== ======== ================ ================ ================
 level                clock    slow (ps)        typical (ps)     fast (ps)
@@ -178,7 +178,7 @@ east                     M4    y = 90.4 to 104.9         ``scatterN_*``
 
 The south pins sit under the vertical channel and the east pins at the
 horizontal channel. The partition's own pins face the crossing of the
-channels: in its N orientation ``clk``, ``egress_*``, ``ingress_*`` and
+channels. In its N orientation ``clk``, ``egress_*``, ``ingress_*`` and
 ``scatter_*`` are on its north edge on M5, and the configuration, pixel,
 table, reset, status and test pins on its east edge on M6. The partition's
 LEF obstructs M1 to M6, and the top routes over it on M7.
@@ -276,8 +276,8 @@ AHB reset state           hclk to clk   ``bit_synchronizer``
 ========================= ============= ==================================================
 
 Each crossing path is bounded by the capturing clock's period
-(``set_max_delay`` with ``-ignore_clock_latency``: 1,000 ps from ``hclk`` to
-``clk`` and 2,500 ps from ``clk`` to ``hclk``) and has no hold check.
+with ``set_max_delay -ignore_clock_latency``, 1,000 ps from ``hclk`` to
+``clk`` and 2,500 ps from ``clk`` to ``hclk``, and has no hold check.
 
 Resets
 ------
@@ -348,12 +348,12 @@ top              M1 and M2 rails, M7 straps 0.288 um wide at a 4.32 um pitch, M8
 ================ ======================================================================
 
 The M9 straps of each net are 6.25 um apart and run over the full height of
-the block, the two nets alternating. The top's drop is analysed with the
-supply fed at bump sites that ``flow/voxel_sorter/pdn.tcl`` lays out: a
-checkerboard with the sites of each net 50 um apart in both directions and
-the ``VSS`` sites offset by 25 um in each direction from the ``VDD`` sites,
-40 sites per net, each feeding its M9 strap at three points under a 16 um
-pad. The chip's bumps or grid must feed the M9 straps at least that densely.
+the block, the two nets alternating. The flow's drop analysis feeds the top
+at bump sites that ``flow/voxel_sorter/pdn.tcl`` lays out as a checkerboard.
+The sites of each net are 50 um apart in both directions, the ``VSS`` sites
+sit 25 um from the ``VDD`` sites in each direction, and each net has 40
+sites. Each site feeds its M9 strap at three points under a 16 um pad. The
+chip's bumps or grid must feed the M9 straps at least that densely.
 
 The static drop limit of 3% is shared as 1% in each partition and 2% at the
 top, since their drops add.
@@ -369,11 +369,12 @@ top from the bump sites  1.93%         1.94%         the flow's final stage, run
 ======================== ============= ============= ======================================
 
 Sign-off reads the top's drop with the supply at the M9 pin shapes and not
-at the bump sites, which is listed in ``signoff/pending``.
+at the bump sites, which is listed in ``signoff/pending``. The drops rest on
+the SRAM powers below and are estimates.
 
 On the two-camera workload at the typical corner the block draws an
 estimated 182.7 mW, with each partition at 27.6 mW (sign-off power, runs 9
-and 10). The figures are estimates: the SRAMs count with the specification's
+and 10). The figures are estimates, because the SRAMs count with the specification's
 3 mW for each 256x64 macro and 5 mW for each 256x128 macro, and the
 activity comes from a run without cell delays, so glitch power is left out.
 
