@@ -15,9 +15,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-# M9 runs at a quarter of the M8 pitch, because the partitions' current
-# crossed up to 15 um of M8 to reach an M9 strap and that set the drop. Its
-# straps stay under the 2 um maximum width of M9.
+# M8 and M9 form a square mesh at the M9 pitch. Fed at the bumps, a 25 um M8
+# pitch set the drop (4.4%), because only every eighth M9 strap has bumps and
+# the others are reached across M8. The straps stay under the 2 um maximum
+# width of M8 and M9.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_pitch
 add_pdn_connect -grid core -layers {M1 M2}
@@ -49,7 +50,8 @@ foreach inst [$block getInsts] {
 
 # Bumps form a checkerboard 50 um apart: VDD on every eighth VDD strap of M9,
 # VSS on a VSS strap between each pair, VSS rows halfway between VDD rows.
-# Each bump feeds its strap at three points under its 16 um pad. Sign-off
+# Each bump feeds every strap of its net under its 16 um pad, at three
+# points along it. Sign-off
 # reads the same sites from its configuration, which is generated from the
 # settings, so the stage stops where the two lists differ.
 proc strap_centres {net_name layer_name} {
@@ -76,14 +78,23 @@ set sites {}
 foreach net {VDD VSS} parity [list 0 [expr {$bump_step / 2}]] first_row [list $vdd_row [expr {$vdd_row + $bump_pitch / 2}]] {
   set vsrc [open $build/bumps_$net.vsrc w]
   set index 0
-  foreach x [strap_centres $net M9] {
+  set straps [strap_centres $net M9]
+  foreach x $straps {
     if {$index % $bump_step == $parity && $x > $bump_edge && $x < $die_width - $bump_edge} {
+      set under_pad {}
+      foreach strap $straps {
+        if {abs($strap - $x) <= $bump_pad / 2} {
+          lappend under_pad $strap
+        }
+      }
       for {set y $first_row} {$y < $die_height - $bump_edge} {set y [expr {$y + $bump_pitch}]} {
-        foreach offset $bump_feed_offsets {
-          set site [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
-          puts $bumps $site
-          lappend sites $site
-          puts $vsrc [format "%.3f, %.3f, 1.6, 0.63" $x [expr {$y + $offset}]]
+        foreach strap $under_pad {
+          foreach offset $bump_feed_offsets {
+            set site [format "%s,M9,%.3f,%.3f" $net $strap [expr {$y + $offset}]]
+            puts $bumps $site
+            lappend sites $site
+            puts $vsrc [format "%.3f, %.3f, 1.6, 0.63" $strap [expr {$y + $offset}]]
+          }
         }
       }
     }

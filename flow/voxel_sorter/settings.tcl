@@ -36,11 +36,12 @@ set rail_width 0.018
 set strap_width 0.288
 set strap_pitch 4.32
 set m8_width 1.6
-set m8_pitch 25.0
+set m8_pitch 6.25
 set m9_width 1.8
 set m9_pitch 6.25
 set bump_pitch 50.0
 set bump_edge 8.0
+set bump_pad 16.0
 set bump_feed_offsets {-6.0 0.0 6.0}
 set bump_sites $repo/signoff/voxel_sorter_bumps.toml
 
