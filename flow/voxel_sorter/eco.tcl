@@ -19,10 +19,12 @@ report_to 10_eco_before {
 }
 
 # Transition misses on the routed wires
-# A pin whose slew on the extracted wires comes within the margin of its
-# limit gets an SLVT driver of the same size. The twin has the same footprint
-# and pins, so no wire moves and the routed database stays clean. The margin
-# covers the step from the flow's extraction to sign-off's and to flat timing.
+# The limits are tightened by a margin that covers the step from the flow's
+# extraction to sign-off's and to flat timing, and every pin over them is
+# mended at its driver or its wire, in rounds, until none is left.
+set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
+set_max_transition -clock_path [expr {40 - $eco_clock_slew_margin}] [all_clocks]
+
 proc pins_near_limit {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -52,92 +54,147 @@ proc driver_of {pin_name} {
   return ""
 }
 
-set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
-set_max_transition -clock_path [expr {40 - $eco_clock_slew_margin}] [all_clocks]
-set swapped {}
-for {set round 1} {$round <= 3} {incr round} {
+proc instance_of {pin} {
+  return [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+}
+
+proc over_macro {x y} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set changes {}
+for {set round 1} {$round <= 8} {incr round} {
   set pins [pins_near_limit]
   puts "eco round $round: [llength $pins] pins within the margin"
   if {[llength $pins] == 0} {
     break
   }
-  set changes 0
+
+  # A driver that is not SLVT takes its SLVT twin, which has the same
+  # footprint and pins, so no wire moves.
+  set swaps 0
   foreach pin_name $pins {
     set driver [driver_of $pin_name]
     if {$driver eq ""} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    set inst [instance_of $driver]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-      continue
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && [$db findMaster ${stem}SL] ne "NULL"} {
+      $inst swapMaster [$db findMaster ${stem}SL]
+      lappend changes "[$inst getName] $master -> ${stem}SL for $pin_name"
+      incr swaps
     }
-    set twin [$db findMaster ${stem}SL]
-    if {$twin eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $twin
-    lappend swapped "[$inst getName] $master -> ${stem}SL for $pin_name"
-    incr changes
   }
-  if {$changes == 0} {
+  if {$swaps > 0} {
+    continue
+  }
+
+  # An SLVT buffer drives too much wire or load for its size, so it goes one
+  # size up. A clock buffer behind the largest driver sits at the end of a
+  # long wire. Where the wire turns, mostly after crossing a partition, the
+  # buffer moves to the corner, and the wire before it is only the straight
+  # run.
+  set resized {}
+  set moved {}
+  set repeaters {}
+  foreach pin_name $pins {
+    set driver [driver_of $pin_name]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [instance_of $driver]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx\w+)_ASAP7_75t_SL$} $master -> size] || [dict exists $resized $inst]} {
+      continue
+    }
+    set step [lsearch -exact $sizes $size]
+    if {$step >= 0 && $step < [llength $sizes] - 1} {
+      set bigger [lindex $sizes [expr {$step + 1}]]_ASAP7_75t_SL
+      dict set resized $inst $bigger
+      lappend changes "[$inst getName] $master -> $bigger for $pin_name"
+      continue
+    }
+    set load [get_pins -quiet $pin_name]
+    if {[get_property $load direction] ne "input"} {
+      continue
+    }
+    set load_inst [instance_of $load]
+    set net [[$load_inst findITerm A] getNet]
+    if {![regexp {^BUF} [[$load_inst getMaster] getName]] || [dict exists $moved $load_inst]} {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    lassign [$load_inst getLocation] load_x load_y
+    set width [[$load_inst getMaster] getWidth]
+    set turn [expr {min(abs($driver_x - $load_x), abs($driver_y - $load_y)) > $eco_turn * $dbu && [llength [$net getITerms]] == 2}]
+    if {$turn} {
+      foreach corner [list [list $driver_x $load_y] [list $load_x $driver_y]] {
+        lassign $corner x y
+        if {![over_macro $x $y] && ![over_macro [expr {$x + $width}] $y]} {
+          dict set moved $load_inst $corner
+          lappend changes [format "%s moved from (%.2f, %.2f) to (%.2f, %.2f) for %s" [$load_inst getName] \
+            [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_name]
+          break
+        }
+      }
+      continue
+    }
+
+    # A straight wire, or one of several loads, gets a repeater halfway, where
+    # rows allow one.
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    if {![over_macro $x $y] && ![over_macro [expr {$x + $width}] $y]} {
+      lappend repeaters [list $pin_name $x $y]
+      lappend changes [format "repeater at (%.2f, %.2f) for %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_name]
+    }
+  }
+  set touched [concat [dict keys $resized] [dict keys $moved]]
+  foreach repeater $repeaters {
+    lassign $repeater pin_name x y
+    set added [insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_repeater -net_name eco_repeater_net]
+    lappend touched [$block findInst [get_full_name $added]]
+  }
+  if {[llength $touched] == 0} {
     break
   }
-}
-foreach line $swapped {
-  puts "swapped $line"
-}
 
-# Buffers that are already SLVT and still near the limit drive too much wire
-# or load for their size, so they go one size up. Only they may move in the
-# legalization, and only their nets are routed again.
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set resized {}
-foreach pin_name [pins_near_limit] {
-  set driver [driver_of $pin_name]
-  if {$driver eq ""} {
-    continue
-  }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUFx\w+)_ASAP7_75t_SL$} $master -> size]} {
-    continue
-  }
-  set step [lsearch -exact $sizes $size]
-  if {$step < 0 || $step == [llength $sizes] - 1} {
-    continue
-  }
-  lappend resized $inst
-  lappend swapped "[$inst getName] $master -> [lindex $sizes [expr {$step + 1}]]_ASAP7_75t_SL for $pin_name"
-}
-if {[llength $resized] > 0} {
+  # Only the touched cells move in the legalization, and only their nets are
+  # routed again.
   remove_fillers
   global_route -start_incremental
   set statuses {}
   foreach inst [$block getInsts] {
     dict set statuses $inst [$inst getPlacementStatus]
-    if {[lsearch -exact $resized $inst] < 0 && [$inst isPlaced]} {
+    if {[lsearch -exact $touched $inst] < 0 && [$inst isPlaced]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  foreach inst $resized {
-    regexp {^(BUFx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
-    set bigger [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]_ASAP7_75t_SL
-    $inst swapMaster [$db findMaster $bigger]
+  dict for {inst master} $resized {
+    $inst swapMaster [$db findMaster $master]
+  }
+  dict for {inst corner} $moved {
+    $inst setLocation {*}$corner
   }
   detailed_placement
   dict for {inst status} $statuses {
-    if {[lsearch -exact $resized $inst] < 0} {
+    if {[lsearch -exact $touched $inst] < 0} {
       $inst setPlacementStatus $status
     }
   }
-  foreach inst $resized {
+  foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -152,17 +209,23 @@ if {[llength $resized] > 0} {
   detailed_route -output_drc $build/reports/10_eco_drc.rpt -top_routing_layer $top_routing_layer
   extract_parasitics -for_timing
 }
-set unmended [pins_near_limit]
-foreach pin $unmended {
+foreach line $changes {
+  puts "changed $line"
+}
+set left [pins_near_limit]
+foreach pin $left {
   puts "still within the margin: $pin"
 }
-puts "eco: [llength $swapped] drivers swapped, [llength $resized] of them resized, [llength $unmended] pins still within the margin"
+puts "eco: [llength $changes] changes, [llength $left] pins still within the margin"
+report_to 10_eco_margin {
+  report_check_types -max_slew -violators
+}
 
 # the limits of the constraints again for the reports
 read_constraints
 report_to 10_eco {
-  puts "drivers swapped: [llength $swapped]"
-  foreach line $swapped {
+  puts "changes: [llength $changes]"
+  foreach line $changes {
     puts $line
   }
   report_check_types -max_slew -max_capacitance -violators

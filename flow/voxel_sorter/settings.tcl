@@ -71,7 +71,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # routed ECO
 set eco_data_slew_margin 4
-set eco_clock_slew_margin 3
+set eco_clock_slew_margin 5
+set eco_turn 5.0
+set eco_repeater BUFx12f_ASAP7_75t_SL
 
 # fill, largest first, in each threshold voltage
 set fill_cells {}
