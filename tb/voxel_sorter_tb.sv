@@ -17,6 +17,8 @@ module voxel_sorter_tb;
   localparam int FIRST_START_EDGE = 274;
   localparam int SWEEP_STEP    = 137;
   localparam int WORKLOAD_FRAME_CYCLES = 41148;
+  localparam int RAY_PERIOD    = 48;
+  localparam int RAY_RESET_LEAD = 300;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
@@ -716,8 +718,8 @@ module voxel_sorter_tb;
     endtask
 
     // staging registers: the case's writes over the reset values; only values
-    // that differ from the shadow are written, and each is read back
-    task stage_case(input int slot);
+    // that differ from the shadow are written, and read back unless told not to
+    task stage_case(input int slot, input bit read_back = 1);
       int resets_before;
       int written [$];
       logic [31:0] data;
@@ -736,10 +738,12 @@ module voxel_sorter_tb;
         reg_write(address, value);
         written.push_back(a);
       end
-      foreach (written[i]) begin
-        logic [7:0] word;
-        word = written[i][7:0];
-        reg_read({22'h0, word, 2'b00}, data);
+      if (read_back) begin
+        foreach (written[i]) begin
+          logic [7:0] word;
+          word = written[i][7:0];
+          reg_read({22'h0, word, 2'b00}, data);
+        end
       end
       staging_in_progress = 0;
       staged_slot = (core_resets == resets_before) ? slot : UNSTAGED;
@@ -1175,6 +1179,50 @@ module voxel_sorter_tb;
       expect_register(FRAME_STATUS, {23'h0, 1'b1, 6'h0, parity_model, 1'b0});
     endtask
 
+    // A core reset in one cycle of a ray unit's nine-term sequence can leave
+    // its multiplier pipeline armed, which shows only at the first pixel of
+    // the next frame. The sequence repeats every 48 cycles in steady flow, so
+    // the resets fall in 48 consecutive cycles of pass 2, and each following
+    // frame is checked up to the next reset. Called after a whole frame, whose
+    // pass 1 length every later frame must repeat.
+    task ray_phase_resets();
+      logic [31:0] reference;
+      logic [31:0] pass1;
+      longint first_record;
+      longint reset_at;
+
+      reg_read(PASS1_CYCLES, reference);
+      first_record = -1;
+      for (int ch = 0; ch < 4; ch++)
+        if (first_valid_cycle[ch] >= 0 && (first_record < 0 || first_valid_cycle[ch] < first_record))
+          first_record = first_valid_cycle[ch];
+      first_record = first_record - done_frame_start_cycle;
+      $display("pass 1 %0d cycles, first record %0d cycles after frame_start", reference, first_record);
+
+      for (int offset = 0; offset < RAY_PERIOD; offset++) begin
+        stage_case(0, 0);
+        start_frame(0);
+        reset_at = frame_start_cycle + first_record + RAY_RESET_LEAD + offset;
+        while (cycle < reset_at - 200 && frame_active)
+          @(posedge clk);
+        reg_read(PASS1_CYCLES, pass1);
+        if (pass1 !== reference)
+          fail($sformatf("pass 1 of frame %0d took %0d cycles, against %0d", frames_started, pass1, reference));
+        while (cycle < reset_at - 1 && frame_active)
+          @(posedge clk);
+        if (!frame_active || seen_count == 0)
+          fail($sformatf("frame %0d not in pass 2 when the reset at offset %0d fell", frames_started, offset));
+        core_reset_pulse(0.3, 16.0, 0);
+        wait_core_ready();
+      end
+
+      // the last reset's frame, whole
+      run_frame(0);
+      reg_read(PASS1_CYCLES, pass1);
+      if (pass1 !== reference)
+        fail($sformatf("pass 1 of frame %0d took %0d cycles, against %0d", frames_started, pass1, reference));
+    endtask
+
     // core reset in mid-traffic, then a sweep of frame_start over the clear
     task test_core_reset();
       logic [31:0] data;
@@ -1301,6 +1349,8 @@ module voxel_sorter_tb;
       core_reset_pulse(0.37, 16.0, 0);
       wait_core_ready();
       run_frame(0);
+
+      ray_phase_resets();
       $display("transfers while the core was in reset: %0d", transfers_in_reset);
     endtask
 
@@ -1815,7 +1865,7 @@ module voxel_sorter_tb;
     case (test_name)
       "six_camera":   watchdog_cycles = 400000;
       "back_to_back": watchdog_cycles = 400000;
-      "core_reset":   watchdog_cycles = 400000;
+      "core_reset":   watchdog_cycles = 1500000;
       default:        watchdog_cycles = 300000;
     endcase
     bench.reset_shadow();
