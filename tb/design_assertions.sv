@@ -1,0 +1,151 @@
+`timescale 1ns/1ps
+`default_nettype none
+
+module histogram_bank_assertions (
+  input logic       clk,
+  input logic       reset,
+  input logic       pending_valid,
+  input logic [7:0] pending_row,
+  input logic       ram_write,
+  input logic [7:0] ram_address,
+  input logic       clearing,
+  input logic       increment_empty
+);
+
+  // a miss always writes its word back in the next cycle
+  miss_written_back: assert property (@(posedge clk) disable iff (reset)
+    pending_valid |-> ram_write && (ram_address == pending_row));
+
+  // the clear after reset meets no increment
+  no_increment_in_clear: assert property (@(posedge clk) disable iff (reset)
+    clearing |-> increment_empty);
+
+endmodule
+
+module ray_unit_assertions (
+  input logic clk,
+  input logic active,
+  input logic pixel_empty,
+  input logic issuing,
+  input logic done,
+  input logic select_valid,
+  input logic product_valid
+);
+
+  // The point clock stops when the path is idle, so the state that an idle
+  // ray unit keeps is sampled at the falling edge after its last clock.
+  idle_ray_unit_quiet: assert property (@(negedge clk)
+    !active && pixel_empty |-> !issuing && !done && !select_valid && !product_valid);
+
+endmodule
+
+module quantizer_assertions (
+  input logic clk,
+  input logic reset,
+  input logic sum_valid
+);
+
+  // the input valid is low at the last edge of every reset
+  no_sum_as_reset_ends: assert property (@(posedge clk)
+    $fell(reset) |-> !$past(sum_valid));
+
+endmodule
+
+module parameter_table_assertions (
+  input logic       clk,
+  input logic       reset,
+  input logic       write,
+  input logic [6:0] address,
+  input logic [1:0] phase
+);
+
+  localparam logic [6:0] LAST_DEPTH_ADDRESS = 7'd95;
+
+  // a depth address without a write is seen only between frames
+  depth_address_idle: assert property (@(posedge clk) disable iff (reset)
+    (address >= 7'd72) && (address <= LAST_DEPTH_ADDRESS) && !write |-> phase == 2'd0);
+
+endmodule
+
+module frame_controller_assertions (
+  input logic       clk,
+  input logic       reset,
+  input logic [3:0] state,
+  input logic       broadcast_done
+);
+
+  localparam logic [3:0] DONE = 4'd12;
+
+  // no broadcast ends after the last one of a frame
+  no_broadcast_in_done: assert property (@(posedge clk) disable iff (reset)
+    state == DONE |-> !broadcast_done);
+
+endmodule
+
+module register_file_assertions (
+  input logic clk,
+  input logic reset,
+  input logic acknowledge,
+  input logic error,
+  input logic count_error
+);
+
+  // the request stays put while it is acknowledged
+  error_held: assert property (@(posedge clk) disable iff (reset)
+    acknowledge |-> error == count_error);
+
+endmodule
+
+// A bind whose target module is absent, as in a flattened or gate-level
+// design, attaches nothing, so these hold only where the RTL keeps its modules.
+bind histogram_bank histogram_bank_assertions u_histogram_bank_assertions (
+  .clk             (clk),
+  .reset           (reset),
+  .pending_valid   (pending_valid),
+  .pending_row     (pending_row),
+  .ram_write       (ram_write),
+  .ram_address     (ram_address),
+  .clearing        (clearing),
+  .increment_empty (increment_empty)
+);
+
+bind ray_unit ray_unit_assertions u_ray_unit_assertions (
+  .clk           (clk),
+  .active        (active),
+  .pixel_empty   (pixel_empty),
+  .issuing       (issuing),
+  .done          (done),
+  .select_valid  (select_valid),
+  .product_valid (product_valid)
+);
+
+bind quantizer quantizer_assertions u_quantizer_assertions (
+  .clk       (clk),
+  .reset     (reset),
+  .sum_valid (sum_valid)
+);
+
+bind parameter_table parameter_table_assertions u_parameter_table_assertions (
+  .clk     (clk),
+  .reset   (reset),
+  .write   (write),
+  .address (address),
+  .phase   (phase)
+);
+
+bind frame_controller frame_controller_assertions u_frame_controller_assertions (
+  .clk            (clk),
+  .reset          (reset),
+  .state          (state),
+  .broadcast_done (broadcast_done)
+);
+
+bind register_file register_file_assertions u_register_file_assertions (
+  .clk         (clk),
+  .reset       (reset),
+  .acknowledge (acknowledge),
+  .error       (error),
+  .count_error (count_error)
+);
+
+`default_nettype wire
