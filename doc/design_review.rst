@@ -57,7 +57,8 @@ Findings
        alone in mid-traffic and at its minimum length, the first access
        after each reset, ``frame_start`` at every edge 1 to 274 after the
        synchronizer samples ``rst_n`` high, the first accepted at edge 274,
-       transfers counted after each reset falls).
+       transfers counted after each reset falls, ``rst_n`` in each of 48
+       consecutive cycles of pass 2 with the next frame checked).
    * - DR-4
      - If reads win over the copy, a reader hitting one SRAM every cycle
        stalls the copy forever and every stall loses cleared bank words. A

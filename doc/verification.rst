@@ -57,9 +57,10 @@ run                      clk cycles checks beyond the scoreboard
 ``bounds``               115k       CAMERA_COUNT 0 and 7 with read-back
 ``backpressure``         29k        random stalls of 1 to 8 cycles, one channel held
                                     for 2,000 cycles at the end
-``core_reset``           126k       ``rst_n`` in mid-traffic, transfers after the
+``core_reset``           858k       ``rst_n`` in mid-traffic, transfers after the
                                     first edge, ``frame_start`` swept over edges 1 to
-                                    274, first access after reset
+                                    274, first access after reset, ``rst_n`` in each
+                                    of 48 consecutive cycles of pass 2
 ``ahb_reset``            28k        ``hresetn`` in each cycle of a write handshake
 ``both_resets``          74k        both resets together, ``rst_n`` in a read
                                     handshake
@@ -68,52 +69,142 @@ run                      clk cycles checks beyond the scoreboard
 ``word_hazard``          52k        the held word across pass and frame boundaries
 ======================== ========== ===============================================
 
-The twelve runs take about 23 s together in the sign-off's simulator. The
-workload gives 3.77 points per cycle at a queue depth of 4, against 3.4
-required.
+The twelve runs take 29.4 s together in the sign-off's simulator at the
+partition level and 31.3 s at the top, of which ``core_reset`` takes about
+15 s, in the function runs named in the sign-off table below. The second
+bench adds about 22 s, so each level's runs stay within a minute. On the
+partition's synthesized netlist, started from all ones, one ``core_reset``
+run took 108 s in the simulator, run by hand outside sign-off. The final
+netlist was not timed. The workload gives 3.77 points per cycle at a queue
+depth of 4, against 3.4 required.
+
+The last part of ``core_reset`` covers a reset that falls inside a ray unit's
+coefficient sequence. The sequence is nine cycles long and repeats every 48
+cycles while points flow. A valid flop of the multiplier pipeline that left
+reset in the wrong state would corrupt the first ray of the next frame, and
+only after a reset in one of those cycles. After a whole frame, whose pass 1 length
+(``PASS1_CYCLES``) and first record time are taken as the reference, the run
+starts 48 frames of the ``random_small`` case and resets each one in pass 2,
+300 cycles after the reference's first record time in the first frame and
+one cycle later in each frame after it. Each frame after a reset must repeat
+the reference pass 1 length, and its pass 2 records are checked until the
+next reset. A whole frame with the table read-back follows the last reset.
+
+Bound assertions
+----------------
+
+The sign-off command does not let the testbench reach inside the design, so a
+second bench, listed as an extra bench in both sign-off configurations,
+compiles the same testbench with ``tb/design_assertions.sv``. That file binds
+assertions to inner signals of six modules. The second bench runs
+``core_reset`` with seed 7, ``both_resets`` with seed 3, ``ahb_reset`` with
+seed 4 and ``ahb_errors`` with seed 5. It counts in the coverage and mutant
+checks, and a run of it that fails makes the coverage check fail. The binds
+attach only where a module stands as RTL. A mutant run flattens the mutated level, so there they
+check only the modules outside it.
+
+Each assertion states a property of the unmodified design on which the
+reason for a surviving mutant rests (next section). Each was seen to fail on
+a copy of the RTL, made outside the repository, with the fault below, in the
+run named:
+
+========================= ==================== ======================================== ===============
+assertion                 module               fault that made it fail                  run
+========================= ==================== ======================================== ===============
+``miss_written_back``     ``histogram_bank``   miss write-back addressed to the         ``workload``
+                                               increment's row
+``no_increment_in_clear`` ``histogram_bank``   clear restarted at every phase word      ``both_resets``
+``idle_ray_unit_quiet``   ``ray_unit``         ``done`` left set when the ray is taken  ``workload``
+``depth_address_idle``    ``parameter_table``  broadcast address set to word 80 between ``workload``
+                                               broadcasts
+``no_broadcast_in_done``  ``frame_controller`` ``DONE_WORD`` left at once and ``DONE``  ``workload``
+                                               held for a broadcast end
+``no_sum_as_reset_ends``  ``quantizer``        quantizer reset cut to the first cycle   ``both_resets``
+                                               of each partition reset
+``error_held``            ``register_file``    acknowledge ORed into the error term     ``ahb_errors``
+========================= ==================== ======================================== ===============
 
 Sign-off of the function
 ------------------------
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+design,bench,coverage,mutants -j 6`` at both levels on commit 98f9069. Both
+benches count in the coverage and mutant figures, and the design's own bench
+alone gives the same figures.
 
 =============== ================ ================ ==============================
 item            top              partition        bar
 =============== ================ ================ ==============================
 bench           12 of 12 runs    12 of 12 runs
+second bench    4 of 4 runs      4 of 4 runs
 line coverage   99.6%            100%             90%
 branch coverage 98.5%            98.8%            90%
-mutants, all    27 of 30         26 of 30         26 of 30
+mutants, all    27 of 30         27 of 30         26 of 30
 control mutants 20 of 20         19 of 20         14 of 20
 =============== ================ ================ ==============================
 
 Every survivor was examined. Mutant P90 (a matrix element's write enable)
 survived because the six-camera case kept every point whatever its height,
-and is caught since its height window was fitted to the points. The others
-were argued from the RTL to change no output of the assembled design, without
-a tool's proof:
+and is caught since its height window was fitted to the points. Mutant P16
+(the ray unit's select valid flop comes out of reset at 1) was a real fault
+that the testbench missed, since it shows only when a core reset falls in one
+cycle of a ray's coefficient sequence and a frame follows. The ray sequence
+resets of ``core_reset`` catch it at one of the 48 offsets, where pass 1 runs
+10 cycles short and the first pass 2 records fall outside their cells.
 
-============ ======================================== ============================================
-mutant       change                                   reason it changes no output
-============ ======================================== ============================================
-P2           bank 1's SRAM write on during a miss     the wrong word is rewritten with the right
-                                                      one in the next cycle, before any read
-P12          point path clock gate held open          only data registers under low valid bits
-                                                      load
-P22          bank 1 takes increments during the clear no increment can exist during the clear
-                                                      after reset
-P92          depth entries 44 and 45 written on an    every frame's load rewrites the entry before
-             address alone                            a point is generated
-top 18       a state bit in the prefix start decode   the extra state never meets its trigger
-top 24       the quantizer's valid flop loses its     it is refilled from reset logic within a
-             reset                                    cycle
-top 25       the error flop loads every cycle         its inputs are held through the handshake
-============ ======================================== ============================================
+The others change no output of the assembled design. Each reason rests on a
+property of the unmodified design that an assertion of the second bench
+checks over its four runs. That is a simulation check and not a proof, and
+the mutants stay survivors in the counts above, because the mutant runs
+flatten the mutated level and no assertion attaches there.
 
-Mutant P16 (the ray unit's select valid flop comes out of reset at 1) is a
-real fault that the testbench misses. It shows only when a core reset lands
-in one particular cycle of a ray's coefficient sequence, one cycle in 48,
-and a full frame follows. A throwaway sweep of 61 reset offsets caught it at
-two of them. Covering every offset would add about 20 s to the runs, which the
-time budget does not allow, so this weakness stays listed.
+======== ==================================== ======================================== ==========================
+mutant   change                               reason it changes no output              assertion
+======== ==================================== ======================================== ==========================
+P2       bank 1's SRAM write on during a      the wrong word is rewritten with the     ``miss_written_back``
+         miss                                 right one in the next cycle, before any
+                                              read, since the SRAM returns the old
+                                              word in a write cycle
+P12      point path clock gate held open      an idle point path holds every valid     ``idle_ray_unit_quiet``
+                                              bit and the ray unit's ``done`` low, so
+                                              only data registers that are reloaded
+                                              with their valid take the extra edges
+                                              (the other stages' busy terms are their
+                                              valid bits)
+P22      bank 1 takes increments during the   no increment can exist during the clear  ``no_increment_in_clear``
+         clear                                after reset
+P92      depth entries 44 and 45 written on   a depth address stands without a write   ``depth_address_idle``
+         an address alone                     only between frames, and every frame's
+                                              load rewrites the entry before a point
+                                              is generated
+top 18   a state bit in the prefix start      no broadcast ends in ``DONE``, the extra ``no_broadcast_in_done``
+         decode                               state
+top 24   the quantizer's valid flop loses its its input valid is low at the last edge  ``no_sum_as_reset_ends``
+         reset                                of every reset, so the flop is cleared
+                                              all the same
+top 25   the error flop loads every cycle     its inputs hold while the request is     ``error_held``
+                                              acknowledged, and the AHB side takes it
+                                              only then
+======== ==================================== ======================================== ==========================
+
+Weaknesses of these checks:
+
+* An assertion holds only over the second bench's runs. How often each one's
+  condition was met was not measured. A depth address without a write, for
+  example, arises only when a core reset falls in a load broadcast, which
+  only the reset sweeps of ``core_reset`` can bring about.
+
+* The reason for P2 also rests on the SRAM returning the old word when it is
+  written. The project's model and the kit's Verilog model do, and nothing
+  else was checked.
+
+* The ray sequence resets assume that the sequence repeats every 48 cycles
+  in pass 2 of the ``random_small`` case. A change to the point rate would
+  need the sweep's length and start to follow it.
+
+* No formal proof was run for any survivor. An attempt to prove the
+  ``DONE`` property with SBY stopped at the RTL's own concurrent assertions,
+  which the formal front end rejected.
 
 Own checks
 ----------
