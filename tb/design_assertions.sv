@@ -59,11 +59,12 @@ module parameter_table_assertions (
   input logic [1:0] phase
 );
 
-  localparam logic [6:0] LAST_DEPTH_ADDRESS = 7'd95;
+  localparam logic [6:0] DEPTH_FIRST = 7'd72;
+  localparam logic [6:0] DEPTH_LAST = 7'd95;
 
   // a depth address without a write is seen only between frames
   depth_address_idle: assert property (@(posedge clk) disable iff (reset)
-    (address >= 7'd72) && (address <= LAST_DEPTH_ADDRESS) && !write |-> phase == 2'd0);
+    (address >= DEPTH_FIRST) && (address <= DEPTH_LAST) && !write |-> phase == 2'd0);
 
 endmodule
 
