@@ -69,14 +69,17 @@ run                      clk cycles checks beyond the scoreboard
 ``word_hazard``          52k        the held word across pass and frame boundaries
 ======================== ========== ===============================================
 
-The twelve runs take 29.4 s together in the sign-off's simulator at the
-partition level and 31.3 s at the top, of which ``core_reset`` takes about
-15 s, in the function runs named in the sign-off table below. The second
-bench adds about 22 s, so each level's runs stay within a minute. On the
-partition's synthesized netlist, started from all ones, one ``core_reset``
-run took 108 s in the simulator, run by hand outside sign-off. The final
-netlist was not timed. The workload gives 3.77 points per cycle at a queue
-depth of 4, against 3.4 required.
+The twelve runs took 35.2 s together in the sign-off's simulator at the
+partition level and 30.2 s at the top, of which ``core_reset`` took 16.5 s
+and 14.9 s, in the function runs named in the sign-off table below. The
+second bench added 25.1 s and 21.8 s, so each level's runs take about a
+minute. The times follow the machine's load, and an earlier run of the same
+bench took 29.4 s and 31.3 s. On the
+gate-level netlists the run is far slower. The partition's gate-level check
+(``--only gatesim -j 6``, on the netlists of the partition's current build)
+passed 24 of 24 items in 503 s, with each ``core_reset`` run taking 100 s to
+167 s. The top's gate-level check was not run with the new run. The workload
+gives 3.77 points per cycle at a queue depth of 4, against 3.4 required.
 
 The last part of ``core_reset`` covers a reset that falls inside a ray unit's
 coefficient sequence. The sequence is nine cycles long and repeats every 48
@@ -128,7 +131,7 @@ Sign-off of the function
 ------------------------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-design,bench,coverage,mutants -j 6`` at both levels on commit 98f9069. Both
+design,bench,coverage,mutants -j 6`` at both levels on commit 925aeea. Both
 benches count in the coverage and mutant figures, and the design's own bench
 alone gives the same figures.
 
