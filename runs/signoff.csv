@@ -13,16 +13,16 @@ sort_partition,synth_cells,26345
 sort_partition,timed_endpoints,25878
 sort_partition,wire_length_um,174603
 voxel_sorter,bench_points_per_cycle,3.77
-voxel_sorter,cell_area_um2,5568.61
+voxel_sorter,cell_area_um2,5456.04
 voxel_sorter,core_area_um2,126760
 voxel_sorter,die_area_um2,128334
-voxel_sorter,excepted_endpoints,19948
+voxel_sorter,excepted_endpoints,14806
 voxel_sorter,exceptions,15
-voxel_sorter,hold_slack_ns,0.009003
+voxel_sorter,hold_slack_ns,0.007963
 voxel_sorter,max_delays_ns,13.5
 voxel_sorter,period_ns,1
-voxel_sorter,power_mw,182.652
-voxel_sorter,setup_slack_ns,0.023648
-voxel_sorter,synth_cells,15772
+voxel_sorter,power_mw,182.674
+voxel_sorter,setup_slack_ns,0.039217
+voxel_sorter,synth_cells,16260
 voxel_sorter,timed_endpoints,29640
-voxel_sorter,wire_length_um,361427
+voxel_sorter,wire_length_um,346232
