@@ -153,6 +153,57 @@ Findings
        after it). The port outputs' paths are timed from ``clk`` registers
        in sign-off.
 
+Findings during closure
+-----------------------
+
+Closure of the top raised four more cases. They are kept here with the same
+columns, because each changed the plan's floorplan, grid or clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - Synthesis folds the test-mode reset bypass into the logic behind it,
+       so ``rst_n`` reaches 2,506 clock gate enables and flops through
+       OA222 cells, and ``test_mode = 0`` no longer visibly cuts it.
+     - high
+     - Each bypass output is one kit AOI22 cell inside the reset
+       synchronizer, behind an inverted register, with its output net free
+       for buffering.
+     - Sign-off's crossings check in both modes (runs 12 to 16), and the
+       bench runs ``core_reset``, ``ahb_reset`` and ``both_resets``.
+   * - C-2
+     - Global placement can draw the register file into the 7 um band
+       between the west die edge and the partitions, which then cannot be
+       routed (1,865 violations, all in the band).
+     - high
+     - The band has no rows, so only wires use it.
+     - Run 12: no router violation, and the floorplan check of CI.
+   * - C-3
+     - Fed at the bump sites instead of the M9 pins, the top drops 4.4%
+       against its 2% share, because only every eighth M9 strap of a net
+       carries bumps and M8 at a 25 um pitch spreads the current.
+     - high
+     - M8 at the M9 pitch of 6.25 um, and each bump feeding every strap of
+       its net under its pad.
+     - Sign-off's ir check with the generated bump sites (1.71% in run 16),
+       and the own drop-sum check of both levels.
+   * - C-4
+     - A clock trunk net that crosses a partition cannot be buffered over
+       it, and after routing reads 41.9 ps at the slow corner in flat
+       timing. Two data pins read 61.3 and 60.1 ps.
+     - medium
+     - The routed ECO stage swaps, sizes, moves or repeats the driver of
+       every pin within 5 ps (clock) or 4 ps (data) of its limit.
+     - Sign-off's electrical check and the own clock tree check (35.4 ps at
+       worst, run 16).
+
 Checked without fault
 ---------------------
 

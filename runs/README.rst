@@ -20,6 +20,12 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 8   voxel_sorter   route, bypass                                1,865                   top_route (taken back)
 9   sort_partition sign-off      +27.0 so 0   +9.9 so  0        0     49,092, 205 x 84  SIGNOFF PASS
 10  voxel_sorter   sign-off      +23.6 so 0   +9.0 so  0        0     39,255, 438 x 293 SIGNOFF OPEN
+11  voxel_sorter   route, AOI22  +13.9    0   +6.8     0        0     38,631, 438 x 293 top_closure
+12  voxel_sorter   route, band   +13.8 so 0   +8.5 so  0        0     39,313            top_closure
+13  voxel_sorter   ECO, bumps    +13.2 so 0   +8.5 so  0        0                       top_closure (drop 4.36%)
+14  voxel_sorter   ECO, M8 6.25  +35.0 so 0   +8.0 so  0        0     39,612            top_closure (drop 1.71%)
+15  voxel_sorter   trunk 0.16 um +7.0     0   +8.3     0        0     39,110            top_closure (taken back)
+16  voxel_sorter   ECO rounds    +39.2 so 0   +8.0 so  0        0     39,613, 438 x 293 top_closure
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
