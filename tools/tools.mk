@@ -13,10 +13,10 @@ lint_cells = printf '%s\n' \
   'module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out); endmodule' > $(1)
 lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(2),--top $(top)) $(3)
 
-# equivalence: reference from the RTL, job from the template
+# equivalence: reference from the RTL, a job for each step from its template
 reference = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
-equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(2)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_job.yaml > $(3)
-equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+equivalence_job = sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$(3)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_$(1).yaml > $(4)/$(1).yaml
+equivalence = cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1
 
 # the same, with the output on the console, for checks
 route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | grep -v -E '^(read |\[INFO )'
