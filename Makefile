@@ -186,16 +186,20 @@ test-flow-checks:
 	tests/flow_checks/run.sh
 
 # equivalence of the placed, stitched netlist with the RTL
-# The checker refuses paths through links, so it runs in the resolved folder.
+# The netlist is proved equal, register by register, to a view of it with its
+# scan flops drawn as plain flops behind multiplexers, and that view equal to the
+# RTL. The checker refuses paths through links, so it runs in the resolved folder.
 EQUIVALENCE_STAGE ?= 6_place
 eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	folder=$$(realpath $(P))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
-	$($(PARTITION)_ENV) STAGE=$(EQUIVALENCE_STAGE) NETLIST=$$folder/inputs/netlist.v REMOVE_PORTS=scan_out \
-	  $(call route,$(P)/logs/equivalence_netlist.log,flow/common/write_netlist.tcl) && \
+	$($(PARTITION)_ENV) STAGE=$(EQUIVALENCE_STAGE) NETLIST=$$folder/inputs/netlist.v SCAN_MUX_NETLIST=$$folder/inputs/scan_mux.v \
+	  REMOVE_PORTS=scan_out $(call route,$(P)/logs/equivalence_netlist.log,flow/equivalence/write_scan_mux_view.tcl) && \
 	cp -r $(P)/synth_stages "$$folder/inputs/synth_stages" && \
 	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL)) && \
-	$(call equivalence_job,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder/job.yaml) && \
-	$(call equivalence,$$folder)
+	$(call equivalence_job,scan,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) && \
+	$(call equivalence_job,rtl,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) && \
+	$(call equivalence,$$folder,scan) && \
+	$(call equivalence,$$folder,rtl)
 
 lint:
 	@mkdir -p $(BUILD)/lint
