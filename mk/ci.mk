@@ -35,10 +35,10 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
 # equivalence of the placed partition with the RTL
-# The proof's search finished in about two minutes on six threads, and ran out
-# of its budget on four and on eight threads, so CI gives it six.
+# The whole target, both steps of the proof included, took 11 to 14 s on four,
+# six and eight threads (runs/equivalence.rst), so CI gives it four.
 ci-eqcheck-partition:
-	$(MAKE) --no-print-directory eqcheck-partition THREADS=6
+	$(MAKE) --no-print-directory eqcheck-partition THREADS=4
 
 # constraints and taps of both placed levels
 # The top's early run reads the partition's routed views at all three corners.
