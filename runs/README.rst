@@ -32,3 +32,6 @@ check compares against.
 
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of runs 9 and 10.
+
+The runs of the partition's equivalence proof, which change no layout, are
+in ``equivalence.rst``.

@@ -1,0 +1,150 @@
+Partition equivalence proof
+===========================
+
+CI proves the placed, scan-stitched netlist of ``sort_partition`` (stage
+``6_place``, 45,675 cells with 6,229 scan flops) equal to the RTL, with
+``scan_enable`` held at 0. Until this record it was one job of the
+equivalence checker with a budget of 1,800 s, and its answer depended on the
+thread count. Every run below reads the placed database of the current
+partition layout, copied unchanged from the main build.
+
+Runs before the change
+----------------------
+
+===== ======= ================================= =========
+run   threads result                            wall time
+===== ======= ================================= =========
+B6    6       equivalent                        106 s
+B8    8       no answer (exit 2)                645 s
+B4    4       no answer (exit 2)                762 s
+===== ======= ================================= =========
+
+B8 and B4 ran at a load average of 10 to 12 on the 15 cores, and B4 ran
+beside trial T7 below. Both ended because no relation between the registers
+of the two designs was found. In all three runs the synthesis stages, given
+as hints, left four compare points under the control rule undecided, so the
+checker fell back on its own search for a register relation. That search
+found one in under two minutes on six threads and none on four or eight.
+
+Diagnosis
+---------
+
+The causes named for such time-outs were ruled out first. Synthesis kept
+every register under its own name (6,229 kept, 18 removed as unused, none
+merged). The 12 reference register bits without a partner are the low bits
+of ``u_scale_translate.partial[i][0]``, which synthesis removed as unused, and
+they are the same in the runs that pass. The placement log reports no
+rebuilt logic, because the repair ran with pin swaps off and only resized
+and buffered cells. The SRAMs are compared at their pins.
+
+Each trial changed one thing in a copy of the inputs of B4. Runs that were
+stopped had shown no answer by then.
+
+===== =============================================================== ==============================
+run   change                                                          result
+===== =============================================================== ==============================
+T1    reset named (``reset`` high for 4 cycles), 6 threads            equivalent, 73 s
+T2    reset named, 4 threads                                          stopped at 981 s
+T3    x of the reference taken as don't-care                          stopped at 660 s
+T4    registers paired one to one with the RTL                        refused after 125 s, because
+                                                                      of the 12 removed bits
+T5    clocks and clears held to plain form                            stopped at 251 s
+T6    netlist of stage ``2_floorplan``, before the scan swap, reset   equivalent, 12 s
+      named
+T7    netlist of stage ``5_gpl``, stitched, before the repair, reset  no answer (exit 2), 1,233 s
+      named
+T8    scan-in pins of the flops tied to 0                             stopped at 202 s
+T9    scan-enable pins tied to 0, or wired straight to the port       stopped at 291 s
+T10   every scan flop written as its plain twin, without scan pins    equivalent, 9 s
+T11   every scan flop written as its plain twin behind an AO22        equivalent, 9 s (10 s on 6
+      multiplexer and an inverter                                     and 8 threads)
+T12   the netlist of T11 against the placed netlist, registers        equivalent, 4 s
+      paired one to one, no input held
+===== =============================================================== ==============================
+
+All trials ran on 4 threads unless the table says otherwise.
+
+Cause
+-----
+
+The search for a register relation is slow and uncertain when the registers
+are the kit's scan flops (``SDFHx1`` to ``SDFHx3``), whose multiplexer lies
+inside the cell. The same placed netlist with plain flops (T10), or with
+plain flops behind the same multiplexer built from separate cells (T11), is
+proved in 9 s, buffers and resized cells included. Holding the scan pins at
+constants did not help (T8, T9), and the netlist before the scan swap was
+fast (T6) where the stitched one was not (T7). Naming the reset helped on
+one thread count only (T1, T2). Synthesis and the layout are not at fault,
+and nothing in them was changed.
+
+Fix
+---
+
+The proof now takes two steps, both by the equivalence checker.
+
+#. The placed netlist is proved equal to a view of itself in which every
+   scan flop is written as its plain twin (``DFFHQN``) behind an ``AO22x1``
+   multiplexer with an ``INVx1`` on its select. Registers are paired one to
+   one and compared from the first cycle, with no input held, so this step
+   passes only if the view has exactly the netlist's function, scan shift
+   included.
+#. The view is proved equal to the RTL with the settings of the former job:
+   ``scan_enable`` held at 0, registers free, any x of the reference left
+   free, and the control rule on.
+
+Together the two steps make the claim of the former job. The view is written
+by ``flow/equivalence/write_scan_mux_view.tcl`` in the same router session
+and from the same database as the netlist. Each step has a budget of 300 s
+of wall time, and only exit code 0 passes. CI now runs the target on four
+threads.
+
+Runs after the change
+---------------------
+
+The times are those of the checker for each step and of the whole make
+target, which also writes both netlists and the reference. A4, A6 and A8
+were each run three times.
+
+===== ====================== =========== =========== ====================
+run   threads                first step  second step make target
+===== ====================== =========== =========== ====================
+A4    4                      2.5 s       8.8 s       12.4, 11.5, 12.8 s
+A6    6                      2.9 s       8.6 s       12.9, 11.1, 11.8 s
+A8    8                      2.3 s       8.5 s       11.8, 11.4, 11.8 s
+A4L   4, beside four busy    3.1 s       9.4 s       13.9 s
+      shells
+===== ====================== =========== =========== ====================
+
+Every step of these runs ended equivalent (exit 0). Two bad inputs were
+tried once each.
+
+===== ============================================================= =====================================
+run   input                                                         result
+===== ============================================================= =====================================
+F1    a copy of the placed database with one ``AND2x2``             first step equivalent, second step
+      (``_40014_``) changed to ``OR2x2``                            not equivalent (exit 1) at
+                                                                    ``egress_data[101]``, naming
+                                                                    ``_40014_``, 38.8 s in all
+F2    a view in which one flop                                      first step not equivalent (exit 1),
+      (``g_bank[0].u_histogram_bank.held_data[52]``) takes its      1.4 s
+      data pin straight from the functional net
+===== ============================================================= =====================================
+
+The checker's own lines from these runs are in ``tools/README.rst``.
+
+Open points
+-----------
+
+* The hints still leave four compare points under the control rule
+  undecided in every run, before and after the change. The report does not
+  name them. Their count matches the four bank SRAM clock pins behind the
+  bank clock gates, but this was not confirmed. The proof therefore still
+  rests on the checker's own search, which now ends in under 10 s.
+* The load during A4L was a load average of about 4, from the four busy
+  shells and other jobs on the machine. B4 and B8 failed at 10 to 12. The
+  fixed proof was not run again at that load.
+* The second step holds ``scan_enable`` at 0, as the former job did. The
+  first step compares shift mode too, but only between the netlist and its
+  view, so the order and function of the scan chains rest on the scan shift
+  simulation, not on this proof.
+* Each bad input was tried once, with one changed gate.
