@@ -92,7 +92,10 @@ The proof now takes two steps, both by the equivalence checker.
    ``scan_enable`` held at 0, registers free, any x of the reference left
    free, and the control rule on.
 
-Together the two steps make the claim of the former job. The view is written
+Together the two steps make the claim of the former job. The second step
+compares the same 537 points as the former job (222 outputs, 300 SRAM pins
+and 15 register inputs), and the first step compares 12,995, with none
+skipped in either. The view is written
 by ``flow/equivalence/write_scan_mux_view.tcl`` in the same router session
 and from the same database as the netlist. Each step has a budget of 300 s
 of wall time, and only exit code 0 passes. CI now runs the target on four
