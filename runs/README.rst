@@ -41,3 +41,6 @@ the layouts of runs 9 and 10.
 
 The hand-off views written from the layouts of runs 9 and 10, and the check
 of their constraints, are recorded in ``handoff_views.rst``.
+
+The runs of the partition's equivalence proof, which change no layout, are
+in ``equivalence.rst``.
