@@ -20,7 +20,7 @@ CHECK_TOP_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/FF.spef
 CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
 CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
-CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef
+CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 
 # modes and corners
 CHECK_MODES ?= func shift
