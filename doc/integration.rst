@@ -9,12 +9,12 @@ views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. Runs 9 and 10 are the whole sign-off
-runs of the partition and the top (``runs/README.rst``), and the own checks
-were run on the same layouts (``runs/own_checks.txt``). The hand-off
-constraints and their check were made by ``make views`` on those layouts
-(``runs/handoff_views.rst``). The figures will be taken again after the
-final sign-off run.
+Each figure names the run that made it. Run 18 is the ``make signoff`` run
+from a clean checkout that signed off both levels, with the own checks on the
+same layouts (``runs/README.rst``, ``runs/own_checks.txt``). The partition's
+layout in run 18 is the one of run 9, byte for byte. The hand-off
+constraints and their check were made by ``make views`` on the layouts of
+runs 9 and 10 (``runs/handoff_views.rst``).
 
 Hand-off views
 --------------
@@ -64,15 +64,13 @@ so every timing and power figure that includes an SRAM is an estimate.
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. In the views of run 10 the top's models hold combinational arcs
-from ``rst_n`` to ``frame_busy``, ``frame_done``, ``interval_ready``,
-``interval_data_valid`` and the four ``scatterN_valid``. These paths run
-through the cell in which synthesis built the test-mode reset bypass with
-``rst_n`` on two inputs, so ``test_mode = 0`` does not cut them in timing.
-This is the open reset crossing listed in ``signoff/pending``. The
-specification has these outputs change only after a ``clk`` edge.
+scan arcs. The top's models of run 17's layout, which run 18 rebuilt byte
+for byte, hold no arc from ``rst_n``, since ``test_mode = 0`` cuts the reset
+bypass cell in the functional mode.
 
-Each view was checked as follows on the layouts of runs 9 and 10.
+Each view was checked as follows on the layouts of runs 9 and 10. On run 17's
+layouts ``make views`` was run again, and the check of all twelve hand-off
+constraint files passed.
 
 =================== =====================================================================
 view                check
@@ -236,26 +234,24 @@ propagated, with 30 ps setup and 8 ps hold uncertainty on each.
 ====================================== ========= ========= ========= ==================================
 figure                                 slow      typical   fast      source
 ====================================== ========= ========= ========= ==================================
-mean ``clk`` arrival, partition alone  214.4 ps  157.8 ps  127.1 ps  sign-off, run 9
-mean ``clk`` arrival, top registers    398.8 ps  295.6 ps  239.4 ps  sign-off, run 10
-mean ``hclk`` arrival                  88.3 ps   62.3 ps   48.3 ps   sign-off, run 10
-latest ``clk`` arrival, flat           461.6 ps  not       276.7 ps  own clock check, run 10
+mean ``clk`` arrival, partition alone  214.4 ps  157.8 ps  127.1 ps  sign-off, run 18
+mean ``clk`` arrival, top registers    363.9 ps  273.4 ps  225.2 ps  sign-off, run 18
+mean ``hclk`` arrival                  51.9 ps   37.6 ps   30.0 ps   sign-off, run 18
+latest ``clk`` arrival, flat           427.2 ps  not       262.5 ps  own clock check, run 18
                                                  measured
-``clk`` skew, flat over both levels    41.2 ps   not       23.6 ps   own clock check, run 10
+``clk`` skew, flat over both levels    45.6 ps   not       25.7 ps   own clock check, run 18
                                                  measured
-``hclk`` skew                          12.0 ps   not       14.2 ps   own clock check, run 10
+``hclk`` skew                          1.4 ps    not       1.5 ps    own clock check, run 18
                                                  measured
-``clk`` skew, partition alone          16.1 ps   not       11.1 ps   own clock check, run 9
+``clk`` skew, partition alone          16.1 ps   not       11.1 ps   own clock check, run 18
                                                  measured
-port registers from the mean, ``clk``  15.0 ps   11.0 ps   8.5 ps    sign-off, run 10
+port registers from the mean, ``clk``  15.0 ps   9.1 ps    6.9 ps    sign-off, run 18
 ====================================== ========= ========= ========= ==================================
 
-The limits are 595 ps of insertion and 100 ps of skew. The top's slow timing
-model gives the ``clk`` tree as 350.6 to 363.2 ps (minimum) and 401.9 to
-414.4 ps (maximum) over its input transitions, and the ``hclk`` tree as 70.2
-to 93.6 ps. One pin of the ``hclk`` tree, the input of
-``clkbuf_2_4__f_hclk``, reads 41.3 ps of transition at the slow corner
-against the 40 ps limit, which is listed in ``signoff/pending``.
+The limits are 595 ps of insertion and 100 ps of skew. The top's timing
+models carry the tree's delay in their arcs. Every pin of both trees reads
+at most 35.4 ps of transition at the slow corner in flat timing (own clock
+check, run 18), against the 40 ps limit.
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
 no phase or frequency relation between them. They meet only in the register
@@ -326,7 +322,7 @@ low.
 ================== ================== ======== ======== =========================
 
 The 40 chains were traced and shifted in simulation by the own scan check
-after runs 9 and 10. ASAP7 scan flops have an inverting output, so a chain
+in run 18. ASAP7 scan flops have an inverting output, so a chain
 may invert the data that it shifts. The flops of the reset synchronizers are
 on no chain. No ATPG patterns are delivered and
 no fault coverage is measured.
@@ -343,38 +339,35 @@ level            grid
 partition        M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um pitch, M6 straps
                  0.288 um wide at a 4.32 um pitch; supply pins on M6
 top              M1 and M2 rails, M7 straps 0.288 um wide at a 4.32 um pitch, M8 straps
-                 1.6 um wide at a 25 um pitch, M9 straps 1.8 um wide at a 6.25 um pitch;
+                 1.6 um wide at a 6.25 um pitch, M9 straps 1.8 um wide at a 6.25 um pitch;
                  supply pins on M9
 ================ ======================================================================
 
 The M9 straps of each net are 6.25 um apart and run over the full height of
-the block, the two nets alternating. The flow's drop analysis feeds the top
-at bump sites that ``flow/voxel_sorter/pdn.tcl`` lays out as a checkerboard.
-The sites of each net are 50 um apart in both directions, the ``VSS`` sites
-sit 25 um from the ``VDD`` sites in each direction, and each net has 40
-sites. Each site feeds its M9 strap at three points under a 16 um pad. The
-chip's bumps or grid must feed the M9 straps at least that densely.
+the block, the two nets alternating. Sign-off feeds the top at bump sites
+laid out as a checkerboard (``signoff/voxel_sorter_bumps.toml``, written by
+``signoff/bump_sites.py``). The sites of each net are 50 um apart in both
+directions, the ``VSS`` sites sit 25 um from the ``VDD`` sites in each
+direction, and each net has 40 sites. Each site feeds every M9 strap of its
+net under a 16 um pad, at three points along it. The chip's bumps must feed
+the M9 straps at least that densely.
 
-The static drop limit of 3% is shared as 1% in each partition and 2% at the
-top, since their drops add.
+The static drop limit of 3% a rail is shared as 1% in each partition and 2%
+at the top, since their drops add.
 
 ======================== ============= ============= ======================================
 drop                     VDD           VSS           source
 ======================== ============= ============= ======================================
-partition                0.117%        0.199%        sign-off, run 9, fed at its M6 pins
-top                      1.519%        1.639%        sign-off, run 10, fed at its M9 pins
-sum                      1.636%        1.838%        own drop sum after run 10
-top from the bump sites  1.93%         1.94%         the flow's final stage, run 10's layout
-                                                     (``runs/top_route.rst``)
+partition                0.117%        0.199%        sign-off, run 18, fed at its M6 pins
+top                      1.394%        1.713%        sign-off, run 18, fed at the bump sites
+sum                      1.510%        1.912%        own drop sum, run 18
 ======================== ============= ============= ======================================
 
-Sign-off reads the top's drop with the supply at the M9 pin shapes and not
-at the bump sites, which is listed in ``signoff/pending``. The drops rest on
-the SRAM powers below and are estimates.
+The drops rest on the SRAM powers below and are estimates.
 
 On the two-camera workload at the typical corner the block draws an
-estimated 182.7 mW, with each partition at 27.6 mW (sign-off power, runs 9
-and 10). The figures are estimates, because the SRAMs count with the specification's
+estimated 182.7 mW, with each partition at 27.6 mW (sign-off power,
+run 18). The figures are estimates, because the SRAMs count with the specification's
 3 mW for each 256x64 macro and 5 mW for each 256x128 macro, and the
 activity comes from a run without cell delays, so glitch power is left out.
 
