@@ -26,6 +26,8 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 14  voxel_sorter   ECO, M8 6.25  +35.0 so 0   +8.0 so  0        0     39,612            top_closure (drop 1.71%)
 15  voxel_sorter   trunk 0.16 um +7.0     0   +8.3     0        0     39,110            top_closure (taken back)
 16  voxel_sorter   ECO rounds    +39.2 so 0   +8.0 so  0        0     39,613, 438 x 293 top_closure
+17  both levels    make signoff  +27.0 so 0   +9.9 so  0        0     as runs 9 and 16  release (own checks failed)
+18  both levels    make signoff  +39.2 so 0   +8.0 so  0        0     as runs 9 and 16  SIGNOFF PASS, release
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -36,8 +38,21 @@ crossing, and its static drop is 1.64% (0.20% in the partition). Their short rep
 main figures are recorded in ``signoff.csv``, which sign-off's ``record``
 check compares against.
 
+Runs 17 and 18 are ``make signoff`` from a clean checkout, of commits 4477fc5
+and f928efc. Their setup and hold columns give the partition's figures in
+run 17 and the top's in run 18; both levels' figures are equal in the two
+runs, whose layouts are equal byte for byte. Run 18 ended with SIGNOFF PASS
+at both levels and every own check passing. Its report excerpts are
+``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
+``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds the
+figures that sign-off's ``record`` check compares against. The release runs
+on run 17's build are in ``release.rst``.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of runs 9 and 10.
+the layouts of runs 17 and 18.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
+12 min 51 s at commit 3780073, with two sign-off runs on the same machine.
 
 The hand-off views written from the layouts of runs 9 and 10, and the check
 of their constraints, are recorded in ``handoff_views.rst``.
