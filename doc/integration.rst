@@ -64,8 +64,8 @@ so every timing and power figure that includes an SRAM is an estimate.
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. The top's models of run 17's layout, which run 18 rebuilt byte
-for byte, hold no arc from ``rst_n``, since ``test_mode = 0`` cuts the reset
+scan arcs. The top's models of run 17's layout, which run 18 rebuilt
+unchanged, hold no arc from ``rst_n``, since ``test_mode = 0`` cuts the reset
 bypass cell in the functional mode.
 
 Each view was checked as follows on the layouts of runs 9 and 10. On run 17's

@@ -41,7 +41,8 @@ check compares against.
 Runs 17 and 18 are ``make signoff`` from a clean checkout, of commits 4477fc5
 and f928efc. Their setup and hold columns give the partition's figures in
 run 17 and the top's in run 18; both levels' figures are equal in the two
-runs, whose layouts are equal byte for byte. Run 18 ended with SIGNOFF PASS
+runs, whose layouts are equal (the DEF byte for byte, the GDS but for the
+dates in its headers). Run 18 ended with SIGNOFF PASS
 at both levels and every own check passing. Its report excerpts are
 ``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
 ``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds the

@@ -7,8 +7,9 @@ both levels. Two of its own checks (the top's trunk and utilization) then
 failed, because they read the partition's placed abstract, which a clean
 build does not write. The checks now read the routed view, and run 18 is the
 same ``make signoff`` from a clean checkout of commit f928efc, which changed
-only that path and documents. Run 18 rebuilt both levels' layouts byte for
-byte equal to run 17's, and ended with SIGNOFF PASS at both levels and every
+only that path and documents. Run 18 rebuilt both levels' layouts equal to
+run 17's (the DEF byte for byte, the GDS but for the dates that the GDS
+writer stamps in its headers), and ended with SIGNOFF PASS at both levels and every
 own check passing.
 
 The release runs were made on run 17's build, with the command's release
