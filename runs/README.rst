@@ -53,7 +53,8 @@ The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of runs 17 and 18.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
-12 min 51 s at commit 3780073, with two sign-off runs on the same machine.
+12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and
+in 16 min 9 s at commit 4b90a2b.
 
 The hand-off views written from the layouts of runs 9 and 10, and the check
 of their constraints, are recorded in ``handoff_views.rst``.
