@@ -67,6 +67,32 @@ def workload():
     )
 
 
+def road_cameras():
+    # the workload's two cameras first, then the rest of a surround set at the same height and pitch
+    return [
+        pinhole_camera(1.8, 0.0, 0.0, 0.0, 2.0),
+        pinhole_camera(1.5, 0.9, 0.0, 55.0, 2.0),
+        pinhole_camera(1.5, -0.9, 0.0, -55.0, 2.0),
+        pinhole_camera(-1.0, 0.0, 0.0, 180.0, 2.0),
+        pinhole_camera(0.5, 0.9, 0.0, 110.0, 2.0),
+        pinhole_camera(0.5, -0.9, 0.0, -110.0, 2.0),
+    ]
+
+
+def six_camera_road():
+    # The grid is the workload's 64 m x 48 m of 0.5 m cells, moved to centre on
+    # the vehicle, because the rear cameras see behind it.
+    return vm.Parameters(
+        cameras=road_cameras(),
+        depth=geometric_depths(1.0, 60.0),
+        x_min=units(-32.0),
+        y_min=units(-24.0),
+        z_min=units(-2.0),
+        z_max=units(4.0),
+        cell_shift=7,
+    )
+
+
 def six_camera():
     cameras = [
         pinhole_camera(1.8, 0.0, 1.5, 0.0, 3.0),
@@ -219,6 +245,7 @@ def random_small():
 CASES = {
     "workload": workload,
     "six_camera": six_camera,
+    "six_camera_road": six_camera_road,
     "one_camera": one_camera,
     "one_cell": one_cell,
     "one_bank": one_bank,
@@ -256,7 +283,7 @@ def main():
         params = CASES[name]()
         frame = vm.sort_frame(params)
         write_case(args.output / name, params, frame)
-        print(f"{name:13} cameras {params.camera_count}  points {params.points:6}  kept {frame.kept:6}  "
+        print(f"{name:15} cameras {params.camera_count}  points {params.points:6}  kept {frame.kept:6}  "
               f"share {frame.kept / params.points:6.1%}")
         if name == "bounds":
             for camera in range(params.camera_count):

@@ -294,10 +294,21 @@ def single_bank(params, frame):
     return bool(kept) and len({vm.word_of_cell(c) % 16 for c in kept}) == 1
 
 
+def surround_road(params, frame):
+    workload = vm.load_case(CASES / "workload")
+    same_scene = (params.depth == workload.depth and params.cameras[:2] == workload.cameras
+                  and params.cell_shift == workload.cell_shift
+                  and (params.z_min, params.z_max) == (workload.z_min, workload.z_max))
+    shares = [sum(c != vm.DROPPED for c in frame.cells[k * vm.POINTS_PER_CAMERA:(k + 1) * vm.POINTS_PER_CAMERA])
+              for k in range(params.camera_count)]
+    return params.camera_count == 6 and same_scene and min(shares) > vm.POINTS_PER_CAMERA // 2
+
+
 PURPOSES = {
     "workload": lambda params, frame: params.camera_count == 2 and params.points // 2 < frame.kept < params.points,
     "six_camera": lambda params, frame: (params.camera_count == 6 and frame.kept - 1 == 202751
                                          and height_fitted(params, frame)),
+    "six_camera_road": lambda params, frame: surround_road(params, frame) and frame.kept < params.points,
     "one_camera": lambda params, frame: params.camera_count == 1 and frame.kept - 1 == 33791,
     "one_cell": lambda params, frame: (params.camera_count == 1 and frame.kept == params.points
                                        and len({c for c in frame.cells}) == 1),
