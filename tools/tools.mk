@@ -27,5 +27,8 @@ route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | 
 simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 $(3)
 simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify $(3)
 
+# the same for a measurement run, with the build held to two threads as well
+simulate_pinned = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 --build-threads 2 $(3)
+
 # sign-off of one level: configuration, output folder
 signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2)
