@@ -280,6 +280,7 @@ clean-partition:
 # CI steps and the project's own sign-off checks
 include mk/ci.mk
 include checks/checks.mk
+include mk/throughput.mk
 
 # whole rebuild and sign-off of both levels, partition first, then the own checks
 # Only SIGNOFF PASS at both levels with every own check passing ends with 0.
