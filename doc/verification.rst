@@ -18,22 +18,24 @@ checks the model against hand-worked points, the numbering ranges, the
 division by three and the half-open bounds, and is seen to fail on planted
 errors.
 
-================ ======= ======== ======= ============================================
-case             cameras points   kept    purpose
-================ ======= ======== ======= ============================================
-``workload``     2       67,584   49,729  road scene, depth 1 m to 60 m, 0.5 m cells
-``six_camera``   6       202,752  202,752 largest position 202,751, height window
-                                          fitted to the points
-``one_camera``   1       33,792   33,792  largest position 33,791
-``one_cell``     1       33,792   33,792  every point in one cell
-``one_bank``     1       33,792   22,528  every kept point in one bank of one
-                                          partition, three cell rows per depth bin
-``bounds``       3       101,376  57,024  minimum, maximum minus one LSB and maximum
-                                          on each axis
-``word_hazard``  1       33,792   33,088  the last pass-1 and first pass-2 point of
-                                          every partition in one bank word
-``random_small`` 1       33,792   5,799   random parameters, saturation kept
-================ ======= ======== ======= ============================================
+=================== ======= ======== ======= ============================================
+case                cameras points   kept    purpose
+=================== ======= ======== ======= ============================================
+``workload``        2       67,584   49,729  road scene, depth 1 m to 60 m, 0.5 m cells
+``six_camera``      6       202,752  202,752 largest position 202,751, height window
+                                             fitted to the points
+``six_camera_road`` 6       202,752  143,987 road scene of ``workload`` over six cameras,
+                                             grid centred on the vehicle
+``one_camera``      1       33,792   33,792  largest position 33,791
+``one_cell``        1       33,792   33,792  every point in one cell
+``one_bank``        1       33,792   22,528  every kept point in one bank of one
+                                             partition, three cell rows per depth bin
+``bounds``          3       101,376  57,024  minimum, maximum minus one LSB and maximum
+                                             on each axis
+``word_hazard``     1       33,792   33,088  the last pass-1 and first pass-2 point of
+                                             every partition in one bank word
+``random_small``    1       33,792   5,799   random parameters, saturation kept
+=================== ======= ======== ======= ============================================
 
 Testbench runs
 --------------
@@ -80,6 +82,13 @@ gate-level netlists the run is far slower. The partition's gate-level check
 passed 24 of 24 items in 503 s, with each ``core_reset`` run taking 100 s to
 167 s. The top's gate-level check was not run with the new run. The workload
 gives 3.77 points per cycle at a queue depth of 4, against 3.4 required.
+
+A separate throughput testbench, ``bench/throughput_tb.sv``, runs one
+frame of a case with every scatter sink always ready, checks the records and
+the interval table as the main testbench does, and prints the cycles of each
+phase. ``make throughput`` runs it on ``six_camera_road`` in about 6 s
+outside CI. The frame takes 109,989 cycles at 3.87 points per cycle
+(``runs/throughput.rst``).
 
 The last part of ``core_reset`` covers a reset that falls inside a ray unit's
 coefficient sequence. The sequence is nine cycles long and repeats every 48
