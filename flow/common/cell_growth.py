@@ -355,7 +355,7 @@ class Analysis:
     def unit(self, inst, pin):
         if inst == "PIN":
             return "(ports)"
-        return self.units.get(inst, "(unplaced logic)")
+        return self.units.get(inst, "(unlabelled)")
 
     def net_kind(self, inst, pin, net, leaves, length):
         if self.design.net_use.get(net) == "CLOCK" or pin == "GCLK" or (inst == "PIN" and pin in ("clk", "clock")):
@@ -442,7 +442,7 @@ def table(title, header, rows):
     print("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
     print(line)
     for row in rows:
-        print("  ".join(str(cell).rjust(width) if isinstance(cell, (int, float)) else str(cell).ljust(width)
+        print("  ".join(str(cell).rjust(width) if isinstance(cell, (int, float)) or re.fullmatch(r"[\d.]+", str(cell)) else str(cell).ljust(width)
                         for cell, width in zip(row, widths)).rstrip())
     print(line)
     print()
