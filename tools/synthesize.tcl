@@ -26,6 +26,15 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff -read_dir $::env(REPO)/constraints $::env(SDC)
 
+# Enables of eight bits and more become clock gates, with the test enable that
+# the scan stage joins to scan_enable. The configuration words that change
+# once a frame then no longer clock every cycle, and their hold multiplexers go.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+  source $::env(SYNTH_SETTINGS)
+}
+
 synthesize -stages $out/synth_stages
 
 report_results > $reports/synth_results.rpt
