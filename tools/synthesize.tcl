@@ -37,6 +37,11 @@ if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
 
 synthesize -stages $out/synth_stages
 
+# hints for the equivalence proof, which pairs registers behind the inferred
+# clock gates through them
+file delete -force $out/synth_hints
+write_hints $out/synth_hints
+
 report_results > $reports/synth_results.rpt
 report_cell_usage > $reports/synth_cells.rpt
 report_design_area > $reports/synth_area.rpt

@@ -31,4 +31,4 @@ simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify $(
 simulate_pinned = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 --build-threads 2 $(3)
 
 # sign-off of one level: configuration, output folder
-signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2)
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2)
