@@ -254,19 +254,26 @@ test-flow-checks:
 	tests/flow_checks/run.sh
 
 # equivalence of the placed, stitched netlist with the RTL
-# The netlist is proved equal, register by register, to a view of it with its
-# scan flops drawn as plain flops behind multiplexers, and that view equal to the
-# RTL. The checker refuses paths through links, so it runs in the resolved folder.
+# The synthesized netlist is proved equal to the RTL with the synthesis hints,
+# which pair the registers behind inferred clock gates. A view of the placed
+# netlist with its scan flops drawn as plain flops behind multiplexers is proved
+# equal to the synthesized netlist, and the placed netlist to that view, both
+# register by register. The checker refuses paths through links, so it runs in
+# the resolved folder.
 EQUIVALENCE_STAGE ?= 6_place
 eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	folder=$$(realpath $(P))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
 	$($(PARTITION)_ENV) STAGE=$(EQUIVALENCE_STAGE) NETLIST=$$folder/inputs/netlist.v SCAN_MUX_NETLIST=$$folder/inputs/scan_mux.v \
 	  REMOVE_PORTS=scan_out $(call route,$(P)/logs/equivalence_netlist.log,flow/equivalence/write_scan_mux_view.tcl) && \
-	cp -r $(P)/synth_stages "$$folder/inputs/synth_stages" && \
+	$($(PARTITION)_ENV) STAGE=2_floorplan NETLIST=$$folder/inputs/synth.v \
+	  REMOVE_PORTS=scan_out $(call route,$(P)/logs/equivalence_synth.log,flow/common/write_netlist.tcl) && \
+	cp -r $(P)/synth_hints "$$folder/inputs/synth_hints" && \
 	$(call reference,$(PARTITION),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL)) && \
-	$(call equivalence_job,scan,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) && \
-	$(call equivalence_job,rtl,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) && \
+	for step in scan synth rtl; do \
+	  $(call equivalence_job,$$step,$(PARTITION),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) || exit 1; \
+	done && \
 	$(call equivalence,$$folder,scan) && \
+	$(call equivalence,$$folder,synth) && \
 	$(call equivalence,$$folder,rtl)
 
 lint:

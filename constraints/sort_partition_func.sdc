@@ -35,3 +35,12 @@ set_input_delay {*}$outside -max 600 $partition_inputs
 set_input_delay {*}$outside -min 0 $partition_inputs
 set_output_delay {*}$outside -max 600 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
+
+# scan enable in the flow
+# The flow leaves scan_enable free, but it switches in shift mode alone,
+# where its budget is 5000 ps of a 10 ns period. Under the core clock it gets
+# the whole period, so that repair builds its 6,000-pin tree for transition
+# and load and not for a 370 ps budget that no mode has.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_enable]
+}

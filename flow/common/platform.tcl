@@ -37,10 +37,18 @@ set rc_script $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # flops only where a scan twin exists (DFFHQNx1..3), no latches, no stock scan cells
+# The full adder comes in one weak size only. Mapped by synthesis, 1,641 of
+# its 2,282 output nets broke the 60 ps transition limit at placement in a
+# partition and each took a buffer, so adders are built from gates that
+# repair can size.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQ* DHLx* DLLx* SDF*
+  DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* FAx1_*
 }
+
+# Layout may size the swapped scan flops (SDFHx1 to SDFHx4): a flop's output
+# with four loads broke the transition limit from SDFHx1 and took a buffer.
+set layout_dont_use_cells [lreplace $dont_use_cells [lsearch $dont_use_cells SDF*] [lsearch $dont_use_cells SDF*] SDFL*]
 
 # liberty list for other tools: tclsh platform.tcl CORNER [quoted]
 if {[info exists ::argv0] && [file tail $::argv0] eq "platform.tcl"} {

@@ -33,7 +33,19 @@ if {[info exists corners]} {
     read_liberty $lib
   }
 }
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
+source $repo/tools/repair_scope.tcl
+
+# hold repair, with the level's delay cells freed for it alone
+proc repair_hold {margin} {
+  if {[llength $::hold_delay_cells] > 0} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $::hold_delay_cells] > 0} {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+}
 
 # constraints and wire values
 proc read_constraints {} {

@@ -9,9 +9,11 @@ set multiplexer [$db findMaster AO22x1_ASAP7_75t_R]
 set index 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^SDFHx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> strength vt]} {
+  if {![regexp {^SDFHx([1234])_ASAP7_75t_(L|R|SL)$} $master_name -> strength vt]} {
     continue
   }
+  # the largest scan flop has no plain twin of its strength
+  set strength [expr {min($strength, 3)}]
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D SE SI QN} {

@@ -67,3 +67,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan swap: $swapped flops swapped, [llength $kept] excluded, $plain other flops"
+
+# Clock gates that synthesis inferred have their test enable tied low. Shift
+# needs every flop clocked, so they open on scan_enable, as the RTL's own
+# gates do on their test enable.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} {
+    $test_pin connect $enable
+    incr opened
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      $test_pin disconnect
+      $test_pin connect $enable
+      incr opened
+      break
+    }
+  }
+}
+puts "clock gates opened by scan_enable: $opened"

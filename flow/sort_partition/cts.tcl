@@ -28,8 +28,8 @@ report_clock_tree 7_cts_tree
 
 # repair at both corners
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_setup -skip_pin_swap
+repair_hold $hold_margin
 
 # a buffer at each port that still meets logic
 # Sign-off wants a buffer or pad at every switching port. The repairs leave

@@ -19,8 +19,8 @@ estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_setup -skip_pin_swap
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -5,13 +5,17 @@ load_stage 5_gpl
 set_layers
 check_constraints
 
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density \
+  -keep_resize_below_overflow $place_keep_repairs
+estimate_parasitics -placement
+source $repo/flow/common/presize.tcl
+size_weak_drivers $presize_slew $presize_loads
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 detailed_placement
 check_placement
 global_connect

@@ -1,7 +1,9 @@
 # floorplan
 set core_utilization 0.52
 set core_aspect 0.40
-set placement_growth 0.32
+# Cell area grows by 16% from the scan netlist to placement (measured on a
+# layout of the gated netlist); release 1.0 grew by 32%.
+set placement_growth 0.16
 set tap_distance 25
 set core_margin_x 0.864
 set core_margin_y 1.08
@@ -33,13 +35,22 @@ set scan_excluded_cells {}
 set scan_no_chain_end {*metastable*}
 
 # placement
+# Timing-driven placement keeps none of its own trial repairs. Kept, they
+# added 30% of cell area, 19,909 buffers, most on nets that met every limit.
 set place_density 0.65
+set place_keep_repairs 0
+set presize_slew 57
+set presize_loads 12
 
 # clock tree and repair
 # Hold inside the partition reads a few ps worse in flat timing than alone,
 # so the partition keeps a margin.
 set clock_max_skew 30
 set hold_margin 10
+set setup_repair_failing_only 1
+# Hold repair may use the delay cells, which the weak-cell pattern bars. Each
+# input port needs 20 to 30 ps, which took two plain buffers apiece.
+set hold_delay_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 
 # fill, in each threshold flavor that the rows hold
 set fill_cells {}

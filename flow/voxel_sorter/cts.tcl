@@ -138,7 +138,7 @@ report_clock_tree 7_cts_tree
 
 # Slew and load are repaired with the test controls free, because sign-off
 # judges the nets behind them in every mode. Setup and hold are repaired
-# together, with test_mode held as in the functional mode and scan_enable
+# with test_mode held as in the functional mode and scan_enable
 # free, so that shift paths get their hold cells. The setup checks from
 # scan_enable are cut, because it is timed at 10 ns in shift: failing at
 # 1 ns, they let hold repair spend the setup slack of every flop that it
@@ -146,7 +146,8 @@ report_clock_tree 7_cts_tree
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_enable]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup -setup_margin $setup_margin
+repair_hold $hold_margin
 unset_case_analysis [get_ports test_mode]
 
 # a buffer at each port that still meets logic

@@ -66,7 +66,8 @@ unset_case_analysis [get_ports test_mode]
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup -setup_margin $setup_margin
+repair_hold $hold_margin
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 check_placement

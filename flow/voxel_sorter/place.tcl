@@ -15,13 +15,18 @@ foreach port {scan_enable test_mode} {
 }
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density \
+  -keep_resize_below_overflow $place_keep_repairs
+
+estimate_parasitics -placement
+source $repo/flow/common/presize.tcl
+size_weak_drivers $presize_slew $presize_loads
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 
 # the held trees get their buffers for slew and load

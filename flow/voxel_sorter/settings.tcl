@@ -11,7 +11,7 @@ set partition_gds $repo/build/sort_partition/final.gds
 # floorplan
 # The outline is frozen, and the floorplan stage stops if the partitions'
 # size would give another.
-set die_outline {438.48 292.68}
+set die_outline {411.696 274.86}
 set core_space 1.08
 set die_aspect 1.5
 set edge_margin 8.0
@@ -57,7 +57,13 @@ set scan_excluded_cells {u_reset_synchronizer.u_first u_reset_synchronizer.u_sec
 set scan_no_chain_end {*metastable*}
 
 # placement
+# The top keeps the timing-driven placement's repairs. Without them the
+# scatter buffers were placed up to 170 um from their pins and missed by
+# 270 ps after global routing.
 set place_density 0.60
+set place_keep_repairs 1
+set presize_slew 57
+set presize_loads 12
 
 # clock tree and repair
 set clock_buffer_sizes {4 6f 8 10 12f 16f 24}
@@ -67,6 +73,12 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set sram_feed_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
+# Held to the cells of failing paths, setup repair left the top 765 ps
+# short after global routing.
+set setup_repair_failing_only 0
+# No delay cells at the top: behind them its long channel wires broke the
+# transition limit (105 ps at SS), and they cannot be sized.
+set hold_delay_cells {}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # routed ECO
