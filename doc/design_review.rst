@@ -203,6 +203,32 @@ columns, because each changed the plan's floorplan, grid or clock.
        every pin within 5 ps (clock) or 4 ps (data) of its limit.
      - Sign-off's electrical check and the own clock tree check (35.4 ps at
        worst, run 16).
+   * - C-5
+     - Clock gates that synthesis infers have their test enable tied low. A
+       flop behind such a gate would not shift while its functional enable
+       is low, which breaks every chain through it.
+     - high
+     - The scan stage joins the test enable of every inferred gate to
+       ``scan_enable``, as the RTL's own gates open on their test enable.
+     - The own scan shift simulation through every chain of both levels,
+       and sign-off's rtl check, which compares with ``scan_enable`` and
+       ``test_mode`` at 0.
+   * - C-6
+     - The inferred gates add a level to part of the partition's tree. At
+       global routing the flow read 85 ps of skew at SS (67 ps before), and
+       hold repair inserted 2,657 cells instead of 1,673.
+     - medium
+     - Only enables of eight bits and more are gated. Gating from 16 bits
+       gave 91 ps of skew and more hold cells.
+     - Sign-off's clocks and slack checks at both levels and the own flat
+       timing check.
+   * - C-7
+     - The proof of the placed netlist against the RTL finds no partner for
+       the inferred gates and ends with no answer (exit 2).
+     - medium
+     - The proof is split at the synthesized netlist, which is proved
+       against the RTL with the synthesis hints.
+     - CI's equivalence step, and the record "Partition equivalence proof".
 
 Checked without fault
 ---------------------

@@ -151,27 +151,29 @@ and equal.
 Outline and pins
 ----------------
 
-The top is 438.48 um wide and 292.68 um high (1.5:1), with a core of
-436.32 by 290.52 um. The partitions are 205.2 by 83.7 um and sit at
-(8.016, 8.0), (225.144, 8.0), (8.016, 103.66) and (225.144, 103.66) um in
+The top is 411.696 um wide and 274.86 um high (1.5:1), with a core of
+409.536 by 272.70 um. The partitions are 191.808 by 78.30 um and sit at
+(8.016, 8.0), (211.752, 8.0), (8.016, 98.244) and (211.752, 98.244) um in
 the orientations N, FN, FS and S, which leaves a vertical channel of
-11.93 um and a horizontal channel of 11.96 um. Signals use M1 to M7, and
-M8 and M9 carry the supply mesh. The top's LEF obstructs M1 to M9 over the
-whole die, so the chip routes no wire across the block and meets it only at
-its edge pins and its M9 supply straps.
+11.928 um and a horizontal channel of 11.944 um. These outlines are those of
+release 1.1. Release 1.0's top was 438.48 by 292.68 um and its partitions
+205.2 by 83.7 um, so a chip floorplan made for release 1.0 must be redone.
+Signals use M1 to M7, and M8 and M9 carry the supply mesh. The top's LEF
+obstructs M1 to M9 over the whole die, so the chip routes no wire across the
+block and meets it only at its edge pins and its M9 supply straps.
 
 ======================== ===== ========================= =============================================
 edge                     layer position (um)             ports
 ======================== ===== ========================= =============================================
 west, southwest corner   M6    y = 4.0                   ``clk``
-west                     M4    y = 151.4 to 290.6        ``ahb_*``, ``hclk``, ``hresetn``,
+west                     M4    y = 140.6 to 272.7        ``ahb_*``, ``hclk``, ``hresetn``,
                                                          ``frame_*``, ``scan_in[39]``,
                                                          ``scan_out[39]``
-north                    M5    x = 202.3 to 259.9        ``interval_*``
-north                    M5    x = 8.1 to 370.3          ``scan_in[38:32]``, ``scan_out[38:32]``
-south                    M5    x = 211.7 to 226.7        ``rst_n``, ``scan_enable``, ``test_mode``,
+north                    M5    x = 200.4 to 246.1        ``interval_*``
+north                    M5    x = 8.1 to 347.3          ``scan_in[38:32]``, ``scan_out[38:32]``
+south                    M5    x = 198.3 to 213.3        ``rst_n``, ``scan_enable``, ``test_mode``,
                                                          ``scan_in[31:0]``, ``scan_out[31:0]``
-east                     M4    y = 90.4 to 104.9         ``scatterN_*``
+east                     M4    y = 85.2 to 99.7          ``scatterN_*``
 ======================== ===== ========================= =============================================
 
 The south pins sit under the vertical channel and the east pins at the

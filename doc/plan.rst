@@ -322,7 +322,12 @@ logic directly.
 
 Clock gates (``clock_gate``, an ICG cell with its test enable driven by
 ``test_mode`` or ``scan_enable``) cover the point generator, each bank
-pipeline and the register file's write groups. Synchronizers stand behind
+pipeline and the register file's write groups. Synthesis also turns every
+register enable shared by eight bits or more into an ICG cell, such as those
+of the parameter table's words and the FIFO entries, and the scan stage
+drives the test enable of each such gate from ``scan_enable``. In functional
+mode these gates open exactly where the RTL's enable is true, so the design's
+behavior at its ports is unchanged. Synchronizers stand behind
 ``bit_synchronizer``.
 
 Throughput

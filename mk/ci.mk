@@ -35,8 +35,8 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
 # equivalence of the placed partition with the RTL
-# The whole target, both steps of the proof included, took 11 to 14 s on four,
-# six and eight threads (runs/equivalence.rst), so CI gives it four.
+# The three steps of the proof took about 25 s of the checker's time on four
+# threads (runs/equivalence.rst), so CI gives it four.
 ci-eqcheck-partition:
 	$(MAKE) --no-print-directory eqcheck-partition THREADS=4
 

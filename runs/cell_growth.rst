@@ -260,3 +260,43 @@ the long wires at the top, the clock trees and the hold buffers are needed
 by limits or by the clock and are a small share. The record
 "Partition, first placement" puts the partition's buffers behind full-adder
 carry outputs. The breakdown above finds fewer than 4,000 of them there.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the synthesis and the placement and repair steps
+(``runs/area_recovery.rst``). The same script on the layouts of run 19, a
+``make signoff`` of commit 73a5bc2, gives:
+
+``sort_partition``, 20,729 standard cells after synthesis:
+
+======== ====== ======== ========= ===== ========== ==== ===== ======
+stage    cells  rebuffer load_slew hold  clock tree port tie   other
+======== ====== ======== ========= ===== ========== ==== ===== ======
+5_gpl    20,721        0         0     0          0    0     0      0
+6_place  23,804        0     3,032     2          0    0    49      0
+7_cts    26,187        0     3,137 1,785        293  202    49      0
+8_grt    27,270        0     3,348 2,657        293  202    49      0
+final    27,270        0     3,348 2,657        293  202    49      0
+======== ====== ======== ========= ===== ========== ==== ===== ======
+
+Of the 2,657 hold cells, 2,624 are the delay cells ``HB1xp67`` to
+``HB4xp67``. Routing adds no cell.
+
+``voxel_sorter``, 14,250 standard cells after synthesis:
+
+======== ====== ======== ========= ===== ========== ==== ===== ======
+stage    cells  rebuffer load_slew hold  clock tree port tie   other
+======== ====== ======== ========= ===== ========== ==== ===== ======
+5_gpl    14,242        0         0     0          0    0     0      0
+6_place  34,798   18,172     2,036     1          0    0   204    269
+7_cts    35,711   17,958     1,986   676        513   19   204    258
+8_grt    37,495   18,108     1,983 2,314        513   19   204    262
+10_eco   37,495   18,108     1,983 2,314        513   19   204    262
+final    37,495   18,108     1,983 2,314        513   19   204    262
+======== ====== ======== ========= ===== ========== ==== ===== ======
+
+The top's routed ECO stage resized and swapped cells and added none. The top
+still keeps the timing-driven placement's repairs, so its ``rebuffer`` cells
+remain the largest group. With each partition counted four times the block
+holds 146,575 standard cells, against 235,981 in release 1.0.
