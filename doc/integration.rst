@@ -10,11 +10,12 @@ interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
 Each figure names the run that made it. Run 18 is the ``make signoff`` run
-from a clean checkout that signed off both levels, with the own checks on the
-same layouts (``runs/README.rst``, ``runs/own_checks.txt``). The partition's
-layout in run 18 is the one of run 9, byte for byte. The hand-off
-constraints and their check were made by ``make views`` on the layouts of
-runs 9 and 10 (``runs/handoff_views.rst``).
+from a clean checkout that signed off both levels of release 1.0, with the
+own checks on the same layouts (``runs/README.rst``, ``runs/own_checks.txt``).
+Run 19 is the ``make signoff`` of commit 73a5bc2, which built the layouts of
+release 1.1. The views, the hand-off constraints and their check were made
+by ``make views`` at commit 2154044, which rebuilt run 19's layouts with
+equal DEF files (``runs/handoff_views.rst``).
 
 Hand-off views
 --------------
@@ -64,26 +65,31 @@ so every timing and power figure that includes an SRAM is an estimate.
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. The top's models of run 17's layout, which run 18 rebuilt
-unchanged, hold no arc from ``rst_n``, since ``test_mode = 0`` cuts the reset
-bypass cell in the functional mode.
+scan arcs. The top's models of run 19's layouts hold no arc from ``rst_n``,
+since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
 
-Each view was checked as follows on the layouts of runs 9 and 10. On run 17's
-layouts ``make views`` was run again, and the check of all twelve hand-off
-constraint files passed.
+Each view was checked as follows on run 19's layouts, and the check of all
+twelve hand-off constraint files passed. Release 1.0's views were checked
+the same way on the layouts of runs 9 and 10 and of run 17, and their figures
+differ.
 
 =================== =====================================================================
 view                check
 =================== =====================================================================
-partition LEF and   written again from the same database and compared byte for byte
-Liberty             with the views that the top was built and signed off with, and equal
-top LEF             written again and compared byte for byte with run 10's, and equal
-top Liberty         read back at each corner, with the 478 signal pins of the LEF
-netlists            instances counted against the DEF, 308,654 and 199,515 with every
-                    cell and 49,096 and 39,267 without fill, decap and tap cells
+partition LEF and   written again from the same layout and compared byte for byte with
+Liberty             the views that run 19's top was built and signed off with, and equal
+top LEF             written again and compared byte for byte with run 19's, and equal
+Liberty             read back at each corner, with the 516 signal pins of the
+                    partition's LEF and the 478 of the top's
+netlists            instances counted against the DEF, 257,086 and 171,111 with every
+                    cell and 27,274 and 37,507 without fill, decap and tap cells
+                    (308,654, 199,515, 49,096 and 39,267 in release 1.0)
 SDC                 read in a clean session and compared with the project's constraints
                     (below)
 =================== =====================================================================
+
+The netlists hold the same cells as the DEF, master by master. The top
+counts each partition as one instance, and the counts include the SRAMs.
 
 Hand-off constraints
 --------------------
@@ -104,13 +110,14 @@ delay is moved by the late arrival for ``-max`` and by the early arrival for
 ==================== ======== ================ ================ ================
 level                clock    slow (ps)        typical (ps)     fast (ps)
 ==================== ======== ================ ================ ================
-``sort_partition``   ``clk``  188.0 to 234.8   142.9 to 167.6   112.8 to 137.1
-``voxel_sorter``     ``clk``  355.3 to 441.2   272.3 to 317.6   217.6 to 259.7
-``voxel_sorter``     ``hclk`` 78.0 to 96.6     57.1 to 66.3     43.4 to 52.2
+``sort_partition``   ``clk``  183.6 to 232.7   139.9 to 163.6   109.1 to 133.3
+``voxel_sorter``     ``clk``  370.0 to 453.2   285.9 to 328.4   228.3 to 272.7
+``voxel_sorter``     ``hclk`` 58.1 to 74.2     42.9 to 51.3     32.8 to 40.4
 ==================== ======== ================ ================ ================
 
 The arrivals in the table are early to late at the reference register, in
-both modes.
+both modes, on run 19's layouts. Release 1.0's arrivals differ, so its
+hand-off files must not be used with release 1.1.
 
 ``make views`` checks every hand-off file against the project's constraints
 on the same routed database and SPEF. The project's constraints are read
@@ -124,29 +131,36 @@ clocks stay ideal.
 
 With the common clock path credit turned off in both sessions, every port
 slack is equal within 0.01 ps at both levels, in both modes and at all three
-corners (2,072 slacks a file at the partition and 2,064 at the top). With
-the credit on, as sign-off times, the hand-off files can only lose slack at
-outputs. A number has no clock path to share with the register that launches
-the output, while the reference pin shares the clock tree's trunk with it.
-The losses are:
+corners (2,072 slacks a file at the partition and 2,064 at the top, run
+19's layouts). With the credit on, as sign-off times, the hand-off files can
+only lose slack at outputs. A number has no clock path to share with the
+register that launches the output, while the reference pin shares the clock
+tree's trunk with it. The losses are:
 
-==================== ===== ============================================ ===================================
-level                mode  largest loss (slow, typical, fast)           worst slack at slow, project and
-                                                                        hand-off
-==================== ===== ============================================ ===================================
-``sort_partition``   func  32.1, 14.2, 14.5 ps                          +21.2 and +21.2 ps
-``voxel_sorter``     func  61.1 ps at ``frame_parity``, 26.5, 27.4 ps   +18.6 and -8.2 ps (``scan_out[27]``)
-==================== ===== ============================================ ===================================
+==================== ===== ============================================== ===================================
+level                mode  largest loss (slow, typical, fast)             worst slack at slow, project and
+                                                                          hand-off
+==================== ===== ============================================== ===================================
+``sort_partition``   func  49.1 ps at ``egress_data[10]``, 12.3, 15.9 ps  +3.6 and +3.6 ps
+``sort_partition``   shift 49.1, 12.3, 15.9 ps                            +4,641.7 and +4,625.4 ps
+``voxel_sorter``     func  43.5 ps at ``interval_ready``, 32.8, 34.4 ps   +42.8 and +20.5 ps (``scan_out[27]``)
+``voxel_sorter``     shift 36.1, 19.3, 20.8 ps                            +6,384.1 and +6,384.1 ps
+==================== ===== ============================================== ===================================
 
 So the hand-off file of the top in the func mode at the slow corner shows
-``scan_out[27]`` at -8.2 ps, where the project's constraints give +18.6 ps.
-The shift mode loses the same amounts against a 10 ns period. A second
-difference is not compared. ``rst_n`` has no clock and is bounded by
-``set_max_delay 1000 -ignore_clock_latency``. On its paths to outputs the
-timer drops the reference pin's arrival together with the clock latency,
-while the hand-off number keeps it, so these paths read 355 ps (slow) more
-slack from the hand-off file. Paths from ``rst_n`` to registers are compared
-and equal.
+``scan_out[27]`` at +20.5 ps, where the project's constraints give +42.8 ps.
+The partition's ``egress_data[10]`` is launched by its reference register,
+so it loses the whole spread of that register's arrival. In release 1.0 the
+top's func file lost up to 61.1 ps at the slow corner and showed
+``scan_out[27]`` at -8.2 ps.
+
+A second difference is not compared. ``rst_n`` has no clock and is bounded
+by ``set_max_delay -ignore_clock_latency``. In the func mode it reaches no
+output, since ``test_mode = 0`` cuts the reset bypass cell. In the shift mode
+the timer drops the reference pin's arrival on its paths to outputs together
+with the clock latency, while the hand-off number keeps it, so these paths
+read 370 ps (slow) more slack from the hand-off file. Paths from ``rst_n`` to
+registers are compared and equal in both modes.
 
 Outline and pins
 ----------------

@@ -56,8 +56,9 @@ CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and
 in 16 min 9 s at commit 4b90a2b.
 
-The hand-off views written from the layouts of runs 9 and 10, and the check
-of their constraints, are recorded in ``handoff_views.rst``.
+The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
+and of run 19 (release 1.1), and the check of their constraints, are
+recorded in ``handoff_views.rst``.
 
 The runs of the partition's equivalence proof, which change no layout, are
 in ``equivalence.rst``.
