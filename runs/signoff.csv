@@ -1,28 +1,28 @@
 name,figure,value
 sort_partition,bench_points_per_cycle,3.77
-sort_partition,cell_area_um2,5997.24
-sort_partition,core_area_um2,16591.1
-sort_partition,die_area_um2,17175.2
+sort_partition,cell_area_um2,4656.87
+sort_partition,core_area_um2,14472.7
+sort_partition,die_area_um2,15018.6
 sort_partition,excepted_endpoints,0
 sort_partition,exceptions,3
-sort_partition,hold_slack_ns,0.009906
+sort_partition,hold_slack_ns,0.010353
 sort_partition,period_ns,1
-sort_partition,power_mw,27.6018
-sort_partition,setup_slack_ns,0.026984
-sort_partition,synth_cells,26345
-sort_partition,timed_endpoints,25878
-sort_partition,wire_length_um,174603
+sort_partition,power_mw,21.5692
+sort_partition,setup_slack_ns,0.021976
+sort_partition,synth_cells,20729
+sort_partition,timed_endpoints,27130
+sort_partition,wire_length_um,146602
 voxel_sorter,bench_points_per_cycle,3.77
-voxel_sorter,cell_area_um2,5456.04
-voxel_sorter,core_area_um2,126760
-voxel_sorter,die_area_um2,128334
+voxel_sorter,cell_area_um2,5283.09
+voxel_sorter,core_area_um2,111680
+voxel_sorter,die_area_um2,113159
 voxel_sorter,excepted_endpoints,14806
 voxel_sorter,exceptions,15
-voxel_sorter,hold_slack_ns,0.007963
+voxel_sorter,hold_slack_ns,0.007146
 voxel_sorter,max_delays_ns,13.5
 voxel_sorter,period_ns,1
-voxel_sorter,power_mw,182.674
-voxel_sorter,setup_slack_ns,0.039217
-voxel_sorter,synth_cells,16260
-voxel_sorter,timed_endpoints,29640
-voxel_sorter,wire_length_um,346232
+voxel_sorter,power_mw,156.106
+voxel_sorter,setup_slack_ns,0.046948
+voxel_sorter,synth_cells,14250
+voxel_sorter,timed_endpoints,30106
+voxel_sorter,wire_length_um,329135
