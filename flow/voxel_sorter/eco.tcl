@@ -21,7 +21,12 @@ report_to 10_eco_before {
 # Transition misses on the routed wires
 # The limits are tightened by a margin that covers the step from the flow's
 # extraction to sign-off's and to flat timing, and every pin over them is
-# mended at its driver or its wire, in rounds, until none is left.
+# mended at its driver or its wire, in rounds, until none is left. The long
+# trunk wires read up to 7.3 ps more in flat timing than in the flow, so the
+# loads of trunk nets that span eco_long_trunk or more keep a wider margin.
+# Applied to every trunk net, it changed 96 cells of the gated branches, and
+# setup and hold missed by 10 and 17 ps.
+source $repo/flow/common/trunk_nets.tcl
 set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
 set_max_transition -clock_path [expr {40 - $eco_clock_slew_margin}] [all_clocks]
 
@@ -33,6 +38,36 @@ proc pins_near_limit {} {
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
+    }
+  }
+
+  # loads of long trunk wires against the wider margin
+  foreach net_name [trunk_nets clk] {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    if {$span < $::eco_long_trunk} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [$iterm getName /]
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne "" && [get_property $pin slew_max] > 40 - $::eco_trunk_slew_margin} {
+        lappend pins $pin_name
+      }
     }
   }
   return [lsort -unique $pins]
@@ -68,6 +103,46 @@ proc over_macro {x y} {
     }
   }
   return 0
+}
+
+# Only the touched cells move in the legalization, and only their nets are
+# routed again.
+proc place_and_route_touched {touched resized moved} {
+  remove_fillers
+  global_route -start_incremental
+  set statuses {}
+  foreach inst [$::block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {[lsearch -exact $touched $inst] < 0 && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  dict for {inst master} $resized {
+    $inst swapMaster [$::db findMaster $master]
+  }
+  dict for {inst corner} $moved {
+    $inst setLocation {*}$corner
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    if {[lsearch -exact $touched $inst] < 0} {
+      $inst setPlacementStatus $status
+    }
+  }
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  check_placement
+  global_connect
+  detailed_route -output_drc $::build/reports/10_eco_drc.rpt -top_routing_layer $::top_routing_layer
+  extract_parasitics -for_timing
 }
 
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
@@ -129,10 +204,10 @@ for {set round 1} {$round <= 8} {incr round} {
       continue
     }
     set load_inst [instance_of $load]
-    set net [[$load_inst findITerm A] getNet]
     if {![regexp {^BUF} [[$load_inst getMaster] getName]] || [dict exists $moved $load_inst]} {
       continue
     }
+    set net [[$load_inst findITerm A] getNet]
     lassign [$inst getLocation] driver_x driver_y
     lassign [$load_inst getLocation] load_x load_y
     set width [[$load_inst getMaster] getWidth]
@@ -152,12 +227,18 @@ for {set round 1} {$round <= 8} {incr round} {
     }
 
     # A straight wire, or one of several loads, gets a repeater halfway, where
-    # rows allow one.
-    set x [expr {($driver_x + $load_x) / 2}]
-    set y [expr {($driver_y + $load_y) / 2}]
-    if {![over_macro $x $y] && ![over_macro [expr {$x + $width}] $y]} {
-      lappend repeaters [list $pin_name $x $y]
-      lappend changes [format "repeater at (%.2f, %.2f) for %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_name]
+    # rows allow one. A wire that crosses a partition gets it at a corner of
+    # its route instead, which lies in a channel or the strip.
+    set places [list \
+      [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+      [list $driver_x $load_y] [list $load_x $driver_y]]
+    foreach place $places {
+      lassign $place x y
+      if {![over_macro $x $y] && ![over_macro [expr {$x + $width}] $y]} {
+        lappend repeaters [list $pin_name $x $y]
+        lappend changes [format "repeater at (%.2f, %.2f) for %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_name]
+        break
+      }
     }
   }
   set touched [concat [dict keys $resized] [dict keys $moved]]
@@ -171,44 +252,36 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 
-  # Only the touched cells move in the legalization, and only their nets are
-  # routed again.
-  remove_fillers
-  global_route -start_incremental
-  set statuses {}
-  foreach inst [$block getInsts] {
-    dict set statuses $inst [$inst getPlacementStatus]
-    if {[lsearch -exact $touched $inst] < 0 && [$inst isPlaced]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  dict for {inst master} $resized {
-    $inst swapMaster [$db findMaster $master]
-  }
-  dict for {inst corner} $moved {
-    $inst setLocation {*}$corner
-  }
-  detailed_placement
-  dict for {inst status} $statuses {
-    if {[lsearch -exact $touched $inst] < 0} {
-      $inst setPlacementStatus $status
-    }
-  }
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -top_routing_layer $top_routing_layer
-  extract_parasitics -for_timing
+  place_and_route_touched $touched $resized $moved
 }
+
+# hold after the slew rounds
+# The rounds change cells and wires of the clock tree, which moved hold at
+# the fast corner by up to 22 ps. Hold is repaired again as the grid-route
+# stage does, and only the new cells are placed and routed.
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_enable]
+set_false_path -setup -from [get_ports scan_enable]
+# A resized cell keeps its footprint, so the placed cells can stay locked.
+remove_fillers
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $kept [$inst getName]]} {
+    lappend added $inst
+  }
+}
+lappend changes "[llength $added] hold cells"
+if {[llength $added] > 0} {
+  place_and_route_touched $added {} {}
+} else {
+  filler_placement $fill_cells
+}
+set_case_analysis 0 [get_ports scan_enable]
+
 foreach line $changes {
   puts "changed $line"
 }

@@ -12,35 +12,7 @@ set_layers
 # The router keeps only the tree's upper nets on the clock layers, so every
 # net from the port down to the nets that reach a register or an SRAM is held
 # there, the nets of the gated branches and into the partitions too.
-proc trunk_nets {port} {
-  set found {}
-  set pending [list [[$::block findBTerm $port] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set leaf 0
-    set next {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock]} {
-        continue
-      }
-      if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} [$master getName]]} {
-        set leaf 1
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    if {!$leaf} {
-      lappend found [$net getName]
-    }
-    lappend pending {*}$next
-  }
-  return $found
-}
+source $repo/flow/common/trunk_nets.tcl
 source $repo/tools/route_layers.tcl
 set trunk [trunk_nets clk]
 hold_to_layers $trunk $clock_layers
