@@ -110,3 +110,30 @@ At the top the slack at placement reads the scan enable and test mode trees,
 which the stage report times at the core clock and whose setup checks the
 top's flow cuts only from the clock tree stage on. T5 and T6 were stopped at
 the clock tree, with 59,453 and 45,170 cells.
+
+First whole run
+---------------
+
+Run 19, a ``make signoff`` of commit 73a5bc2 with the record renewed, ended
+with SIGNOFF PASS at both levels, but two own checks failed:
+
+::
+
+    trunk sort_partition: 60.82% of 3107.5 um on M5 and M6 (at least 95%): FAIL
+    clock func slow slew: 41.7 ps at clkbuf_6_2_0_clk/A, 2 of 40263 tree pins over 40 ps: FAIL
+
+The partition's tree now runs through the 626 inferred clock gates, and the
+router kept only its upper nets on the clock layers, so the nets between the
+gates and the cluster buffers went to M2 to M4. The partition now holds every
+trunk net to M5 and M6 before global routing, as the top already did, which
+gave 98.6%.
+
+The top's flow read the failing pin at 34.4 ps, under the ECO stage's 35 ps
+aim, on an 85 um trunk wire from ``clkbuf_5_1_0_clk`` in the vertical
+channel to ``clkbuf_6_2_0_clk`` in the strip. The ECO stage now aims at 30 ps
+on the loads of trunk wires that span 50 um or more, and places a repeater at
+a corner of a wire that crosses a partition. The partition's new views gave
+the top another tree, on which the stage changed 49 cells and hold at the
+fast corner fell from +5.1 to -16.9 ps, so the stage repairs hold after its
+rounds (654 buffers, +7.3 ps in the flow). Run 20 is the ``make signoff`` of
+these changes from a clean checkout.
