@@ -130,7 +130,10 @@ gave 98.6%.
 
 The top's flow read the failing pin at 34.4 ps, under the ECO stage's 35 ps
 aim, on an 85 um trunk wire from ``clkbuf_5_1_0_clk`` in the vertical
-channel to ``clkbuf_6_2_0_clk`` in the strip. The ECO stage now aims at 30 ps
+channel to ``clkbuf_6_2_0_clk`` in the strip. Sign-off's extraction, which
+the flat check reads, holds nets with a non-default rule to the LEF's spacing
+and not to the rule's doubled spacing, so the long trunk wires carry more
+coupling there than in the flow's extraction. The ECO stage now aims at 30 ps
 on the loads of trunk wires that span 50 um or more, and places a repeater at
 a corner of a wire that crosses a partition. The partition's new views gave
 the top another tree, on which the stage changed 49 cells and hold at the
