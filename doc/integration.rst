@@ -12,10 +12,12 @@ chip needs beyond it, so that integration needs no RTL.
 Each figure names the run that made it. Run 18 is the ``make signoff`` run
 from a clean checkout that signed off both levels of release 1.0, with the
 own checks on the same layouts (``runs/README.rst``, ``runs/own_checks.txt``).
-Run 19 is the ``make signoff`` of commit 73a5bc2, which built the layouts of
-release 1.1. The views, the hand-off constraints and their check were made
-by ``make views`` at commit 2154044, which rebuilt run 19's layouts with
-equal DEF files (``runs/handoff_views.rst``).
+Run 20 is the ``make signoff`` of commit 50ab4a8, which built the layouts of
+release 1.1. Run 19's layouts were an earlier build of release 1.1 with the
+same outlines. The views, the hand-off constraints and their check were made
+by ``make views`` at commit 50ab4a8, which rebuilt run 20's partition with
+an equal DEF file and the top with a DEF equal to that of another build of
+the same flow (``runs/handoff_views.rst``).
 
 Hand-off views
 --------------
@@ -65,10 +67,10 @@ so every timing and power figure that includes an SRAM is an estimate.
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. The top's models of run 19's layouts hold no arc from ``rst_n``,
+scan arcs. The top's models of run 20's layouts hold no arc from ``rst_n``,
 since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
 
-Each view was checked as follows on run 19's layouts, and the check of all
+Each view was checked as follows on run 20's layouts, and the check of all
 twelve hand-off constraint files passed. Release 1.0's views were checked
 the same way on the layouts of runs 9 and 10 and of run 17, and their figures
 differ.
@@ -77,12 +79,12 @@ differ.
 view                check
 =================== =====================================================================
 partition LEF and   written again from the same layout and compared byte for byte with
-Liberty             the views that run 19's top was built and signed off with, and equal
-top LEF             written again and compared byte for byte with run 19's, and equal
+Liberty             the views that run 20's top was built with, and equal
+top LEF             written again and compared byte for byte with another build's, and equal
 Liberty             read back at each corner, with the 516 signal pins of the
                     partition's LEF and the 478 of the top's
-netlists            instances counted against the DEF, 257,086 and 171,111 with every
-                    cell and 27,274 and 37,507 without fill, decap and tap cells
+netlists            instances counted against the DEF, 257,076 and 170,930 with every
+                    cell and 27,268 and 38,477 without fill, decap and tap cells
                     (308,654, 199,515, 49,096 and 39,267 in release 1.0)
 SDC                 read in a clean session and compared with the project's constraints
                     (below)
@@ -110,13 +112,13 @@ delay is moved by the late arrival for ``-max`` and by the early arrival for
 ==================== ======== ================ ================ ================
 level                clock    slow (ps)        typical (ps)     fast (ps)
 ==================== ======== ================ ================ ================
-``sort_partition``   ``clk``  183.6 to 232.7   139.9 to 163.6   109.1 to 133.3
-``voxel_sorter``     ``clk``  370.0 to 453.2   285.9 to 328.4   228.3 to 272.7
-``voxel_sorter``     ``hclk`` 58.1 to 74.2     42.9 to 51.3     32.8 to 40.4
+``sort_partition``   ``clk``  187.3 to 232.9   140.9 to 165.9   110.6 to 135.0
+``voxel_sorter``     ``clk``  389.2 to 482.4   303.4 to 349.2   244.3 to 292.4
+``voxel_sorter``     ``hclk`` 75.0 to 94.4     55.9 to 65.4     43.0 to 52.3
 ==================== ======== ================ ================ ================
 
 The arrivals in the table are early to late at the reference register, in
-both modes, on run 19's layouts. Release 1.0's arrivals differ, so its
+both modes, on run 20's layouts. Release 1.0's arrivals differ, so its
 hand-off files must not be used with release 1.1.
 
 ``make views`` checks every hand-off file against the project's constraints
@@ -132,7 +134,7 @@ clocks stay ideal.
 With the common clock path credit turned off in both sessions, every port
 slack is equal within 0.01 ps at both levels, in both modes and at all three
 corners (2,072 slacks a file at the partition and 2,064 at the top, run
-19's layouts). With the credit on, as sign-off times, the hand-off files can
+20's layouts). With the credit on, as sign-off times, the hand-off files can
 only lose slack at outputs. A number has no clock path to share with the
 register that launches the output, while the reference pin shares the clock
 tree's trunk with it. The losses are:
@@ -141,16 +143,17 @@ tree's trunk with it. The losses are:
 level                mode  largest loss (slow, typical, fast)             worst slack at slow, project and
                                                                           hand-off
 ==================== ===== ============================================== ===================================
-``sort_partition``   func  49.1 ps at ``egress_data[10]``, 12.3, 15.9 ps  +3.6 and +3.6 ps
-``sort_partition``   shift 49.1, 12.3, 15.9 ps                            +4,641.7 and +4,625.4 ps
-``voxel_sorter``     func  43.5 ps at ``interval_ready``, 32.8, 34.4 ps   +42.8 and +20.5 ps (``scan_out[27]``)
-``voxel_sorter``     shift 36.1, 19.3, 20.8 ps                            +6,384.1 and +6,384.1 ps
+``sort_partition``   func  34.0 ps at ``scan_out[3]``, 20.3, 16.2 ps      +3.2 and +3.2 ps
+``sort_partition``   shift 34.0, 20.3, 16.2 ps                            +4,652.6 and +4,627.7 ps
+``voxel_sorter``     func  74.6 ps at ``frame_done``, 41.9, 43.4 ps       +25.3 and +14.1 ps (``scan_out[17]``)
+``voxel_sorter``     shift 74.6, 41.9, 34.9 ps                            +6,353.2 and +6,353.2 ps
 ==================== ===== ============================================== ===================================
 
 So the hand-off file of the top in the func mode at the slow corner shows
-``scan_out[27]`` at +20.5 ps, where the project's constraints give +42.8 ps.
-The partition's ``egress_data[10]`` is launched by its reference register,
-so it loses the whole spread of that register's arrival. In release 1.0 the
+``scan_out[17]`` at +14.1 ps, where the project's constraints give +46.2 ps
+(and +25.3 ps at ``scatter1_ready``, the worst port with them). The loss at
+``frame_done`` is of hold slack, 179.7 ps against 105.1 ps, and is most of
+the spread of the reference register's ``clk`` arrival. In release 1.0 the
 top's func file lost up to 61.1 ps at the slow corner and showed
 ``scan_out[27]`` at -8.2 ps.
 
@@ -159,7 +162,7 @@ by ``set_max_delay -ignore_clock_latency``. In the func mode it reaches no
 output, since ``test_mode = 0`` cuts the reset bypass cell. In the shift mode
 the timer drops the reference pin's arrival on its paths to outputs together
 with the clock latency, while the hand-off number keeps it, so these paths
-read 370 ps (slow) more slack from the hand-off file. Paths from ``rst_n`` to
+read 389 ps (slow) more slack from the hand-off file. Paths from ``rst_n`` to
 registers are compared and equal in both modes.
 
 Outline and pins

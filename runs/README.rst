@@ -57,7 +57,7 @@ CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 in 16 min 9 s at commit 4b90a2b.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
-and of run 19 (release 1.1), and the check of their constraints, are
+and of run 20 (release 1.1), and the check of their constraints, are
 recorded in ``handoff_views.rst``.
 
 The runs of the partition's equivalence proof, which change no layout, are

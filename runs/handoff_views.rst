@@ -65,25 +65,34 @@ Release 1.1
 Release 1.1 has new outlines, 191.808 x 78.30 um for the partition and
 411.696 x 274.86 um for the top, and a netlist in which synthesis infers
 clock gates (*Area and power recovery*). Its views were written from the
-layouts of run 19, the ``make signoff`` of commit 73a5bc2. ``make views`` was
-run with 4 threads at commit 2154044, whose flow is the same as 73a5bc2's,
-and built both levels from synthesis to their views and constraint checks in
-4 min 5 s of wall time, with at most 1.6 GB resident. The rebuilt layouts
-are those of run 19:
+layouts of run 20, the ``make signoff`` of commit 50ab4a8, in which global
+routing holds the partition's clock trunk to M5-M6 and the top's routed ECO
+keeps a wider margin on long trunk wires and repairs hold after its rounds.
+Run 19's layouts were an earlier build of release 1.1 with the same
+outlines, and their view figures are replaced here.
+
+``make views`` was run with 4 threads at commit 50ab4a8 and built both
+levels from synthesis to their views and constraint checks in 5 min 25 s of
+wall time, with at most 2.1 GB resident, on a machine loaded by other
+runs. The rebuilt DEF files compare as follows:
 
 ============== ==================================================================== ======================
-level          SHA-256 of ``final.def``                                             run 19's ``final.def``
+level          SHA-256 of ``final.def``                                             run 20's ``final.def``
 ============== ==================================================================== ======================
-sort_partition ``1af1561176b45275a88944689f97ca089ac8bf95d093031aed08e3de6d81905d`` equal
-voxel_sorter   ``c478f516d3640a9086bb1a24896ced353a1a45eaec5d86a475166ad9c5f3c541`` equal
+sort_partition ``6da716960aeb5b0ffb11e90bc183cf4f312a1decb3785555326fbcf41c28c473`` equal
+voxel_sorter   ``ab6eecfe957f8b7e8b5d432ecbba94ccc4d75f94f0f1aed1911f6442d4933f7e`` not compared
 ============== ==================================================================== ======================
 
-The partition's GDS is equal to run 19's byte for byte. The top's GDS
-differs only in the dates of its library and structure headers (305
-records). The partition's LEF and its three Liberty files, the netlist and
-SPEF of each level and the top's LEF are equal byte for byte to those of
-run 19, so the top of run 19 was built and signed off with these partition
-views.
+Run 20 had not written the top's DEF when this record was made, so the
+top's DEF was compared with that of another build of the same flow, whose
+partition DEF and GDS are also equal to run 20's, and it was equal.
+
+The partition's GDS is equal to run 20's byte for byte, and so are its LEF,
+its three Liberty files, its netlist and its SPEF, so the top of run 20 is
+built with these partition views. The top's GDS, netlist, SPEF and LEF were
+compared with those of the other build. The GDS differs only in the dates
+of its library and structure headers (311 records), and the netlist, SPEF
+and LEF are equal byte for byte.
 
 View checks
 ~~~~~~~~~~~
@@ -95,13 +104,13 @@ SRAMs are included (4 in the partition, 8 at the top).
 ================================= ============== ============== ============== ==============
 instances                         partition 1.0  partition 1.1  top 1.0        top 1.1
 ================================= ============== ============== ============== ==============
-every cell (physical netlist)     308,654        257,086        199,515        171,111
-without fill, decap and tap cells 49,096         27,274         39,267         37,507
+every cell (physical netlist)     308,654        257,076        199,515        170,930
+without fill, decap and tap cells 49,096         27,268         39,267         38,477
 ================================= ============== ============== ============== ==============
 
 In release 1.1 the physical netlist of each level holds the same cells as
 its DEF, master by master, and the netlist holds them without fill, decap and
-tap cells (1,879 tap cells in the partition, 9,897 tap and 103,076 decap
+tap cells (1,879 tap cells in the partition, 9,897 tap and 102,344 decap
 cells at the top).
 
 ================================ ============================================================
@@ -113,7 +122,7 @@ partition Liberty                read back by the router at each corner, with 51
                                  same names as the LEF's signal pins
 top Liberty                      read back at each corner, with the 478 signal pins of the LEF,
                                  and no arc from ``rst_n`` (721 arcs from ``clk`` and 164 from
-                                 ``hclk`` at the slow corner)
+                                 ``hclk`` at each corner)
 ================================ ============================================================
 
 Hand-off constraints
@@ -125,9 +134,9 @@ path credit off. With it on, inputs lose at most 0.001 ps and outputs lose
 the amounts below. The top's func file at the slow corner reads::
 
     slacks compared: 2064, failures: 0
-    largest loss of common path credit: 43.539 ps (interval_ready setup)
-    worst clocked slack, crpr=1: project setup 42.7626 hold 26.4124, hand-off setup 20.4514 hold 26.4124
-    worst clocked slack, crpr=0: project setup 16.0372 hold -52.5768, hand-off setup 16.0372 hold -52.5768
+    largest loss of common path credit: 74.638 ps (frame_done hold)
+    worst clocked slack, crpr=1: project setup 25.2802 hold 23.9244, hand-off setup 14.1307 hold 23.9244
+    worst clocked slack, crpr=0: project setup -19.8049 hold -59.3034, hand-off setup -19.8049 hold -59.3034
     PASS
 
 ============== ===== ======== ======== ===================================== =========================
@@ -135,50 +144,57 @@ level          mode  slacks   failures largest loss with the credit on         w
                                        (slow, typical, fast)                   at slow, crpr on, project
                                                                                and hand-off
 ============== ===== ======== ======== ===================================== =========================
-sort_partition func  2,072    0        49.1 ps (``egress_data[10]`` hold),   +3.6 and +3.6 ps
-                                       12.3, 15.9 ps
-sort_partition shift 2,072    0        49.1, 12.3, 15.9 ps                   +4,641.7 and +4,625.4 ps
-voxel_sorter   func  2,064    0        43.5 ps (``interval_ready`` setup),   +42.8 and +20.5 ps
-                                       32.8, 34.4 ps (``frame_busy`` setup)  (``scan_out[27]``)
-voxel_sorter   shift 2,064    0        36.1 ps (``scatter2_data[23]``        +6,384.1 and +6,384.1 ps
-                                       setup), 19.3, 20.8 ps
+sort_partition func  2,072    0        34.0 ps (``scan_out[3]`` setup),      +3.2 and +3.2 ps
+                                       20.3, 16.2 ps
+sort_partition shift 2,072    0        34.0, 20.3, 16.2 ps                   +4,652.6 and +4,627.7 ps
+voxel_sorter   func  2,064    0        74.6 ps (``frame_done`` hold),        +25.3 and +14.1 ps
+                                       41.9, 43.4 ps (``interval_ready``     (``scan_out[17]``)
+                                       setup)
+voxel_sorter   shift 2,064    0        74.6, 41.9, 34.9 ps                   +6,353.2 and +6,353.2 ps
+                                       (``scatter2_data[18]`` setup)
 ============== ===== ======== ======== ===================================== =========================
 
-With the credit off, the worst clocked slack at the slow corner is -36.9 ps
-of setup and -24.1 ps of hold in the partition and +16.0 ps and -52.6 ps at
+With the credit off, the worst clocked slack at the slow corner is -37.9 ps
+of setup and -24.8 ps of hold in the partition and -19.8 ps and -59.3 ps at
 the top, the same from both files.
 
-The partition's loss is the whole spread of the reference register's clock
-arrival, 183.6 to 232.7 ps at the slow corner. The register nearest the mean
-arrival is now ``u_egress_stage.lane_data[10]``, which itself launches
-``egress_data[10]``, so with the project's constraints that path has its
-whole clock path in common with the reference pin.
+The top's worst clocked setup path with the project's constraints enters at
+``scatter1_ready`` (+25.3 ps). ``scan_out[17]`` reads +46.2 ps there and
++14.1 ps from the hand-off file. ``frame_done`` loses 74.6 ps of hold slack
+(179.7 ps against 105.1 ps), most of the spread of the reference register's
+``clk`` arrival, 389.2 to 482.4 ps at the slow corner. The partition's
+reference register is now ``u_ray_unit.coefficient_index[4]``, with an
+arrival of 187.3 to 232.9 ps, and its largest loss is at ``scan_out[3]``
+(+62.9 ps against +28.9 ps).
 
-In the func mode ``rst_n`` now reaches no output, since ``test_mode = 0``
-cuts the reset bypass cell, and the check lists no path from it. In the
-shift mode its paths to outputs are listed and not judged, and the hand-off
-file gives them 370.0, 285.9 and 228.3 ps more slack, the early ``clk``
-arrival at the top's reference register. Its paths to registers are equal
-in both modes.
+In the func mode ``rst_n`` reaches no output, since ``test_mode = 0`` cuts
+the reset bypass cell, and the check lists no path from it. In the shift
+mode its paths to outputs are listed and not judged, and the hand-off file
+gives them 389.2, 303.4 and 244.3 ps more slack, the early ``clk`` arrival
+at the top's reference register::
+
+    not compared, rst_n to the outputs: project 6282.807, hand-off 6672.006
+
+Its paths to registers are equal in both modes.
 
 ``make test-handoff-sdc`` again showed the check failing on each bad file::
 
-    pass: moved fails the check: FAIL crpr=0 cfg_address[0] setup: project 115.217, hand-off 110.217
+    pass: moved fails the check: FAIL crpr=0 cfg_address[0] setup: project 110.287, hand-off 105.287
     pass: helper fails the check: Error: helper.sdc, 1 the hand-off constraints source /opt/signoff/sdc.tcl
-    pass: ideal fails the check: FAIL crpr=0 level setup: project -36.946, hand-off -142.844
+    pass: ideal fails the check: FAIL crpr=0 level setup: project -37.910, hand-off -143.046
 
 ================================================ ==================== ====================
 top, func, slow                                  release 1.0           release 1.1
-                                                 (runs 9 and 10)       (run 19)
+                                                 (runs 9 and 10)       (run 20)
 ================================================ ==================== ====================
 failures                                         0                    0
-largest loss of common path credit               61.1 ps               43.5 ps
-                                                 (``frame_parity``)    (``interval_ready``)
-worst clocked slack, project and hand-off        +18.6 and -8.2 ps     +42.8 and +20.5 ps
+largest loss of common path credit               61.1 ps               74.6 ps
+                                                 (``frame_parity``)    (``frame_done``)
+worst clocked slack, project and hand-off        +18.6 and -8.2 ps     +25.3 and +14.1 ps
 ``rst_n`` to outputs                             listed, 103.4 and     no path
                                                  458.7 ps
-partition, largest loss at slow                  32.1 ps               49.1 ps
-partition, worst clocked slack                   +21.2 and +21.2 ps    +3.6 and +3.6 ps
+partition, largest loss at slow                  32.1 ps               34.0 ps
+partition, worst clocked slack                   +21.2 and +21.2 ps    +3.2 and +3.2 ps
 ================================================ ==================== ====================
 
 Not checked, as in release 1.0: the hand-off constraints were read only by
