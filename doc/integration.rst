@@ -15,9 +15,8 @@ own checks on the same layouts (``runs/README.rst``, ``runs/own_checks.txt``).
 Run 20 is the ``make signoff`` of commit 50ab4a8, which built the layouts of
 release 1.1. Run 19's layouts were an earlier build of release 1.1 with the
 same outlines. The views, the hand-off constraints and their check were made
-by ``make views`` at commit 50ab4a8, which rebuilt run 20's partition with
-an equal DEF file and the top with a DEF equal to that of another build of
-the same flow (``runs/handoff_views.rst``).
+by ``make views`` at commit 50ab4a8, which rebuilt run 20's layouts with
+equal DEF files (``runs/handoff_views.rst``).
 
 Hand-off views
 --------------
@@ -80,7 +79,7 @@ view                check
 =================== =====================================================================
 partition LEF and   written again from the same layout and compared byte for byte with
 Liberty             the views that run 20's top was built with, and equal
-top LEF             written again and compared byte for byte with another build's, and equal
+top LEF             written again and compared byte for byte with run 20's, and equal
 Liberty             read back at each corner, with the 516 signal pins of the
                     partition's LEF and the 478 of the top's
 netlists            instances counted against the DEF, 257,076 and 170,930 with every

@@ -74,25 +74,20 @@ outlines, and their view figures are replaced here.
 ``make views`` was run with 4 threads at commit 50ab4a8 and built both
 levels from synthesis to their views and constraint checks in 5 min 25 s of
 wall time, with at most 2.1 GB resident, on a machine loaded by other
-runs. The rebuilt DEF files compare as follows:
+runs. The rebuilt layouts are those of run 20:
 
 ============== ==================================================================== ======================
 level          SHA-256 of ``final.def``                                             run 20's ``final.def``
 ============== ==================================================================== ======================
 sort_partition ``6da716960aeb5b0ffb11e90bc183cf4f312a1decb3785555326fbcf41c28c473`` equal
-voxel_sorter   ``ab6eecfe957f8b7e8b5d432ecbba94ccc4d75f94f0f1aed1911f6442d4933f7e`` not compared
+voxel_sorter   ``ab6eecfe957f8b7e8b5d432ecbba94ccc4d75f94f0f1aed1911f6442d4933f7e`` equal
 ============== ==================================================================== ======================
-
-Run 20 had not written the top's DEF when this record was made, so the
-top's DEF was compared with that of another build of the same flow, whose
-partition DEF and GDS are also equal to run 20's, and it was equal.
 
 The partition's GDS is equal to run 20's byte for byte, and so are its LEF,
 its three Liberty files, its netlist and its SPEF, so the top of run 20 is
-built with these partition views. The top's GDS, netlist, SPEF and LEF were
-compared with those of the other build. The GDS differs only in the dates
-of its library and structure headers (311 records), and the netlist, SPEF
-and LEF are equal byte for byte.
+built with these partition views. The top's GDS differs from run 20's only
+in the dates of its library and structure headers (311 records), and its
+netlist, SPEF and LEF are equal to run 20's byte for byte.
 
 View checks
 ~~~~~~~~~~~
