@@ -9,11 +9,11 @@ views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. Run 18 is the ``make signoff`` run
-from a clean checkout that signed off both levels of release 1.0, with the
-own checks on the same layouts (``runs/README.rst``, ``runs/own_checks.txt``).
-Run 20 is the ``make signoff`` of commit 50ab4a8, which built the layouts of
-release 1.1. Run 19's layouts were an earlier build of release 1.1 with the
+Each figure names the run that made it. The notes describe release 1.1.
+Run 20 is the ``make signoff`` from a clean checkout of commit 50ab4a8 that
+built and signed off both levels of release 1.1, with the own checks on the
+same layouts (``runs/README.rst``, ``runs/own_checks.txt``). Run 18 did the
+same for release 1.0. Run 19's layouts were an earlier build of release 1.1 with the
 same outlines. The views, the hand-off constraints and their check were made
 by ``make views`` at commit 50ab4a8, which rebuilt run 20's layouts with
 equal DEF files (``runs/handoff_views.rst``).
@@ -252,24 +252,28 @@ propagated, with 30 ps setup and 8 ps hold uncertainty on each.
 ====================================== ========= ========= ========= ==================================
 figure                                 slow      typical   fast      source
 ====================================== ========= ========= ========= ==================================
-mean ``clk`` arrival, partition alone  214.4 ps  157.8 ps  127.1 ps  sign-off, run 18
-mean ``clk`` arrival, top registers    363.9 ps  273.4 ps  225.2 ps  sign-off, run 18
-mean ``hclk`` arrival                  51.9 ps   37.6 ps   30.0 ps   sign-off, run 18
-latest ``clk`` arrival, flat           427.2 ps  not       262.5 ps  own clock check, run 18
+mean ``clk`` arrival, partition alone  211.0 ps  154.3 ps  123.6 ps  sign-off, run 20
+mean ``clk`` arrival, top registers    439.9 ps  329.9 ps  271.6 ps  sign-off, run 20
+mean ``hclk`` arrival                  84.9 ps   60.8 ps   47.8 ps   sign-off, run 20
+latest ``clk`` arrival, flat           525.5 ps  not       324.6 ps  own clock check, run 20
                                                  measured
-``clk`` skew, flat over both levels    45.6 ps   not       25.7 ps   own clock check, run 18
+``clk`` skew, flat over both levels    86.9 ps   not       59.4 ps   own clock check, run 20
                                                  measured
-``hclk`` skew                          1.4 ps    not       1.5 ps    own clock check, run 18
+``hclk`` skew                          3.3 ps    not       2.7 ps    own clock check, run 20
                                                  measured
-``clk`` skew, partition alone          16.1 ps   not       11.1 ps   own clock check, run 18
+``clk`` skew, partition alone          32.6 ps   not       17.9 ps   own clock check, run 20
                                                  measured
-port registers from the mean, ``clk``  15.0 ps   9.1 ps    6.9 ps    sign-off, run 18
+port registers from the mean, ``clk``  18.9 ps   not       not       sign-off, run 20
+                                                 recorded  recorded
 ====================================== ========= ========= ========= ==================================
 
 The limits are 595 ps of insertion and 100 ps of skew. The top's timing
 models carry the tree's delay in their arcs. Every pin of both trees reads
-at most 35.4 ps of transition at the slow corner in flat timing (own clock
-check, run 18), against the 40 ps limit.
+at most 37.7 ps of transition at the slow corner in flat timing (own clock
+check, run 20), against the 40 ps limit. These are release 1.1's figures.
+The inferred clock gates add a level to part of each tree, so the flat skew
+is larger than release 1.0's 45.6 ps, and the latest flat arrival is later
+than its 427.2 ps.
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
 no phase or frequency relation between them. They meet only in the register
@@ -340,7 +344,7 @@ low.
 ================== ================== ======== ======== =========================
 
 The 40 chains were traced and shifted in simulation by the own scan check
-in run 18. ASAP7 scan flops have an inverting output, so a chain
+in run 20. ASAP7 scan flops have an inverting output, so a chain
 may invert the data that it shifts. The flops of the reset synchronizers are
 on no chain. No ATPG patterns are delivered and
 no fault coverage is measured.
@@ -376,18 +380,19 @@ at the top, since their drops add.
 ======================== ============= ============= ======================================
 drop                     VDD           VSS           source
 ======================== ============= ============= ======================================
-partition                0.117%        0.199%        sign-off, run 18, fed at its M6 pins
-top                      1.394%        1.713%        sign-off, run 18, fed at the bump sites
-sum                      1.510%        1.912%        own drop sum, run 18
+partition                0.116%        0.121%        sign-off, run 20, fed at its M6 pins
+top                      0.917%        1.232%        sign-off, run 20, fed at the bump sites
+sum                      1.033%        1.353%        own drop sum, run 20
 ======================== ============= ============= ======================================
 
 The drops rest on the SRAM powers below and are estimates.
 
 On the two-camera workload at the typical corner the block draws an
-estimated 182.7 mW, with each partition at 27.6 mW (sign-off power,
-run 18). The figures are estimates, because the SRAMs count with the specification's
-3 mW for each 256x64 macro and 5 mW for each 256x128 macro, and the
-activity comes from a run without cell delays, so glitch power is left out.
+estimated 156.5 mW, with each partition at 21.6 mW (sign-off power,
+run 20), against 182.7 mW and 27.6 mW in release 1.0. The figures are
+estimates, because the SRAMs count with the specification's 3 mW for each
+256x64 macro and 5 mW for each 256x128 macro, and the activity comes from a
+run without cell delays, so glitch power is left out.
 
 Interval port and frame control
 -------------------------------

@@ -28,6 +28,10 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 16  voxel_sorter   ECO rounds    +39.2 so 0   +8.0 so  0        0     39,613, 438 x 293 top_closure
 17  both levels    make signoff  +27.0 so 0   +9.9 so  0        0     as runs 9 and 16  release (own checks failed)
 18  both levels    make signoff  +39.2 so 0   +8.0 so  0        0     as runs 9 and 16  SIGNOFF PASS, release
+19  both levels    make signoff  +22.0 so 0   +7.1 so  0        0     27,270, 192 x 78  area_recovery (2 own
+                                                                  37,495, 412 x 275 checks failed)
+20  both levels    make signoff  +21.9 so 0   +7.7 so  0        0     27,264, 192 x 78  SIGNOFF PASS, release
+                                                                  38,465, 412 x 275 1.1
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -49,8 +53,20 @@ at both levels and every own check passing. Its report excerpts are
 figures that sign-off's ``record`` check compares against. The release runs
 on run 17's build are in ``release.rst``.
 
+Runs 19 and 20 are release 1.1 (``area_recovery.rst``), whose tries at
+placement and global routing are listed there. Run 19 is ``make signoff`` of
+commit 73a5bc2 with the record renewed, and two own checks failed. Run 20 is
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+50ab4a8, and ended with SIGNOFF PASS at both levels and every own check
+passing. Its setup column gives the partition's figure and its hold column
+the top's (the top's setup is +31.4 ps and the partition's hold +10.3 ps).
+Its report excerpts are ``signoff_sort_partition.txt``,
+``signoff_voxel_sorter.txt``, ``own_checks.txt`` and ``trunk_layers.txt``,
+and ``signoff.csv`` holds its figures. The release runs on its build are in
+``release.rst``.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of runs 17 and 18.
+the layouts of run 20.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and

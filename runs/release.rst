@@ -1,5 +1,40 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 50ab4a8. A clean checkout of that commit,
+with its ``build/`` folder empty and linked by hand, was rebuilt by
+``make signoff SIGNOFF_ARGS=--record`` (run 20). It ended with SIGNOFF PASS at
+both levels and every own check passing, and renewed ``runs/signoff.csv``,
+which is committed after it. The release runs were made on run 20's build,
+each into a folder of its own, with the command's release bars, at four jobs
+and beside the own checks of run 20:
+
+    signoff run signoff/sort_partition.toml --release
+    signoff run signoff/voxel_sorter.toml --release
+
+=================== ========================================================= ===========
+level               verdict                                                   time
+=================== ========================================================= ===========
+``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 62 min
+                    rebuilt, levels, faults
+``voxel_sorter``    @TOPREL@
+=================== ========================================================= ===========
+
+The record check compared each level's figures with those that run 20 wrote,
+and every one agreed. Not applicable, with the command's reasons: nothing is
+frozen, ASAP7 has no antenna rules, no view is listed as rebuilt, no fault
+run is listed, and the partition holds no hardened block. The pending list
+is empty.
+
+Run 20's layouts equal those of the build on which the flow's last changes
+were judged (the DEF byte for byte) and those that ``make views`` built for
+the hand-off views record. The release 1.0 record below is unchanged.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is built from commit 4477fc5. A clean checkout of that commit
 was rebuilt by ``make signoff`` (run 17), which ended with SIGNOFF PASS at
