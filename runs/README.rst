@@ -29,9 +29,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 17  both levels    make signoff  +27.0 so 0   +9.9 so  0        0     as runs 9 and 16  release (own checks failed)
 18  both levels    make signoff  +39.2 so 0   +8.0 so  0        0     as runs 9 and 16  SIGNOFF PASS, release
 19  both levels    make signoff  +22.0 so 0   +7.1 so  0        0     27,270, 192 x 78  area_recovery (2 own
-                                                                  37,495, 412 x 275 checks failed)
+                                                                      37,495, 412 x 275 checks failed)
 20  both levels    make signoff  +21.9 so 0   +7.7 so  0        0     27,264, 192 x 78  SIGNOFF PASS, release
-                                                                  38,465, 412 x 275 1.1
+                                                                      38,465, 412 x 275 1.1
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

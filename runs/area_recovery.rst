@@ -140,3 +140,27 @@ the top another tree, on which the stage changed 49 cells and hold at the
 fast corner fell from +5.1 to -16.9 ps, so the stage repairs hold after its
 rounds (654 buffers, +7.3 ps in the flow). Run 20 is the ``make signoff`` of
 these changes from a clean checkout.
+
+Result
+------
+
+Run 20 signed off both levels with every own check passing. Counted as
+above, and with sign-off's figures:
+
+================================================= =========== =========== ======
+figure                                            release 1.0 release 1.1 change
+================================================= =========== =========== ======
+standard cells, partitions four times and the top 235,981     147,521     -37.5%
+logic power, partition (mW)                       15.60       9.58        -38.6%
+logic power, block (mW)                           94.67       68.47       -27.7%
+cell area, partition (um2)                        5,997.2     4,656.8     -22.4%
+cell area, top (um2)                              5,456.0     5,435.6     -0.4%
+die area, partition (um2)                         17,175.2    15,018.6    -12.6%
+die area, top (um2)                               128,334.3   113,158.8   -11.8%
+================================================= =========== =========== ======
+
+Logic power is sign-off's power figure less the SRAMs' analysis powers of
+3 mW for each 256x64 and 5 mW for each 256x128 macro. Each target of this
+work is met. The top's cell area barely fell, since it keeps its
+placement's repairs, and its cells remain above the specification's plan of
+about 110,000 for the block.

@@ -265,8 +265,8 @@ Release 1.1
 -----------
 
 Release 1.1 changed the synthesis and the placement and repair steps
-(``runs/area_recovery.rst``). The same script on the layouts of run 19, a
-``make signoff`` of commit 73a5bc2, gives:
+(``runs/area_recovery.rst``). The same script on the layouts of run 20, the
+``make signoff`` from a clean checkout of commit 50ab4a8, gives:
 
 ``sort_partition``, 20,729 standard cells after synthesis:
 
@@ -276,27 +276,28 @@ stage    cells  rebuffer load_slew hold  clock tree port tie   other
 5_gpl    20,721        0         0     0          0    0     0      0
 6_place  23,804        0     3,032     2          0    0    49      0
 7_cts    26,187        0     3,137 1,785        293  202    49      0
-8_grt    27,270        0     3,348 2,657        293  202    49      0
-final    27,270        0     3,348 2,657        293  202    49      0
+8_grt    27,264        0     3,362 2,637        293  202    49      0
+final    27,264        0     3,362 2,637        293  202    49      0
 ======== ====== ======== ========= ===== ========== ==== ===== ======
 
-Of the 2,657 hold cells, 2,624 are the delay cells ``HB1xp67`` to
+Of the 2,637 hold cells, 2,613 are the delay cells ``HB1xp67`` to
 ``HB4xp67``. Routing adds no cell.
 
-``voxel_sorter``, 14,250 standard cells after synthesis:
+``voxel_sorter``, 14,255 standard cells after synthesis:
 
 ======== ====== ======== ========= ===== ========== ==== ===== ======
 stage    cells  rebuffer load_slew hold  clock tree port tie   other
 ======== ====== ======== ========= ===== ========== ==== ===== ======
-5_gpl    14,242        0         0     0          0    0     0      0
-6_place  34,798   18,172     2,036     1          0    0   204    269
-7_cts    35,711   17,958     1,986   676        513   19   204    258
-8_grt    37,495   18,108     1,983 2,314        513   19   204    262
-10_eco   37,495   18,108     1,983 2,314        513   19   204    262
-final    37,495   18,108     1,983 2,314        513   19   204    262
+5_gpl    14,247        0         0     0          0    0     0      0
+6_place  35,340   18,908     1,848     0          0    0   204    269
+7_cts    36,233   18,907     1,854   480        437   23   204    243
+8_grt    37,797   19,037     1,885 1,770        437   23   204    356
+10_eco   38,465   19,037     1,885 2,424        437   23   204    370
+final    38,465   19,037     1,885 2,424        437   23   204    370
 ======== ====== ======== ========= ===== ========== ==== ===== ======
 
-The top's routed ECO stage resized and swapped cells and added none. The top
-still keeps the timing-driven placement's repairs, so its ``rebuffer`` cells
-remain the largest group. With each partition counted four times the block
-holds 146,575 standard cells, against 235,981 in release 1.0.
+The top's routed ECO stage adds 654 hold buffers after its slew rounds, and
+14 repeaters on the tree during them. The top still keeps the
+timing-driven placement's repairs, so its ``rebuffer`` cells remain the
+largest group. With each partition counted four times the block holds
+147,521 standard cells, against 235,981 in release 1.0.
