@@ -70,7 +70,8 @@ the layouts of run 20.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and
-in 16 min 9 s at commit 4b90a2b.
+in 16 min 9 s at commit 4b90a2b. On release 1.1 it passed its 9 steps in
+11 min 46 s at commit 22673e0, beside the top's release run.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are

@@ -20,7 +20,8 @@ level               verdict                                                   ti
 =================== ========================================================= ===========
 ``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 62 min
                     rebuilt, levels, faults
-``voxel_sorter``    @TOPREL@
+``voxel_sorter``    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 37 min
+                    rebuilt, faults
 =================== ========================================================= ===========
 
 The record check compared each level's figures with those that run 20 wrote,
