@@ -18,9 +18,9 @@ SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 
 .PHONY: views handoff-partition handoff-top check-handoff-sdc test-handoff-sdc
-.PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition \
+.PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
-  synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top grt-top route-top final-top views-top \
+  synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
   check-floorplan-top clean-partition FORCE
 all: place-partition abstract-partition
 
@@ -72,11 +72,16 @@ $$($(1)_BUILD)/6_place.stamp: $$($(1)_BUILD)/5_gpl.odb flow/$(1)/place.tcl $$($(
 	$$(stamp)
 $$($(1)_BUILD)/6_place.odb: $$($(1)_BUILD)/6_place.stamp
 	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_place.log,flow/$(1)/place.tcl)
+
+$$($(1)_BUILD)/6_spares.stamp: $$($(1)_BUILD)/6_place.odb $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/6_spares.odb: $$($(1)_BUILD)/6_spares.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_spares.log,flow/common/spares.tcl)
 endef
 
 # clock tree, routing and the final layout, each stage restarting from the one before
 define route_rules
-$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_place.odb flow/$(1)/cts.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_spares.odb flow/$(1)/cts.tcl $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/7_cts.stamp
 	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/7_cts.log,flow/$(1)/cts.tcl)
@@ -138,7 +143,8 @@ floorplan-partition: $(P)/2_floorplan.odb
 pdn-partition: $(P)/3_pdn.odb
 scan-partition: $(P)/4_scan.odb
 gpl-partition: $(P)/5_gpl.odb
-place-partition: $(P)/6_place.odb $(P)/place.png
+spares-partition: $(P)/6_spares.odb
+place-partition: $(P)/6_spares.odb $(P)/place.png
 cts-partition: $(P)/7_cts.odb
 grt-partition: $(P)/8_grt.odb
 route-partition: $(P)/9_route.odb
@@ -150,7 +156,8 @@ floorplan-top: $($(TOP)_BUILD)/2_floorplan.odb
 pdn-top: $($(TOP)_BUILD)/3_pdn.odb
 scan-top: $($(TOP)_BUILD)/4_scan.odb
 gpl-top: $($(TOP)_BUILD)/5_gpl.odb
-place-top: $($(TOP)_BUILD)/6_place.odb
+spares-top: $($(TOP)_BUILD)/6_spares.odb
+place-top: $($(TOP)_BUILD)/6_spares.odb
 cts-top: $($(TOP)_BUILD)/7_cts.odb
 grt-top: $($(TOP)_BUILD)/8_grt.odb
 route-top: $($(TOP)_BUILD)/9_route.odb
@@ -225,13 +232,13 @@ test-handoff-sdc: $(P)/views/$(PARTITION)_func_slow.sdc
 	tests/handoff_sdc/run.sh
 
 # picture of the placed partition
-$(P)/place.png: $(P)/6_place.odb flow/common/picture.tcl
-	DEF=$(P)/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+$(P)/place.png: $(P)/6_spares.odb flow/common/picture.tcl
+	DEF=$(P)/6_spares.def IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(P)/logs/picture.log 2>&1
 
 # abstract views for the top, a session for each corner
 ABSTRACT_CORNERS := slow fast
-$(P)/abstract.stamp: $(P)/6_place.odb flow/common/abstract.tcl $($(PARTITION)_INPUTS) FORCE
+$(P)/abstract.stamp: $(P)/6_spares.odb flow/common/abstract.tcl $($(PARTITION)_INPUTS) FORCE
 	$(stamp)
 $(P)/$(PARTITION).lef: $(P)/abstract.stamp
 	$($(PARTITION)_ENV) CORNER=slow VIEWS=lef $(call route,$(P)/logs/abstract_lef.log,flow/common/abstract.tcl)
@@ -240,13 +247,13 @@ $(P)/$(PARTITION)_%.lib: $(P)/abstract.stamp
 abstract-partition: $(P)/$(PARTITION).lef $(foreach corner,$(ABSTRACT_CORNERS),$(P)/$(PARTITION)_$(corner).lib)
 
 # floorplan and scan targets of the placed partition
-check-floorplan-partition: $(P)/6_place.odb
-	$($(PARTITION)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$(P)/6_place.def) $(call route_shown,$(P)/logs/check_floorplan.log,flow/check_floorplan.tcl)
+check-floorplan-partition: $(P)/6_spares.odb
+	$($(PARTITION)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$(P)/6_spares.def) $(call route_shown,$(P)/logs/check_floorplan.log,flow/check_floorplan.tcl)
 
-check-floorplan-top: $($(TOP)_BUILD)/6_place.odb
-	$($(TOP)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$($(TOP)_BUILD)/6_place.def) $(call route_shown,$($(TOP)_BUILD)/logs/check_floorplan.log,flow/check_floorplan_top.tcl)
+check-floorplan-top: $($(TOP)_BUILD)/6_spares.odb
+	$($(TOP)_ENV) CHECK_DEF=$(or $(CHECK_DEF),$($(TOP)_BUILD)/6_spares.def) $(call route_shown,$($(TOP)_BUILD)/logs/check_floorplan.log,flow/check_floorplan_top.tcl)
 
-test-check-floorplan: $(P)/6_place.odb
+test-check-floorplan: $(P)/6_spares.odb
 	tests/check_floorplan/run.sh
 
 # the stages stop on constraints that match nothing or leave ends untimed, and on SRAMs that overlap
@@ -260,7 +267,7 @@ test-flow-checks:
 # equal to the synthesized netlist, and the placed netlist to that view, both
 # register by register. The checker refuses paths through links, so it runs in
 # the resolved folder.
-EQUIVALENCE_STAGE ?= 6_place
+EQUIVALENCE_STAGE ?= 6_spares
 eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	folder=$$(realpath $(P))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
 	$($(PARTITION)_ENV) STAGE=$(EQUIVALENCE_STAGE) NETLIST=$$folder/inputs/netlist.v SCAN_MUX_NETLIST=$$folder/inputs/scan_mux.v \

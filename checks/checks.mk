@@ -55,10 +55,14 @@ CHECK_PARTITION_TRUNK_LAYERS ?= M5 M6
 CHECK_TOP_TRUNK_LAYERS ?= M6 M7
 CHECK_IR_PCT ?= 3
 CHECK_CHAIN_LIMIT ?= 1000
+CHECK_PARTITION_SPARE_REACH ?= 30
+CHECK_TOP_SPARE_REACH ?= 40
+CHECK_SPARE_SHARE ?= 1.5 3
+CHECK_SPARE_FLOPS ?= spare_*
 
 CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
-  check-scan-top check-reset-rtl check-reset-netlist
+  check-scan-top check-reset-rtl check-reset-netlist check-spares-partition check-spares-top
 
 .PHONY: own-checks test-own-checks $(CHECK_TARGETS)
 
@@ -143,6 +147,15 @@ check-utilization-top:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
 	  --level $(CHECK_TOP) --slvt-limit $(CHECK_SLVT_PCT))
 
+# spare groups: area share and distance from every register
+check-spares-partition:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/spares.py --def $(CHECK_PARTITION_DEF) --lef $(CHECK_LEFS) \
+	  --level $(CHECK_PARTITION) --reach $(CHECK_PARTITION_SPARE_REACH) --share $(CHECK_SPARE_SHARE))
+
+check-spares-top:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/spares.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
+	  --level $(CHECK_TOP) --reach $(CHECK_TOP_SPARE_REACH) --share $(CHECK_SPARE_SHARE))
+
 # static drop of both levels added per rail
 check-ir-sum:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/ir_budget.py --partition $(CHECK_PARTITION_REPORT) \
@@ -162,7 +175,7 @@ define check_scan
 	@status=0; \
 	$(CHECK_PYTHON) checks/scan_chains.py prepare --level $(2) --top $(2) --netlist $(3) --clock $(4) \
 	  --models $(CHECK_CELL_MODELS) --extra-files $(CHECK_MACRO_MODELS) --limit $(CHECK_CHAIN_LIMIT) \
-	  --work $(CHECKS_BUILD)/$(1) > $(CHECKS_BUILD)/$(1)/trace.log 2>&1 || status=1; \
+	  --spares $(CHECK_SPARE_FLOPS) --work $(CHECKS_BUILD)/$(1) > $(CHECKS_BUILD)/$(1)/trace.log 2>&1 || status=1; \
 	cat $(CHECKS_BUILD)/$(1)/trace.log; \
 	if [ -s $(CHECKS_BUILD)/$(1)/files.f ]; then \
 	  simulation=0; \

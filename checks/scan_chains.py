@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -314,8 +315,12 @@ def prepare(options):
     every = scan_flops(design, options.top)
     twice = len(on_chains) - len(set(on_chains))
     missing = sorted(set(every) - set(on_chains))
+    spares = [flop for flop in missing if any(fnmatch.fnmatchcase(flop.split("/")[-1], pattern) for pattern in options.spares)]
+    missing = [flop for flop in missing if flop not in spares]
     print(f"chains {options.top}: {len(chains)} chains, {len(on_chains)} of {len(every)} scan flops on them"
           f"{f', {twice} on two chains' if twice else ''}")
+    if spares:
+        print(f"chains {options.top}: {len(spares)} unused spare scan flops on no chain, such as {spares[0]}")
     if missing:
         print(f"chains {options.top}: {len(missing)} scan flops on no chain, such as {missing[0]}")
     failed |= bool(missing) or bool(twice) or not chains
@@ -372,6 +377,7 @@ def main():
     first.add_argument("--clock", nargs="+", default=["clk"])
     first.add_argument("--control", nargs="+", default=["scan_enable", "test_mode"])
     first.add_argument("--limit", type=int, default=1000)
+    first.add_argument("--spares", nargs="*", default=[], help="instance names of spare flops, which may stay off the chains")
     first.add_argument("--extra", type=int, default=100, help="cycles after the longest chain is full")
     first.add_argument("--seed", type=int, default=1)
     first.add_argument("--work", required=True)

@@ -311,8 +311,8 @@ Clocks and test
 Logic uses reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` both
 clock ports run at 100 MHz and ``scan_enable`` and ``test_mode`` are held
-high. Every flop but those of the reset synchronizers is on a scan chain of
-one clock domain. Chains hold at most 1,000 flops. A partition has eight
+high. Every flop but those of the reset synchronizers and the unused spare
+flops (see Spare cells) is on a scan chain of one clock domain. Chains hold at most 1,000 flops. A partition has eight
 chains, which come out to their own top ports (``scan_in`` bits 8j to
 8j + 7 for ``u_partitionj``), and the top has eight of its own (bits 32 to
 39, of which bit 39 is the ``hclk`` chain). Scan flops are swapped in after
@@ -477,3 +477,89 @@ uncertainty is margin for what the extracted layout does not show, such as
 the jitter of the clock source. Hold compares two paths launched by the same
 edge, where jitter between edges does not enter, so its margin is the
 smaller.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change
+of the logic can be made in the metal layers alone. The cells stand in
+groups. A group is the same at both levels:
+
+============= ======= ==============================================
+master        count   use
+============= ======= ==============================================
+``SDFHx1``    2       flip-flops, with or without scan
+``INVx2``     2       inversion
+``NAND2x1``   2       two-input gates
+``NOR2x1``    2       two-input gates
+``AOI21x1``   1       and-or-invert
+``OAI21x1``   1       or-and-invert
+``AOI22x1``   1       and-or-invert
+``OAI22x1``   1       or-and-invert
+``XOR2x1``    1       parity and compare
+``BUFx4``     1       repeater or a stronger driver
+``TIEHIx1``   1       a constant one for a change
+``TIELOx1``   1       ties every input of the group
+============= ======= ==============================================
+
+The group holds 16 cells and 2.085 um2. Every cell is RVT, the kit's
+highest threshold voltage, because spares leak for the life of the part and
+most of them are never used. An RVT gate is slower than the LVT and SLVT
+cells of the critical paths, so a change is made on paths that have the
+slack for it, and its slack is timed before release.
+
+Every input of a group is tied to the group's ``TIELOx1``, and every output
+is left open. The flops' ``SE``, ``SI`` and ``D`` are tied low like the
+other inputs, and they are on no scan chain. Their clock pins hang on the
+root net of a clock, so that the tree builder balances them with the other
+registers and the timer clocks them. The first flop takes the clock of most
+registers within reach of the group. The second takes the other clock when
+a register of it is within reach, and the same clock otherwise. In a
+partition both flops are on ``clk``. At the top the groups at the west end
+of the north strip, near the AHB slave and the register file, carry one
+flop on ``hclk``.
+
+Groups follow the logic. The spare stage runs after timing-driven placement
+and its repairs, before the clock tree. It divides the core into a grid with
+about one bin for each planned group and puts a group at the centroid of the
+registers of each bin that holds any. A register that is still farther than
+80% of the reach from every group then gets a group at its own place. Each
+group is placed in two abutting rows at the nearest sites that no tap, macro
+or blockage holds, and fixed there. The legalizer then moves the cells that
+the group covers to the nearest free sites, and the clock tree, repair,
+routing and fill keep the group as placed. The planned number of groups is
+2% of the level's standard-cell area as expected after routing, which is the
+placed area grown by the share that the tree and the later repairs added in
+release 1.1 (1% in a partition and 5% at the top). At the top, registers
+stand only in the channels, the north strip and the west end, so the groups
+stand there too.
+
+========================================= ============= ==============
+requirement                               partition     top
+========================================= ============= ==============
+spare area, share of standard-cell area   1.5% to 3%    1.5% to 3%
+distance from any register to a group     at most 30 um at most 40 um
+========================================= ============= ==============
+
+The own spare check measures both figures on the final layout of each level.
+The partition core is sized with the spares counted, at 52% utilization.
+
+A spare flop is put into use in ``clk`` by connecting its ``D`` and ``QN``
+in metal and leaving its clock pin where it is, so the tree and its limits
+are as signed off. Scan is kept by connecting ``SE`` to the ``scan_enable``
+net of a neighbouring flop and splicing the flop into the nearest link of a
+chain of the same clock domain: ``SI`` takes the net of the link, and the
+next flop's ``SI`` takes the spare's ``QN``. The chain grows by one flop,
+must stay within 1,000 flops, and its inversion changes, so the own scan
+check traces and shifts it again and the test patterns are generated again.
+A flop in ``hclk`` is taken from a west-end group. Elsewhere its clock pin
+moves from its ``clk`` leaf net to the nearest ungated ``hclk`` leaf net,
+which exists only near the west end. That changes both trees, so the own
+clock check and sign-off's clock checks must pass again before release. A
+flop that is not spliced into a chain is a non-scan flop, and the change
+must list it. The own scan check accepts spare flops off the chains only by
+their instance names (``spare_*``).
+
+A change that needs more than the groups within reach of its logic hold, or
+a cell that no group holds, cannot be made in metal alone, and the release
+that carries it is an all-layer release.

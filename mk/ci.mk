@@ -44,10 +44,10 @@ ci-eqcheck-partition:
 # The top's early run reads the partition's routed views at all three corners.
 ci-early-partition:
 	$(MAKE) --no-print-directory place-partition
-	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_spares.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
 
 ci-early-top:
 	$(MAKE) --no-print-directory place-top views-partition
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_place.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_spares.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
 
 endif

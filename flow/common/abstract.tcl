@@ -26,7 +26,7 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   read_constraints
 } else {
-  load_stage 6_place
+  load_stage 6_spares
   estimate_parasitics -placement
 }
 

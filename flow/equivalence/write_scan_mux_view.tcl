@@ -4,6 +4,14 @@ source [file normalize [file dirname [info script]]/../common/write_netlist.tcl]
 # The equivalence checker's register search ran out of budget on the scan
 # flops' built-in multiplexer and finishes in seconds on this view, which a
 # second proof holds equal to the placed netlist register by register.
+# The spare cells' dont_touch guards the layout, and this view is only written.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 set inverter [$db findMaster INVx1_ASAP7_75t_R]
 set multiplexer [$db findMaster AO22x1_ASAP7_75t_R]
 set index 0

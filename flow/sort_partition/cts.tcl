@@ -2,7 +2,7 @@ set corners {slow fast}
 source [file dirname [info script]]/../common/setup.tcl
 source $repo/flow/common/reports.tcl
 
-load_stage 6_place
+load_stage 6_spares
 set_layers
 
 # clock wires

@@ -34,14 +34,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# core from the utilization, taps included
+# core from the utilization, taps and spare cells included
 set tap_area [master_area [$db findMaster $tap_cell]]
 set row_height 0.27
 set width 100.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set height [expr {$core_aspect * $width}]
   set taps [expr {($height / $row_height) * ($width / $tap_distance + 2)}]
-  set total [expr {$cell_area * (1 + $placement_growth) + $taps * $tap_area + $macro_area}]
+  set total [expr {$cell_area * (1 + $placement_growth) * (1 + $spare_area_share) + $taps * $tap_area + $macro_area}]
   set width [expr {sqrt($total / $core_utilization / $core_aspect)}]
 }
 set width [snap_up $width 0.432]

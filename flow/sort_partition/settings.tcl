@@ -34,6 +34,16 @@ set scan_chain_limit 1000
 set scan_excluded_cells {}
 set scan_no_chain_end {*metastable*}
 
+# spare cells
+# The group count comes from the area share, on the placed cells grown by
+# what the tree and the later repairs added to them in release 1.1.
+set spare_area_share 0.02
+set spare_growth 0.01
+set spare_reach 30.0
+set spare_reach_share 0.8
+set spare_bin_minimum 1
+set spare_macro_gap 1.08
+
 # placement
 # Timing-driven placement keeps none of its own trial repairs. Kept, they
 # added 30% of cell area, 19,909 buffers, most on nets that met every limit.

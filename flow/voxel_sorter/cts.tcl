@@ -5,7 +5,7 @@ source $repo/flow/common/reports.tcl
 foreach name $corners {
   read_liberty -corner $name $partition_views/${partition_master}_$name.lib
 }
-load_stage 6_place
+load_stage 6_spares
 set_layers
 
 # nets of a clock below its port, through buffers and inverters

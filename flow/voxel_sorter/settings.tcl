@@ -11,7 +11,7 @@ set partition_gds $repo/build/sort_partition/final.gds
 # floorplan
 # The outline is frozen, and the floorplan stage stops if the partitions'
 # size would give another.
-set die_outline {411.696 274.86}
+set die_outline {414.288 276.48}
 set core_space 1.08
 set die_aspect 1.5
 set edge_margin 8.0
@@ -55,6 +55,16 @@ set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
 set scan_chain_limit 1000
 set scan_excluded_cells {u_reset_synchronizer.u_first u_reset_synchronizer.u_second}
 set scan_no_chain_end {*metastable*}
+
+# spare cells
+# The group count comes from the area share, on the placed cells grown by
+# what the tree and the later repairs added to them in release 1.1.
+set spare_area_share 0.02
+set spare_growth 0.05
+set spare_reach 40.0
+set spare_reach_share 0.8
+set spare_bin_minimum 1
+set spare_macro_gap 1.08
 
 # placement
 # The top keeps the timing-driven placement's repairs. Without them the

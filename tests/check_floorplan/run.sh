@@ -2,7 +2,7 @@
 # The floorplan check must pass the placed partition and fail each damaged copy of it.
 set -u
 cd "$(dirname "$0")/../.."
-placed=build/sort_partition/6_place.def
+placed=build/sort_partition/6_spares.def
 cases=build/sort_partition/check_cases
 if [[ ! -f $placed ]]; then
   echo "no placed partition at $placed: run make place-partition first"
