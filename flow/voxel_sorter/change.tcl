@@ -23,27 +23,28 @@ exec klayout -zz -r $repo/flow/voxel_sorter/stream_gds.py \
 global_route -start_incremental
 
 # privileged writes
-# ahb_hsize[1] enters the slave's word-access decode through one inverter,
-# and the decode feeds only its legal term. A user write forces the
-# inverter's output high, so the write fails the decode and takes the
-# existing ERROR response. The port keeps the inverter as its buffer.
-set size_port [find_net {ahb_hsize[1]}]
-set size_loads [lmap iterm [$size_port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {[llength $size_loads] != 1 || [master_of [[lindex $size_loads 0] getInst]] ni {INVx1 INVx2 INVx3}} {
-  error "ahb_hsize\[1\] does not drive one inverter"
+# ahb_hsize[0] enters only the slave's word-access decode, which feeds only
+# its legal term and needs the bit low. Behind its port buffer the bit is
+# forced high on a user write, so the write fails the decode and takes the
+# existing ERROR response. A gate on ahb_hsize[1] instead would hang the
+# spare on the port's weak inverter, whose wire then broke the transition
+# limit.
+set size_port [find_net {ahb_hsize[0]}]
+set size_net [port_logic_net {ahb_hsize[0]}]
+if {$size_net eq $size_port} {
+  error "ahb_hsize\[0\] has no port buffer"
 }
-set size_n [pin_net [[lindex $size_loads 0] getInst] Y]
-set size_n_loads [lmap iterm [$size_n getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set size_loads [lmap iterm [$size_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set write_net [port_logic_net ahb_hwrite]
 set privilege_net [find_net {ahb_hprot[1]}]
 if {[llength [$privilege_net getITerms]] != 0} {
   error "ahb_hprot\[1\] already has loads"
 }
 set user [spare_gate INVx2 [dict create A $privilege_net] eco_user_access]
-set word_size [spare_gate AOI21x1 [dict create A1 $write_net A2 $user B $size_n] eco_word_size]
-set word_size_n [spare_gate INVx2 [dict create A $word_size] eco_word_size_n]
-foreach iterm $size_n_loads {
-  connect_pin $iterm $word_size_n
+set odd_size_n [spare_gate AOI21x1 [dict create A1 $write_net A2 $user B $size_net] eco_odd_size_n]
+set odd_size [spare_gate INVx2 [dict create A $odd_size_n] eco_odd_size]
+foreach iterm $size_loads {
+  connect_pin $iterm $odd_size
 }
 
 # block version 2.0
