@@ -12,7 +12,7 @@ foreach name $corners {
 read_constraints
 
 # paths through the nets of the metal-only change, in the mode of the SDC
-set nets [get_nets eco_*]
+set nets [get_nets change_*]
 report_to change_paths_$::env(MODE) {
   puts "mode $::env(MODE), [llength $nets] nets of the change"
   report_checks -through $nets -path_delay max -corner slow -group_path_count 3 -format end

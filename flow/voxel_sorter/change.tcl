@@ -40,9 +40,9 @@ set privilege_net [find_net {ahb_hprot[1]}]
 if {[llength [$privilege_net getITerms]] != 0} {
   error "ahb_hprot\[1\] already has loads"
 }
-set user [spare_gate INVx2 [dict create A $privilege_net] eco_user_access]
-set odd_size_n [spare_gate AOI21x1 [dict create A1 $write_net A2 $user B $size_net] eco_odd_size_n]
-set odd_size [spare_gate INVx2 [dict create A $odd_size_n] eco_odd_size]
+set user [spare_gate INVx2 [dict create A $privilege_net] change_user_access]
+set odd_size_n [spare_gate AOI21x1 [dict create A1 $write_net A2 $user B $size_net] change_odd_size_n]
+set odd_size [spare_gate INVx2 [dict create A $odd_size_n] change_odd_size]
 foreach iterm $size_loads {
   connect_pin $iterm $odd_size
 }
@@ -132,15 +132,15 @@ if {$data17_pin eq ""} {
 }
 set select17_inputs [dict create $data_pin [pin_net $next17 $data17_pin] [partner_of $data_pin] $waiting_n \
   $id_pin [pin_net $select16 $id_pin] $waiting_pin [pin_net $select16 $waiting_pin]]
-set select17 [spare_gate OAI22x1 $select17_inputs eco_version_select]
-set select17_n [spare_gate INVx2 [dict create A $select17] eco_version_select_n]
-set load17_n [spare_gate NAND2x1 [dict create A $reset_net B $load_net] eco_version_load_n]
+set select17 [spare_gate OAI22x1 $select17_inputs change_version_select]
+set select17_n [spare_gate INVx2 [dict create A $select17] change_version_select_n]
+set load17_n [spare_gate NAND2x1 [dict create A $reset_net B $load_net] change_version_load_n]
 connect_pin [$next17 findITerm $data17_pin] $select17_n
 connect_pin [$next17 findITerm [partner_of $data17_pin]] $load17_n
 
 # bit 16 no longer takes the ID
 set tie [take_spare TIEHIx1 {*}[inst_centre $select16]]
-set one [new_net eco_version_one]
+set one [new_net change_version_one]
 connect_pin [$tie findITerm H] $one
 connect_pin [$select16 findITerm $id_pin] $one
 
@@ -171,8 +171,8 @@ puts "eco: [llength $eco_edits] pin edits on [llength $touched] nets, [llength $
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 report_to 11_change_paths {
-  report_checks -through [get_nets eco_*] -path_delay max -group_path_count 5 -format end
-  report_checks -through [get_nets eco_*] -path_delay min -group_path_count 5 -format end
+  report_checks -through [get_nets change_*] -path_delay max -group_path_count 5 -format end
+  report_checks -through [get_nets change_*] -path_delay min -group_path_count 5 -format end
 }
 report_to 11_change_checks {
   check_antennas
