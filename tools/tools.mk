@@ -17,6 +17,8 @@ lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(
 
 # equivalence: reference from the RTL, a job for each step from its template
 reference = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
+reference_boxed = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+  --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
 equivalence_job = sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$(3)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_$(1).yaml > $(4)/$(1).yaml
 equivalence = cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1
 
