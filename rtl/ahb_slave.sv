@@ -6,6 +6,7 @@ module ahb_slave (
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
+  input  logic        ahb_hprot_privileged,
   input  logic [2:0]  ahb_hsize,
   input  logic [23:0] ahb_hwdata,
   input  logic        ahb_hready,
@@ -24,7 +25,7 @@ module ahb_slave (
   input  logic        core_reset
 );
 
-  localparam logic [31:0] BLOCK_VERSION = 32'h0001_0000;
+  localparam logic [31:0] BLOCK_VERSION = 32'h0002_0000;
 
   logic       transfer;
   logic [7:0] index;
@@ -53,7 +54,7 @@ module ahb_slave (
   assign camera_register = (index[7:4] >= 4'h4) && (index[7:4] <= 4'h9) && (index[3:0] <= 4'hb);
   assign depth_register = (index >= 8'hc0) && (index <= 8'hef);
   assign read_only = local_register || (index == 8'h0a) || (index >= 8'h0c && index <= 8'h0e);
-  assign legal = word_access && (local_register || status_register || camera_register || depth_register) && !(ahb_hwrite && read_only);
+  assign legal = word_access && (local_register || status_register || camera_register || depth_register) && !(ahb_hwrite && (read_only || !ahb_hprot_privileged));
 
   // crossings from the core
   bit_synchronizer #(

@@ -179,13 +179,13 @@ module voxel_sorter (
   // verilator lint_off UNUSEDSIGNAL
   logic [19:0]           unused_address;
   logic [7:0]            unused_data;
-  logic [6:0]            unused_hints;
+  logic [5:0]            unused_hints;
   logic [7:0]            unused_scan;
   // verilator lint_on UNUSEDSIGNAL
 
   assign unused_address = ahb_haddr[31:12];
   assign unused_data = ahb_hwdata[31:24];
-  assign unused_hints = {ahb_hburst, ahb_hprot};
+  assign unused_hints = {ahb_hburst, ahb_hprot[3:2], ahb_hprot[0]};
   assign unused_scan = scan_in[39:32];
 
   // core reset and the two stages to the partitions
@@ -213,6 +213,7 @@ module voxel_sorter (
     .ahb_haddr(ahb_haddr[11:0]),
     .ahb_htrans(ahb_htrans),
     .ahb_hwrite(ahb_hwrite),
+    .ahb_hprot_privileged(ahb_hprot[1]),
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata[23:0]),
     .ahb_hready(ahb_hready),
