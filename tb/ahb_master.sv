@@ -24,6 +24,9 @@ module ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ    = 2'b11;
 
+  // ahb_hprot: data access, privileged
+  localparam logic [3:0] DATA_PRIVILEGED = 4'b0011;
+
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
   localparam int ABORT = 2;
@@ -37,6 +40,7 @@ module ahb_master (
     logic [31:0] address;
     logic [31:0] wdata;
     logic [7:0]  reset_at;
+    logic [3:0]  protection;
   } request_t;
 
   typedef struct packed {
@@ -194,7 +198,7 @@ module ahb_master (
       hwrite <= address_request.write;
       hsize <= address_request.size;
       hburst <= address_request.burst;
-      hprot <= {address_request.address[4], 3'b011};
+      hprot <= address_request.protection;
       if (address_request.reset_at == 8'd1)
         reset_left = reset_length;
       else if (address_request.reset_at > 8'd1)
@@ -217,7 +221,7 @@ module ahb_master (
   // holds it back so that its address phase is sampled after that time
   task automatic issue(input logic sel, input logic [1:0] trans, input logic write, input logic [2:0] size,
                        input logic [2:0] burst, input logic [31:0] address, input logic [31:0] wdata,
-                       input int reset_at, input real not_before);
+                       input int reset_at, input real not_before, input logic [3:0] protection = DATA_PRIVILEGED);
     request_t request;
     request.sel = sel;
     request.trans = trans;
@@ -227,6 +231,7 @@ module ahb_master (
     request.address = address;
     request.wdata = wdata;
     request.reset_at = reset_at[7:0];
+    request.protection = protection;
     request_queue.push_back(request);
     release_not_before.push_back(not_before);
   endtask
@@ -243,10 +248,11 @@ module ahb_master (
   endtask
 
   task automatic transfer(input logic write, input logic [31:0] address, input logic [31:0] wdata,
-                          input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata);
+                          input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata,
+                          input logic [3:0] protection = DATA_PRIVILEGED);
     real finish_ns;
     @(negedge hclk);
-    issue(1'b1, NONSEQ, write, size, 3'd0, address, wdata, 0, 0.0);
+    issue(1'b1, NONSEQ, write, size, 3'd0, address, wdata, 0, 0.0, protection);
     collect(status, waits, rdata, finish_ns);
   endtask
 

@@ -97,6 +97,41 @@ module register_file_assertions (
 
 endmodule
 
+module ahb_slave_assertions (
+  input logic hclk,
+  input logic hresetn,
+  input logic transfer,
+  input logic ahb_hwrite,
+  input logic ahb_hprot_privileged,
+  input logic waiting,
+  input logic error_first,
+  input logic request,
+  input logic ahb_hreadyout,
+  input logic ahb_hresp
+);
+
+  logic accepted;
+  logic accepted_user_write = 1'b0;
+
+  assign accepted = transfer && !waiting && !error_first;
+
+  always @(posedge hclk)
+    if (accepted)
+      accepted_user_write <= ahb_hwrite && !ahb_hprot_privileged;
+
+  // a user write gets the two-cycle ERROR at once
+  user_write_error: assert property (@(posedge hclk) disable iff (!hresetn)
+    accepted && ahb_hwrite && !ahb_hprot_privileged |=> error_first && !waiting && ahb_hresp && !ahb_hreadyout);
+
+  error_second_cycle: assert property (@(posedge hclk) disable iff (!hresetn)
+    error_first |=> !error_first && !waiting && ahb_hresp && ahb_hreadyout);
+
+  // no register file request starts for a user write
+  user_write_no_request: assert property (@(posedge hclk) disable iff (!hresetn)
+    $rose(request) |-> !accepted_user_write);
+
+endmodule
+
 // A bind whose target module is absent, as in a flattened or gate-level
 // design, attaches nothing, so these hold only where the RTL keeps its modules.
 bind histogram_bank histogram_bank_assertions u_histogram_bank_assertions (
@@ -147,6 +182,19 @@ bind register_file register_file_assertions u_register_file_assertions (
   .acknowledge (acknowledge),
   .error       (error),
   .count_error (count_error)
+);
+
+bind ahb_slave ahb_slave_assertions u_ahb_slave_assertions (
+  .hclk                 (hclk),
+  .hresetn              (hresetn),
+  .transfer             (transfer),
+  .ahb_hwrite           (ahb_hwrite),
+  .ahb_hprot_privileged (ahb_hprot_privileged),
+  .waiting              (waiting),
+  .error_first          (error_first),
+  .request              (request),
+  .ahb_hreadyout        (ahb_hreadyout),
+  .ahb_hresp            (ahb_hresp)
 );
 
 `default_nettype wire

@@ -26,13 +26,17 @@ module voxel_sorter_tb;
   localparam int ANY   = 3;
   localparam int AUTO  = 4;
 
+  // ahb_hprot of a privileged and of a user data access
+  localparam logic [3:0] PRIVILEGED = 4'b0011;
+  localparam logic [3:0] USER       = 4'b0001;
+
   localparam int UNMAPPED = 0;
   localparam int LOCAL_RO = 1;
   localparam int FILE_RO  = 2;
   localparam int FILE_RW  = 3;
   localparam int STAGING  = 4;
 
-  localparam logic [31:0] ID_VALUE       = 32'h0001_0000;
+  localparam logic [31:0] ID_VALUE       = 32'h0002_0000;
   localparam logic [31:0] ID             = 32'h000;
   localparam logic [31:0] LOCAL_STATUS   = 32'h004;
   localparam logic [31:0] CAMERA_COUNT   = 32'h010;
@@ -232,6 +236,18 @@ module voxel_sorter_tb;
     frame_release <= frame_release_next;
   end
 
+  // the last user write's address phase as the slave samples it, and the
+  // last rise of hresetn
+  real user_write_sampled_ns = 0.0;
+  real hresetn_rise_ns = 0.0;
+
+  always @(posedge hclk)
+    if (ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hwrite && !ahb_hprot[1])
+      user_write_sampled_ns = $realtime;
+
+  always @(posedge ahb_hresetn)
+    hresetn_rise_ns = $realtime;
+
   // outcome
   int errors = 0;
   bit finished = 0;
@@ -264,6 +280,7 @@ module voxel_sorter_tb;
   int     core_resets = 0;
   longint reset_fall_cycle;
   longint release_edge_cycle;
+  real    reset_fall_ns;
   bit     clear_overrun;
   bit     parity_model = 1'b0;
   int     ignored_model = 0;
@@ -308,6 +325,15 @@ module voxel_sorter_tb;
 
   // AHB access, one user at a time
   bit ahb_taken = 0;
+
+  // expected outcomes of pipelined transfers
+  string       expected_label [$];
+  int          expected_status [$];
+  int          expected_waits [$];
+  bit          expected_check [$];
+  logic [31:0] expected_data [$];
+  int          random_transfers = 0;
+  int          random_user_writes = 0;
 
   // a class keeps the simulator from copying these into every caller
   class bench_steps;
@@ -514,10 +540,12 @@ module voxel_sorter_tb;
     endfunction
 
     function int access_status(input logic write, input logic [31:0] address, input logic [31:0] data,
-                               input logic [2:0] size);
+                               input logic [2:0] size, input logic [3:0] protection = PRIVILEGED);
       int kind;
       kind = register_kind(address);
       if (size != 3'd2 || kind == UNMAPPED)
+        return ERROR;
+      if (write && !protection[1])
         return ERROR;
       if (write && (kind == LOCAL_RO || kind == FILE_RO))
         return ERROR;
@@ -625,11 +653,16 @@ module voxel_sorter_tb;
     endtask
 
     task ahb_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
-                    input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata);
+                    input logic [2:0] size, output int status, output int waits, output logic [31:0] rdata,
+                    input logic [3:0] protection = PRIVILEGED);
       ahb_acquire();
-      u_ahb.transfer(write, address, wdata, size, status, waits, rdata);
+      u_ahb.transfer(write, address, wdata, size, status, waits, rdata, protection);
       ahb_release();
     endtask
+
+    function string protection_name(input logic [3:0] protection);
+      return protection[1] ? "privileged" : "user";
+    endfunction
 
     function string status_name(input int status);
       case (status)
@@ -657,29 +690,34 @@ module voxel_sorter_tb;
         ignored_model = 0;
     endfunction
 
-    task reg_write(input logic [31:0] address, input logic [31:0] data, input int expect_status = AUTO);
+    task reg_write(input logic [31:0] address, input logic [31:0] data, input int expect_status = AUTO,
+                   input logic [3:0] protection = PRIVILEGED);
       int status;
       int waits;
       int resets_before;
       int expected;
       logic [31:0] rdata;
       resets_before = core_resets;
-      ahb_access(1'b1, address, data, 3'd2, status, waits, rdata);
-      expected = (expect_status == AUTO) ? access_status(1'b1, address, data, 3'd2) : expect_status;
+      ahb_access(1'b1, address, data, 3'd2, status, waits, rdata, protection);
+      expected = (expect_status == AUTO) ? access_status(1'b1, address, data, 3'd2, protection) : expect_status;
       if (expected != ANY && status != expected)
-        fail($sformatf("write of %h to %h ended %s, expected %s", data, address, status_name(status),
-                       status_name(expected)));
+        fail($sformatf("%s write of %h to %h ended %s, expected %s", protection_name(protection), data, address,
+                       status_name(status), status_name(expected)));
+      if (!protection[1] && status == ERROR && waits != 1)
+        fail($sformatf("user write to %h took %0d wait states before its ERROR", address, waits));
       note_write(address, data, status, resets_before);
     endtask
 
-    task reg_read(input logic [31:0] address, output logic [31:0] data, input int expect_status = AUTO);
+    task reg_read(input logic [31:0] address, output logic [31:0] data, input int expect_status = AUTO,
+                  input logic [3:0] protection = PRIVILEGED);
       int status;
       int waits;
       int expected;
-      ahb_access(1'b0, address, 32'h0, 3'd2, status, waits, data);
-      expected = (expect_status == AUTO) ? access_status(1'b0, address, 32'h0, 3'd2) : expect_status;
+      ahb_access(1'b0, address, 32'h0, 3'd2, status, waits, data, protection);
+      expected = (expect_status == AUTO) ? access_status(1'b0, address, 32'h0, 3'd2, protection) : expect_status;
       if (expected != ANY && status != expected)
-        fail($sformatf("read of %h ended %s, expected %s", address, status_name(status), status_name(expected)));
+        fail($sformatf("%s read of %h ended %s, expected %s", protection_name(protection), address,
+                       status_name(status), status_name(expected)));
       if (status == OKAY && register_kind(address) == LOCAL_RO && waits != 0)
         fail($sformatf("read of local register %h took %0d wait states", address, waits));
       if (status == OKAY && register_kind(address) == STAGING && shadow_known[address[9:2]]
@@ -695,9 +733,10 @@ module voxel_sorter_tb;
       end
     endtask
 
-    task expect_register(input logic [31:0] address, input logic [31:0] expected);
+    task expect_register(input logic [31:0] address, input logic [31:0] expected,
+                         input logic [3:0] protection = PRIVILEGED);
       logic [31:0] data;
-      reg_read(address, data);
+      reg_read(address, data, AUTO, protection);
       if (data !== expected)
         fail($sformatf("register %h read %h, expected %h", address, data, expected));
     endtask
@@ -919,6 +958,7 @@ module voxel_sorter_tb;
       @(posedge clk);
       #(offset_ns);
       rst_n = 1'b0;
+      reset_fall_ns = $realtime;
       repeat (edges) @(posedge clk);
       if (start_at == 1)
         frame_start_next = 1'b1;
@@ -960,13 +1000,13 @@ module voxel_sorter_tb;
       return channel;
     endfunction
 
-    task read_all_staging();
+    task read_all_staging(input logic [3:0] protection = PRIVILEGED);
       logic [31:0] data;
       for (int a = 0; a < 240; a++) begin
         logic [31:0] address;
         address = {22'h0, a[7:0], 2'b00};
         if (register_kind(address) == STAGING)
-          reg_read(address, data);
+          reg_read(address, data, AUTO, protection);
       end
     endtask
 
@@ -1645,6 +1685,499 @@ module voxel_sorter_tb;
       run_frame(1);
     endtask
 
+    // a value that a write could set and that the register does not hold
+    function logic [31:0] other_value(input logic [31:0] address);
+      logic [7:0] word;
+      word = address[9:2];
+      if (address[11:0] == CAMERA_COUNT[11:0])
+        return (shadow[word] == 32'd3) ? 32'd5 : 32'd3;
+      return ~shadow[word] & register_mask(address);
+    endfunction
+
+    function logic [31:0] random_word();
+      return {16'(random_below(65536)), 16'(random_below(65536))};
+    endfunction
+
+    task user_write(input logic [31:0] address, input logic [31:0] data);
+      reg_write(address, data, AUTO, USER);
+    endtask
+
+    // outcomes of pipelined transfers, in the order they were issued
+    function void expect_transfer(input string label, input int status, input int waits, input bit check = 0,
+                                  input logic [31:0] data = 32'h0);
+      expected_label.push_back(label);
+      expected_status.push_back(status);
+      expected_waits.push_back(waits);
+      expected_check.push_back(check);
+      expected_data.push_back(data);
+    endfunction
+
+    task collect_expected();
+      int status;
+      int waits;
+      logic [31:0] rdata;
+      real finish_ns;
+      while (expected_status.size() > 0) begin
+        string label;
+        int want_status;
+        int want_waits;
+        bit check;
+        logic [31:0] want_data;
+        label = expected_label.pop_front();
+        want_status = expected_status.pop_front();
+        want_waits = expected_waits.pop_front();
+        check = expected_check.pop_front();
+        want_data = expected_data.pop_front();
+        u_ahb.collect(status, waits, rdata, finish_ns);
+        if (want_status != ANY && status != want_status)
+          fail($sformatf("%s ended %s, expected %s", label, status_name(status), status_name(want_status)));
+        if (want_waits >= 0 && waits != want_waits)
+          fail($sformatf("%s took %0d wait states, expected %0d", label, waits, want_waits));
+        if (check && status == OKAY && rdata !== want_data)
+          fail($sformatf("%s read %h, expected %h", label, rdata, want_data));
+      end
+    endtask
+
+    // one random offset of each kind, with random bits above the window
+    function logic [31:0] random_address();
+      logic [31:0] upper;
+      logic [31:0] offset;
+      int pick;
+      logic [31:0] file_read_only [4];
+      file_read_only = '{FRAME_STATUS, FRAME_COUNT, PASS1_CYCLES, PASS2_CYCLES};
+      upper = random_word();
+      pick = random_below(16);
+      if (pick == 0) begin
+        offset = ID;
+      end else if (pick == 1) begin
+        offset = LOCAL_STATUS;
+      end else if (pick <= 8) begin
+        do
+          offset = 32'(random_below(240)) << 2;
+        while (register_kind(offset) != STAGING);
+      end else if (pick <= 10) begin
+        offset = file_read_only[random_below(4)];
+      end else if (pick == 11) begin
+        offset = IGNORED_STARTS;
+      end else if (pick <= 14) begin
+        do
+          offset = 32'(random_below(1024)) << 2;
+        while (register_kind(offset) != UNMAPPED);
+      end else begin
+        offset = (32'(random_below(1024)) << 2) + 32'(1 + random_below(3));
+      end
+      return {upper[31:12], offset[11:0]};
+    endfunction
+
+    // Random transfers back to back, with ahb_hprot, ahb_hburst, the size and
+    // the transfer type drawn for each. The outcome of each is predicted in
+    // issue order from a copy of the shadow.
+    task random_traffic(input int count);
+      logic [31:0] model [0:255];
+      int          ignored;
+      int          user_writes;
+      int          resets_before;
+
+      for (int a = 0; a < 256; a++)
+        model[a] = shadow[a];
+      ignored = ignored_model;
+      user_writes = 0;
+      resets_before = core_resets;
+      ahb_acquire();
+      @(negedge hclk);
+      for (int i = 0; i < count; i++) begin
+        logic        select;
+        logic [1:0]  trans;
+        logic        write;
+        logic [2:0]  size;
+        logic [3:0]  protection;
+        logic [31:0] address;
+        logic [31:0] data;
+        int          kind;
+        int          status;
+        int          pick;
+        string       label;
+
+        select = (random_below(25) != 0);
+        pick = random_below(20);
+        trans = (pick == 0) ? 2'b00 : (pick == 1) ? 2'b01 : (pick <= 4) ? 2'b11 : 2'b10;
+        write = random_below(2) == 1;
+        size = (random_below(10) == 0) ? 3'(random_below(8)) : 3'd2;
+        protection = 4'(random_below(16));
+        address = random_address();
+        kind = register_kind(address);
+        data = random_word();
+        if (address[11:0] == CAMERA_COUNT[11:0] && random_below(3) != 0)
+          data = 32'(random_below(8));
+        label = $sformatf("random transfer %0d (%s %s to %h, size %0d, hprot %b, htrans %b, hsel %b)", i,
+                          protection_name(protection), write ? "write" : "read", address, size, protection, trans,
+                          select);
+        u_ahb.issue(select, trans, write, size, 3'(random_below(8)), address, data, 0, 0.0, protection);
+
+        if (!select || !trans[1]) begin
+          expect_transfer(label, OKAY, 0);
+          continue;
+        end
+        status = access_status(write, address, data, size, protection);
+        if (write && !protection[1])
+          user_writes++;
+        if (status == ERROR && (size != 3'd2 || kind == UNMAPPED || kind == LOCAL_RO || kind == FILE_RO
+                                || (write && !protection[1]))) begin
+          expect_transfer(label, ERROR, 1);
+        end else if (write) begin
+          expect_transfer(label, status, -1);
+          if (status == OKAY && kind == STAGING)
+            model[address[9:2]] = data & register_mask(address);
+          if (status == OKAY && address[11:0] == IGNORED_STARTS[11:0])
+            ignored = 0;
+        end else if (kind == STAGING) begin
+          expect_transfer(label, status, -1, 1, model[address[9:2]]);
+        end else if (address[11:0] == ID[11:0]) begin
+          expect_transfer(label, status, 0, 1, ID_VALUE);
+        end else if (address[11:0] == LOCAL_STATUS[11:0]) begin
+          expect_transfer(label, status, 0, 1, 32'h0);
+        end else if (address[11:0] == IGNORED_STARTS[11:0]) begin
+          expect_transfer(label, status, -1, 1, 32'(ignored));
+        end else begin
+          expect_transfer(label, status, -1);
+        end
+      end
+      collect_expected();
+      ahb_release();
+
+      // the shadow follows the writes that the prediction let through
+      for (int a = 0; a < 256; a++)
+        if (register_kind({22'h0, a[7:0], 2'b00}) == STAGING && model[a] !== shadow[a]) begin
+          shadow[a] = model[a];
+          staged_slot = UNSTAGED;
+        end
+      if (ignored == 0)
+        ignored_model = 0;
+      if (core_resets != resets_before)
+        fail("core reset during random traffic");
+      random_transfers += count;
+      random_user_writes += user_writes;
+    endtask
+
+    // user writes through one frame, counted by the phase that FRAME_STATUS
+    // showed just before each, with random traffic between them
+    task user_writes_in_frame(input int slot);
+      int          per_phase [8];
+      int          done_before;
+      int          step;
+      logic [31:0] status;
+      logic [31:0] targets [8];
+      targets = '{CAMERA_COUNT, X_MIN, Z_MAX, 32'h140, 32'h26C, 32'h3BC, IGNORED_STARTS, FRAME_COUNT};
+      foreach (per_phase[p])
+        per_phase[p] = 0;
+      done_before = frames_done;
+      step = 0;
+      while (frames_done == done_before) begin
+        logic [31:0] address;
+        address = targets[step % 8];
+        reg_read(FRAME_STATUS, status, AUTO, USER);
+        user_write(address, other_value(address));
+        if (status[0] === 1'b1)
+          per_phase[status[6:4]]++;
+        if (step % 40 == 20)
+          random_traffic(8);
+        step++;
+      end
+      $display("user writes in a frame by phase: pass 1 %0d, prefix %0d, pass 2 %0d, copy %0d, done %0d",
+               per_phase[2], per_phase[3], per_phase[4], per_phase[5], per_phase[6]);
+      for (int p = 2; p <= 5; p++)
+        if (per_phase[p] == 0)
+          fail($sformatf("no user write in frame phase %0d", p));
+    endtask
+
+    task test_user_access();
+      int          status;
+      int          waits;
+      logic [31:0] rdata;
+      real         start_ns;
+      real         finish_ns;
+      real         user_finish_ns;
+      real         unused;
+      logic [31:0] value;
+      logic [31:0] depth_value;
+      logic [31:0] x_value;
+      logic [31:0] y_value;
+      logic [31:0] unmapped [6];
+      load_case(0, "random_small");
+      check_reset_values();
+      expect_register(ID, ID_VALUE, USER);
+      stage_case(0);
+
+      // a user write to every word of the window, then privileged read-back
+      for (int a = 0; a < 1024; a++) begin
+        logic [31:0] address;
+        address = (random_word() & 32'hFFFF_F000) | (32'(a) << 2);
+        user_write(address, other_value(address));
+      end
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          ahb_access(1'b1, X_MIN, other_value(X_MIN), size[2:0], status, waits, rdata, USER);
+          if (status != ERROR || waits != 1)
+            fail($sformatf("user write of size %0d ended %s after %0d wait states", size, status_name(status),
+                           waits));
+        end
+      read_all_staging();
+      expect_register(ID, ID_VALUE);
+      expect_register(LOCAL_STATUS, 32'h0);
+      expect_register(FRAME_STATUS, 32'h100);
+      expect_register(IGNORED_STARTS, 32'h0);
+      expect_register(FRAME_COUNT, 32'h0);
+      expect_register(PASS1_CYCLES, 32'h0);
+      expect_register(PASS2_CYCLES, 32'h0);
+
+      // user reads are served as privileged ones
+      read_all_staging(USER);
+      expect_register(LOCAL_STATUS, 32'h0, USER);
+      expect_register(FRAME_STATUS, 32'h100, USER);
+      expect_register(IGNORED_STARTS, 32'h0, USER);
+      expect_register(FRAME_COUNT, 32'h0, USER);
+      expect_register(PASS1_CYCLES, 32'h0, USER);
+      expect_register(PASS2_CYCLES, 32'h0, USER);
+      unmapped = '{32'h008, 32'h03C, 32'h130, 32'h2A4, 32'h3C0, 32'h016};
+      foreach (unmapped[i])
+        reg_read(unmapped[i], rdata, ERROR, USER);
+
+      // user and privileged transfers back to back, behind wait states and
+      // behind zero-wait transfers
+      x_value = other_value(X_MIN);
+      y_value = other_value(Y_MIN);
+      ahb_acquire();
+      @(negedge hclk);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, x_value, 0, 0.0);
+      expect_transfer("privileged write of X_MIN", OKAY, -1);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, ~x_value, 0, 0.0, USER);
+      expect_transfer("user write of X_MIN behind a handshake", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, X_MIN, 32'h0, 0, 0.0);
+      expect_transfer("privileged read of X_MIN after a user write", OKAY, -1, 1, x_value);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, ID, 32'h0, 0, 0.0, USER);
+      expect_transfer("user read of ID", OKAY, 0, 1, ID_VALUE);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, Y_MIN, ~y_value, 0, 0.0, USER);
+      expect_transfer("user write of Y_MIN behind a zero-wait read", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, Y_MIN, y_value, 0, 0.0);
+      expect_transfer("privileged write of Y_MIN behind an ERROR", OKAY, -1);
+      u_ahb.issue(1'b1, 2'b11, 1'b0, 3'd2, 3'd0, Y_MIN, 32'h0, 0, 0.0, USER);
+      expect_transfer("user read of Y_MIN", OKAY, -1, 1, y_value);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, ID, 32'hFFFF_FFFF, 0, 0.0, USER);
+      expect_transfer("user write of ID", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, IGNORED_STARTS, 32'h0, 0, 0.0, USER);
+      expect_transfer("user write of IGNORED_STARTS behind an ERROR", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h008, 32'h0, 0, 0.0, USER);
+      expect_transfer("user write of 0x008", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, LOCAL_STATUS, 32'h0, 0, 0.0);
+      expect_transfer("privileged read of LOCAL_STATUS behind an ERROR", OKAY, 0, 1, 32'h0);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h300, other_value(32'h300), 0, 0.0, USER);
+      expect_transfer("user write of DEPTH_0 behind a zero-wait read", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, 32'h300, 32'h0, 0, 0.0);
+      expect_transfer("privileged read of DEPTH_0", OKAY, -1, 1, shadow[32'h300 >> 2]);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, ~x_value, 0, 0.0, USER);
+      expect_transfer("user write of X_MIN behind a read handshake", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, X_MIN, 32'h0, 0, 0.0, USER);
+      expect_transfer("user read of X_MIN", OKAY, -1, 1, x_value);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, CAMERA_COUNT, other_value(CAMERA_COUNT), 0, 0.0, USER);
+      expect_transfer("user write of CAMERA_COUNT", ERROR, 1);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, CAMERA_COUNT, 32'h0, 0, 0.0, USER);
+      expect_transfer("user read of CAMERA_COUNT", OKAY, -1, 1, shadow[CAMERA_COUNT >> 2]);
+
+      // IDLE and BUSY with either ahb_hprot, and a write for another slave
+      u_ahb.issue(1'b1, 2'b00, 1'b1, 3'd2, 3'd0, X_MIN, ~x_value, 0, 0.0, USER);
+      expect_transfer("IDLE user write", OKAY, 0);
+      u_ahb.issue(1'b1, 2'b01, 1'b1, 3'd2, 3'd1, X_MIN, ~x_value, 0, 0.0, USER);
+      expect_transfer("BUSY user write", OKAY, 0);
+      u_ahb.issue(1'b1, 2'b01, 1'b1, 3'd2, 3'd1, IGNORED_STARTS, 32'h0, 0, 0.0, 4'b1111);
+      expect_transfer("BUSY privileged write", OKAY, 0);
+      u_ahb.issue(1'b1, 2'b00, 1'b1, 3'd2, 3'd0, Y_MIN, ~y_value, 0, 0.0, 4'b0010);
+      expect_transfer("IDLE privileged write", OKAY, 0);
+      u_ahb.issue(1'b0, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, ~x_value, 0, 0.0, USER);
+      expect_transfer("user write to another slave", OKAY, 0);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, X_MIN, 32'h0, 0, 0.0);
+      expect_transfer("privileged read of X_MIN after IDLE and BUSY", OKAY, -1, 1, x_value);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, Y_MIN, 32'h0, 0, 0.0);
+      expect_transfer("privileged read of Y_MIN after IDLE and BUSY", OKAY, -1, 1, y_value);
+      collect_expected();
+      ahb_release();
+      shadow[X_MIN >> 2] = x_value;
+      shadow[Y_MIN >> 2] = y_value;
+      staged_slot = UNSTAGED;
+
+      // random traffic with the core idle
+      random_traffic(300);
+      read_all_staging();
+
+      // In the load phase a user write ends at once, while a privileged one
+      // waits for the broadcast. A user write behind that one is sampled
+      // when it completes.
+      stage_case(0);
+      depth_value = other_value(32'h304);
+      ahb_acquire();
+      wait_idle(1000);
+      @(posedge clk);
+      frame_start_next = 1'b1;
+      @(posedge clk);
+      frame_start_next = 1'b0;
+      start_ns = $realtime;
+      @(negedge hclk);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h300, other_value(32'h300), 0, 0.0, USER);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h304, depth_value, 0, 0.0);
+      u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, 32'h308, other_value(32'h308), 0, 0.0, USER);
+      u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, 32'h300, 32'h0, 0, 0.0, USER);
+      u_ahb.collect(status, waits, rdata, user_finish_ns);
+      if (status != ERROR || waits != 1 || user_finish_ns - start_ns > 16.0 * hclk_half_ns)
+        fail($sformatf("user write in the load phase ended %s after %0.1f ns", status_name(status),
+                       user_finish_ns - start_ns));
+      u_ahb.collect(status, waits, rdata, finish_ns);
+      if (status != OKAY || finish_ns - start_ns < 101.0 * period_ns)
+        fail($sformatf("privileged write in the load phase ended %s after %0.1f ns", status_name(status),
+                       finish_ns - start_ns));
+      u_ahb.collect(status, waits, rdata, finish_ns);
+      if (status != ERROR || waits != 1)
+        fail($sformatf("user write behind a load-phase write ended %s after %0d wait states",
+                       status_name(status), waits));
+      u_ahb.collect(status, waits, rdata, finish_ns);
+      if (status != OKAY || rdata !== shadow[32'h300 >> 2])
+        fail($sformatf("user read in the load phase ended %s with %h", status_name(status), rdata));
+      ahb_release();
+      $display("user write issued at frame_start ended %0.0f ns later", user_finish_ns - start_ns);
+      shadow[32'h304 >> 2] = depth_value & register_mask(32'h304);
+      staged_slot = UNSTAGED;
+      if (frames_started != 1 || frame_slot != 0)
+        fail("first frame not started");
+
+      // ignored starts survive a user write
+      for (int i = 0; i < 3; i++)
+        pulse_frame_start();
+      user_write(IGNORED_STARTS, 32'h0);
+      expect_register(IGNORED_STARTS, 32'(ignored_model));
+      if (ignored_model == 0)
+        fail("no ignored start counted");
+
+      // the rest of the frame
+      user_writes_in_frame(0);
+      check_frame_registers(0, 0);
+      read_table();
+      pulse_frame_release();
+      read_all_staging();
+
+      // with the core in reset, reads of local registers are served and
+      // every user write ends at once
+      fork
+        core_reset_pulse(0.3, 400.0, 0);
+        begin
+          wait (rst_n == 1'b0);
+          wait_local_status(1'b1, 12);
+          expect_register(LOCAL_STATUS, 32'h1, USER);
+          expect_register(ID, ID_VALUE, USER);
+          user_write(X_MIN, 32'h0012_3456);
+          user_write(CAMERA_COUNT, 32'd3);
+          user_write(IGNORED_STARTS, 32'h0);
+          user_write(32'h300, 32'h1234);
+          user_write(ID, 32'h0);
+          user_write(32'h00C, 32'h0);
+          reg_read(X_MIN, rdata, ERROR, USER);
+          reg_write(Y_MIN, 32'h0000_4321, ERROR);
+          user_write(Y_MIN, 32'h0000_4321);
+          expect_register(LOCAL_STATUS, 32'h1);
+        end
+      join
+      wait_core_ready();
+      check_reset_values();
+
+      // A user write sampled in the first hclk cycle after rst_n rises and
+      // in each of the seven after it, each with a privileged write behind it.
+      // The core's reset reaches the AHB side through a synchronizer, so the
+      // privileged write may end either way.
+      for (int k = 0; k < 8; k++) begin
+        real rise_ns;
+        logic [31:0] z_value;
+        int z_status;
+        int z_waits;
+        z_value = 32'h0012_0034 + 32'(k);
+        fork
+          core_reset_pulse(0.05 + 0.1 * random_below(9), 16.0, 0);
+          begin
+            wait (rst_n == 1'b0);
+            rise_ns = reset_fall_ns + $ceil(16.0 / period_ns) * period_ns;
+            ahb_acquire();
+            @(negedge hclk);
+            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, Y_MIN, 32'h00AB_CDEF, 0,
+                        rise_ns + 2.0 * hclk_half_ns * k, USER);
+            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, Z_MIN, z_value, 0, 0.0);
+            u_ahb.collect(status, waits, rdata, finish_ns);
+            u_ahb.collect(z_status, z_waits, rdata, unused);
+            ahb_release();
+          end
+        join
+        if (status != ERROR || waits != 1)
+          fail($sformatf("user write %0d hclk cycles after rst_n rose ended %s after %0d wait states", k,
+                         status_name(status), waits));
+        if (user_write_sampled_ns <= rise_ns + 2.0 * hclk_half_ns * k
+            || user_write_sampled_ns > rise_ns + 2.0 * hclk_half_ns * (k + 1))
+          fail($sformatf("user write sampled %0.3f ns after rst_n rose, not in cycle %0d",
+                         user_write_sampled_ns - rise_ns, k));
+        wait_core_ready();
+        shadow_known[Z_MIN >> 2] = 0;
+        expect_register(Y_MIN, 32'h0);
+        reg_read(Z_MIN, rdata);
+        if (z_status == OKAY && rdata !== z_value)
+          fail($sformatf("privileged write behind a user write after rst_n ended OKAY but Z_MIN reads %h", rdata));
+        if (z_status == ERROR && rdata !== 32'h0)
+          fail($sformatf("privileged write behind a user write after rst_n ended ERROR but Z_MIN reads %h", rdata));
+        $display("user write in hclk cycle %0d after rst_n rose: %s, privileged write behind it: %s", k,
+                 status_name(status), status_name(z_status));
+      end
+
+      // transfers from the first hclk cycle after hresetn rises, the first a
+      // user write and then a user read
+      x_value = 32'h0031_4159;
+      for (int k = 0; k < 2; k++) begin
+        ahb_acquire();
+        fork
+          u_ahb.reset_pulse(4);
+          begin
+            wait (ahb_hresetn == 1'b0);
+            @(negedge hclk);
+            if (k == 0)
+              u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, ~x_value, 0, 0.0, USER);
+            else
+              u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, ID, 32'h0, 0, 0.0, USER);
+            u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, X_MIN, 32'h0, 0, 0.0);
+            expect_transfer("privileged read after hresetn", OKAY, -1, 1, shadow[X_MIN >> 2]);
+            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, X_MIN, x_value + 32'(k), 0, 0.0);
+            expect_transfer("privileged write after hresetn", OKAY, -1);
+            u_ahb.issue(1'b1, 2'b10, 1'b1, 3'd2, 3'd0, IGNORED_STARTS, 32'h0, 0, 0.0, USER);
+            expect_transfer("user write of IGNORED_STARTS after hresetn", ERROR, 1);
+            u_ahb.issue(1'b1, 2'b10, 1'b0, 3'd2, 3'd0, X_MIN, 32'h0, 0, 0.0, USER);
+            expect_transfer("user read after hresetn", OKAY, -1, 1, x_value + 32'(k));
+          end
+        join
+        u_ahb.collect(status, waits, rdata, finish_ns);
+        if (k == 0 && (status != ERROR || waits != 1))
+          fail($sformatf("user write in the first cycle after hresetn ended %s after %0d wait states",
+                         status_name(status), waits));
+        if (k == 0 && (user_write_sampled_ns <= hresetn_rise_ns
+                       || user_write_sampled_ns > hresetn_rise_ns + 2.0 * hclk_half_ns + 0.001))
+          fail($sformatf("user write sampled %0.3f ns after hresetn rose", user_write_sampled_ns - hresetn_rise_ns));
+        if (k == 1 && (status != OKAY || waits != 0 || rdata !== ID_VALUE))
+          fail($sformatf("user read of ID in the first cycle after hresetn ended %s with %h", status_name(status),
+                         rdata));
+        collect_expected();
+        ahb_release();
+        shadow[X_MIN >> 2] = x_value + 32'(k);
+        staged_slot = UNSTAGED;
+      end
+
+      // random traffic again, then a whole frame from the restaged case
+      random_traffic(100);
+      read_all_staging();
+      run_frame(0);
+      read_all_staging();
+      $display("random traffic: %0d transfers, %0d of them user writes", random_transfers, random_user_writes);
+    endtask
+
   endclass
 
   bench_steps bench = new();
@@ -1915,6 +2448,7 @@ module voxel_sorter_tb;
       "both_resets":  bench.test_both_resets();
       "ahb_errors":   bench.test_ahb_errors();
       "word_hazard":  bench.test_word_hazard();
+      "user_access":  bench.test_user_access();
       default:        bench.fail({"unknown test ", test_name});
     endcase
 
