@@ -75,4 +75,5 @@ files = [
   "tb/scatter_sink.sv",
   "tb/voxel_sorter_tb.sv"
 ]
-plusargs = ["+test=core_reset +seed=7", "+test=both_resets +seed=3", "+test=ahb_reset +seed=4", "+test=ahb_errors +seed=5"]
+plusargs = ["+test=core_reset +seed=7", "+test=both_resets +seed=3", "+test=ahb_reset +seed=4", "+test=ahb_errors +seed=5",
+  "+test=user_access +seed=6"]

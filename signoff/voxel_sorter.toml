@@ -39,8 +39,8 @@ reason = "the slave decodes a 4 KB window, and the fabric's ahb_hsel stands for 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "bursts and protection are ignored, and only ahb_htrans[1] tells a transfer from IDLE or BUSY"
+names = ["ahb_hburst", "ahb_hprot[0]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "bursts are ignored, and of the protection bits only ahb_hprot[1] (privileged) is read, because data or opcode, bufferable and cacheable change nothing in a register access. Only ahb_htrans[1] tells a transfer from IDLE or BUSY."
 
 [[allow]]
 what = "unread_input"
@@ -92,4 +92,5 @@ files = [
   "tb/scatter_sink.sv",
   "tb/voxel_sorter_tb.sv"
 ]
-plusargs = ["+test=core_reset +seed=7", "+test=both_resets +seed=3", "+test=ahb_reset +seed=4", "+test=ahb_errors +seed=5"]
+plusargs = ["+test=core_reset +seed=7", "+test=both_resets +seed=3", "+test=ahb_reset +seed=4", "+test=ahb_errors +seed=5",
+  "+test=user_access +seed=6"]
