@@ -1903,6 +1903,7 @@ module voxel_sorter_tb;
       logic [31:0] x_value;
       logic [31:0] y_value;
       logic [31:0] unmapped [6];
+      int          started;
       load_case(0, "random_small");
       check_reset_values();
       expect_register(ID, ID_VALUE, USER);
@@ -2013,6 +2014,7 @@ module voxel_sorter_tb;
       // when it completes.
       stage_case(0);
       depth_value = other_value(32'h304);
+      started = frames_started;
       ahb_acquire();
       wait_idle(1000);
       @(posedge clk);
@@ -2044,8 +2046,8 @@ module voxel_sorter_tb;
       $display("user write issued at frame_start ended %0.0f ns later", user_finish_ns - start_ns);
       shadow[32'h304 >> 2] = depth_value & register_mask(32'h304);
       staged_slot = UNSTAGED;
-      if (frames_started != 1 || frame_slot != 0)
-        fail("first frame not started");
+      if (frames_started != started + 1 || frame_slot != 0)
+        fail("frame not started with the load-phase writes");
 
       // ignored starts survive a user write
       for (int i = 0; i < 3; i++)
@@ -2446,7 +2448,12 @@ module voxel_sorter_tb;
       "core_reset":   bench.test_core_reset();
       "ahb_reset":    bench.test_ahb_reset();
       "both_resets":  bench.test_both_resets();
-      "ahb_errors":   bench.test_ahb_errors();
+      "ahb_errors": begin
+        bench.test_ahb_errors();
+        bench.core_reset_pulse(0.37, 16.0, 0);
+        bench.wait_core_ready();
+        bench.test_user_access();
+      end
       "word_hazard":  bench.test_word_hazard();
       "user_access":  bench.test_user_access();
       default:        bench.fail({"unknown test ", test_name});
