@@ -18,6 +18,19 @@ same outlines. The views, the hand-off constraints and their check were made
 by ``make views`` at commit 50ab4a8, which rebuilt run 20's layouts with
 equal DEF files (``runs/handoff_views.rst``).
 
+Changes at the ports
+--------------------
+
+Block version 2.0 reads ``ahb_hprot[1]``, which earlier versions ignored. A
+write with the bit low (a user write) ends with an ERROR response and changes
+nothing, so the fabric must drive the bit high for the software that
+configures the block. Reads are served at either privilege, and the other
+``ahb_hprot`` bits and ``ahb_hburst`` stay unused. ``ahb_hprot[1]`` takes the
+budget of the other AHB inputs (Port budgets). The ID register reads
+0x0002_0000 instead of 0x0001_0000. The layouts, views and figures in these
+notes are those of release 1.1, which holds block version 1.0, and the new
+logic is to reach the layout through a metal-only change.
+
 Hand-off views
 --------------
 

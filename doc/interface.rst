@@ -22,7 +22,9 @@ port                             dir   width clock   function
 ``ahb_hwrite``                   in    1     hclk    write
 ``ahb_hsize``                    in    3     hclk    transfer size, 2 (word) only
 ``ahb_hburst``                   in    3     hclk    ignored
-``ahb_hprot``                    in    4     hclk    ignored
+``ahb_hprot``                    in    4     hclk    privileged access when bit 1 is high,
+                                                        user access when it is low, bits 0, 2
+                                                        and 3 ignored
 ``ahb_hwdata``                   in    32    hclk    write data
 ``ahb_hready``                   in    1     hclk    previous transfer complete
 ``ahb_hreadyout``                out   1     hclk    this slave's ready
@@ -68,8 +70,14 @@ Registers
 The block decodes ``ahb_haddr`` bits 11:0, so it occupies a 4 KB window
 that the fabric selects with ``ahb_hsel``, and higher address bits are not
 compared. Only word accesses (``ahb_hsize`` 2) to the offsets below are
-accepted. Any other size, an offset not listed, or a write to a read-only
-register ends with an ERROR response of two cycles and changes nothing.
+accepted. Reads are served at either privilege, but only privileged software
+can change the configuration. Any other size, an offset not listed, a write to
+a read-only register, or a write whose address phase has ``ahb_hprot[1]`` low
+(a user write) ends with an ERROR response of two cycles and changes nothing.
+These errors are decided in the address phase, so the two ERROR cycles
+follow at once and no register file handshake is started. A user write is
+refused in this way at every offset, in every frame phase and while the core
+is in reset.
 Write data bits 31:24 are ignored, since no register is wider than 24 bits. Local
 registers answer with no wait state. Register file accesses wait for the
 clock-domain handshake, take more wait states during the load phase, and end
@@ -78,7 +86,8 @@ with ERROR while the core is in reset. Unused bits read as zero.
 ============ =================== ==== ========= =================================================
 offset       name                kind reset     function
 ============ =================== ==== ========= =================================================
-0x000        ID                  RO   0x10000   local, block version
+0x000        ID                  RO   0x20000   local, block version, major in bits 31:16 and
+                                                minor in bits 15:0 (2.0)
 0x004        LOCAL_STATUS        RO   0x1       local, bit 0: the core is in reset
 0x010        CAMERA_COUNT        RW   6         bits 2:0, 1 to 6; a write whose bits 23:0 hold
                                                 another value ends with ERROR and keeps the
@@ -142,6 +151,27 @@ cycle                                            the copy of the frame that star
                                                  before the reset (then OKAY)
 ``hresetn`` in a register handshake              the write is done in full or not at all;
                                                  which one is free
+user write next to a privileged read of the      the write ends with ERROR and changes
+same register, in either order                   nothing, and the read returns the value held
+                                                 before and after it
+user write behind a register file access in its  the access holds ``ahb_hreadyout`` low while
+handshake                                        its handshake runs, so the user write's
+                                                 address phase stays on the bus and is
+                                                 accepted at the edge at which the access
+                                                 completes, while the handshake may still be
+                                                 returning to idle. The user write then ends
+                                                 with ERROR in the next two cycles and starts
+                                                 no handshake, and the access before it ends
+                                                 as if alone.
+privileged access behind a user write            accepted at the end of the second ERROR
+                                                 cycle and served as usual
+user write in the load phase                     ERROR at once, without waiting for the
+                                                 broadcast
+user write while the core is in reset, or in     ERROR at once, and nothing changes
+the first cycle after ``rst_n`` or ``hresetn``
+rises
+``ahb_hprot`` on an IDLE or BUSY transfer        ignored, and the transfer gets the zero-wait
+                                                 OKAY of any IDLE or BUSY transfer
 ================================================ =============================================
 
 Partition ports

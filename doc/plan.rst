@@ -189,7 +189,8 @@ Top
 unit                function
 =================== ==========================================================================
 AHB slave           32-bit AHB-Lite on ``hclk``; local registers answer at once, register
-                    file accesses wait for the handshake
+                    file accesses wait for the handshake, and writes need a privileged
+                    access
 register file       ``clk`` domain; staging parameters, camera count, status and counters,
                     reached from the AHB side by a request and acknowledge handshake
 frame controller    sequences the phases and drives ``frame_busy``, ``frame_done`` and
@@ -212,6 +213,29 @@ scatter pipeline    for each partition, a credited hop into an eight-entry buffe
 Parameters written over AHB go to the staging registers and take effect at
 the next ``frame_start``. Register file accesses that arrive in the load
 phase are held with wait states until the broadcast ends.
+
+Only privileged software can change the configuration. A write whose
+address phase has ``ahb_hprot[1]`` low (a user write) is illegal at every
+offset, as are an access of another size than a word, an offset outside the
+register map and a write to a read-only register. The slave decides this in
+the address phase, so an illegal access ends with the two-cycle ERROR
+response at once, starts no handshake and changes nothing, in every frame
+phase and whether or not the core is in reset. Reads are served at either
+privilege. The other ``ahb_hprot`` bits and ``ahb_hburst`` are not used. The
+ID register gives the block version, with the major number in bits 31:16 and
+the minor number in bits 15:0. The major number changes when software that
+ran on the previous version can see a different result.
+
+Block versions
+~~~~~~~~~~~~~~
+
+======= ============= ====================================================
+version ID            change
+======= ============= ====================================================
+1.0     0x0001_0000   the block of releases 1.0 and 1.1
+2.0     0x0002_0000   configuration writes only from privileged software,
+                      so a user write that used to succeed ends with ERROR
+======= ============= ====================================================
 
 Prefix sum
 ~~~~~~~~~~

@@ -66,22 +66,25 @@ run                      clk cycles checks beyond the scoreboard
 ``ahb_reset``            28k        ``hresetn`` in each cycle of a write handshake
 ``both_resets``          74k        both resets together, ``rst_n`` in a read
                                     handshake
-``ahb_errors``           63k        error responses, zero-wait accesses, load-phase
-                                    hold
+``ahb_errors``           160k       error responses, zero-wait accesses, load-phase
+                                    hold, then a core reset and the user access
+                                    steps (Privileged writes)
 ``word_hazard``          52k        the held word across pass and frame boundaries
 ======================== ========== ===============================================
 
-The twelve runs took 35.2 s together in the sign-off's simulator at the
-partition level and 30.2 s at the top, of which ``core_reset`` took 16.5 s
-and 14.9 s, in the function runs named in the sign-off table below. The
-second bench added 25.1 s and 21.8 s, so each level's runs take about a
-minute. The times follow the machine's load, and an earlier run of the same
-bench took 29.4 s and 31.3 s. On the
-gate-level netlists the run is far slower. The partition's gate-level check
-(``--only gatesim -j 6``, on the netlists of the partition's current build)
-passed 24 of 24 items in 503 s, with each ``core_reset`` run taking 100 s to
-167 s. The top's gate-level check was not run with the new run. The workload
-gives 3.77 points per cycle at a queue depth of 4, against 3.4 required.
+The twelve runs took 32.7 s together in the sign-off's simulator at the
+partition level and 30.3 s at the top, of which ``core_reset`` took 15.9 s
+and 14.0 s and ``ahb_errors`` 2.7 s and 2.6 s, in the function runs named in
+the sign-off table below. The second bench added 24.5 s and 24.3 s with
+coverage taken, so each level's runs take about a minute. The times follow
+the machine's load. Before the user access steps were added, the twelve runs
+took 35.2 s and 30.2 s. On the gate-level netlists the run is far slower.
+The partition's gate-level check (``--only gatesim -j 6``, on the netlists
+of the partition's build at that time) passed 24 of 24 items in 503 s, with
+each ``core_reset`` run taking 100 s to 167 s. That check predates the user
+access steps, which have not been run on a netlist, and the top's gate-level
+check was not run. The workload gives 3.77 points per cycle at a queue depth
+of 4, against 3.4 required.
 
 A separate throughput testbench, ``bench/throughput_tb.sv``, runs one
 frame of a case with every scatter sink always ready, checks the records and
@@ -102,23 +105,81 @@ one cycle later in each frame after it. Each frame after a reset must repeat
 the reference pass 1 length, and its pass 2 records are checked until the
 next reset. A whole frame with the table read-back follows the last reset.
 
+Privileged writes
+~~~~~~~~~~~~~~~~~
+
+From block version 2.0 a write with ``ahb_hprot[1]`` low (a user write) must
+end with ERROR and change nothing. The master drives ``ahb_hprot`` for each
+transfer, privileged by default, and the bench's checker predicts ERROR for
+every user write, with exactly one wait state, since the slave refuses it in
+the address phase. The user access steps run after a core reset at the end
+of ``ahb_errors``, and alone as the run ``user_access`` of the second bench.
+Every register is read back with a privileged read after the user writes.
+The slave's own registers (ID and LOCAL_STATUS) are both read-only, so the
+read-write registers that user writes are aimed at are those of the register
+file.
+
+=========================== ====================================================
+step                        transfers and checks
+=========================== ====================================================
+every offset                a user write to each of the 1,024 word offsets of
+                            the window with random upper address bits, and of
+                            every other size to X_MIN, then every register read
+                            back at its old value
+user reads                  every register read with ``ahb_hprot[1]`` low,
+                            served as before, and unlisted offsets ending with
+                            ERROR
+back to back                24 pipelined transfers: user writes behind a write
+                            handshake, a read handshake, a zero-wait read and
+                            an ERROR, privileged transfers behind user writes,
+                            IDLE and BUSY with either privilege, and a user
+                            write to another slave
+random traffic              about 520 transfers in three parts (core idle, in
+                            a frame, after the resets), with ``ahb_hprot``,
+                            ``ahb_hburst``, size, type, select and offset drawn
+                            for each
+load phase                  a user write issued with ``frame_start`` ends
+                            with ERROR after one wait state, a privileged
+                            write behind it waits for the broadcast, and a
+                            user write behind that one ends with ERROR as
+                            soon as it is sampled
+frame phases                a user write after each FRAME_STATUS read through a
+                            whole frame (pass 1, prefix, pass 2 and copy, the
+                            done phase only where a read meets it), with
+                            IGNORED_STARTS kept
+core in reset               user writes to every kind of register while
+                            ``rst_n`` is held low for 400 ns
+after ``rst_n``             a user write sampled in each of the first eight
+                            ``hclk`` cycles after ``rst_n`` rises, each with a
+                            privileged write behind it
+after ``hresetn``           a user write and a user ID read sampled in the
+                            first ``hclk`` cycle after ``hresetn`` rises
+ID                          0x0002_0000 at both privileges
+=========================== ====================================================
+
+The bench samples the bus to confirm the cycle in which each of the
+post-reset user writes is taken. A whole frame of the restaged case ends the
+steps.
+
 Bound assertions
 ----------------
 
 The sign-off command does not let the testbench reach inside the design, so a
 second bench, listed as an extra bench in both sign-off configurations,
 compiles the same testbench with ``tb/design_assertions.sv``. That file binds
-assertions to inner signals of six modules. The second bench runs
+assertions to inner signals of seven modules. The second bench runs
 ``core_reset`` with seed 7, ``both_resets`` with seed 3, ``ahb_reset`` with
-seed 4 and ``ahb_errors`` with seed 5. It counts in the coverage and mutant
+seed 4, ``ahb_errors`` with seed 5 and ``user_access`` with seed 6. It counts in the coverage and mutant
 checks, and a run of it that fails makes the coverage check fail. The binds
 attach only where a module stands as RTL. A mutant run flattens the mutated level, so there they
 check only the modules outside it.
 
-Each assertion states a property of the unmodified design on which the
-reason for a surviving mutant rests (next section). Each was seen to fail on
-a copy of the RTL, made outside the repository, with the fault below, in the
-run named:
+The three assertions on ``ahb_slave`` check the privileged write rule: a
+user write gets the two-cycle ERROR in the cycle after it is accepted, and
+no register file request starts for it. Each of the others states a property
+of the unmodified design on which the reason for a surviving mutant rests
+(next section). Each was seen to fail on a copy of the RTL, made outside the
+repository, with the fault below, in the run named:
 
 ========================= ==================== ======================================== ===============
 assertion                 module               fault that made it fail                  run
@@ -134,26 +195,48 @@ assertion                 module               fault that made it fail          
 ``no_sum_as_reset_ends``  ``quantizer``        quantizer reset cut to the first cycle   ``both_resets``
                                                of each partition reset
 ``error_held``            ``register_file``    acknowledge ORed into the error term     ``ahb_errors``
+``user_write_error``      ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
+``user_write_no_request`` ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
+``error_second_cycle``    ``ahb_slave``        ``ahb_hresp`` cleared in the second      ``user_access``
+                                               ERROR cycle
 ========================= ==================== ======================================== ===============
 
 Sign-off of the function
 ------------------------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-design,bench,coverage,mutants -j 6`` at both levels on commit 925aeea. Both
-benches count in the coverage and mutant figures, and the design's own bench
-alone gives the same figures.
+lock,design,bench,coverage,mutants -j 4`` at both levels on commit d8a83fa
+(block version 2.0). Both benches count in the coverage and mutant figures,
+and the design's own bench alone gives the same figures.
 
 =============== ================ ================ ==============================
 item            top              partition        bar
 =============== ================ ================ ==============================
 bench           12 of 12 runs    12 of 12 runs
-second bench    4 of 4 runs      4 of 4 runs
+second bench    5 of 5 runs      5 of 5 runs
 line coverage   99.6%            100%             90%
-branch coverage 98.5%            98.8%            90%
+branch coverage 98.9%            98.8%            90%
 mutants, all    27 of 30         27 of 30         26 of 30
 control mutants 20 of 20         19 of 20         14 of 20
 =============== ================ ================ ==============================
+
+The draw of these runs put no mutant on the logic that block version 2.0
+changed (the privileged term of the slave's ``legal`` and the connection of
+``ahb_hprot[1]``). Seven mutants of that logic were therefore made by hand,
+each in a copy of the RTL outside the repository, and the design's own bench
+failed on each in its ``ahb_errors`` run:
+
+=============================================== ==============================================
+mutant                                          first failure
+=============================================== ==============================================
+privileged term stuck at 1 (the rule of 1.0)    user write of CAMERA_COUNT ended OKAY
+privileged term stuck at 0                      privileged write of CAMERA_COUNT ended ERROR
+privileged term inverted                        privileged write of CAMERA_COUNT ended ERROR
+``ahb_hwrite`` stuck at 1 in the write term     privileged read of LOCAL_STATUS ended ERROR
+read-only OR user term made an AND              privileged write of ID ended OKAY
+``ahb_hprot[0]`` connected for ``ahb_hprot[1]`` user write of CAMERA_COUNT ended OKAY
+BLOCK_VERSION bit 16 inverted                   ID read 0x0003_0000
+=============================================== ==============================================
 
 Every survivor was examined. Mutant P90 (a matrix element's write enable)
 survived because the six-camera case kept every point whatever its height,
@@ -166,7 +249,7 @@ resets of ``core_reset`` catch it at one of the 48 offsets, where pass 1 runs
 
 The others change no output of the assembled design. Each reason rests on a
 property of the unmodified design that an assertion of the second bench
-checks over its four runs. That is a simulation check and not a proof, and
+checks over its five runs. That is a simulation check and not a proof, and
 the mutants stay survivors in the counts above, because the mutant runs
 flatten the mutated level and no assertion attaches there.
 
@@ -213,6 +296,12 @@ Weaknesses of these checks:
 * The ray sequence resets assume that the sequence repeats every 48 cycles
   in pass 2 of the ``random_small`` case. A change to the point rate would
   need the sweep's length and start to follow it.
+
+* The privileged write rule is checked by simulation alone, with about 520
+  random transfers in each run that holds the user access steps, and no
+  formal proof of it was run. A user write in the done phase, which lasts a
+  few cycles, was met in 3 of 12 seeds of ``user_access`` that were tried,
+  and not with seed 6, which the second bench runs.
 
 * No formal proof was run for any survivor. An attempt to prove the
   ``DONE`` property with SBY stopped at the RTL's own concurrent assertions,
