@@ -169,8 +169,9 @@ second bench, listed as an extra bench in both sign-off configurations,
 compiles the same testbench with ``tb/design_assertions.sv``. That file binds
 assertions to inner signals of seven modules. The second bench runs
 ``core_reset`` with seed 7, ``both_resets`` with seed 3, ``ahb_reset`` with
-seed 4, ``ahb_errors`` with seed 5 and ``user_access`` with seed 6. It counts in the coverage and mutant
-checks, and a run of it that fails makes the coverage check fail. The binds
+seed 4, ``ahb_errors`` with seed 5 and ``user_access`` with seed 6. It counts
+in the coverage and mutant checks, and a run of it that fails makes the
+coverage check fail. The binds
 attach only where a module stands as RTL. A mutant run flattens the mutated level, so there they
 check only the modules outside it.
 
