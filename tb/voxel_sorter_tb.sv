@@ -1898,7 +1898,6 @@ module voxel_sorter_tb;
       real         finish_ns;
       real         user_finish_ns;
       real         unused;
-      logic [31:0] value;
       logic [31:0] depth_value;
       logic [31:0] x_value;
       logic [31:0] y_value;
