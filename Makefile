@@ -27,7 +27,7 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
-  check-floorplan-top clean-partition synth-change FORCE
+  check-floorplan-top clean-partition synth-change eqcheck-change test-eqcheck-change FORCE
 all: place-partition abstract-partition
 
 # content stamps
@@ -316,6 +316,32 @@ eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	$(call equivalence,$$folder,scan) && \
 	$(call equivalence,$$folder,synth) && \
 	$(call equivalence,$$folder,rtl)
+
+# equivalence of the changed top with the current RTL
+# The changed netlist is proved equal to its scan-mux view register by
+# register, and the view equal to the RTL with the partitions and SRAMs as
+# boxes. The change keeps every register and clock gate of the base, so the
+# base synthesis's hints pair them. EQUIVALENCE_TOP_STAGE=10_eco proves the
+# unchanged base instead, which must fail.
+EQUIVALENCE_TOP_STAGE ?= final
+eqcheck-change: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(T))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
+	$($(TOP)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$$folder/inputs/netlist.v SCAN_MUX_NETLIST=$$folder/inputs/scan_mux.v \
+	  REMOVE_PORTS=scan_out $(call route,$(T)/logs/equivalence_netlist.log,flow/equivalence/write_scan_mux_view.tcl) && \
+	cp -r $(T)/synth_hints "$$folder/inputs/synth_hints" && \
+	$(call reference_boxed,$(TOP),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL),$(PARTITION)) && \
+	for step in change_scan change_rtl; do \
+	  $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) || exit 1; \
+	done && \
+	$(call equivalence,$$folder,change_scan) && \
+	$(call equivalence,$$folder,change_rtl)
+
+test-eqcheck-change:
+	if $(MAKE) --no-print-directory eqcheck-change EQUIVALENCE_TOP_STAGE=10_eco > $(T)/logs/test_eqcheck_change.log 2>&1; then \
+	  echo "FAIL test-eqcheck-change: the unchanged base was proved equal to the current RTL"; exit 1; \
+	else \
+	  grep -h "Verdict" $(T)/equivalence/change_rtl.log; echo "PASS test-eqcheck-change: the unchanged base differs from the current RTL"; \
+	fi
 
 lint:
 	@mkdir -p $(BUILD)/lint
