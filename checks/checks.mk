@@ -56,11 +56,29 @@ CHECK_TOP_TRUNK_LAYERS ?= M6 M7
 CHECK_IR_PCT ?= 3
 CHECK_CHAIN_LIMIT ?= 1000
 
+# inputs of the metal-only ECO checks
+# They stay empty here, so a check that is not given its files fails.
+CHECK_BASE_NETLIST ?=
+CHECK_ECO_NETLIST ?=
+CHECK_ECO_EDITS ?=
+CHECK_BASE_GDS ?=
+CHECK_ECO_GDS ?=
+CHECK_PARTITION_GDS ?=
+CHECK_PARTITION_BASE_GDS ?=
+CHECK_PARTITION_GDS_DIGEST ?=
+CHECK_BASE_LAYERS ?= checks/base_layers.txt
+CHECK_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECK_XOR_THREADS ?= 4
+CHECK_XOR_TILE ?= 50
+
 CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
   check-scan-top check-reset-rtl check-reset-netlist
 
-.PHONY: own-checks test-own-checks $(CHECK_TARGETS)
+CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal
+
+.PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_ECO_TARGETS)
 
 # every check, each run to its end
 own-checks:
@@ -208,6 +226,41 @@ check-reset-rtl:
 check-reset-netlist:
 	$(call check_simulator,simulate_gates)
 	$(call check_resets,$@,simulate_gates,--netlist $(CHECK_SYNTH_NETLISTS))
+
+# metal-only ECO of the top
+# A listing can run to many thousands of lines when the inputs are far apart, so
+# only its head is shown and the whole stays in the log.
+check_missing = $(strip $(foreach variable,$(1),$(if $(strip $($(variable))),,$(variable))))
+check_required = $(if $(call check_missing,$(1)),@mkdir -p $(CHECKS_BUILD)/$@ && \
+  echo "FAIL $@: no value for $(call check_missing,$(1))" | tee $(CHECKS_BUILD)/$@/verdict && exit 1)
+
+define check_listing
+	@rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; log=$(CHECKS_BUILD)/$(1)/check.log; \
+	$(2) > $$log 2>&1 || status=1; \
+	lines=$$(wc -l < $$log); \
+	if [ $$lines -le 200 ]; then cat $$log; else \
+	  head -n 198 $$log; echo "... $$((lines - 200)) lines more in $$log"; tail -n 2 $$log; \
+	fi; \
+	$(call check_verdict,$(1))
+endef
+
+check-netlist-diff:
+	$(call check_required,CHECK_BASE_NETLIST CHECK_ECO_NETLIST CHECK_ECO_EDITS)
+	$(call check_listing,$@,$(CHECK_PYTHON) checks/netlist_diff.py --base $(CHECK_BASE_NETLIST) \
+	  --eco $(CHECK_ECO_NETLIST) --edits $(CHECK_ECO_EDITS) --top $(CHECK_TOP))
+
+check-gds-xor:
+	$(call check_required,CHECK_BASE_GDS CHECK_ECO_GDS CHECK_BASE_LAYERS CHECK_LAYER_NAMES CHECK_KLAYOUT_PYTHON)
+	$(call check_listing,$@,$(CHECK_KLAYOUT_PYTHON) checks/gds_xor.py --base $(CHECK_BASE_GDS) --eco $(CHECK_ECO_GDS) \
+	  --layers $(CHECK_BASE_LAYERS) --layer-names $(CHECK_LAYER_NAMES) --top $(CHECK_TOP) \
+	  --threads $(CHECK_XOR_THREADS) --tile $(CHECK_XOR_TILE) --name $(CHECK_TOP))
+
+check-gds-equal:
+	$(call check_required,CHECK_PARTITION_GDS)
+	$(call check_listing,$@,$(CHECK_PYTHON) checks/gds_equal.py $(CHECK_PARTITION_GDS) \
+	  $(if $(CHECK_PARTITION_BASE_GDS),--reference $(CHECK_PARTITION_BASE_GDS)) \
+	  $(if $(CHECK_PARTITION_GDS_DIGEST),--digest $(CHECK_PARTITION_GDS_DIGEST)) --name $(CHECK_PARTITION))
 
 # bad and good inputs of every check
 test-own-checks:

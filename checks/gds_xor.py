@@ -145,7 +145,7 @@ def main():
             rows.append(f"xor {options.name} {key[0]}/{key[1]} {names.get(key) or '(no name)'}: {count} differences, "
                         f"{area:.4f} um2: not checked")
     print("\n".join(rows))
-    changed = sorted(f"{key[0]}/{key[1]}" for key, region in differences.items() if key not in listed and region.count())
+    changed = [f"{key[0]}/{key[1]}" for key, region in sorted(differences.items()) if key not in listed and region.count()]
     print(f"xor {options.name}: {len(listed)} layers checked, {len(differences) - len(set(listed) & set(differences))} "
           f"others compared, changed outside the list: {', '.join(changed) or 'none'}")
     print(f"xor {options.name}: {time.time() - start:.1f} s on {options.threads} threads with {options.tile:g} um tiles")

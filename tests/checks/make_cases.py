@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import hashlib
 import json
 import os
+import struct
 import sys
 
 FOLDER = sys.argv[1]
@@ -316,3 +318,148 @@ write("ir/partition.json", report({"VDD": 0.8, "VSS": 0.7}))
 write("ir/top.json", report({"VDD": 1.9, "VSS": 1.6}))
 write("ir/top_high.json", report({"VDD": 2.3, "VSS": 1.6}))
 write("ir/top_no_ir.json", json.dumps({"verdict": "PARTIAL", "checks": {}}))
+
+
+# metal-only ECO: a small top whose spare NOR gate is reconnected
+
+NETLIST = """module eco_top (clk, a, b, y, bus_in, bus_out);
+  input clk;
+  input a;
+  input b;
+  output y;
+  input [1:0] bus_in;
+  output [1:0] bus_out;
+  wire n1;
+  wire n2;
+  wire \\u_core.sum[0] ;
+  wire [1:0] lane;
+  wire tie_low;
+  wire {spare_net};
+  NAND2xp33_ASAP7_75t_R \\u_core.gate$1  (.A(a),
+    .B({gate_b}),
+    .Y(n1));
+  {inverter} u_inverter (.A({inverter_a}),
+    .Y(\\u_core.sum[0] ));
+  DFFHQNx1_ASAP7_75t_R \\u_core.flop[0]$_DFF_P_  (.CLK(clk),
+    .D(\\u_core.sum[0] ),
+    .QN(n2));
+  TIELOx1_ASAP7_75t_R tie0 (.L(tie_low));
+  NOR2xp33_ASAP7_75t_R spare_nor0 (.A({spare_a}),
+    .B({spare_b}),
+    .Y({spare_net}));
+  eco_block u_block (.d({{lane[1],
+    {block_d0}}}),
+    .q(bus_out),
+    .c(bus_in[1:0]));
+  BUFx2_ASAP7_75t_R u_lane (.A({lane_a}),
+    .Y(lane[1]));
+  BUFx2_ASAP7_75t_R u_spare_buffer (.A(tie_low),
+    .Y());
+{extra}  assign y = {output_net};
+endmodule
+"""
+BASE_NETLIST = dict(spare_net="spare_out", gate_b="b", inverter="INVx1_ASAP7_75t_R", inverter_a="n1",
+                    spare_a="tie_low", spare_b="tie_low", block_d0="n2", lane_a="n2", output_net="lane[1]",
+                    extra="")
+ECO_NETLIST = dict(BASE_NETLIST, spare_net="eco_net1", gate_b="bus_in[1]", inverter_a="eco_net1", spare_a="n1",
+                   spare_b="a", block_d0="lane[0]", output_net="eco_net1")
+EDITS = """# instance pin old_net new_net
+spare_nor0 A tie_low n1
+spare_nor0 B tie_low a
+spare_nor0 Y spare_out eco_net1
+u_inverter A n1 eco_net1
+u_core.gate$1 B b bus_in[1]
+u_block d[0] n2 lane[0]
+assign y lane[1] eco_net1
+"""
+
+write("eco/base.v", NETLIST.format(**BASE_NETLIST))
+write("eco/eco.v", NETLIST.format(**ECO_NETLIST))
+write("eco/eco_unlisted.v", NETLIST.format(**dict(ECO_NETLIST, lane_a="n1")))
+write("eco/eco_resized.v", NETLIST.format(**dict(ECO_NETLIST, inverter="INVx2_ASAP7_75t_R")))
+write("eco/eco_attribute.v", NETLIST.format(**dict(ECO_NETLIST, extra="  (* keep *)\n")))
+write("eco/eco_escaped_bit.v", NETLIST.format(**dict(ECO_NETLIST, extra="  wire \\lane[0] ;\n")))
+write("eco/eco.edits", EDITS)
+write("eco/none.edits", "# no edits\n")
+write("eco/eco_short_line.edits", EDITS + "u_lane A n2\n")
+
+
+# GDS: one cell placed four times, with wires and vias over it
+
+def real8(value):
+    if value == 0:
+        return bytes(8)
+    sign = 0x80 if value < 0 else 0
+    value = abs(value)
+    exponent = 64
+    while value >= 1:
+        value /= 16
+        exponent += 1
+    while value < 1 / 16:
+        value *= 16
+        exponent -= 1
+    return bytes([sign | exponent]) + round(value * 2 ** 56).to_bytes(7, "big")
+
+
+def record(kind, data=b""):
+    return struct.pack(">HH", 4 + len(data), kind) + data
+
+
+def text_record(kind, text):
+    data = text.encode()
+    return record(kind, data + b"\0" * (len(data) % 2))
+
+
+def shorts(*values):
+    return struct.pack(f">{len(values)}h", *values)
+
+
+def box_element(layer, x0, y0, x1, y1):
+    points = [x0, y0, x1, y0, x1, y1, x0, y1, x0, y0]
+    return (record(0x0800) + record(0x0D02, shorts(layer)) + record(0x0E02, shorts(0))
+            + record(0x1003, struct.pack(">10i", *points)) + record(0x1100))
+
+
+def structure(name, elements, date):
+    return record(0x0502, shorts(*date, *date)) + text_record(0x0606, name) + b"".join(elements) + record(0x0700)
+
+
+def gds(top_elements, date=(2026, 1, 1, 0, 0, 0)):
+    cell = [box_element(1, 0, 0, 864, 1080), box_element(2, 0, 100, 864, 124), box_element(7, 200, 0, 224, 1080),
+            box_element(11, 100, 200, 764, 880), box_element(19, 300, 400, 336, 700)]
+    return (record(0x0002, shorts(600)) + record(0x0102, shorts(*date, *date)) + text_record(0x0206, "LIB")
+            + record(0x0305, real8(0.00025) + real8(2.5e-10)) + structure("cell", cell, date)
+            + structure("top", top_elements, date) + record(0x0400))
+
+
+def placement(x, y):
+    return record(0x0A00) + text_record(0x1206, "cell") + record(0x1003, struct.pack(">2i", x, y)) + record(0x1100)
+
+
+PLACEMENTS = [(0, 0), (864, 0), (0, 1080), (864, 1080)]
+WIRES = [box_element(20, 0, 500, 1728, 572), box_element(21, 300, 500, 336, 572)]
+ECO_WIRES = [box_element(20, 0, 500, 1200, 572), box_element(20, 1164, 500, 1236, 1800),
+             box_element(21, 1164, 1620, 1236, 1692)]
+
+
+def top_elements(placements=PLACEMENTS, wires=WIRES, extra=()):
+    return [placement(x, y) for x, y in placements] + wires + list(extra)
+
+
+def write_binary(name, data):
+    path = os.path.join(FOLDER, name)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "wb") as stream:
+        stream.write(data)
+
+
+base = gds(top_elements())
+write_binary("gds/base.gds", base)
+write_binary("gds/base_redated.gds", gds(top_elements(), date=(2027, 6, 30, 12, 34, 56)))
+write_binary("gds/metal.gds", gds(top_elements(wires=ECO_WIRES)))
+write_binary("gds/moved.gds", gds(top_elements(placements=PLACEMENTS[:3] + [(864 + 216, 1080)], wires=ECO_WIRES)))
+write_binary("gds/active.gds", gds(top_elements(wires=ECO_WIRES, extra=[box_element(11, 1800, 1800, 1900, 1900)])))
+write_binary("gds/truncated.gds", base[:len(base) // 2])
+write("gds/base.digest", hashlib.sha256(gds(top_elements(), date=(0,) * 6)).hexdigest() + "\n")
+write("gds/layers.txt", "# layer datatype name\n1 0 well\n2 0 fin\n7 0 Gate\n11 0 Active\n")
+write("gds/layers_absent.txt", "1 0 well\n2 0 fin\n7 0 Gate\n8 0 Dummy\n11 0 Active\n")

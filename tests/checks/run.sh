@@ -26,7 +26,7 @@ expect() {
     failed=1
   fi
   echo "test $name: expected $want, got $got: $verdict"
-  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
+  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|netlist|xor|gds|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
 }
 
 # small timing design
@@ -96,6 +96,52 @@ expect PASS reset_rtl_good check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/
 expect FAIL reset_rtl_no_reset check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/demo_no_reset.sv
 expect PASS reset_netlist_good check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells.v
 expect FAIL reset_netlist_no_reset check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells_no_reset.v
+
+# connection difference of the ECO netlist
+eco=(CHECK_TOP=eco_top CHECK_BASE_NETLIST=$cases/eco/base.v)
+expect PASS netlist_diff_good check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco.v \
+  CHECK_ECO_EDITS=$cases/eco/eco.edits
+expect PASS netlist_diff_unchanged check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/base.v \
+  CHECK_ECO_EDITS=$cases/eco/none.edits
+expect FAIL netlist_diff_unlisted_pin check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco_unlisted.v \
+  CHECK_ECO_EDITS=$cases/eco/eco.edits
+expect FAIL netlist_diff_no_edits check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco.v \
+  CHECK_ECO_EDITS=$cases/eco/none.edits
+expect FAIL netlist_diff_resized check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco_resized.v \
+  CHECK_ECO_EDITS=$cases/eco/eco.edits
+expect FAIL netlist_diff_unparsed check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco_attribute.v \
+  CHECK_ECO_EDITS=$cases/eco/eco.edits
+expect FAIL netlist_diff_escaped_bit check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco_escaped_bit.v \
+  CHECK_ECO_EDITS=$cases/eco/eco.edits
+expect FAIL netlist_diff_short_edit check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco.v \
+  CHECK_ECO_EDITS=$cases/eco/eco_short_line.edits
+expect FAIL netlist_diff_no_input check-netlist-diff "${eco[@]}" CHECK_ECO_NETLIST=$cases/eco/eco.v CHECK_ECO_EDITS=
+
+# base layers of the ECO layout
+xor=(CHECK_TOP=top CHECK_BASE_GDS=$cases/gds/base.gds CHECK_BASE_LAYERS=$cases/gds/layers.txt CHECK_XOR_THREADS=2
+  CHECK_XOR_TILE=0.2)
+expect PASS gds_xor_metal_edit check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/metal.gds
+expect FAIL gds_xor_moved_cell check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/moved.gds
+expect FAIL gds_xor_active_shape check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/active.gds
+expect FAIL gds_xor_absent_layer check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/metal.gds \
+  CHECK_BASE_LAYERS=$cases/gds/layers_absent.txt
+expect FAIL gds_xor_truncated check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/truncated.gds
+expect FAIL gds_xor_no_input check-gds-xor "${xor[@]}" CHECK_ECO_GDS=
+
+# unchanged partition layout
+equal=(CHECK_PARTITION=cell_library)
+digest=$(cat "$cases/gds/base.digest")
+expect PASS gds_equal_new_dates check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/base_redated.gds \
+  CHECK_PARTITION_BASE_GDS=$cases/gds/base.gds
+expect PASS gds_equal_digest check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/base_redated.gds \
+  CHECK_PARTITION_GDS_DIGEST=$digest
+expect FAIL gds_equal_metal_edit check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/metal.gds \
+  CHECK_PARTITION_BASE_GDS=$cases/gds/base.gds
+expect FAIL gds_equal_digest_metal_edit check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/metal.gds \
+  CHECK_PARTITION_GDS_DIGEST=$digest
+expect FAIL gds_equal_truncated check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/truncated.gds \
+  CHECK_PARTITION_BASE_GDS=$cases/gds/base.gds
+expect FAIL gds_equal_no_reference check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/base.gds
 
 if [ $failed = 0 ]; then
   echo "PASS test-own-checks"
