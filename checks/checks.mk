@@ -71,6 +71,7 @@ CHECK_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_XOR_THREADS ?= 4
 CHECK_XOR_TILE ?= 50
+CHECK_XOR_LIMIT ?= 1000000
 
 CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
@@ -254,7 +255,7 @@ check-gds-xor:
 	$(call check_required,CHECK_BASE_GDS CHECK_ECO_GDS CHECK_BASE_LAYERS CHECK_LAYER_NAMES CHECK_KLAYOUT_PYTHON)
 	$(call check_listing,$@,$(CHECK_KLAYOUT_PYTHON) checks/gds_xor.py --base $(CHECK_BASE_GDS) --eco $(CHECK_ECO_GDS) \
 	  --layers $(CHECK_BASE_LAYERS) --layer-names $(CHECK_LAYER_NAMES) --top $(CHECK_TOP) \
-	  --threads $(CHECK_XOR_THREADS) --tile $(CHECK_XOR_TILE) --name $(CHECK_TOP))
+	  --threads $(CHECK_XOR_THREADS) --tile $(CHECK_XOR_TILE) --limit $(CHECK_XOR_LIMIT) --name $(CHECK_TOP))
 
 check-gds-equal:
 	$(call check_required,CHECK_PARTITION_GDS)
