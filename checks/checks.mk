@@ -71,7 +71,7 @@ CHECK_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_XOR_THREADS ?= 4
 CHECK_XOR_TILE ?= 50
-CHECK_XOR_LIMIT ?= 1000000
+CHECK_XOR_LIMIT ?= 10000
 
 CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \

@@ -12,28 +12,12 @@ class InputError(Exception):
     pass
 
 
-class Differences(db.TileOutputReceiver):
-    """XOR pieces of one layer, kept up to a limit so that far apart files do not fill the memory."""
+class Sum(db.TileOutputReceiver):
+    def __init__(self):
+        self.total = 0
 
-    def __init__(self, limit):
-        self.limit = limit
-        self.region = db.Region()
-        self.pieces = 0
-        self.area = 0
-        self.overflow = False
-
-    def put(self, column, row, tile, pieces, dbu, clip):
-        self.area += pieces.area()
-        self.pieces += pieces.count()
-        if self.pieces > self.limit:
-            self.overflow = True
-            self.region = db.Region()
-        elif not pieces.is_empty():
-            self.region.insert(pieces)
-
-    def count(self):
-        self.region.merge()
-        return self.region.count()
+    def put(self, column, row, tile, value, dbu, clip):
+        self.total += value
 
 
 def read_layer_list(path):
@@ -106,7 +90,7 @@ def main():
     parser.add_argument("--top", help="top cell, by default the single top cell of each file")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=50.0, help="tile edge in um")
-    parser.add_argument("--limit", type=int, default=1000000, help="pieces kept per layer for counting")
+    parser.add_argument("--limit", type=int, default=10000, help="pieces of a tile kept for the merged count")
     parser.add_argument("--name", default="gds", help="name for the report lines")
     options = parser.parse_args()
 
@@ -147,10 +131,14 @@ def main():
             if index is None:
                 index = layout.layer(db.LayerInfo(*key))
             processor.input(f"{label}{number}", top.begin_shapes_rec(index))
-        differences[key] = Differences(options.limit)
-        processor.output(f"o{number}", differences[key])
-        # _tile is nil when the layout fits in a single tile
-        processor.queue(f"var d = a{number} ^ b{number}; _output(o{number}, _tile ? d & _tile : d, false)")
+        differences[key] = (db.Region(), Sum(), Sum(), Sum())
+        for label, receiver in zip(("region", "kept", "area", "pieces"), differences[key]):
+            processor.output(f"{label}{number}", receiver)
+        # Only the numbers of a crowded tile are kept, because whole difference regions of far apart files
+        # take many gigabytes. _tile is nil when the layout fits in a single tile.
+        processor.queue(f"var d = a{number} ^ b{number}; var p = _tile ? d & _tile : d; var n = p.count; "
+                        f"var keep = n <= {options.limit}; _output(area{number}, p.area); _output(pieces{number}, n); "
+                        f"_output(kept{number}, keep ? n : 0); _output(region{number}, keep ? p : Region.new, false)")
     try:
         processor.execute(f"xor {options.name}")
     except RuntimeError as error:
@@ -159,18 +147,24 @@ def main():
         return 1
 
     rows = []
-    for key, found in sorted(differences.items()):
-        count = f"over {options.limit} pieces, not merged" if found.overflow else f"{found.count()} differences"
-        area = found.area * base.dbu * base.dbu
+    changed = []
+    for key, (region, kept, area, pieces) in sorted(differences.items()):
+        if kept.total < pieces.total:
+            count = f"{int(pieces.total)} pieces in tiles, too many to merge"
+        else:
+            region.merge()
+            count = f"{region.count()} differences"
+        size = area.total * base.dbu * base.dbu
         if key in listed:
-            failed |= found.pieces > 0
-            rows.append(f"xor {options.name} {key[0]}/{key[1]} {listed[key]}: {count}, {area:.4f} um2: "
-                        f"{'FAIL' if found.pieces else 'ok'}")
+            failed |= pieces.total > 0
+            rows.append(f"xor {options.name} {key[0]}/{key[1]} {listed[key]}: {count}, {size:.4f} um2: "
+                        f"{'FAIL' if pieces.total else 'ok'}")
         else:
             rows.append(f"xor {options.name} {key[0]}/{key[1]} {names.get(key) or '(no name)'}: {count}, "
-                        f"{area:.4f} um2: not checked")
+                        f"{size:.4f} um2: not checked")
+            if pieces.total:
+                changed.append(f"{key[0]}/{key[1]}")
     print("\n".join(rows))
-    changed = [f"{key[0]}/{key[1]}" for key, found in sorted(differences.items()) if key not in listed and found.pieces]
     print(f"xor {options.name}: {len(listed)} layers checked, {len(differences) - len(set(listed) & set(differences))} "
           f"others compared, changed outside the list: {', '.join(changed) or 'none'}")
     print(f"xor {options.name}: {time.time() - start:.1f} s on {options.threads} threads with {options.tile:g} um tiles")
