@@ -121,7 +121,8 @@ expect FAIL netlist_diff_no_input check-netlist-diff "${eco[@]}" CHECK_ECO_NETLI
 xor=(CHECK_TOP=top CHECK_BASE_GDS=$cases/gds/base.gds CHECK_BASE_LAYERS=$cases/gds/layers.txt CHECK_XOR_THREADS=2
   CHECK_XOR_TILE=0.2)
 expect PASS gds_xor_metal_edit check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/metal.gds
-expect FAIL gds_xor_moved_cell check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/moved.gds
+expect PASS gds_xor_new_dates check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/base_redated.gds CHECK_XOR_TILE=50
+expect FAIL gds_xor_moved_cell check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/moved.gds CHECK_XOR_TILE=50
 expect FAIL gds_xor_active_shape check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/active.gds
 expect FAIL gds_xor_absent_layer check-gds-xor "${xor[@]}" CHECK_ECO_GDS=$cases/gds/metal.gds \
   CHECK_BASE_LAYERS=$cases/gds/layers_absent.txt
