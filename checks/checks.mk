@@ -62,14 +62,20 @@ CHECK_SPARE_FLOPS ?= spare_*
 
 # inputs of the metal-only ECO checks
 # They stay empty here, so a check that is not given its files fails.
-CHECK_BASE_NETLIST ?=
-CHECK_ECO_NETLIST ?=
-CHECK_ECO_EDITS ?=
-CHECK_BASE_GDS ?=
-CHECK_ECO_GDS ?=
-CHECK_PARTITION_GDS ?=
+# The top is release 1.2's base changed in metal: the change stage writes
+# the base's netlist and GDS beside its own, and the record of release 1.2
+# holds its final DEF hashes and the partition's GDS digest.
+CHECK_CHANGE ?= $(BUILD)/$(CHECK_TOP)/change
+CHECK_BASE_NETLIST ?= $(CHECK_CHANGE)/base.v
+CHECK_ECO_NETLIST ?= $(CHECK_CHANGE)/change.v
+CHECK_ECO_EDITS ?= $(CHECK_CHANGE)/edits.txt
+CHECK_BASE_GDS ?= $(CHECK_CHANGE)/base.gds
+CHECK_ECO_GDS ?= $(BUILD)/$(CHECK_TOP)/final.gds
+CHECK_BASE_RECORD ?= runs/release_1_2.sha256
+CHECK_TOP_BASE_DEF ?= $(BUILD)/$(CHECK_TOP)/10_eco.def
+CHECK_PARTITION_GDS ?= $(BUILD)/$(CHECK_PARTITION)/final.gds
 CHECK_PARTITION_BASE_GDS ?=
-CHECK_PARTITION_GDS_DIGEST ?=
+CHECK_PARTITION_GDS_DIGEST ?= $(shell awk '$$2 == "$(CHECK_PARTITION)/final.gds.content" {print $$1}' $(CHECK_BASE_RECORD) 2>/dev/null)
 CHECK_BASE_LAYERS ?= checks/base_layers.txt
 CHECK_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -81,7 +87,8 @@ CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-par
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
   check-scan-top check-reset-rtl check-reset-netlist check-spares-partition check-spares-top
 
-CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal
+CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal check-base-record check-change-equivalence
+CHECK_TARGETS += $(CHECK_ECO_TARGETS)
 
 .PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_ECO_TARGETS)
 
@@ -258,6 +265,18 @@ define check_listing
 	fi; \
 	$(call check_verdict,$(1))
 endef
+
+# the rebuilt base against release 1.2's record
+check-base-record:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/release_record.py --record $(CHECK_BASE_RECORD) --label base \
+	  --file $(CHECK_PARTITION)/final.def=$(CHECK_PARTITION_DEF) --file $(CHECK_TOP)/final.def=$(CHECK_TOP_BASE_DEF))
+
+# the changed top proved equal to the current RTL (make eqcheck-change)
+check-change-equivalence:
+	@rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-change > $(CHECKS_BUILD)/$@/check.log 2>&1 || status=1; \
+	grep -h "Verdict" $(BUILD)/$(CHECK_TOP)/equivalence/change_*.log 2>/dev/null | sed 's/^.*Verdict/equivalence: verdict/' || status=1; \
+	$(call check_verdict,$@)
 
 check-netlist-diff:
 	$(call check_required,CHECK_BASE_NETLIST CHECK_ECO_NETLIST CHECK_ECO_EDITS)

@@ -26,7 +26,7 @@ expect() {
     failed=1
   fi
   echo "test $name: expected $want, got $got: $verdict"
-  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|netlist|xor|gds|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
+  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|netlist|xor|gds|record|spares|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
 }
 
 # small timing design
@@ -143,6 +143,31 @@ expect FAIL gds_equal_digest_metal_edit check-gds-equal "${equal[@]}" CHECK_PART
 expect FAIL gds_equal_truncated check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/truncated.gds \
   CHECK_PARTITION_BASE_GDS=$cases/gds/base.gds
 expect FAIL gds_equal_no_reference check-gds-equal "${equal[@]}" CHECK_PARTITION_GDS=$cases/gds/base.gds
+
+# rebuilt base against a release record
+record=$cases/record
+mkdir -p "$record"
+printf 'partition\n' > "$record/one.def"
+printf 'top\n' > "$record/two.def"
+printf 'top, changed\n' > "$record/two_changed.def"
+{
+  echo "# a record of two levels"
+  echo "$(sha256sum < "$record/one.def" | cut -d' ' -f1)  one/final.def"
+  echo "$(sha256sum < "$record/two.def" | cut -d' ' -f1)  two/final.def"
+} > "$record/good.sha256"
+head -n 2 "$record/good.sha256" > "$record/short.sha256"
+{ cat "$record/good.sha256"; echo "not a hash"; } > "$record/unparsed.sha256"
+rec=(CHECK_PARTITION=one CHECK_TOP=two CHECK_PARTITION_DEF=$record/one.def)
+expect PASS record_good check-base-record "${rec[@]}" CHECK_BASE_RECORD=$record/good.sha256 \
+  CHECK_TOP_BASE_DEF=$record/two.def
+expect FAIL record_changed check-base-record "${rec[@]}" CHECK_BASE_RECORD=$record/good.sha256 \
+  CHECK_TOP_BASE_DEF=$record/two_changed.def
+expect FAIL record_missing_name check-base-record "${rec[@]}" CHECK_BASE_RECORD=$record/short.sha256 \
+  CHECK_TOP_BASE_DEF=$record/two.def
+expect FAIL record_unparsed check-base-record "${rec[@]}" CHECK_BASE_RECORD=$record/unparsed.sha256 \
+  CHECK_TOP_BASE_DEF=$record/two.def
+expect FAIL record_no_def check-base-record "${rec[@]}" CHECK_BASE_RECORD=$record/good.sha256 \
+  CHECK_TOP_BASE_DEF=$record/missing.def
 
 if [ $failed = 0 ]; then
   echo "PASS test-own-checks"
