@@ -73,9 +73,9 @@ run                      clk cycles checks beyond the scoreboard
 ======================== ========== ===============================================
 
 The twelve runs took 32.7 s together in the sign-off's simulator at the
-partition level and 30.3 s at the top, of which ``core_reset`` took 15.9 s
-and 14.0 s and ``ahb_errors`` 2.7 s and 2.6 s, in the function runs named in
-the sign-off table below. The second bench added 24.5 s and 24.3 s with
+partition level and 32.1 s at the top, of which ``core_reset`` took 15.6 s
+and 14.9 s and ``ahb_errors`` 2.8 s and 2.6 s, in the function runs named in
+the sign-off table below. The second bench added 25.1 s and 26.8 s with
 coverage taken, so each level's runs take about a minute. The times follow
 the machine's load. Before the user access steps were added, the twelve runs
 took 35.2 s and 30.2 s. On the gate-level netlists the run is far slower.
@@ -206,8 +206,9 @@ Sign-off of the function
 ------------------------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 4`` at both levels on commit d8a83fa
-(block version 2.0). Both benches count in the coverage and mutant figures,
+lock,design,bench,coverage,mutants -j 4`` at both levels on commit 8e19b28
+(block version 2.0). An earlier run on commit d8a83fa, which differs only by
+an unused bench variable, gave the same figures. Both benches count in the coverage and mutant figures,
 and the design's own bench alone gives the same figures.
 
 =============== ================ ================ ==============================
