@@ -119,7 +119,16 @@ write("timing/shift.sdc", sdc(10000))
 
 # scan: two chains in a block, one of its own in the top
 
-def scan_block(cross=False, stuck=False):
+def spare_flops(number):
+    prefix = f"spare_{number:03d}"
+    lines = [f"  wire {prefix}_tie_low;", f"  TIELOx1_ASAP7_75t_R {prefix}_04_TIELOx1 (.L({prefix}_tie_low));"]
+    for index in range(2):
+        lines.append(f"  SDFHx1_ASAP7_75t_R {prefix}_{index:02d}_SDFHx1 (.CLK(clk), .D({prefix}_tie_low), "
+                     f".SE({prefix}_tie_low), .SI({prefix}_tie_low), .QN());")
+    return lines
+
+
+def scan_block(cross=False, stuck=False, spares=False):
     return "\n".join([
         "module scan_block (clk, scan_enable, test_mode, d, scan_in, scan_out);",
         "  input clk;",
@@ -140,11 +149,12 @@ def scan_block(cross=False, stuck=False):
         "  SDFHx1_ASAP7_75t_R f12 (.CLK(clk), .D(b1), .SE(scan_enable), .SI(b1), .QN(b2));",
         "  assign scan_out[1] = b2;",
         "  TAPCELL_ASAP7_75t_R tap0 ();",
+        *(spare_flops(0) if spares else []),
         "endmodule",
     ]) + "\n"
 
 
-def scan_top():
+def scan_top(spares=False):
     return "\n".join([
         "module scan_top (clk, scan_enable, test_mode, d, scan_in, scan_out);",
         "  input clk;",
@@ -158,6 +168,7 @@ def scan_top():
         "    .scan_in(scan_in[1:0]), .scan_out({scan_out[1], scan_out[0]}));",
         "  SDFHx1_ASAP7_75t_R g0 (.CLK(clk), .D(d), .SE(scan_enable), .SI(scan_in[2]), .QN(t0));",
         "  BUFx2_ASAP7_75t_R buffer_out (.A(t0), .Y(scan_out[2]));",
+        *(spare_flops(1) if spares else []),
         "endmodule",
     ]) + "\n"
 
@@ -166,6 +177,8 @@ write("scan/block.v", scan_block())
 write("scan/block_crossed.v", scan_block(cross=True))
 write("scan/block_stuck.v", scan_block(stuck=True))
 write("scan/top.v", scan_top())
+write("scan/block_spares.v", scan_block(spares=True))
+write("scan/top_spares.v", scan_top(spares=True))
 
 
 # resets: a register with and without its reset, in RTL and in cells
@@ -240,8 +253,9 @@ def def_text(design, components, nets, rows=20, sites=200, ports=("clk",)):
         lines.append(f"ROW ROW_{row} asap7sc7p5t 1000 {1000 + row * 270} {'N' if row % 2 else 'FS'} "
                      f"DO {sites} BY 1 STEP 54 0 ;")
     lines.append(f"COMPONENTS {len(components)} ;")
-    for index, (name, master) in enumerate(components):
-        lines.append(f"    - {name} {master} + PLACED ( {1000 + (index % 100) * 108} {1000 + (index // 100) * 270} ) N ;")
+    for index, (name, master, *place) in enumerate(components):
+        x, y = place[0] if place else (1000 + (index % 100) * 108, 1000 + (index // 100) * 270)
+        lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(ports)} ;")
     for port in ports:
@@ -302,6 +316,91 @@ def trunk_def(trunk_layers, routed=True):
 write("layout/trunk.def", trunk_def(("M6", "M7")))
 write("layout/trunk_low.def", trunk_def(("M3", "M4")))
 write("layout/trunk_unrouted.def", trunk_def(("M6", "M7"), routed=False))
+
+
+# spare groups: registers and gates beside an SRAM, with the groups among them
+
+SITES = {"SDFHx1": 25, "BUFx4": 7, "TIEHIx1": 3, "TIELOx1": 3, "INVx2": 4, "NAND2x1": 6, "NOR2x1": 6,
+         "AOI21x1": 8, "OAI21x1": 8, "AOI22x1": 10, "OAI22x1": 10, "XOR2x1": 12, "BUFx12f": 18, "DECAPx10": 22}
+SPARE_ROWS = (("SDFHx1", "SDFHx1", "BUFx4", "TIEHIx1", "TIELOx1"),
+              ("INVx2", "INVx2", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AOI21x1", "OAI21x1", "AOI22x1",
+               "OAI22x1", "XOR2x1"))
+
+
+def site_place(site, row):
+    return (1000 + site * 54, 1000 + row * 270)
+
+
+def spare_group(number, site, row):
+    components = []
+    for offset, cells in enumerate(SPARE_ROWS):
+        cursor = site
+        for cell in cells:
+            name = f"spare_{number:03d}_{len(components):02d}_{cell}"
+            components.append((name, f"{cell}_ASAP7_75t_R", site_place(cursor, row + offset)))
+            cursor += SITES[cell]
+    return components
+
+
+def pack(cells, rows, first_site, last_site):
+    rows = iter(rows)
+    row = next(rows)
+    cursor = first_site
+    placed = []
+    for name, cell in cells:
+        if cursor + SITES[cell] > last_site:
+            row = next(rows)
+            cursor = first_site
+        placed.append((name, f"{cell}_ASAP7_75t_R", site_place(cursor, row)))
+        cursor += SITES[cell]
+    return placed
+
+
+def spare_def(groups, far=None):
+    rows = 180
+    register_rows = range(10, rows, 22)
+    registers = [(row, 370 + 90 * column) for row in register_rows for column in range(5)]
+
+    # The last register moves onto the row of the last group, far um east of
+    # its centre. A group is 80 sites wide and a register 25.
+    if far is not None:
+        group_site, group_row = groups[-1]
+        registers[-1] = (group_row, round(group_site + 40 + far / 0.054 - 12.5))
+
+    components = [("u_bank0", "fakeram_256x64", (1000, 1000))]
+    components += [(f"tap{row}", "TAPCELL_ASAP7_75t_R", site_place(320, row)) for row in range(rows)]
+    components += [(f"count_reg_{index}", "SDFHx1_ASAP7_75t_R", site_place(site, row))
+                   for index, (row, site) in enumerate(registers)]
+    for number, (site, row) in enumerate(groups):
+        components += spare_group(number, site, row)
+
+    taken = set(register_rows) | {row + offset for _, row in groups for offset in (0, 1)}
+    free_rows = [row for row in range(rows) if row not in taken]
+    logic = []
+    for index in range(255):
+        logic += [(f"logic{index}_{cell}", cell) for cell in ("NAND2x1", "AOI22x1", "XOR2x1", "BUFx12f")]
+    logic += [(f"decap{index}", "DECAPx10") for index in range(300)]
+    components += pack(logic, free_rows, 330, 830)
+    components += [(f"input_buffer{index}", "BUFx4_ASAP7_75t_R", site_place(0, 170 + 2 * index)) for index in range(5)]
+
+    sites = max(840, max(site for _, site in registers) + 40)
+    return def_text("spare_layout", components, [], rows=rows, sites=sites)
+
+
+# A group is 2.085 um2. The cells that count are 40 SDFHx1 (14.58 um2) and
+# 1,025 gates (171.53 um2), so two groups make 2.19% of the standard-cell area,
+# one 1.11% and four 4.29%. The SRAM (702 um2), the decaps (96 um2) and the
+# taps are left out of that area. Had the decaps been counted, two groups
+# would make 1.46%. In the good layout no register is more than 17 um from a
+# group, but the input buffers in the northwest corner are 36 um from the
+# nearest one, so a check that took every cell for a register would fail.
+two_groups = [(480, 50), (600, 130)]
+write("layout/spares.def", spare_def(two_groups))
+write("layout/spares_far.def", spare_def(two_groups, far=34))
+write("layout/spares_farther.def", spare_def(two_groups, far=46))
+write("layout/spares_one_group.def", spare_def([(500, 90)]))
+write("layout/spares_four_groups.def", spare_def(two_groups + [(400, 100), (700, 20)]))
+write("layout/spares_none.def", spare_def([]))
 
 
 # static drop reports of two levels

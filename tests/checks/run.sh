@@ -26,7 +26,7 @@ expect() {
     failed=1
   fi
   echo "test $name: expected $want, got $got: $verdict"
-  grep -E '^(clock|timing|trunk|utilization|slvt|ir|chain|shift|reset|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
+  grep -E '^(clock|timing|trunk|utilization|slvt|spares|ir|chain|shift|reset|Error|make: \*\*\*)[^:]*:' "$log" | sed 's/^/    /' | head -20
 }
 
 # small timing design
@@ -76,6 +76,21 @@ expect PASS utilization_good check-utilization-partition CHECK_PARTITION_DEF=$ca
 expect FAIL utilization_dense check-utilization-partition CHECK_PARTITION_DEF=$cases/layout/utilization_dense.def
 expect FAIL utilization_slvt check-utilization-top CHECK_TOP_DEF=$cases/layout/utilization_slvt.def $lefs
 
+# spare groups
+# The same layout passes at the top with one register 34 um from a group, since
+# the top's reach is the longer.
+spares=("CHECK_SPARE_SHARE=1.5 3" CHECK_PARTITION_SPARE_REACH=30 CHECK_TOP_SPARE_REACH=40)
+expect PASS spares_good check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares.def
+expect PASS spares_top_good check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares.def $lefs
+expect FAIL spares_far check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares_far.def
+expect PASS spares_far_top_reach check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares_far.def $lefs
+expect FAIL spares_farther_top check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares_farther.def $lefs
+expect FAIL spares_share_low check-spares-partition "${spares[@]}" \
+  CHECK_PARTITION_DEF=$cases/layout/spares_one_group.def
+expect FAIL spares_share_high check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares_four_groups.def $lefs
+expect FAIL spares_no_group check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares_none.def
+expect FAIL spares_no_def check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/missing.def $lefs
+
 # static drop of both levels
 expect PASS ir_good check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top.json
 expect FAIL ir_high check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top_high.json
@@ -89,6 +104,12 @@ expect PASS scan_top_good check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk 
 expect FAIL scan_crossed check-scan-partition "${scan[@]}" CHECK_PARTITION_NETLIST=$cases/scan/block_crossed.v
 expect FAIL scan_stuck_enable check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
   CHECK_TOP_NETLIST=$cases/scan/top.v CHECK_PARTITION_NETLIST=$cases/scan/block_stuck.v
+expect PASS scan_spares check-scan-partition "${scan[@]}" "CHECK_SPARE_FLOPS=spare_*" \
+  CHECK_PARTITION_NETLIST=$cases/scan/block_spares.v
+expect FAIL scan_spares_unmatched check-scan-partition "${scan[@]}" "CHECK_SPARE_FLOPS=reserve_*" \
+  CHECK_PARTITION_NETLIST=$cases/scan/block_spares.v
+expect PASS scan_top_spares check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk "CHECK_SPARE_FLOPS=spare_*" \
+  CHECK_TOP_NETLIST=$cases/scan/top_spares.v CHECK_PARTITION_NETLIST=$cases/scan/block_spares.v
 
 # reset runs
 reset=(CHECK_TOP=reset_demo CHECK_BENCH=$cases/reset/demo_tb.sv CHECK_BENCH_TOP=reset_demo_tb CHECK_MACRO_MODELS=)
