@@ -175,7 +175,7 @@ define check_scan
 	@status=0; \
 	$(CHECK_PYTHON) checks/scan_chains.py prepare --level $(2) --top $(2) --netlist $(3) --clock $(4) \
 	  --models $(CHECK_CELL_MODELS) --extra-files $(CHECK_MACRO_MODELS) --limit $(CHECK_CHAIN_LIMIT) \
-	  --spares $(CHECK_SPARE_FLOPS) --work $(CHECKS_BUILD)/$(1) > $(CHECKS_BUILD)/$(1)/trace.log 2>&1 || status=1; \
+	  --spares $(foreach pattern,$(CHECK_SPARE_FLOPS),'$(pattern)') --work $(CHECKS_BUILD)/$(1) > $(CHECKS_BUILD)/$(1)/trace.log 2>&1 || status=1; \
 	cat $(CHECKS_BUILD)/$(1)/trace.log; \
 	if [ -s $(CHECKS_BUILD)/$(1)/files.f ]; then \
 	  simulation=0; \
