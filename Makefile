@@ -236,6 +236,21 @@ $(P)/place.png: $(P)/6_spares.odb flow/common/picture.tcl
 	DEF=$(P)/6_spares.def IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(P)/logs/picture.log 2>&1
 
+# pictures of the spare groups among the registers of both final layouts
+CELL_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+.PHONY: spare-pictures
+spare-pictures: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_picture.py
+	$(PYTHON_EXE) flow/reports/spare_picture.py --def $(P)/final.def --lef $(CELL_LEFS) --output $(P)/spares.png
+	$(PYTHON_EXE) flow/reports/spare_picture.py --def $($(TOP)_BUILD)/final.def --lef $(CELL_LEFS) \
+	  $(PARTITION_VIEWS)/$(PARTITION).lef --output $($(TOP)_BUILD)/spares.png
+
+# power of the spare cells at the typical corner, against the level's
+.PHONY: spare-power
+spare-power: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_power.tcl
+	$($(PARTITION)_ENV) CORNER=typical $(call route,$(P)/logs/spare_power.log,flow/reports/spare_power.tcl)
+	$($(TOP)_ENV) CORNER=typical PARTITION_VIEWS=$(PARTITION_VIEWS) $(call route,$($(TOP)_BUILD)/logs/spare_power.log,flow/reports/spare_power.tcl)
+	tail -n 1 $(P)/reports/spare_power.rpt $($(TOP)_BUILD)/reports/spare_power.rpt
+
 # abstract views for the top, a session for each corner
 ABSTRACT_CORNERS := slow fast
 $(P)/abstract.stamp: $(P)/6_spares.odb flow/common/abstract.tcl $($(PARTITION)_INPUTS) FORCE
