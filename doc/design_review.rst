@@ -230,6 +230,176 @@ columns, because each changed the plan's floorplan, grid or clock.
        against the RTL with the synthesis hints.
      - CI's equivalence step, and the record "Partition equivalence proof".
 
+Review of the spare plan and the privilege change
+-------------------------------------------------
+
+The specification's section on spare cells, the interface and the plan of
+releases 1.2 and 1.3 (the spare groups, the change request for privileged
+register writes and its planned metal-only implementation) were reviewed
+by working cases through them: scan, equivalence, the clock tree, LVS and
+the physical rules, and requests that meet at the AHB port. The review had
+only those documents. Rows S-1 to S-9 concern the spares and the metal
+change, rows S-10 to S-16 the change request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S-1
+     - The specification puts every flop but the reset synchronizers' on a
+       chain, while the spare flops stand off the chains with ``SE``, ``SI``
+       and ``D`` tied low. Read literally, the own scan check fails, and a
+       broad waiver would also hide a real unchained flop.
+     - low
+     - The specification names the unused spare flops as the second
+       exception. The own scan check accepts off-chain flops only by the
+       spare names and reports them apart.
+     - The own scan check of both levels in run 21, and its tests
+       ``scan_spares`` and ``scan_spares_unmatched``.
+   * - S-2
+     - Splicing a used spare flop into "the nearest chain link" could join
+       a ``clk`` chain and the ``hclk`` chain at the west end, or push a
+       chain past 1,000 flops, and the existing test patterns no longer
+       fit.
+     - medium
+     - The splice goes into a chain of the same clock domain, within
+       1,000 flops, and the own scan check and the patterns are run again.
+     - The own scan check on every release. No release splices a spare
+       flop yet, and no test case covers a spliced one.
+   * - S-3
+     - The plan proved only the placed netlist with spares, while the
+       clock tree, repairs and routing come after the spare stage. The
+       spare flops are registers with no counterpart in the RTL.
+     - medium
+     - Sign-off's ``equiv`` and ``rtl`` checks compare the final routed
+       netlist, with the spare flops in it, against the synthesized netlist
+       and the RTL.
+     - Sign-off ``equiv`` and ``rtl`` at both levels in run 21; CI's
+       partition proof on the placed netlist with spares.
+   * - S-4
+     - A spare flop's clock pin hangs on a leaf of the built tree, not the
+       root, so moving it changes both trees. An ``hclk`` leaf exists only
+       at the west end, and the nearest one may be behind a clock gate.
+     - medium
+     - The specification moves a pin only to an ungated ``hclk`` leaf net
+       at the west end and runs the clock checks again.
+     - The own clock check and sign-off's clocks check on every release.
+       Release 1.3 moves no clock pin.
+   * - S-5
+     - Both levels' routing might use M1, so cutting a connection there
+       would change a base layer.
+     - medium
+     - The router routes from M2 up (no M1 wire in either level), so a
+       change alters V1 and above only. The base layers are M1 and every
+       layer under it.
+     - The own base-layer XOR of release 1.3's top against release 1.2's,
+       and sign-off's ``frozen`` check on placement and base layers.
+   * - S-6
+     - One ``TIELOx1`` drives about 33 inputs of its group, and used
+       spares must keep no floating input.
+     - low
+     - None needed: the tie nets meet every limit. A used spare's pins are
+       all reconnected by the change stage, whose list of edits the
+       connection check compares with the netlists.
+     - Sign-off's ``electrical``, ``structure`` and ``lvs`` checks at both
+       levels (run 21); the own connection check of release 1.3.
+   * - S-7
+     - The first wire on ``ahb_hprot[1]`` runs from its west-edge pin to a
+       spare, with no diode in any group, and its transition must meet
+       60 ps from the chip's ``BUFx4``.
+     - medium
+     - The change stage checks antennas and the router's rules after its
+       route. The kit's views hold no antenna rules, so antennas are not
+       judged, which is written down as a limit of the kit.
+     - The change stage's antenna and routing report and sign-off's
+       ``electrical`` check on release 1.3.
+   * - S-8
+     - The planned edits need three inverters, three NAND2 gates, an OAI22
+       and a TIEHI near the slave. A group holds two of each of the first
+       two, so two groups must lie within reach, or the release is
+       all-layer.
+     - medium
+     - The stage takes the nearest free spare of each function and stops
+       if none is left. Three groups near the west end served.
+     - The change stage's log of the spares it took (release 1.3).
+   * - S-9
+     - The plan's edit on ``ahb_hsize[1]`` holds only if that bit reaches
+       nothing but the word-access decode, and the paths through the new
+       gates must be timed in both modes, with ``ahb_hprot[1]`` under an
+       input budget.
+     - medium
+     - The stage checks the fan-out of the bits it gates by query, and
+       ``ahb_hprot`` is in the constraints' AHB inputs. The implemented
+       edit gates ``ahb_hsize[0]`` behind its port buffer instead, because
+       a spare on ``ahb_hsize[1]``'s port inverter broke the transition
+       limit.
+     - The equivalence proofs of release 1.3 and the report of the
+       change's paths in both modes.
+   * - S-10
+     - The testbench drove ``ahb_hprot[1]`` high on every transfer, so no
+       user write was ever simulated, and the plan named no simulation of
+       the change.
+     - high
+     - The testbench drives ``ahb_hprot`` privileged by default and draws
+       it at random, and its checker predicts ERROR for every user write.
+     - Release 1.3's testbench, with sign-off's ``bench`` and ``gatesim``
+       checks.
+   * - S-11
+     - "Changes nothing": the slave captures the index and the write flag
+       of every accepted transfer, legal or not. A user write must never
+       start a register-file request from them.
+     - medium
+     - The request takes the captured values only when a legal transfer
+       sets the waiting state, which a user write never does.
+     - A bound assertion that a user write starts no request, and user
+       writes in every phase read back with privileged reads (release
+       1.3).
+   * - S-12
+     - A user write next to a privileged read, back to back with and
+       without wait states, and behind a register-file handshake. The
+       ERROR must come in the two cycles after the address phase.
+     - medium
+     - None needed: the slave samples an address phase only when it is
+       ready, and a user write fails the legal term at once.
+     - Directed back-to-back steps and a bound assertion on the two-cycle
+       ERROR (release 1.3).
+   * - S-13
+     - ``ahb_hprot`` on IDLE and BUSY transfers, and user writes to the
+       ID, status and unlisted offsets and of other sizes.
+     - low
+     - None needed: only active transfers reach the legal term, and those
+       offsets and sizes ended with ERROR before.
+     - Directed steps over every offset and size, and random traffic
+       with all four ``ahb_hprot`` bits (release 1.3).
+   * - S-14
+     - User writes while the core is in reset and in the first cycle after
+       each reset ends.
+     - medium
+     - None needed: the new term is combinational from the ports.
+     - Directed steps in the first cycles after ``rst_n`` and ``hresetn``
+       rise (release 1.3).
+   * - S-15
+     - Moving the ID to bit 17 rewires gates of the read-data register,
+       which every register read shares: reset, hold, the register file's
+       data and the local status read must stay as they were.
+     - medium
+     - The equivalence proof covers every bit of every register.
+     - Sign-off's ``equiv`` and ``rtl`` checks and the own equivalence
+       proof of release 1.3; the ID read in the testbench.
+   * - S-16
+     - The interface still called ``ahb_hprot`` ignored and gave the old
+       ID, and integration must see that the fabric forwards
+       ``ahb_hprot[1]``.
+     - medium
+     - The interface, the specification and the integration notes are
+       updated with release 1.3.
+     - The documents of release 1.3.
+
 Checked without fault
 ---------------------
 

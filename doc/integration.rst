@@ -167,13 +167,15 @@ registers are compared and equal in both modes.
 Outline and pins
 ----------------
 
-The top is 411.696 um wide and 274.86 um high (1.5:1), with a core of
-409.536 by 272.70 um. The partitions are 191.808 by 78.30 um and sit at
-(8.016, 8.0), (211.752, 8.0), (8.016, 98.244) and (211.752, 98.244) um in
+The top is 414.288 um wide and 276.48 um high (1.5:1), with a core of
+412.128 by 274.32 um. The partitions are 193.104 by 78.84 um and sit at
+(8.016, 8.0), (213.048, 8.0), (8.016, 98.792) and (213.048, 98.792) um in
 the orientations N, FN, FS and S, which leaves a vertical channel of
-11.928 um and a horizontal channel of 11.944 um. These outlines are those of
-release 1.1. Release 1.0's top was 438.48 by 292.68 um and its partitions
-205.2 by 83.7 um, so a chip floorplan made for release 1.0 must be redone.
+11.928 um and a horizontal channel of 11.952 um. These outlines are those of
+release 1.2, whose partition core also holds the spare cells. Release 1.1's
+top was 411.696 by 274.86 um with partitions of 191.808 by 78.30 um, and
+release 1.0's top 438.48 by 292.68 um with partitions of 205.2 by 83.7 um,
+so a chip floorplan made for an earlier release must be redone.
 Signals use M1 to M7, and M8 and M9 carry the supply mesh. The top's LEF
 obstructs M1 to M9 over the whole die, so the chip routes no wire across the
 block and meets it only at its edge pins and its M9 supply straps.
@@ -182,14 +184,14 @@ block and meets it only at its edge pins and its M9 supply straps.
 edge                     layer position (um)             ports
 ======================== ===== ========================= =============================================
 west, southwest corner   M6    y = 4.0                   ``clk``
-west                     M4    y = 140.6 to 272.7        ``ahb_*``, ``hclk``, ``hresetn``,
+west                     M4    y = 141.7 to 274.4        ``ahb_*``, ``hclk``, ``hresetn``,
                                                          ``frame_*``, ``scan_in[39]``,
                                                          ``scan_out[39]``
-north                    M5    x = 200.4 to 246.1        ``interval_*``
-north                    M5    x = 8.1 to 347.3          ``scan_in[38:32]``, ``scan_out[38:32]``
-south                    M5    x = 198.3 to 213.3        ``rst_n``, ``scan_enable``, ``test_mode``,
+north                    M5    x = 185.0 to 245.7        ``interval_*``
+north                    M5    x = 8.1 to 349.5          ``scan_in[38:32]``, ``scan_out[38:32]``
+south                    M5    x = 199.6 to 214.6        ``rst_n``, ``scan_enable``, ``test_mode``,
                                                          ``scan_in[31:0]``, ``scan_out[31:0]``
-east                     M4    y = 85.2 to 99.7          ``scatterN_*``
+east                     M4    y = 85.3 to 99.8          ``scatterN_*``
 ======================== ===== ========================= =============================================
 
 The south pins sit under the vertical channel and the east pins at the
