@@ -232,9 +232,10 @@ Block versions
 ======= ============= ====================================================
 version ID            change
 ======= ============= ====================================================
-1.0     0x0001_0000   the block of releases 1.0 and 1.1
+1.0     0x0001_0000   the block of releases 1.0, 1.1 and 1.2
 2.0     0x0002_0000   configuration writes only from privileged software,
                       so a user write that used to succeed ends with ERROR
+                      (release 1.3, made in metal on release 1.2)
 ======= ============= ====================================================
 
 Prefix sum
@@ -587,3 +588,49 @@ their instance names (``spare_*``).
 A change that needs more than the groups within reach of its logic hold, or
 a cell that no group holds, cannot be made in metal alone, and the release
 that carries it is an all-layer release.
+
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+A metal-only change alters V1 and the layers above it. The router lays no
+wire on M1, so a change reaches the pins of the spares and of the logic
+through V1. The base layers are M1 and every layer under it, by the numbers
+of the kit's KLayout layer properties:
+
+============ ================================================================
+layer        name
+============ ================================================================
+1/0          well
+2/0          fin
+7/0          gate
+10/0         gate cut
+11/0         active
+12/0         N select
+13/0         P select
+16/0         LIG (local interconnect to the gate)
+17/0         LISD (local interconnect to source and drain)
+18/0         V0
+19/0         M1
+88/0         SDT
+97/0         SLVT marker
+98/0         LVT marker
+============ ================================================================
+
+A release made in metal keeps every instance, its master and its place,
+the fill and the pins of the release it changes, and its base layers equal
+that release's. The partition is not changed by a change at the top.
+
+Block version 2.0 (release 1.3) is made in metal on release 1.2's top, with
+seven spares of three groups at the west end of the north strip:
+
+* ``ahb_hsize[0]`` enters only the word-access decode, which needs it low.
+  Behind its port buffer it is forced high for a write with
+  ``ahb_hprot[1]`` low, by an inverter on ``ahb_hprot[1]``, an AOI21 with
+  ``ahb_hwrite`` and an inverter, so a user write fails the decode and
+  takes the existing ERROR response.
+* Bit 16 of the read-data register took the ID through an OAI22 that
+  selects between "offset is ID" and the register file's data by the
+  waiting flag. That input is tied high by a group's TIEHI, so bit 16 reads
+  0 at the ID. Bit 17 gets a copy of the select with its own data (an
+  OAI22 and an inverter) and a NAND2 of ``hresetn`` and the register's load
+  term, so it loads the ID where bit 16 did.
