@@ -9,14 +9,13 @@ views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. The notes describe release 1.1.
-Run 20 is the ``make signoff`` from a clean checkout of commit 50ab4a8 that
-built and signed off both levels of release 1.1, with the own checks on the
-same layouts (``runs/README.rst``, ``runs/own_checks.txt``). Run 18 did the
-same for release 1.0. Run 19's layouts were an earlier build of release 1.1 with the
-same outlines. The views, the hand-off constraints and their check were made
-by ``make views`` at commit 50ab4a8, which rebuilt run 20's layouts with
-equal DEF files (``runs/handoff_views.rst``).
+Each figure names the run that made it. The notes describe release 1.2.
+Run 21 is the ``make signoff`` from a clean checkout of commit b580a30 that
+built and signed off both levels of release 1.2, with the own checks on the
+same layouts (``runs/README.rst``, ``runs/own_checks.txt``). Run 20 did the
+same for release 1.1 and run 18 for release 1.0. The views, the hand-off
+constraints and their check were made by ``make views`` in run 21's build,
+which kept its layouts (``runs/handoff_views.rst``).
 
 Hand-off views
 --------------
@@ -66,13 +65,16 @@ so every timing and power figure that includes an SRAM is an estimate.
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. The top's models of run 20's layouts hold no arc from ``rst_n``,
+scan arcs. The top's models hold no arc from ``rst_n``,
 since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
 
-Each view was checked as follows on run 20's layouts, and the check of all
-twelve hand-off constraint files passed. Release 1.0's views were checked
-the same way on the layouts of runs 9 and 10 and of run 17, and their figures
-differ.
+On run 21's layouts (release 1.2), ``make views`` at commit b580a30 passed
+the check of all twelve hand-off constraint files, and its netlists hold
+260,742 and 172,983 instances with every cell and 28,052 and 39,982 without
+fill, decap and tap cells, spares included. The other checks below were made
+on run 20's layouts (release 1.1) and not repeated for release 1.2. Release
+1.0's views were checked the same way on the layouts of runs 9 and 10 and of
+run 17, and their figures differ.
 
 =================== =====================================================================
 view                check
@@ -111,14 +113,14 @@ delay is moved by the late arrival for ``-max`` and by the early arrival for
 ==================== ======== ================ ================ ================
 level                clock    slow (ps)        typical (ps)     fast (ps)
 ==================== ======== ================ ================ ================
-``sort_partition``   ``clk``  187.3 to 232.9   140.9 to 165.9   110.6 to 135.0
-``voxel_sorter``     ``clk``  389.2 to 482.4   303.4 to 349.2   244.3 to 292.4
-``voxel_sorter``     ``hclk`` 75.0 to 94.4     55.9 to 65.4     43.0 to 52.3
+``sort_partition``   ``clk``  195.7 to 245.2   147.6 to 173.3   115.1 to 141.2
+``voxel_sorter``     ``clk``  370.6 to 455.2   288.2 to 330.7   232.4 to 276.5
+``voxel_sorter``     ``hclk`` 60.8 to 78.0     45.0 to 54.0     34.5 to 42.6
 ==================== ======== ================ ================ ================
 
 The arrivals in the table are early to late at the reference register, in
-both modes, on run 20's layouts. Release 1.0's arrivals differ, so its
-hand-off files must not be used with release 1.1.
+both modes, on run 21's layouts. The arrivals of earlier releases differ, so
+their hand-off files must not be used with release 1.2.
 
 ``make views`` checks every hand-off file against the project's constraints
 on the same routed database and SPEF. The project's constraints are read
@@ -254,28 +256,28 @@ propagated, with 30 ps setup and 8 ps hold uncertainty on each.
 ====================================== ========= ========= ========= ==================================
 figure                                 slow      typical   fast      source
 ====================================== ========= ========= ========= ==================================
-mean ``clk`` arrival, partition alone  211.0 ps  154.3 ps  123.6 ps  sign-off, run 20
-mean ``clk`` arrival, top registers    439.9 ps  329.9 ps  271.6 ps  sign-off, run 20
-mean ``hclk`` arrival                  84.9 ps   60.8 ps   47.8 ps   sign-off, run 20
-latest ``clk`` arrival, flat           525.5 ps  not       324.6 ps  own clock check, run 20
+mean ``clk`` arrival, partition alone  221.4 ps  161.5 ps  129.1 ps  sign-off, run 21
+mean ``clk`` arrival, top registers    419.2 ps  314.3 ps  258.7 ps  sign-off, run 21
+mean ``hclk`` arrival                  69.1 ps   49.2 ps   38.4 ps   sign-off, run 21
+latest ``clk`` arrival, flat           493.4 ps  not       307.4 ps  own clock check, run 21
                                                  measured
-``clk`` skew, flat over both levels    86.9 ps   not       59.4 ps   own clock check, run 20
+``clk`` skew, flat over both levels    73.9 ps   not       56.4 ps   own clock check, run 21
                                                  measured
-``hclk`` skew                          3.3 ps    not       2.7 ps    own clock check, run 20
+``hclk`` skew                          18.7 ps   not       10.6 ps   own clock check, run 21
                                                  measured
-``clk`` skew, partition alone          32.6 ps   not       17.9 ps   own clock check, run 20
+``clk`` skew, partition alone          18.5 ps   not       12.1 ps   own clock check, run 21
                                                  measured
-port registers from the mean, ``clk``  18.9 ps   not       not       sign-off, run 20
-                                                 recorded  recorded
+port registers from the mean, ``clk``  31.0 ps   29.0 ps   28.8 ps   sign-off, run 21
 ====================================== ========= ========= ========= ==================================
 
 The limits are 595 ps of insertion and 100 ps of skew. The top's timing
 models carry the tree's delay in their arcs. Every pin of both trees reads
-at most 37.7 ps of transition at the slow corner in flat timing (own clock
-check, run 20), against the 40 ps limit. These are release 1.1's figures.
-The inferred clock gates add a level to part of each tree, so the flat skew
-is larger than release 1.0's 45.6 ps, and the latest flat arrival is later
-than its 427.2 ps.
+at most 39.7 ps of transition at the slow corner in flat timing (own clock
+check, run 21), against the 40 ps limit. These are release 1.2's figures.
+The inferred clock gates of release 1.1 add a level to part of each tree,
+so the flat skew is larger than release 1.0's 45.6 ps. The spare flops are
+sinks of the trees (on ``hclk`` at the west end), which spread the ``hclk``
+arrivals to 18.7 ps against 3.3 ps in release 1.1.
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
 no phase or frequency relation between them. They meet only in the register
@@ -346,9 +348,9 @@ low.
 ================== ================== ======== ======== =========================
 
 The 40 chains were traced and shifted in simulation by the own scan check
-in run 20. ASAP7 scan flops have an inverting output, so a chain
-may invert the data that it shifts. The flops of the reset synchronizers are
-on no chain. No ATPG patterns are delivered and
+in run 21. ASAP7 scan flops have an inverting output, so a chain
+may invert the data that it shifts. The flops of the reset synchronizers and
+the unused spare flops are on no chain. No ATPG patterns are delivered and
 no fault coverage is measured.
 
 Power
@@ -372,7 +374,8 @@ the block, the two nets alternating. Sign-off feeds the top at bump sites
 laid out as a checkerboard (``signoff/voxel_sorter_bumps.toml``, written by
 ``signoff/bump_sites.py``). The sites of each net are 50 um apart in both
 directions, the ``VSS`` sites sit 25 um from the ``VDD`` sites in each
-direction, and each net has 40 sites. Each site feeds every M9 strap of its
+direction, and there are 35 ``VDD`` and 40 ``VSS`` sites in release 1.2's
+outline. Each site feeds every M9 strap of its
 net under a 16 um pad, at three points along it. The chip's bumps must feed
 the M9 straps at least that densely.
 
@@ -382,16 +385,17 @@ at the top, since their drops add.
 ======================== ============= ============= ======================================
 drop                     VDD           VSS           source
 ======================== ============= ============= ======================================
-partition                0.116%        0.121%        sign-off, run 20, fed at its M6 pins
-top                      0.917%        1.232%        sign-off, run 20, fed at the bump sites
-sum                      1.033%        1.353%        own drop sum, run 20
+partition                0.116%        0.115%        sign-off, run 21, fed at its M6 pins
+top                      0.867%        1.308%        sign-off, run 21, fed at the bump sites
+sum                      0.983%        1.423%        own drop sum, run 21
 ======================== ============= ============= ======================================
 
 The drops rest on the SRAM powers below and are estimates.
 
 On the two-camera workload at the typical corner the block draws an
-estimated 156.5 mW, with each partition at 21.6 mW (sign-off power,
-run 20), against 182.7 mW and 27.6 mW in release 1.0. The figures are
+estimated 158.7 mW, with each partition at 22.0 mW (sign-off power,
+run 21), against 156.5 mW and 21.6 mW in release 1.1 and 182.7 mW and
+27.6 mW in release 1.0. The figures are
 estimates, because the SRAMs count with the specification's 3 mW for each
 256x64 macro and 5 mW for each 256x128 macro, and the activity comes from a
 run without cell delays, so glitch power is left out.

@@ -32,6 +32,8 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                       37,495, 412 x 275 checks failed)
 20  both levels    make signoff  +21.9 so 0   +7.7 so  0        0     27,264, 192 x 78  SIGNOFF PASS, release
                                                                       38,465, 412 x 275 1.1
+21  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     28,048, 193 x 79  SIGNOFF PASS, release
+                                                                      39,970, 414 x 276 1.2 (spare_cells)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -65,8 +67,21 @@ Its report excerpts are ``signoff_sort_partition.txt``,
 and ``signoff.csv`` holds its figures. The release runs on its build are in
 ``release.rst``.
 
+Run 21 is release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit b580a30, which adds the spare cells (``spare_cells.rst``).
+It ended with SIGNOFF PASS at both levels and every own check passing. Its
+setup column gives the partition's figure and its hold column the top's (the
+top's setup is +31.9 ps and the partition's hold +11.1 ps), and its cell
+counts hold the spares (832 and 880). Its report excerpts replace run 20's in
+``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
+``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds its
+figures. Its final DEFs were equal, byte for byte, to those of the trial
+builds that the spare stage was developed on, and their hashes are in
+``release_1_2.sha256``.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of run 20.
+the layouts of run 21, and ``spares_sort_partition.png`` and
+``spares_voxel_sorter.png`` show the spare groups.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and

@@ -195,3 +195,35 @@ partition, worst clocked slack                   +21.2 and +21.2 ps    +3.2 and 
 Not checked, as in release 1.0: the hand-off constraints were read only by
 the router, the timing models were not compared with flat timing, and the
 netlists were counted but not simulated.
+
+Release 1.2
+-----------
+
+``make views`` was run with 4 threads in run 21's build, at commit b580a30,
+and kept run 21's layouts. The check of all twelve hand-off constraint files
+passed, on both levels in both modes at the three corners. The LEF and
+Liberty of both levels are those that sign-off read in run 21. The
+netlists hold 260,742 instances in the partition and 172,983 at the top with
+every cell, and 28,052 and 39,982 without fill, decap and tap cells, with
+the spare cells. The other checks of release 1.1 above (views written again
+and compared byte for byte, Liberty read back at each corner) were not
+repeated for release 1.2.
+
+================================================ ====================
+top and partition, func, slow                    release 1.2 (run 21)
+================================================ ====================
+top: failures                                    0
+top: largest loss of common path credit          84.4 ps (``frame_parity``
+                                                 hold)
+top: worst clocked slack, project and hand-off   setup -5.0 and -40.4 ps,
+(crpr on)                                        hold +28.1 and +28.1 ps
+partition: largest loss at slow                  41.5 ps (``scatter_valid``
+                                                 hold)
+partition: worst clocked slack (crpr on)         setup +5.5, hold +27.5 ps
+================================================ ====================
+
+The check times with the router's own extraction, which reads the top's
+worst setup path 5.0 ps short at the slow corner with the project's
+constraints, where sign-off's extraction reads +31.9 ps on the same layout.
+The hand-off file reads -40.4 ps on that corner, because written numbers
+cannot give back common path credit, which is the loss listed above.
