@@ -297,8 +297,9 @@ change, rows S-10 to S-16 the change request.
      - The router routes from M2 up (no M1 wire in either level), so a
        change alters V1 and above only. The base layers are M1 and every
        layer under it.
-     - The own base-layer XOR of release 1.3's top against release 1.2's,
-       and sign-off's ``frozen`` check on placement and base layers.
+     - The own base-layer XOR of release 1.3's top against release 1.2's
+       and sign-off's ``frozen`` check on placement and base layers, both
+       in run 22.
    * - S-6
      - One ``TIELOx1`` drives about 33 inputs of its group, and used
        spares must keep no floating input.
@@ -317,7 +318,7 @@ change, rows S-10 to S-16 the change request.
        route. The kit's views hold no antenna rules, so antennas are not
        judged, which is written down as a limit of the kit.
      - The change stage's antenna and routing report and sign-off's
-       ``electrical`` check on release 1.3.
+       ``electrical`` check in run 22.
    * - S-8
      - The planned edits need three inverters, three NAND2 gates, an OAI22
        and a TIEHI near the slave. A group holds two of each of the first
@@ -326,7 +327,8 @@ change, rows S-10 to S-16 the change request.
      - medium
      - The stage takes the nearest free spare of each function and stops
        if none is left. Three groups near the west end served.
-     - The change stage's log of the spares it took (release 1.3).
+     - The change stage's log of the spares it took
+       (``runs/metal_change.rst``).
    * - S-9
      - The plan's edit on ``ahb_hsize[1]`` holds only if that bit reaches
        nothing but the word-access decode, and the paths through the new
@@ -338,8 +340,8 @@ change, rows S-10 to S-16 the change request.
        edit gates ``ahb_hsize[0]`` behind its port buffer instead, because
        a spare on ``ahb_hsize[1]``'s port inverter broke the transition
        limit.
-     - The equivalence proofs of release 1.3 and the report of the
-       change's paths in both modes.
+     - The equivalence proofs of run 22 and the report of the change's
+       paths in both modes (``runs/metal_change.rst``).
    * - S-10
      - The testbench drove ``ahb_hprot[1]`` high on every transfer, so no
        user write was ever simulated, and the plan named no simulation of
@@ -347,8 +349,9 @@ change, rows S-10 to S-16 the change request.
      - high
      - The testbench drives ``ahb_hprot`` privileged by default and draws
        it at random, and its checker predicts ERROR for every user write.
-     - Release 1.3's testbench, with sign-off's ``bench`` and ``gatesim``
-       checks.
+     - Runs ``ahb_errors`` (with the user-access steps) and
+       ``user_access`` (second bench), with sign-off's ``bench`` and
+       ``gatesim`` checks in run 22.
    * - S-11
      - "Changes nothing": the slave captures the index and the write flag
        of every accepted transfer, legal or not. A user write must never
@@ -356,9 +359,9 @@ change, rows S-10 to S-16 the change request.
      - medium
      - The request takes the captured values only when a legal transfer
        sets the waiting state, which a user write never does.
-     - A bound assertion that a user write starts no request, and user
-       writes in every phase read back with privileged reads (release
-       1.3).
+     - Bound assertion ``user_write_no_request``, and user writes in
+       every frame phase read back with privileged reads in runs
+       ``ahb_errors`` and ``user_access``.
    * - S-12
      - A user write next to a privileged read, back to back with and
        without wait states, and behind a register-file handshake. The
@@ -366,23 +369,25 @@ change, rows S-10 to S-16 the change request.
      - medium
      - None needed: the slave samples an address phase only when it is
        ready, and a user write fails the legal term at once.
-     - Directed back-to-back steps and a bound assertion on the two-cycle
-       ERROR (release 1.3).
+     - The back-to-back steps of runs ``ahb_errors`` and ``user_access``,
+       and bound assertions ``user_write_error`` and
+       ``error_second_cycle``.
    * - S-13
      - ``ahb_hprot`` on IDLE and BUSY transfers, and user writes to the
        ID, status and unlisted offsets and of other sizes.
      - low
      - None needed: only active transfers reach the legal term, and those
        offsets and sizes ended with ERROR before.
-     - Directed steps over every offset and size, and random traffic
-       with all four ``ahb_hprot`` bits (release 1.3).
+     - The steps over all 1,024 word offsets and every size, and the
+       random traffic with all four ``ahb_hprot`` bits, in runs
+       ``ahb_errors`` and ``user_access``.
    * - S-14
      - User writes while the core is in reset and in the first cycle after
        each reset ends.
      - medium
      - None needed: the new term is combinational from the ports.
-     - Directed steps in the first cycles after ``rst_n`` and ``hresetn``
-       rise (release 1.3).
+     - The steps in the first cycles after ``rst_n`` and ``hresetn`` rise,
+       in runs ``ahb_errors`` and ``user_access``.
    * - S-15
      - Moving the ID to bit 17 rewires gates of the read-data register,
        which every register read shares: reset, hold, the register file's
@@ -390,7 +395,8 @@ change, rows S-10 to S-16 the change request.
      - medium
      - The equivalence proof covers every bit of every register.
      - Sign-off's ``equiv`` and ``rtl`` checks and the own equivalence
-       proof of release 1.3; the ID read in the testbench.
+       proof (``make eqcheck-change``) in run 22; the ID read in every
+       run of the testbench.
    * - S-16
      - The interface still called ``ahb_hprot`` ignored and gave the old
        ID, and integration must see that the fabric forwards
@@ -398,7 +404,8 @@ change, rows S-10 to S-16 the change request.
      - medium
      - The interface, the specification and the integration notes are
        updated with release 1.3.
-     - The documents of release 1.3.
+     - The interface, the specification and the integration notes of
+       release 1.3.
 
 Checked without fault
 ---------------------
