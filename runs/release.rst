@@ -1,6 +1,41 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit b580a30, which adds the spare cells. A
+clean checkout of that commit, with its ``build/`` folder empty and linked by
+hand, was rebuilt by ``make signoff SIGNOFF_ARGS=--record`` (run 21). It
+ended with SIGNOFF PASS at both levels and every own check passing, and
+renewed ``runs/signoff.csv``, which is committed after it. Its final DEFs
+are recorded in ``runs/release_1_2.sha256``. The release runs were made on
+run 21's build, each into a folder of its own, with the command's release
+bars, at four jobs, beside the own checks of run 21 and the sign-off of the
+next release's build:
+
+    signoff run signoff/sort_partition.toml --release
+    signoff run signoff/voxel_sorter.toml --release
+
+=================== ========================================================= ===========
+level               verdict                                                   time
+=================== ========================================================= ===========
+``sort_partition``  SIGNOFF PASS: 28 passed; not applicable: lock, frozen,    29 min
+                    antenna, rebuilt, levels, faults
+``voxel_sorter``    SIGNOFF PASS: 29 passed; not applicable: lock, frozen,    36 min
+                    antenna, rebuilt, faults
+=================== ========================================================= ===========
+
+The checkout stood where the locked copies of the specification's files
+were not beside it, so the lock check was not applicable in run 21 and in
+the release runs. It was run alone on the same checkout with them beside it
+(``signoff run ... --only lock``), and passed at both levels. The record
+check compared each level's figures with those that run 21 wrote, and every
+one agreed. Not applicable, with the command's reasons: nothing is frozen,
+ASAP7 has no antenna rules, no view is listed as rebuilt, no fault run is
+listed, and the partition holds no hardened block. The pending list is
+empty.
+
 Release 1.1
 -----------
 
