@@ -266,14 +266,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     fault "chain $chain ends on [[lindex $flops end] getName]"
   }
 }
+# unused spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   } elseif {[string match DFF* [[$inst getMaster] getName]] && ![excluded_from_scan [$inst getName]]} {
     fault "[$inst getName] is a plain flop"
   }
 }
+puts "$spare_flops spare flops off the chains"
 if {$on_chains != $scan_flops} {
   fault "$on_chains flops on the chains, $scan_flops scan flops in the design"
 }

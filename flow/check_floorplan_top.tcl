@@ -339,15 +339,20 @@ dict for {clock bits} $scan_chains {
     }
   }
 }
+# unused spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master] && ![excluded_from_scan [$inst getName]]} {
     fault "[$inst getName] is a plain flop"
   }
 }
+puts "$spare_flops spare flops off the chains"
 if {$on_chains != $scan_flops} {
   fault "$on_chains flops on the chains, $scan_flops scan flops in the design"
 }
