@@ -190,3 +190,36 @@ lacks, is left off in the second step. Such pulses are the concern of the
 clock gate cell itself, a latch and an AND gate, and of sign-off's rtl and
 equiv checks, which compare the final netlist with the RTL and with the
 synthesized netlist on their own.
+
+Spare cells (release 1.2)
+-------------------------
+
+With the spare groups of release 1.2 in the placed netlist (stage
+``6_spares``), the three steps ended equivalent, and ``make eqcheck-partition``
+took 20 s of wall time with the netlists written. The spare flops are registers of the placed netlist with a
+tied input and an open output. They pair with themselves in the first step
+and feed no compared point in the others. The scan-multiplexer view clears
+the spare cells' ``dont_touch`` on its own copy of the database, because
+the view rebuilds every scan flop.
+
+Changed top (release 1.3)
+-------------------------
+
+``make eqcheck-change`` proves the final top of release 1.3 equal to the
+current RTL in two steps, with the four partitions and the eight SRAMs as
+boxes compared at their pins and both clocks named:
+
+#. The changed netlist equals its scan-multiplexer view, registers paired
+   one to one (control rule off, since the two clocks meet).
+#. The view equals the RTL, with registers free, ``scan_enable`` and
+   ``test_mode`` held at 0, the clock gates read as enables and the hints of
+   the base's synthesis. The change keeps every register and clock gate of
+   the base, so those hints pair them.
+
+On the trial build of the change both steps ended equivalent, in 2 s and
+5 s of wall time. The same proof on the unchanged base of release 1.2 (``make
+test-eqcheck-change``) ended not equivalent (exit 1) at ``ahb_hresp`` and at
+bits 16 and 17 of the read data, which is the bad input that the proof must
+fail on. Run 22 repeated both as part of ``make signoff``. The control rule
+is off in both steps, so pulses on clocks and resets are left to sign-off's
+``equiv`` and ``rtl`` checks, which compare the same final netlist.
