@@ -26,9 +26,9 @@ nothing, so the fabric must drive the bit high for the software that
 configures the block. Reads are served at either privilege, and the other
 ``ahb_hprot`` bits and ``ahb_hburst`` stay unused. ``ahb_hprot[1]`` takes the
 budget of the other AHB inputs (Port budgets). The ID register reads
-0x0002_0000 instead of 0x0001_0000. The layouts, views and figures in these
-notes are those of release 1.1, which holds block version 1.0, and the new
-logic is to reach the layout through a metal-only change.
+0x0002_0000 instead of 0x0001_0000. Release 1.3 holds block version 2.0,
+made in metal on release 1.2's layout, so its outline, pins, partition and
+base layers are release 1.2's. Releases 1.0 to 1.2 hold block version 1.0.
 
 Hand-off views
 --------------

@@ -34,6 +34,8 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                       38,465, 412 x 275 1.1
 21  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     28,048, 193 x 79  SIGNOFF PASS, release
                                                                       39,970, 414 x 276 1.2 (spare_cells)
+22  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     as run 21         SIGNOFF PASS, release
+                                                                                        1.3 (metal_change)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -79,6 +81,16 @@ figures. Its final DEFs were equal, byte for byte, to those of the trial
 builds that the spare stage was developed on, and their hashes are in
 ``release_1_2.sha256``.
 
+Run 22 is release 1.3, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 96b8cc3. It rebuilt release 1.2's base of both levels,
+whose final DEFs equal run 21's, made the change of block version 2.0 in
+metal on the top (``metal_change.rst``), and ended with SIGNOFF PASS at both
+levels and every own check passing, with sign-off's ``frozen`` check on the
+top. Its figures equal run 21's to the digits of the table, and its report
+excerpts replace run 21's in ``signoff_sort_partition.txt``,
+``signoff_voxel_sorter.txt``, ``own_checks.txt`` and ``trunk_layers.txt``,
+and ``signoff.csv`` holds its figures.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of run 21, and ``spares_sort_partition.png`` and
 ``spares_voxel_sorter.png`` show the spare groups.
@@ -86,7 +98,11 @@ the layouts of run 21, and ``spares_sort_partition.png`` and
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and
 in 16 min 9 s at commit 4b90a2b. On release 1.1 it passed its 9 steps in
-11 min 46 s at commit 22673e0, beside the top's release run.
+11 min 46 s at commit 22673e0, beside the top's release run. On release 1.2
+it first failed two of its 9 steps at commit 12e36c9: the floorplan checks
+of both levels counted the unused spare flops as scan flops off the chains.
+With that fixed it passed all 9 steps in 12 min 4 s at commit b7e70e1,
+beside the sign-off of run 22 and a release run.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
