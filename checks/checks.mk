@@ -19,7 +19,10 @@ CHECK_TOP_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/SS.spef
 CHECK_TOP_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/FF.spef
 CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
-CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
+# The top's layout is synthesized from release 1.2's RTL and changed in
+# metal, so the reset runs of the current testbench read the current RTL
+# synthesized again.
+CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/change/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
 CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 
 # modes and corners
