@@ -9,13 +9,18 @@ views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. The notes describe release 1.2.
-Run 21 is the ``make signoff`` from a clean checkout of commit b580a30 that
-built and signed off both levels of release 1.2, with the own checks on the
-same layouts (``runs/README.rst``, ``runs/own_checks.txt``). Run 20 did the
-same for release 1.1 and run 18 for release 1.0. The views, the hand-off
-constraints and their check were made by ``make views`` in run 21's build,
-which kept its layouts (``runs/handoff_views.rst``).
+Each figure names the run that made it. The notes describe release 1.3,
+whose layouts are release 1.2's with a metal-only change at the top. Run 21
+is the ``make signoff`` from a clean checkout of commit b580a30 that built
+and signed off both levels of release 1.2, and run 23 the one of commit
+09af3ee that rebuilt release 1.2's base, made the change and signed off
+release 1.3, each with the own checks on the same layouts
+(``runs/README.rst``, ``runs/own_checks.txt``). Every sign-off and own-check
+figure below that names run 21 read the same in runs 22 and 23. Run 20 did
+the same for release 1.1 and run 18 for release 1.0. The views of release
+1.3, the hand-off constraints and their check were made by ``make views``
+in run 22's build, whose layouts equal run 23's, and compared with release
+1.2's (``runs/handoff_views.rst``).
 
 Changes at the ports
 --------------------
@@ -81,11 +86,12 @@ functional constraints with ``scan_enable`` left free, so they also hold the
 scan arcs. The top's models hold no arc from ``rst_n``,
 since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
 
-On run 21's layouts (release 1.2), ``make views`` at commit b580a30 passed
-the check of all twelve hand-off constraint files, and its netlists hold
+On release 1.3's layouts ``make views`` passed the check of all twelve
+hand-off constraint files, as it did on release 1.2's, whose netlists hold
 260,742 and 172,983 instances with every cell and 28,052 and 39,982 without
-fill, decap and tap cells, spares included. The other checks below were made
-on run 20's layouts (release 1.1) and not repeated for release 1.2. Release
+fill, decap and tap cells, spares included, as do release 1.3's. The other
+checks below were made on run 20's layouts (release 1.1) and not repeated
+for releases 1.2 and 1.3. Release
 1.0's views were checked the same way on the layouts of runs 9 and 10 and of
 run 17, and their figures differ.
 
@@ -128,12 +134,13 @@ level                clock    slow (ps)        typical (ps)     fast (ps)
 ==================== ======== ================ ================ ================
 ``sort_partition``   ``clk``  195.7 to 245.2   147.6 to 173.3   115.1 to 141.2
 ``voxel_sorter``     ``clk``  370.6 to 455.2   288.2 to 330.7   232.4 to 276.5
-``voxel_sorter``     ``hclk`` 60.8 to 78.0     45.0 to 54.0     34.5 to 42.6
+``voxel_sorter``     ``hclk`` 60.8 to 78.1     45.0 to 54.0     34.5 to 42.7
 ==================== ======== ================ ================ ================
 
 The arrivals in the table are early to late at the reference register, in
-both modes, on run 21's layouts. The arrivals of earlier releases differ, so
-their hand-off files must not be used with release 1.2.
+both modes, on release 1.3's layouts (the ``hclk`` arrivals are 0.1 ps later
+than release 1.2's). The arrivals of earlier releases differ, so their
+hand-off files must not be used with release 1.3.
 
 ``make views`` checks every hand-off file against the project's constraints
 on the same routed database and SPEF. The project's constraints are read

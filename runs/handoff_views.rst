@@ -227,3 +227,35 @@ worst setup path 5.0 ps short at the slow corner with the project's
 constraints, where sign-off's extraction reads +31.9 ps on the same layout.
 The hand-off file reads -40.4 ps on that corner, because written numbers
 cannot give back common path credit, which is the loss listed above.
+
+Release 1.3
+-----------
+
+``make views`` was run with 4 threads in run 22's build, whose layouts equal
+run 23's, and the check of all twelve hand-off constraint files passed.
+``flow/reports/compare_views.py`` compared every view with release 1.2's
+(run 21's build) file by file:
+
+======================================= ======================================================
+view                                    against release 1.2
+======================================= ======================================================
+partition: LEF, Liberty at three        equal, byte for byte
+corners, SPEF, netlists, SDC of both
+modes at three corners
+top LEF                                 equal, byte for byte
+top netlists                            changed: the seven new ``change_*`` nets and the 23
+                                        changed pin connections
+top Liberty at three corners            changed: ``ahb_hprot[1]`` has a load (7.5 fF at
+                                        slow) and setup and hold arcs to ``hclk``, and
+                                        the arcs through the changed logic moved
+top SPEF at three corners               changed: the change's nets and the wires laid again;
+                                        the name map is renumbered by the new nets, so most
+                                        lines differ
+top SDC, func (three corners)           changed: the ``hclk`` reference arrival moved by
+                                        0.07 to 0.09 ps, and with it the ``hclk`` port
+                                        delays (11 lines each)
+top SDC, shift (three corners)          changed: the same arrival, 5 lines each
+======================================= ======================================================
+
+The largest loss of common path credit at the top and the check's worst
+clocked slacks are those of release 1.2 to the digits given above.
