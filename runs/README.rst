@@ -102,7 +102,9 @@ in 16 min 9 s at commit 4b90a2b. On release 1.1 it passed its 9 steps in
 it first failed two of its 9 steps at commit 12e36c9: the floorplan checks
 of both levels counted the unused spare flops as scan flops off the chains.
 With that fixed it passed all 9 steps in 12 min 4 s at commit b7e70e1,
-beside the sign-off of run 22 and a release run.
+beside the sign-off of run 22 and a release run. On release 1.3 it passed all 9 steps
+in 12 min 53 s at commit 041a51f, beside the sign-off of run 23 and a
+release run.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are

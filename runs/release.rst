@@ -21,8 +21,10 @@ beside the own checks of run 22 and CI's rehearsal:
 =================== ========================================================= ===========
 level               verdict                                                   time
 =================== ========================================================= ===========
-``sort_partition``  PARTITION_VERDICT                                          PARTITION_TIME
-``voxel_sorter``    TOP_VERDICT                                                TOP_TIME
+``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 29 min
+                    rebuilt, levels, faults
+``voxel_sorter``    SIGNOFF PASS: 31 passed; not applicable: antenna,         37 min
+                    rebuilt, faults
 =================== ========================================================= ===========
 
 The checkout stood beside the locked copies of the specification's files, so
