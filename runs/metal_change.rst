@@ -103,4 +103,4 @@ sign-off ``equiv`` and ``rtl``       the final netlist against the current RTL, 
 ==================================== ================================================ =========
 
 Each own check was seen to fail on a bad input: the proof on the unchanged
-base, and the other three on the cases of ``make test-own-checks``.
+base, and the other four on the cases of ``make test-own-checks``.
