@@ -299,7 +299,7 @@ change, rows S-10 to S-16 the change request.
        layer under it.
      - The own base-layer XOR of release 1.3's top against release 1.2's
        and sign-off's ``frozen`` check on placement and base layers, both
-       in run 22.
+       in run 23.
    * - S-6
      - One ``TIELOx1`` drives about 33 inputs of its group, and used
        spares must keep no floating input.
@@ -318,7 +318,7 @@ change, rows S-10 to S-16 the change request.
        route. The kit's views hold no antenna rules, so antennas are not
        judged, which is written down as a limit of the kit.
      - The change stage's antenna and routing report and sign-off's
-       ``electrical`` check in run 22.
+       ``electrical`` check in run 23.
    * - S-8
      - The planned edits need three inverters, three NAND2 gates, an OAI22
        and a TIEHI near the slave. A group holds two of each of the first
@@ -340,7 +340,7 @@ change, rows S-10 to S-16 the change request.
        edit gates ``ahb_hsize[0]`` behind its port buffer instead, because
        a spare on ``ahb_hsize[1]``'s port inverter broke the transition
        limit.
-     - The equivalence proofs of run 22 and the report of the change's
+     - The equivalence proofs of run 23 and the report of the change's
        paths in both modes (``runs/metal_change.rst``).
    * - S-10
      - The testbench drove ``ahb_hprot[1]`` high on every transfer, so no
@@ -351,7 +351,7 @@ change, rows S-10 to S-16 the change request.
        it at random, and its checker predicts ERROR for every user write.
      - Runs ``ahb_errors`` (with the user-access steps) and
        ``user_access`` (second bench), with sign-off's ``bench`` and
-       ``gatesim`` checks in run 22.
+       ``gatesim`` checks in run 23.
    * - S-11
      - "Changes nothing": the slave captures the index and the write flag
        of every accepted transfer, legal or not. A user write must never
@@ -395,7 +395,7 @@ change, rows S-10 to S-16 the change request.
      - medium
      - The equivalence proof covers every bit of every register.
      - Sign-off's ``equiv`` and ``rtl`` checks and the own equivalence
-       proof (``make eqcheck-change``) in run 22; the ID read in every
+       proof (``make eqcheck-change``) in run 23; the ID read in every
        run of the testbench.
    * - S-16
      - The interface still called ``ahb_hprot`` ignored and gave the old

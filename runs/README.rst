@@ -34,7 +34,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                       38,465, 412 x 275 1.1
 21  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     28,048, 193 x 79  SIGNOFF PASS, release
                                                                       39,970, 414 x 276 1.2 (spare_cells)
-22  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     as run 21         SIGNOFF PASS, release
+22  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     as run 21         SIGNOFF PASS, 1 own
+                                                                                        check failed
+23  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     as run 21         SIGNOFF PASS, release
                                                                                         1.3 (metal_change)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
@@ -81,13 +83,18 @@ figures. Its final DEFs were equal, byte for byte, to those of the trial
 builds that the spare stage was developed on, and their hashes are in
 ``release_1_2.sha256``.
 
-Run 22 is release 1.3, ``make signoff SIGNOFF_ARGS=--record`` from a clean
-checkout of commit 96b8cc3. It rebuilt release 1.2's base of both levels,
-whose final DEFs equal run 21's, made the change of block version 2.0 in
-metal on the top (``metal_change.rst``), and ended with SIGNOFF PASS at both
-levels and every own check passing, with sign-off's ``frozen`` check on the
-top. Its figures equal run 21's to the digits of the table, and its report
-excerpts replace run 21's in ``signoff_sort_partition.txt``,
+Runs 22 and 23 are release 1.3, ``make signoff SIGNOFF_ARGS=--record`` from
+clean checkouts of commits 96b8cc3 and 09af3ee. Each rebuilt release 1.2's
+base of both levels, whose final DEFs equal run 21's, made the change of
+block version 2.0 in metal on the top (``metal_change.rst``), and ended with
+SIGNOFF PASS at both levels, with sign-off's ``frozen`` check on the top. In
+run 22 the own reset check on the netlist failed: it ran the release 1.3
+testbench on the base's synthesized netlist, which holds release 1.2's RTL,
+and two runs read ID 0x0001_0000 where 0x0002_0000 was expected. The check
+now reads the current RTL synthesized again, and run 23, which changed only
+that, passed every own check. The two runs' layouts are equal (the DEF byte
+for byte), and their figures equal run 21's to the digits of the table. Run
+23's report excerpts replace run 21's in ``signoff_sort_partition.txt``,
 ``signoff_voxel_sorter.txt``, ``own_checks.txt`` and ``trunk_layers.txt``,
 and ``signoff.csv`` holds its figures.
 

@@ -220,6 +220,6 @@ On the trial build of the change both steps ended equivalent, in 2 s and
 5 s of wall time. The same proof on the unchanged base of release 1.2 (``make
 test-eqcheck-change``) ended not equivalent (exit 1) at ``ahb_hresp`` and at
 bits 16 and 17 of the read data, which is the bad input that the proof must
-fail on. Run 22 repeated both as part of ``make signoff``. The control rule
+fail on. Runs 22 and 23 repeated the proof as part of ``make signoff``. The control rule
 is off in both steps, so pulses on clocks and resets are left to sign-off's
 ``equiv`` and ``rtl`` checks, which compare the same final netlist.

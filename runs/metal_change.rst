@@ -7,10 +7,10 @@ term of the AHB slave's ``legal`` decode and the version constant. It is
 made in metal on release 1.2's routed top by the change stage
 (``flow/voxel_sorter/change.tcl``), with spare cells that release 1.2 placed.
 No instance is added, removed, moved or resized, no fill is touched, and the
-partition is not changed. Every figure below is from run 22, ``make
+partition is not changed. Every figure below is from run 23, ``make
 signoff`` from a clean checkout of the release 1.3 commit, which rebuilt
-release 1.2's base and applied the change; the stage's result is the same,
-file for file, as on the trial build it was developed on.
+release 1.2's base and applied the change. The stage's result is the same,
+file for file, as in run 22 and on the trial build it was developed on.
 
 Edits
 -----

@@ -4,16 +4,18 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is built from commit 96b8cc3. A clean checkout of that commit,
+Release 1.3 is built from commit 09af3ee. A clean checkout of that commit,
 with its ``build/`` folder empty and linked by hand, was rebuilt by
-``make signoff SIGNOFF_ARGS=--record`` (run 22). The flow rebuilt release
+``make signoff SIGNOFF_ARGS=--record`` (run 23). The flow rebuilt release
 1.2's base of both levels from ``rtl/base/``, and the own record check found
 its final DEFs equal to ``runs/release_1_2.sha256``. The change stage then
-made the change of block version 2.0 in metal on the top. Run 22 ended with
+made the change of block version 2.0 in metal on the top. Run 23 ended with
 SIGNOFF PASS at both levels and every own check passing, and renewed
-``runs/signoff.csv``. The release runs were made on run 22's build, each
-into a folder of its own, with the command's release bars, at four jobs,
-beside the own checks of run 22 and CI's rehearsal:
+``runs/signoff.csv``. Run 22, from commit 96b8cc3, had built the same
+layouts (the DEF byte for byte) and failed one own check (``runs/README.rst``).
+The release runs were made on run 22's build, each into a folder of its
+own, with the command's release bars, at four jobs, beside the own checks of
+run 22 and the sign-off of run 23:
 
     signoff run signoff/sort_partition.toml --release
     signoff run signoff/voxel_sorter.toml --release
@@ -31,7 +33,7 @@ The checkout stood beside the locked copies of the specification's files, so
 the lock check ran. At the top the ``frozen`` check compared the changed
 top with the base's final DEF and found no change of placement, base
 layers, pins, pin order, outline or ports. The record check compared each
-level's figures with those that run 22 wrote. Not applicable, with the
+level's figures with those that run 22 wrote, and every one agreed. Not applicable, with the
 command's reasons: ASAP7 has no antenna rules, no view is listed as rebuilt,
 no fault run is listed, nothing is frozen in the partition, and the
 partition holds no hardened block. The pending list is empty.

@@ -23,6 +23,6 @@ voxel_sorter,max_delays_ns,13.5
 voxel_sorter,period_ns,1
 voxel_sorter,power_mw,158.684
 voxel_sorter,setup_slack_ns,0.031871
-voxel_sorter,synth_cells,14257
+voxel_sorter,synth_cells,14355
 voxel_sorter,timed_endpoints,30106
-voxel_sorter,wire_length_um,341719
+voxel_sorter,wire_length_um,342056
