@@ -12,11 +12,6 @@ include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# The layout of both levels is release 1.2's, built from the RTL that release
-# 1.2 had: rtl/base holds that release's copies of the files that later
-# releases change, and the metal-only change stage brings the top to the
-# current RTL.
-LAYOUT_RTL := $(foreach file,$(RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
 PARTITION := sort_partition
 TOP := voxel_sorter
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -27,7 +22,7 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
-  check-floorplan-top clean-partition synth-change eqcheck-change test-eqcheck-change FORCE
+  check-floorplan-top clean-partition eqcheck-change test-eqcheck-change FORCE
 all: place-partition abstract-partition
 
 # content stamps
@@ -49,10 +44,10 @@ $(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$$(abspath $$(
 $(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/settings.tcl) $$(FLOW_SETTINGS) \
   $$($(1)_BLOCK_VIEWS)
 
-$$($(1)_BUILD)/1_synth.stamp: $$(LAYOUT_RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
+$$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SDC))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
-	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(LAYOUT_RTL)),$$(abspath $$($(1)_SDC)),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
+	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$$(abspath $$($(1)_SDC)),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
 
 $$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v flow/$(1)/floorplan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
@@ -140,35 +135,7 @@ $($(TOP)_BUILD)/10_eco.stamp: $($(TOP)_BUILD)/9_route.odb flow/$(TOP)/eco.tcl $(
 	$(stamp)
 $($(TOP)_BUILD)/10_eco.odb: $($(TOP)_BUILD)/10_eco.stamp
 	$($(TOP)_ENV) $(call route,$($(TOP)_BUILD)/logs/10_eco.log,flow/$(TOP)/eco.tcl)
-$($(TOP)_BUILD)/final.stamp: $($(TOP)_BUILD)/11_change.odb
-
-# the metal-only change on the routed base
-# It writes the base's netlist and GDS and its own list of edits beside its
-# database, for the connection and layer checks.
-$($(TOP)_BUILD)/11_change.stamp: $($(TOP)_BUILD)/10_eco.odb flow/$(TOP)/change.tcl flow/eco/spares.tcl \
-  flow/$(TOP)/stream_gds.py $($(TOP)_INPUTS) FORCE
-	$(stamp)
-$($(TOP)_BUILD)/11_change.odb: $($(TOP)_BUILD)/11_change.stamp
-	$($(TOP)_ENV) $(call route,$($(TOP)_BUILD)/logs/11_change.log,flow/$(TOP)/change.tcl)
-$($(TOP)_BUILD)/change/base.v $($(TOP)_BUILD)/change/change.v $($(TOP)_BUILD)/change/edits.txt \
-  $($(TOP)_BUILD)/change/base.gds: $($(TOP)_BUILD)/11_change.odb ;
-
-# the current RTL synthesized again, which sign-off proves the changed top
-# against
-$($(TOP)_BUILD)/change/1_synth.stamp: $(RTL) $($(TOP)_SDC) constraints/grade.tcl tools/synthesize.tcl \
-  flow/common/platform.tcl $($(TOP)_BLOCK_VIEWS) FORCE
-	$(call stamp,$($(TOP)_SDC))
-$($(TOP)_BUILD)/change/1_synth.v: $($(TOP)_BUILD)/change/1_synth.stamp
-	$(call synthesize,$($(TOP)_BUILD)/change,$(TOP),$(addprefix $(REPO)/,$(RTL)),$(abspath $($(TOP)_SDC)),$($(TOP)_BLOCK_LIBS),$($(TOP)_BLOCKS))
-synth-change: $($(TOP)_BUILD)/change/1_synth.v
-
-# slack of the change's paths in each mode, on the extracted final top
-.PHONY: change-paths
-change-paths: $($(TOP)_BUILD)/final.gds flow/reports/change_paths.tcl
-	for mode in $(HANDOFF_MODES); do \
-	  $($(TOP)_ENV) MODE=$$mode SDC=$(abspath constraints)/$(TOP)_$$mode.sdc PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	    $(call route,$($(TOP)_BUILD)/logs/change_paths_$$mode.log,flow/reports/change_paths.tcl) || exit 1; \
-	done
+$($(TOP)_BUILD)/final.stamp: $($(TOP)_BUILD)/10_eco.odb
 
 P := $($(PARTITION)_BUILD)
 
@@ -381,7 +348,7 @@ signoff-partition: views-partition
 	$(call signoff_run,signoff/$(PARTITION).toml,$(SIGNOFF_DIR)/$(PARTITION)) > $(SIGNOFF_DIR)/$(PARTITION).log 2>&1 || true
 	@tail -n 1 $(SIGNOFF_DIR)/$(PARTITION).log
 
-signoff-top: views-top $($(TOP)_BUILD)/change/1_synth.v
+signoff-top: views-top
 	@mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_run,signoff/$(TOP).toml,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || true
 	@tail -n 1 $(SIGNOFF_DIR)/$(TOP).log

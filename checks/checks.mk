@@ -19,10 +19,7 @@ CHECK_TOP_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/SS.spef
 CHECK_TOP_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/FF.spef
 CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
-# The top's layout is synthesized from release 1.2's RTL and changed in
-# metal, so the reset runs of the current testbench read the current RTL
-# synthesized again.
-CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/change/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
+CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
 CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 
 # modes and corners
@@ -65,9 +62,9 @@ CHECK_SPARE_FLOPS ?= spare_*
 
 # inputs of the metal-only ECO checks
 # They stay empty here, so a check that is not given its files fails.
-# The top is release 1.2's base changed in metal: the change stage writes
-# the base's netlist and GDS beside its own, and the record of release 1.2
-# holds its final DEF hashes and the partition's GDS digest.
+# A change stage writes the base's netlist and GDS beside its own, and the
+# base release's record holds its final DEF hashes and the partition's GDS
+# digest; the defaults name release 1.3's change on release 1.2's base.
 CHECK_CHANGE ?= $(BUILD)/$(CHECK_TOP)/change
 CHECK_BASE_NETLIST ?= $(CHECK_CHANGE)/base.v
 CHECK_ECO_NETLIST ?= $(CHECK_CHANGE)/change.v
@@ -90,8 +87,11 @@ CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-par
   check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
   check-scan-top check-reset-rtl check-reset-netlist check-spares-partition check-spares-top
 
+# The checks of a metal-only change compare a changed layout with its base.
+# Every layer of release 1.4 is built from the current RTL, so they are not
+# among the release's checks; they stay for the next metal change, and make
+# test-own-checks still sees each fail on a bad input.
 CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal check-base-record check-change-equivalence
-CHECK_TARGETS += $(CHECK_ECO_TARGETS)
 
 .PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_ECO_TARGETS)
 

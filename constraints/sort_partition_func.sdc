@@ -1,4 +1,6 @@
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock runs at one-eighth of the memory's pin rate of 8533 MT/s.
+set core_period 937.5
+create_clock -name clk -period $core_period [get_ports clk]
 
 # test controls
 # functional mode: clock gates follow their enables
@@ -26,14 +28,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # partition ports
-# Every port is registered next to its pin. With 600 ps outside, each side of
-# a hop between partitions keeps 370 ps after uncertainty, and the top keeps
-# 230 ps for the channel wire and the skew between partition clock pins.
+# Every port is registered next to its pin. Three fifths of the period lie
+# outside: 562.5 ps at 937.5 ps, so that each side of a hop between
+# partitions keeps 345 ps after uncertainty, and the top keeps 217.5 ps for
+# the channel wire and the skew between partition clock pins.
+set partition_outside [expr {0.6 * $core_period}]
 set partition_inputs [all_inputs -no_clocks]
 set partition_outputs [all_outputs]
-set_input_delay {*}$outside -max 600 $partition_inputs
+set_input_delay {*}$outside -max $partition_outside $partition_inputs
 set_input_delay {*}$outside -min 0 $partition_inputs
-set_output_delay {*}$outside -max 600 $partition_outputs
+set_output_delay {*}$outside -max $partition_outside $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
 
 # scan enable in the flow

@@ -1,4 +1,5 @@
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock runs at one-eighth of the memory's pin rate of 8533 MT/s.
+create_clock -name clk -period 937.5 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # test controls
@@ -54,9 +55,19 @@ set_output_delay {*}$outside -max 500 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # test controls
-set_input_delay {*}$outside -max 500 [get_ports {scan_enable test_mode}]
+# The flow leaves scan_enable free, but it switches in shift mode alone, where
+# the shift clock's 10 ns period leaves it far more than a core period. In the
+# flow it gets the whole core period, as in the partition, so that placement
+# and repair build its tree for transition and load and not for a 500 ps
+# budget that no mode has. test_mode is held by case analysis here.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set test_input_max 500
+} else {
+  set test_input_max 0
+}
+set_input_delay {*}$outside -max $test_input_max [get_ports {scan_enable test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_enable test_mode}]
-set_input_delay {*}$ahb_outside -max 500 -add_delay [get_ports {scan_enable test_mode}]
+set_input_delay {*}$ahb_outside -max $test_input_max -add_delay [get_ports {scan_enable test_mode}]
 set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports {scan_enable test_mode}]
 
 # AHB
@@ -77,7 +88,7 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[39]}]
 # hclk and clk are asynchronous. Each crossing is bounded by the capturing
 # clock's period instead of being cut, so the captured address and data
 # settle before the synchronized request that qualifies them is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # read data and the acknowledge settle before the synchronized acknowledge
@@ -88,6 +99,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # core reset
 # rst_n is asynchronous and clears the reset synchronizer directly. Its delay
 # is bounded by one clk period, so every first stage sees the same edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no hold relation
 set_false_path -hold -from [get_ports rst_n]

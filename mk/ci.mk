@@ -47,7 +47,7 @@ ci-early-partition:
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/6_spares.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).early
 
 ci-early-top:
-	$(MAKE) --no-print-directory place-top views-partition synth-change
+	$(MAKE) --no-print-directory place-top views-partition
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_spares.def -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).early
 
 endif

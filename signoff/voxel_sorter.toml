@@ -5,10 +5,8 @@ design = "design.json"
 [vars]
 partition_views = "build/sort_partition/views"
 
-# The layout is release 1.2's, changed in metal, and the proof of its netlist
-# runs against the current RTL synthesized again.
 [files]
-synth = "build/voxel_sorter/change/1_synth.v"
+synth = "build/voxel_sorter/1_synth.v"
 def = "build/voxel_sorter/final.def"
 gds = "build/voxel_sorter/final.gds"
 
@@ -19,11 +17,6 @@ sdc = ["constraints/voxel_sorter_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/voxel_sorter_shift.sdc"]
-
-# the metal-only change leaves every cell, pin and the outline of the base
-[frozen]
-start = "build/voxel_sorter/10_eco.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -6,7 +6,7 @@ source $repo/flow/common/reports.tcl
 foreach name $corners {
   read_liberty -corner $name $partition_views/${partition_master}_$name.lib
 }
-load_stage 11_change
+load_stage 10_eco
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
