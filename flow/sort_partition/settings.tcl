@@ -41,7 +41,16 @@ set spare_area_share 0.02
 set spare_growth 0.01
 set spare_reach 30.0
 set spare_reach_share 0.8
-set spare_bin_minimum 1
+# Groups stand at the register nearest the centroid of each cluster that
+# k-means makes of the registers in at most 40 passes, and a cluster of fewer
+# than 20 registers gets no group. A group added for reach stands at the
+# register with the most others within 10 um.
+set spare_cluster_passes 40
+set spare_cluster_minimum 20
+set spare_density_radius 10.0
+# A group stands on the free rows within 3 um of its anchor where it covers
+# the fewest placed cells.
+set spare_spot_window 3.0
 set spare_macro_gap 1.08
 
 # placement
