@@ -58,6 +58,7 @@ CHECK_CHAIN_LIMIT ?= 1000
 CHECK_PARTITION_SPARE_REACH ?= 30
 CHECK_TOP_SPARE_REACH ?= 40
 CHECK_SPARE_SHARE ?= 1.5 3
+CHECK_SPARE_NEAR ?= 10 10
 CHECK_SPARE_FLOPS ?= spare_*
 
 # inputs of the metal-only ECO checks
@@ -176,14 +177,17 @@ check-utilization-top:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/utilization.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
 	  --level $(CHECK_TOP) --slvt-limit $(CHECK_SLVT_PCT))
 
-# spare groups: area share and distance from every register
+# spare groups: area share, distance from every register, and the registers
+# near every group
 check-spares-partition:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/spares.py --def $(CHECK_PARTITION_DEF) --lef $(CHECK_LEFS) \
-	  --level $(CHECK_PARTITION) --reach $(CHECK_PARTITION_SPARE_REACH) --share $(CHECK_SPARE_SHARE))
+	  --level $(CHECK_PARTITION) --reach $(CHECK_PARTITION_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
+	  --near $(CHECK_SPARE_NEAR))
 
 check-spares-top:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/spares.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
-	  --level $(CHECK_TOP) --reach $(CHECK_TOP_SPARE_REACH) --share $(CHECK_SPARE_SHARE))
+	  --level $(CHECK_TOP) --reach $(CHECK_TOP_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
+	  --near $(CHECK_SPARE_NEAR))
 
 # static drop of both levels added per rail
 check-ir-sum:

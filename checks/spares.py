@@ -60,7 +60,8 @@ def measure(design, library, prefix):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Spare cells of a placed or routed DEF: count, area share and reach.")
+    parser = argparse.ArgumentParser(
+        description="Spare cells of a placed or routed DEF: count, area share, reach and registers near each group.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", required=True)
@@ -68,6 +69,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="longest distance from a register to a group, in um")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LEAST", "MOST"),
                         help="spare area over the level's standard-cell area, in percent")
+    parser.add_argument("--near", type=float, nargs=2, required=True, metavar=("DISTANCE", "LEAST"),
+                        help="registers that every group must have within DISTANCE um of its centre")
     options = parser.parse_args()
 
     try:
@@ -105,6 +108,19 @@ def main():
     if farthest[0] > options.reach:
         print(f"spares {options.level}: {farthest[1]} is {farthest[0]:.1f} um from the nearest group")
         failed = True
+
+    distance, least = options.near[0], int(options.near[1])
+    nearby = {}
+    for group, (cx, cy) in centres.items():
+        nearby[group] = sum(1 for _, x, y in registers if math.hypot(x - cx, y - cy) <= distance)
+    fewest = min(nearby, key=lambda group: (nearby[group], group))
+    print(f"spares {options.level}: every group has at least {nearby[fewest]} registers within {distance:g} um "
+          f"(least allowed {least}), fewest at group {fewest} ({centres[fewest][0]:.1f}, {centres[fewest][1]:.1f})")
+    for group in sorted(nearby):
+        if nearby[group] < least:
+            print(f"spares {options.level}: group {group} at ({centres[group][0]:.1f}, {centres[group][1]:.1f}) has "
+                  f"{nearby[group]} registers within {distance:g} um")
+            failed = True
 
     print(f"{'FAIL' if failed else 'PASS'} spares {options.level}")
     return 1 if failed else 0

@@ -404,6 +404,12 @@ write("layout/spares_one_group.def", spare_def([(500, 90)]))
 write("layout/spares_four_groups.def", spare_def(two_groups + [(400, 100), (700, 20)]))
 write("layout/spares_none.def", spare_def([]))
 
+# The second group moves to the rows above the SRAM, west of the taps, where
+# the nearest register is 13 um from its centre. Every register stays within
+# 33 um of the first group, so only the count of registers near a group fails
+# at the top's reach.
+write("layout/spares_lonely.def", spare_def([(480, 50), (100, 160)]))
+
 
 # static drop reports of two levels
 

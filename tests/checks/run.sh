@@ -78,8 +78,9 @@ expect FAIL utilization_slvt check-utilization-top CHECK_TOP_DEF=$cases/layout/u
 
 # spare groups
 # The same layout passes at the top with one register 34 um from a group, since
-# the top's reach is the longer.
-spares=("CHECK_SPARE_SHARE=1.5 3" CHECK_PARTITION_SPARE_REACH=30 CHECK_TOP_SPARE_REACH=40)
+# the top's reach is the longer. Registers stand 5 um apart in these layouts,
+# so a group must have 4 of them within 10 um.
+spares=("CHECK_SPARE_SHARE=1.5 3" CHECK_PARTITION_SPARE_REACH=30 CHECK_TOP_SPARE_REACH=40 "CHECK_SPARE_NEAR=10 4")
 expect PASS spares_good check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares.def
 expect PASS spares_top_good check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares.def $lefs
 expect FAIL spares_far check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares_far.def
@@ -88,6 +89,7 @@ expect FAIL spares_farther_top check-spares-top "${spares[@]}" CHECK_TOP_DEF=$ca
 expect FAIL spares_share_low check-spares-partition "${spares[@]}" \
   CHECK_PARTITION_DEF=$cases/layout/spares_one_group.def
 expect FAIL spares_share_high check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares_four_groups.def $lefs
+expect FAIL spares_lonely_top check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/spares_lonely.def $lefs
 expect FAIL spares_no_group check-spares-partition "${spares[@]}" CHECK_PARTITION_DEF=$cases/layout/spares_none.def
 expect FAIL spares_no_def check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/layout/missing.def $lefs
 
