@@ -34,8 +34,15 @@ if {[llength $typical_only] > 0} {
 }
 
 # transition limits
+# The flow builds and repairs the clock tree under a tighter limit, so that
+# sign-off's parasitics and flat timing across the levels, which read clock
+# pins a few ps slower than the flow's extraction, stay within 40 ps.
+set clock_slew_margin 5
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set clock_slew_margin 0
+}
 set_max_transition 60 [current_design]
-set_max_transition -clock_path 40 [all_clocks]
+set_max_transition -clock_path [expr {40 - $clock_slew_margin}] [all_clocks]
 
 # clock uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]

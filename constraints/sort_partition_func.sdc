@@ -40,6 +40,14 @@ set_input_delay {*}$outside -min 0 $partition_inputs
 set_output_delay {*}$outside -max $partition_outside $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
 
+# scan ports
+# The chains meet the top's ports and not another partition. Outside lie the
+# top's port budget of 500 ps, about 80 ps of channel wire and buffers, and
+# the 50 ps by which the top's registers are clocked after the partition's.
+set scan_outside 630
+set_input_delay {*}$outside -max $scan_outside [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
+
 # scan enable in the flow
 # The flow leaves scan_enable free, but it switches in shift mode alone,
 # where its budget is 5000 ps of a 10 ns period. Under the core clock it gets

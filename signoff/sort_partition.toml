@@ -18,8 +18,16 @@ sdc = ["constraints/sort_partition_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5625]
+output_ns = [0.0, 0.5625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.63]
+output_ns = [0.0, 0.63]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -37,11 +37,14 @@ set_dont_use $layout_dont_use_cells
 source $repo/tools/repair_scope.tcl
 
 # hold repair, with the level's delay cells freed for it alone
+# Ends that already meet the margin get no padding. Padded as well, the
+# partition's scan inputs took three delay cells each and 42 ps of hold slack
+# at the fast corner, which cost 200 ps of setup at the slow one.
 proc repair_hold {margin} {
   if {[llength $::hold_delay_cells] > 0} {
     unset_dont_use [get_lib_cells $::hold_delay_cells]
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -hold_missed_only
   if {[llength $::hold_delay_cells] > 0} {
     set_dont_use [get_lib_cells $::hold_delay_cells]
   }

@@ -75,22 +75,32 @@ if {[dict size $domains] != 1} {
 set flops [lindex [dict values $domains] 0]
 set domain [lindex [dict keys $domains] 0]
 
-# chains by location: vertical slices west to east, each walked in bands that turn at the ends
+# chains by location
+# The scan ports stand on the east edge, so each chain takes a horizontal
+# band and runs west along its upper half and back east along its lower half.
+# Both ends then lie next to the east edge, where slices from west to east
+# left the west chains' ends 190 um from their ports. Chains take the bands
+# in the order of their scan_out pins from north to south.
 set per_chain [expr {int(ceil([llength $flops] / double($scan_chain_count)))}]
 if {$per_chain > $scan_chain_limit} {
   error "$per_chain flops a chain is over the limit of $scan_chain_limit"
 }
-set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[$inst getLocation]}]]
-set band [expr {int(4.0 * $dbu)}]
+set by_y [lsort -integer -decreasing -index 2 [lmap inst $flops {list $inst {*}[$inst getLocation]}]]
+set chains_by_pin {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set slice [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set keyed {}
-  foreach entry $slice {
-    lassign $entry inst x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-  }
-  set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+  set pin_box [[lindex [[port_net scan_out\[$chain\]] getBPins] 0] getBBox]
+  lappend chains_by_pin [list $chain [$pin_box yMin]]
+}
+set chains_by_pin [lmap entry [lsort -integer -decreasing -index 1 $chains_by_pin] {lindex $entry 0}]
+
+set band 0
+foreach chain $chains_by_pin {
+  set band_flops [lrange $by_y [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
+  set half [expr {[llength $band_flops] / 2}]
+  set west [lsort -integer -decreasing -index 1 [lrange $band_flops 0 [expr {$half - 1}]]]
+  set east [lsort -integer -index 1 [lrange $band_flops $half end]]
+  set order [lmap entry [concat $west $east] {lindex $entry 0}]
+  incr band
   if {[llength $order] > 1 && [ends_no_chain [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
   }

@@ -19,16 +19,16 @@ report_to 10_eco_before {
 }
 
 # Transition misses on the routed wires
-# The limits are tightened by a margin that covers the step from the flow's
-# extraction to sign-off's and to flat timing, and every pin over them is
-# mended at its driver or its wire, in rounds, until none is left. The long
-# trunk wires read up to 7.3 ps more in flat timing than in the flow, so the
-# loads of trunk nets that span eco_long_trunk or more keep a wider margin.
+# The data limit is tightened by a margin that covers the step from the
+# flow's extraction to sign-off's and to flat timing, the clock limit is the
+# constraints' own, and every pin over them is mended at its driver or its
+# wire, in rounds, until none is left. The long trunk wires read up to 7.3 ps
+# more in flat timing than in the flow, so the loads of trunk nets that span
+# eco_long_trunk or more keep a wider margin.
 # Applied to every trunk net, it changed 96 cells of the gated branches, and
 # setup and hold missed by 10 and 17 ps.
 source $repo/flow/common/trunk_nets.tcl
 set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
-set_max_transition -clock_path [expr {40 - $eco_clock_slew_margin}] [all_clocks]
 
 proc pins_near_limit {} {
   sta::redirect_string_begin
@@ -255,6 +255,37 @@ for {set round 1} {$round <= 8} {incr round} {
   place_and_route_touched $touched $resized $moved
 }
 
+# setup on the extracted wires
+# Every cell of a path that ends within the margin takes its SLVT twin, in
+# rounds, until no such path has a cell left to swap. A twin keeps the
+# footprint and pins, so no cell moves and no wire changes.
+set swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+  set swaps 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 2000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [instance_of $pin]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && [$db findMaster ${stem}SL] ne "NULL"} {
+        $inst swapMaster [$db findMaster ${stem}SL]
+        lappend changes "[$inst getName] $master -> ${stem}SL for setup"
+        incr swaps
+      }
+    }
+  }
+  puts "eco setup round $round: $swaps threshold swaps"
+  incr swapped $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+puts "eco: $swapped threshold swaps for setup"
+
 # hold after the slew rounds
 # The rounds change cells and wires of the clock tree, which moved hold at
 # the fast corner by up to 22 ps. Hold is repaired again as the grid-route
@@ -267,7 +298,7 @@ unset_case_analysis [get_ports scan_enable]
 set_false_path -setup -from [get_ports scan_enable]
 # A resized cell keeps its footprint, so the placed cells can stay locked.
 remove_fillers
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -hold_missed_only
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $kept [$inst getName]]} {

@@ -5,15 +5,11 @@ read_liberty $partition_liberty
 load_stage 5_gpl
 set_layers
 
-# Shift runs at 10 ns, so the scan enable and test mode trees are held in
-# their functional state here. Timed against the core clock, their 6,000-pin
-# trees miss by 100 ps wherever the pins stand, and repair spends its steps
-# there instead of on functional paths. A buffer behind each port lets the
-# later repair build the trees, because repair leaves port nets alone.
+# Repair leaves port nets alone, so a buffer behind each test control lets
+# it build their trees.
 foreach port {scan_enable test_mode} {
   insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name ${port}_root -net_name ${port}_tree
 }
-set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 global_placement -timing_driven -skip_initial_place -density $place_density \
   -keep_resize_below_overflow $place_keep_repairs
@@ -29,11 +25,6 @@ estimate_parasitics -placement
 repair_setup
 detailed_placement
 
-# the held trees get their buffers for slew and load
-unset_case_analysis [get_ports {scan_enable test_mode}]
-estimate_parasitics -placement
-repair_design
-detailed_placement
 check_placement
 global_connect
 

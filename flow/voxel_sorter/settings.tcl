@@ -102,8 +102,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # routed ECO
 set eco_data_slew_margin 4
-set eco_clock_slew_margin 5
 set eco_trunk_slew_margin 10
+# Sign-off read the top's worst setup up to 25 ps below the flow's extraction.
+set eco_setup_margin 25
 set eco_long_trunk 50.0
 set eco_turn 5.0
 set eco_repeater BUFx12f_ASAP7_75t_SL
