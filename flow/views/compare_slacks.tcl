@@ -46,17 +46,17 @@ set project [read_slacks $project_file]
 set handoff [read_slacks $handoff_file]
 set failures 0
 set checked 0
-set worst_gap 0.0
-set worst_gap_at none
-set notes {}
 puts "project constraints: $project_file"
 puts "hand-off constraints: $handoff_file"
 
-# Without the common path credit every clocked path through a port, and the
-# worst clocked path of the level, must match. With it, the hand-off file can
-# only lose slack, since its numbers share no clock path with the register
-# that launches or captures.
-foreach crpr {0 1} {
+# Sign-off times with the common clock path credit on. The hand-off file
+# names the project's reference pins, so every slack must match with the
+# credit on and off: the worst clocked path through each port, the worst
+# clocked path of the level, and an unclocked input's paths to registers
+# and to outputs.
+foreach crpr {1 0} {
+  set largest 0.0
+  set largest_at none
   foreach kind {design port unclocked} sides {{setup hold} {setup hold} {registers outputs}} {
     set expected_table [table $project $kind $crpr]
     set measured_table [table $handoff $kind $crpr]
@@ -78,33 +78,23 @@ foreach crpr {0 1} {
           }
           continue
         }
-        set gap [expr {$expected - $measured}]
-        if {$side eq "outputs"} {
-          if {abs($gap) > $tolerance} {
-            dict set notes "$name to the outputs" [list $expected $measured]
-          }
-        } elseif {$crpr == 0 && abs($gap) > $tolerance} {
-          puts [format "FAIL crpr=0 %s %s: project %.3f, hand-off %.3f" $name $side $expected $measured]
+        set gap [expr {abs($expected - $measured)}]
+        if {$gap > $tolerance} {
+          puts [format "FAIL crpr=%d %s %s: project %.3f, hand-off %.3f" $crpr $name $side $expected $measured]
           incr failures
-        } elseif {$crpr == 1 && $gap < -$tolerance} {
-          puts [format "FAIL crpr=1 %s %s: hand-off %.3f is above the project's %.3f" $name $side $measured $expected]
-          incr failures
-        } elseif {$crpr == 1 && $kind eq "port" && $gap > $worst_gap} {
-          set worst_gap $gap
-          set worst_gap_at "$name $side"
+        }
+        if {$gap > $largest} {
+          set largest $gap
+          set largest_at "$name $side"
         }
       }
     }
   }
+  dict set differences $crpr [list $largest $largest_at]
 }
 puts [format "slacks compared: %d, failures: %d" $checked $failures]
-puts [format "largest loss of common path credit: %.3f ps (%s)" $worst_gap $worst_gap_at]
-
-# An unclocked input's paths to outputs are not compared. Under
-# set_max_delay -ignore_clock_latency the project's reference pin arrival is
-# dropped with the clock latency, while the hand-off number keeps it.
-dict for {path values} $notes {
-  puts [format "not compared, %s: project %.3f, hand-off %.3f" $path {*}$values]
+foreach crpr {1 0} {
+  puts [format "largest difference, crpr=%d: %.4f ps (%s)" $crpr {*}[dict get $differences $crpr]]
 }
 foreach crpr {1 0} {
   lassign [dict get $project design $crpr level] setup hold

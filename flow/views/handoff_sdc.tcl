@@ -167,16 +167,16 @@ proc clock_arrival {clock pin} {
   return [list $early $late]
 }
 
-# A port delay against a reference pin becomes a number: the budget moved by
-# the clock's arrival at that register, so no file of the sign-off
-# installation is needed to read it.
+# A port delay keeps the reference pin that the project's constraints chose,
+# named in full, so that the budget counts from that register's clock edge and
+# keeps its common clock path with the launching or capturing register. The
+# pin's arrival on this layout is noted above its first delay.
 set arrival_notes {}
 proc port_delay {command words} {
   set options {}
   set values {}
   set clock ""
   set reference ""
-  set sides {}
   while {[llength $words] > 0} {
     set words [lassign $words word]
     switch -- $word {
@@ -186,10 +186,7 @@ proc port_delay {command words} {
       -reference_pin {
         set words [lassign $words reference]
       }
-      -max - -min {
-        lappend sides $word
-      }
-      -rise - -fall - -add_delay - -source_latency_included - -network_latency_included {
+      -max - -min - -rise - -fall - -add_delay - -source_latency_included - -network_latency_included {
         lappend options $word
       }
       default {
@@ -205,23 +202,26 @@ proc port_delay {command words} {
   }
   lassign $values delay ports
   set clock_name [get_name [lindex [get_clocks $clock] 0]]
+  set line [list $command -clock $clock_name]
   set note ""
   if {$reference ne ""} {
-    if {[llength $sides] != 1} {
-      error "$command against [get_full_name $reference] needs exactly one of -max and -min"
+    if {[llength $reference] != 1} {
+      error "$command: expected one reference pin, got [object_names $reference]"
     }
-    lassign [clock_arrival $clock_name $reference] early late
-    set late_side [expr {($command eq "set_input_delay") == ($sides eq "-max")}]
-    set arrival [expr {$late_side ? $late : $early}]
-    set delay [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
-    set delay [format %.3f $delay]
-    if {![dict exists $::arrival_notes $clock_name]} {
-      dict set ::arrival_notes $clock_name 1
-      set note [format "# %s reaches the register nearest its mean arrival,\n# %s,\n# %.3f ps (early) to %.3f ps (late) after the edge at the %s pin.\n# Each budget below is moved by that arrival: input delays by the late\n# arrival on -max and the early one on -min, output delays the other way\n# round.\n" \
-        $clock_name [get_full_name $reference] $early $late $clock_name]
+    set pin [get_full_name $reference]
+    if {![dict exists $::arrival_notes $clock_name,$pin]} {
+      lassign [clock_arrival $clock_name $reference] early late
+      dict set ::arrival_notes $clock_name,$pin 1
+      set note [format "# %s budgets count from the clock pin of the register nearest the mean\n# arrival, %s,\n# which %s reaches %.3f ps (early) to %.3f ps (late) after the edge at\n# its port on this layout.\n" \
+        $clock_name $pin $clock_name $early $late]
     }
+    set query "\[get_pins {$pin}\]"
+    if {![same_objects [eval [string range $query 1 end-1]] $reference]} {
+      error "reference pin query $query does not give back $pin"
+    }
+    lappend line -reference_pin $query
   }
-  set line [concat $command [list -clock $clock_name] $sides $options [list $delay [object_query $ports]]]
+  lappend line {*}$options [render_word $command $delay] [object_query $ports]
   return [list $note [join $line]]
 }
 
