@@ -21,6 +21,12 @@ reference_boxed = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2)
   --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
 equivalence_job = sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$(3)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_$(1).yaml > $(4)/$(1).yaml
 equivalence = cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1
+# the same for a bad input: passes only on a proof of difference (exit 1) at
+# the named output, so that a refusal, an undecided proof or a difference
+# elsewhere is never taken for it
+equivalence_differs = cd $(1) && { code=0; eqcheck --config $(2).yaml > $(2).log 2>&1 || code=$$?; \
+  test $$code = 1 && grep -qF "Found difference for PO: $(3) " $(2).log; }
+equivalence_verdict = grep -h -E 'Verdict|Found difference' $(1)
 
 # the same, with the output on the console, for checks
 route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | grep -v -E '^(read |\[INFO )'
