@@ -22,7 +22,7 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
-  check-floorplan-top clean-partition eqcheck-change test-eqcheck-change FORCE
+  check-floorplan-top clean-partition eqcheck-top test-eqcheck-top FORCE
 all: place-partition abstract-partition
 
 # content stamps
@@ -299,31 +299,52 @@ eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 	$(call equivalence,$$folder,synth) && \
 	$(call equivalence,$$folder,rtl)
 
-# equivalence of the changed top with the current RTL
-# The changed netlist is proved equal to its scan-mux view register by
-# register, and the view equal to the RTL with the partitions and SRAMs as
-# boxes. The change keeps every register and clock gate of the base, so the
-# base synthesis's hints pair them. EQUIVALENCE_TOP_STAGE=10_eco proves the
-# unchanged base instead, which must fail.
+# equivalence of the top with the current RTL
+# The top's netlist is proved equal to its scan-mux view register by register,
+# and the view equal to the RTL with the partitions and SRAMs as boxes. The
+# hints of the top's synthesis pair the registers and clock gates, which a
+# metal change keeps.
 EQUIVALENCE_TOP_STAGE ?= final
-eqcheck-change: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
-	folder=$$(realpath $(T))/equivalence && rm -rf "$$folder" && mkdir -p "$$folder/inputs" && \
-	$($(TOP)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$$folder/inputs/netlist.v SCAN_MUX_NETLIST=$$folder/inputs/scan_mux.v \
-	  REMOVE_PORTS=scan_out $(call route,$(T)/logs/equivalence_netlist.log,flow/equivalence/write_scan_mux_view.tcl) && \
-	cp -r $(T)/synth_hints "$$folder/inputs/synth_hints" && \
-	$(call reference_boxed,$(TOP),$(LIBERTY_SLOW),$$folder/inputs/reference.v,$(RTL),$(PARTITION)) && \
-	for step in change_scan change_rtl; do \
-	  $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$$folder) || exit 1; \
-	done && \
+top_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/inputs && \
+  $($(TOP)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$(1)/inputs/netlist.v SCAN_MUX_NETLIST=$(1)/inputs/scan_mux.v \
+    REMOVE_PORTS=scan_out $(call route,$(T)/logs/$(2).log,flow/equivalence/write_scan_mux_view.tcl) && \
+  cp -r $(T)/synth_hints $(1)/inputs/synth_hints && \
+  $(call reference_boxed,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/reference.v,$(RTL),$(PARTITION)) && \
+  for step in change_scan change_rtl; do \
+    $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
+  done
+
+eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(T))/equivalence && \
+	$(call top_equivalence_inputs,$$folder,equivalence_netlist) && \
 	$(call equivalence,$$folder,change_scan) && \
 	$(call equivalence,$$folder,change_rtl)
 
-test-eqcheck-change:
-	if $(MAKE) --no-print-directory eqcheck-change EQUIVALENCE_TOP_STAGE=10_eco > $(T)/logs/test_eqcheck_change.log 2>&1; then \
-	  echo "FAIL test-eqcheck-change: the unchanged base was proved equal to the current RTL"; exit 1; \
-	else \
-	  grep -h "Verdict" $(T)/equivalence/change_rtl.log; echo "PASS test-eqcheck-change: the unchanged base differs from the current RTL"; \
-	fi
+# bad inputs of the top's proof
+# The buffer or inverter that drives one output port is swapped for its
+# opposite, once in the netlist and its view alike, which only the proof
+# against the RTL can see, and once in the netlist alone, which the register
+# by register step must see. A refusal, an undecided proof or a difference
+# found at another point fails the test.
+EQUIVALENCE_TEST_PORT ?= ahb_hresp
+test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(T))/equivalence_test && rm -rf $$folder && \
+	$(call top_equivalence_inputs,$$folder/both,equivalence_test_netlist) && \
+	cp -r $$folder/both $$folder/netlist_only && \
+	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) \
+	  $$folder/both/inputs/netlist.v $$folder/both/inputs/scan_mux.v && \
+	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) $$folder/netlist_only/inputs/netlist.v && \
+	status=0 && \
+	{ ( $(call equivalence,$$folder/both,change_scan) ) || \
+	  { echo "FAIL test-eqcheck-top: the netlist and its view, changed alike, were not proved equal"; status=1; }; } && \
+	{ ( $(call equivalence_differs,$$folder/both,change_rtl,$(EQUIVALENCE_TEST_PORT)) ) || \
+	  { echo "FAIL test-eqcheck-top: the changed netlist was not shown to differ from the RTL at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	{ ( $(call equivalence_differs,$$folder/netlist_only,change_scan,$(EQUIVALENCE_TEST_PORT)) ) || \
+	  { echo "FAIL test-eqcheck-top: the netlist changed alone was not shown to differ from its view at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	for log in both/change_scan both/change_rtl netlist_only/change_scan; do \
+	  echo "$$log:"; $(call equivalence_verdict,$$folder/$$log.log) || echo "no verdict"; \
+	done && \
+	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top: both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
 
 lint:
 	@mkdir -p $(BUILD)/lint

@@ -278,10 +278,10 @@ check-base-record:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/release_record.py --record $(CHECK_BASE_RECORD) --label base \
 	  --file $(CHECK_PARTITION)/final.def=$(CHECK_PARTITION_DEF) --file $(CHECK_TOP)/final.def=$(CHECK_TOP_BASE_DEF))
 
-# the changed top proved equal to the current RTL (make eqcheck-change)
+# the changed top proved equal to the current RTL (make eqcheck-top)
 check-change-equivalence:
 	@rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-change > $(CHECKS_BUILD)/$@/check.log 2>&1 || status=1; \
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-top > $(CHECKS_BUILD)/$@/check.log 2>&1 || status=1; \
 	grep -h "Verdict" $(BUILD)/$(CHECK_TOP)/equivalence/change_*.log 2>/dev/null | sed 's/^.*Verdict/equivalence: verdict/' || status=1; \
 	$(call check_verdict,$@)
 
