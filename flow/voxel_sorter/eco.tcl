@@ -270,6 +270,9 @@ for {set round 1} {$round <= 10} {incr round} {
         continue
       }
       set inst [instance_of $pin]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && [$db findMaster ${stem}SL] ne "NULL"} {
         $inst swapMaster [$db findMaster ${stem}SL]
