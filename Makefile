@@ -245,6 +245,18 @@ spare-pictures: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_pict
 	$(PYTHON_EXE) flow/reports/spare_picture.py --def $($(TOP)_BUILD)/final.def --lef $(CELL_LEFS) \
 	  $(PARTITION_VIEWS)/$(PARTITION).lef --output $($(TOP)_BUILD)/spares.png
 
+# where the top's scatter and crossbar stages stand along their data flow
+.PHONY: pipeline-places
+pipeline-places: $($(TOP)_BUILD)/final.gds flow/reports/pipeline_places.tcl
+	$($(TOP)_ENV) STAGE=final $(call route,$($(TOP)_BUILD)/logs/pipeline_places.log,flow/reports/pipeline_places.tcl)
+
+# path classes of both levels at a stage (PATH_STAGE, default 8_grt)
+PATH_STAGE ?= 8_grt
+.PHONY: path-classes
+path-classes: $(P)/$(PATH_STAGE).odb $($(TOP)_BUILD)/$(PATH_STAGE).odb flow/reports/path_classes.tcl
+	$($(PARTITION)_ENV) STAGE=$(PATH_STAGE) PATHS=20000 $(call route,$(P)/logs/path_classes.log,flow/reports/path_classes.tcl)
+	$($(TOP)_ENV) STAGE=$(PATH_STAGE) PATHS=20000 $(call route,$($(TOP)_BUILD)/logs/path_classes.log,flow/reports/path_classes.tcl)
+
 # power of the spare cells at the typical corner, against the level's
 .PHONY: spare-power
 spare-power: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_power.tcl
