@@ -12,7 +12,7 @@ Top ports
 ================================ ===== ===== ======= ========================================
 port                             dir   width clock   function
 ================================ ===== ===== ======= ========================================
-``clk``                          in    1             core clock, 1.0 GHz
+``clk``                          in    1             core clock, 1.0667 GHz (937.5 ps)
 ``rst_n``                        in    1             core reset, asynchronous, active low
 ``hclk``                         in    1             AHB clock, 400 MHz
 ``hresetn``                      in    1     hclk    AHB reset, active low

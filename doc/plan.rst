@@ -10,7 +10,9 @@ position in the NPU's shared SRAM over four scatter channels. The end offsets
 of all cells are then copied into the interval table, which the pooling engine
 reads while the next frame is sorted.
 
-The block runs at 1.0 GHz on ASAP7 at the SS corner (0.63 V, 100 C). It is one
+The block runs at 1.0667 GHz (937.5 ps, one-eighth of an 8533 MT/s memory
+pin rate) on ASAP7 at the SS corner (0.63 V, 100 C), from release 1.4; a
+layout closed there also serves the 1.0 GHz part of release 1.3. It is one
 top level, ``voxel_sorter``, holding four copies of one hardened partition,
 ``sort_partition``, named ``u_partition0`` to ``u_partition3``. Ports and
 registers are listed in the interface description (*Voxel sorter interface*).
@@ -332,7 +334,8 @@ not cleared by ``hresetn``, so that access sees the core as it is.
 Clocks and test
 ---------------
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
+``clk`` runs at 1.0667 GHz (937.5 ps) and ``hclk`` at 400 MHz, asynchronous
+to each other.
 Logic uses reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` both
 clock ports run at 100 MHz and ``scan_enable`` and ``test_mode`` are held
@@ -432,6 +435,14 @@ that a port register does not share with the mean reference costs about 16%
 of that unshared latency, so port registers sit on short branches within
 50 ps of the mean arrival.
 
+A partition's ports are registered at their pins, and three fifths of the
+period lie outside them (562.5 ps), so that each side of a hop between
+partitions keeps 345 ps after uncertainty and the top keeps 217.5 ps for the
+channel wire and the skew between partition clock pins. The scan ports meet
+the top's ports instead, and 630 ps lie outside them: the top's port budget
+of 500 ps, about 80 ps of channel wire and buffers, and the 50 ps by which
+the top's registers are clocked after the partition's.
+
 SLVT cells are at most 25% of the cells. A crossbar lane crosses the channel
 crossing in one cycle, from a register at the source partition's pin to one
 at the destination partition's pin. The table, configuration and pixel
@@ -476,8 +487,8 @@ hold checks, so the SRAM's 50 ps setup and hold stay as its view gives them.
 Figures of SRAM paths are estimates.
 
 On a path whose launch and capture clocks share their whole tree, the late
-derate leaves (1,000 ps - 30 ps - setup time) / 1.113 for the data path's
-underated delay, about 845 ps behind a ``DFFHQNx1`` with its 30 ps setup time
+derate leaves (937.5 ps - 30 ps - setup time) / 1.113 for the data path's
+underated delay, about 788 ps behind a ``DFFHQNx1`` with its 30 ps setup time
 at SS. Clock latency that the two ends do not share costs 1.113 - 0.95, or
 16% of its length, for setup at SS (the port budgets above), and
 1.05 - 0.912, or 14%, for hold at FF.
@@ -544,20 +555,26 @@ partition both flops are on ``clk``. At the top the groups at the west end
 of the north strip, near the AHB slave and the register file, carry one
 flop on ``hclk``.
 
-Groups follow the logic. The spare stage runs after timing-driven placement
-and its repairs, before the clock tree. It divides the core into a grid with
-about one bin for each planned group and puts a group at the centroid of the
-registers of each bin that holds any. A register that is still farther than
-80% of the reach from every group then gets a group at its own place. Each
-group is placed in two abutting rows at the nearest sites that no tap, macro
-or blockage holds, and fixed there. The legalizer then moves the cells that
+Groups follow the register density. The spare stage runs after
+timing-driven placement and its repairs, before the clock tree. It splits
+the level's flops (not the SRAMs or partitions, which the timer also counts
+as registers) into one cluster for each planned group by k-means, and puts
+each group at the flop nearest its cluster's centroid, so dense logic gets
+more groups and an area without flops gets none. A cluster of fewer than 20
+flops gives up its group to the largest cluster. A register that is still
+farther than 80% of the reach from every group then gets a group at the
+flop within that distance of it that has the most flops within 10 um. Each
+group takes, within 3 um of its anchor, the spot of two abutting rows that
+no tap, macro or blockage holds and that covers the fewest placed cells, and
+is fixed there. The legalizer then moves the cells that
 the group covers to the nearest free sites, and the clock tree, repair,
 routing and fill keep the group as placed. The planned number of groups is
 2% of the level's standard-cell area as expected after routing, which is the
 placed area grown by the share that the tree and the later repairs added in
 release 1.1 (1% in a partition and 5% at the top). At the top, registers
 stand only in the channels, the north strip and the west end, so the groups
-stand there too.
+stand there too. The own spare check requires at least 10 flops within
+10 um of every group.
 
 ========================================= ============= ==============
 requirement                               partition     top
