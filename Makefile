@@ -186,11 +186,15 @@ $(P)/views/$(PARTITION)_%.spef: $(P)/final.gds ;
 
 # port slacks of a hand-off file against the project's constraints: level,
 # mode, corner, hand-off file, report
+# Both sessions run in OpenSTA, which sign-off times with, on the level's
+# hand-off netlist and parasitics.
+port_slacks = sta -no_init -no_splash -threads $(THREADS) -exit flow/views/port_slacks.tcl > $(1) 2>&1
 define check_handoff
+	rm -f $(5).project $(5).handoff
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath constraints/$(1)_$(2).sdc) \
-	  SLACKS=$(abspath $(5)).project $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log,flow/views/port_slacks.tcl)
+	  SLACKS=$(abspath $(5)).project $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log)
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$(3) HANDOFF_SDC=$(abspath $(4)) \
-	  SLACKS=$(abspath $(5)).handoff $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log,flow/views/port_slacks.tcl)
+	  SLACKS=$(abspath $(5)).handoff $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log)
 	tclsh flow/views/compare_slacks.tcl $(5).project $(5).handoff | tee $(5).log
 	mv $(5).log $(5)
 endef

@@ -1,15 +1,103 @@
-source [file dirname [info script]]/../common/setup.tcl
-
-# routed level at this corner
-if {[info exists partition_liberty]} {
-  read_liberty $partition_liberty
+set repo [file normalize [file dirname [info script]]/../..]
+source $repo/flow/common/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set corner $::env(CORNER)
+set settings $repo/flow/$level/settings.tcl
+if {[file exists $settings]} {
+  source $settings
 }
-read_db $build/final.odb
-read_spef $build/views/${level}_$corner.spef
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+}
+
+# libraries
+# OpenSTA drops the clock gate's rising arc when ENA or SE is held at 1, as in
+# the shift mode, so the gate's Liberty is read from a copy without the
+# condition on that arc, as in the flat timing check.
+set work $build/handoff_check
+file mkdir $work
+set libraries [concat [corner_libraries $corner] $macro_libraries]
+if {[info exists partition_liberty]} {
+  lappend libraries $partition_liberty
+}
+foreach library $libraries {
+  need_file $library
+  if {[string match *.gz $library]} {
+    read_liberty $library
+    continue
+  }
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {[regsub -all $pattern $text {\1} text] == 0} {
+    read_liberty $library
+    continue
+  }
+  set copy $work/[file tail $library]
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  read_liberty $copy
+}
+
+# hand-off netlist and parasitics at this corner
+set netlist $build/views/$level.v
+set spef $build/views/${level}_$corner.spef
+need_file $netlist
+need_file $spef
+read_verilog $netlist
+link_design $level
+read_spef $spef
+
+# a constraint query that finds nothing stops the check
+proc strict_queries {body} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [format {
+      set options {}
+      set patterns {}
+      while {[llength $args] > 0} {
+        set args [lassign $args word]
+        if {$word in {-filter -of_objects}} {
+          set args [lassign $args value]
+          lappend options $word $value
+        } elseif {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
+      if {"-quiet" ni $options} {
+        foreach pattern $patterns {
+          if {[llength [::loose_%1$s {*}$options $pattern]] == 0} {
+            error "%1$s $pattern matches nothing"
+          }
+        }
+      }
+      if {[llength $patterns] > 0} {
+        lappend options $patterns
+      }
+      return [::loose_%1$s {*}$options]
+    } $query]
+  }
+  set status [catch {uplevel 1 $body} message options]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  return -options $options $message
+}
 
 # The hand-off constraints are read in a session that has sourced nothing of
 # the sign-off installation, and may source no file themselves.
 if {[info exists ::env(HANDOFF_SDC)]} {
+  need_file $::env(HANDOFF_SDC)
   rename ::source ::project_source
   proc ::source {args} {
     error "the hand-off constraints source [lindex $args end]"
@@ -29,11 +117,12 @@ if {[info exists ::env(HANDOFF_SDC)]} {
   set clock_tree_built 1
   set ::env(SIGNOFF_MODE) $::env(MODE)
   set ::env(SIGNOFF_ROLE) $corner
+  need_file $::env(SDC)
   strict_queries {
     read_sdc $::env(SDC)
   }
+  set_propagated_clock [all_clocks]
 }
-
 # worst slack in ps over a set of paths, none where no path is timed
 proc worst_slack_of {side args} {
   set worst ""
@@ -49,6 +138,53 @@ proc worst_slack_of {side args} {
   return [format %.4f $worst]
 }
 
+# Paths through a port are read at the port. OpenSTA finds no path through
+# a port, and a search for each port took minutes per session, so an input
+# gives the slack at its pin, which sees only the paths that start there, and
+# the outputs come from one search that keeps the worst path to each.
+proc input_slack {port side} {
+  set pin [sta::get_port_pin_error port $port]
+  if {[sta::pin_case_logic_value $pin] in {0 1}} {
+    return none
+  }
+  set slack [get_property $port slack_$side]
+  if {![string is double -strict $slack] || $slack > 1e29} {
+    return none
+  }
+  return [format %.4f $slack]
+}
+
+proc output_slacks {side} {
+  set found {}
+  foreach end [find_timing_paths -from [all_clocks] -to [all_outputs] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  return [dict map {name slack} $found {format %.4f $slack}]
+}
+
+# An input that only unclocked arrivals reach (rst_n)
+proc is_clocked {port} {
+  set pin [sta::get_port_pin_error port $port]
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        if {[lindex [[$paths next] tag] 3] ne "unclocked"} {
+          $paths finish
+          return 1
+        }
+      }
+      $paths finish
+    }
+  }
+  return 0
+}
+
 # Every data port is timed on the paths that a clock launches. An input that
 # no clock launches (rst_n) is timed to the registers and to the outputs
 # apart, since only its paths to outputs read the port budgets.
@@ -62,15 +198,21 @@ set channel [open $::env(SLACKS) w]
 foreach crpr {1 0} {
   set ::sta_crpr_enabled $crpr
   puts $channel "design crpr=$crpr setup [worst_slack_of max -from [all_clocks]] hold [worst_slack_of min -from [all_clocks]]"
+  set output_setup [output_slacks max]
+  set output_hold [output_slacks min]
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
       continue
     }
-    set setup [worst_slack_of max -from [all_clocks] -through $port]
-    set hold [worst_slack_of min -from [all_clocks] -through $port]
-    puts $channel "port crpr=$crpr $name setup $setup hold $hold"
-    if {[get_property $port direction] eq "input" && $setup eq "none" && $hold eq "none"} {
+    if {[get_property $port direction] ne "input"} {
+      set setup [expr {[dict exists $output_setup $name] ? [dict get $output_setup $name] : "none"}]
+      set hold [expr {[dict exists $output_hold $name] ? [dict get $output_hold $name] : "none"}]
+      puts $channel "port crpr=$crpr $name setup $setup hold $hold"
+    } elseif {[is_clocked $port]} {
+      puts $channel "port crpr=$crpr $name setup [input_slack $port max] hold [input_slack $port min]"
+    } else {
+      puts $channel "port crpr=$crpr $name setup none hold none"
       set registers [worst_slack_of max -from $port -to [all_registers]]
       set outputs [worst_slack_of max -from $port -to [all_outputs]]
       puts $channel "unclocked crpr=$crpr $name registers $registers outputs $outputs"

@@ -42,19 +42,33 @@ for name in moved helper ideal number register; do
   fi
 done
 
+check() {
+  make --no-print-directory check-handoff-sdc CHECK_LEVEL=sort_partition CHECK_MODE=func CHECK_CORNER=slow \
+    CHECK_SDC="$1" CHECK_REPORT="$PWD/$cases/$2.rpt" > "$cases/$2.log" 2>&1
+}
+
+# The good file's own findings are kept, so that a bad file must fail with a
+# finding of its own and not with one that the good file already shows.
+check "$good" good
+grep '^FAIL crpr=' "$cases/good.log" > "$cases/good.findings" || true
+echo "good file: $(grep -h -E '^(slacks compared|PASS$|FAIL$)' "$cases/good.log" | paste -s -d ' ')"
+
 passed=0
 failed=0
 expect_failure() {
-  local name=$1 finding=$2
-  if make --no-print-directory check-handoff-sdc CHECK_LEVEL=sort_partition CHECK_MODE=func CHECK_CORNER=slow \
-      CHECK_SDC="$cases/$name.sdc" CHECK_REPORT="$PWD/$cases/$name.rpt" > "$cases/$name.log" 2>&1; then
+  local name=$1 finding=$2 found
+  if check "$cases/$name.sdc" "$name"; then
     echo "FAIL: $name passed the check"
     failed=$((failed + 1))
-  elif grep -q -h -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log; then
-    echo "pass: $name fails the check: $(grep -m1 -h -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log)"
+    return
+  fi
+  found=$(cat "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log | grep -F -- "$finding" |
+    grep -v -x -F -f "$cases/good.findings" | head -1)
+  if [[ -n $found ]]; then
+    echo "pass: $name fails the check: $found"
     passed=$((passed + 1))
   else
-    echo "FAIL: $name failed without the expected finding (see $cases/$name.log)"
+    echo "FAIL: $name failed without a finding of its own (see $cases/$name.log)"
     failed=$((failed + 1))
   fi
 }
