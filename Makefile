@@ -184,11 +184,14 @@ T := $($(TOP)_BUILD)
 $(P)/views/$(PARTITION).v: $(P)/final.gds ;
 $(P)/views/$(PARTITION)_%.spef: $(P)/final.gds ;
 
+# The constraints are written and checked in OpenROAD, as sign-off times, on
+# the routed DEF with the LEFs read, so that the port budgets count from the
+# register that sign-off picks.
+timer = openroad -no_init -no_splash -threads $(THREADS) -exit $(2) > $(1) 2>&1
+
 # port slacks of a hand-off file against the project's constraints: level,
 # mode, corner, hand-off file, report
-# Both sessions run in OpenSTA, which sign-off times with, on the level's
-# hand-off netlist and parasitics.
-port_slacks = sta -no_init -no_splash -threads $(THREADS) -exit flow/views/port_slacks.tcl > $(1) 2>&1
+port_slacks = $(call timer,$(1),flow/views/port_slacks.tcl)
 define check_handoff
 	rm -f $(5).project $(5).handoff
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath constraints/$(1)_$(2).sdc) \
@@ -200,7 +203,7 @@ define check_handoff
 endef
 
 define handoff_rules
-$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$(HANDOFF_SCRIPTS) \
+$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.def $$(HANDOFF_SCRIPTS) \
   $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc) $$($(1)_INPUTS) $(2) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
@@ -208,7 +211,7 @@ $$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
 $$($(1)_BUILD)/views/$(1)_%.sdc: $$($(1)_BUILD)/handoff.stamp
 	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  SDC=$$(abspath constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc) HANDOFF_SDC=$$@ \
-	  $$(call route,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
+	  $$(call timer,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
 $$($(1)_BUILD)/reports/handoff_%.rpt: $$($(1)_BUILD)/views/$(1)_%.sdc
 	$$(call check_handoff,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
 endef

@@ -3,7 +3,7 @@
 # 5 ps, a file that sources the sign-off helper, one whose clocks stay ideal,
 # one output budget written as a number against the clock edge instead of
 # against the reference pin, and one whose reference pin names another
-# register.
+# register. The good file itself must pass.
 set -u
 cd "$(dirname "$0")/../.."
 good=build/sort_partition/views/sort_partition_func_slow.sdc
@@ -47,28 +47,26 @@ check() {
     CHECK_SDC="$1" CHECK_REPORT="$PWD/$cases/$2.rpt" > "$cases/$2.log" 2>&1
 }
 
-# The good file's own findings are kept, so that a bad file must fail with a
-# finding of its own and not with one that the good file already shows.
-check "$good" good
-grep '^FAIL crpr=' "$cases/good.log" > "$cases/good.findings" || true
-echo "good file: $(grep -h -E '^(slacks compared|PASS$|FAIL$)' "$cases/good.log" | paste -s -d ' ')"
-
 passed=0
 failed=0
+if check "$good" good; then
+  echo "pass: the good file passes the check: $(grep -h '^slacks compared' "$cases/good.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL: the good file fails the check (see $cases/good.log)"
+  failed=$((failed + 1))
+fi
+
 expect_failure() {
-  local name=$1 finding=$2 found
+  local name=$1 finding=$2
   if check "$cases/$name.sdc" "$name"; then
     echo "FAIL: $name passed the check"
     failed=$((failed + 1))
-    return
-  fi
-  found=$(cat "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log | grep -F -- "$finding" |
-    grep -v -x -F -f "$cases/good.findings" | head -1)
-  if [[ -n $found ]]; then
-    echo "pass: $name fails the check: $found"
+  elif grep -q -h -F -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log; then
+    echo "pass: $name fails the check: $(grep -m1 -h -F -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log)"
     passed=$((passed + 1))
   else
-    echo "FAIL: $name failed without a finding of its own (see $cases/$name.log)"
+    echo "FAIL: $name failed without the expected finding (see $cases/$name.log)"
     failed=$((failed + 1))
   fi
 }
