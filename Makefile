@@ -184,19 +184,26 @@ T := $($(TOP)_BUILD)
 $(P)/views/$(PARTITION).v: $(P)/final.gds ;
 $(P)/views/$(PARTITION)_%.spef: $(P)/final.gds ;
 
+# The constraints are written and checked in OpenROAD, as sign-off times, on
+# the routed DEF with the LEFs read, so that the port budgets count from the
+# register that sign-off picks.
+timer = openroad -no_init -no_splash -threads $(THREADS) -exit $(2) > $(1) 2>&1
+
 # port slacks of a hand-off file against the project's constraints: level,
 # mode, corner, hand-off file, report
+port_slacks = $(call timer,$(1),flow/views/port_slacks.tcl)
 define check_handoff
+	rm -f $(5).project $(5).handoff
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath constraints/$(1)_$(2).sdc) \
-	  SLACKS=$(abspath $(5)).project $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log,flow/views/port_slacks.tcl)
+	  SLACKS=$(abspath $(5)).project $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log)
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$(3) HANDOFF_SDC=$(abspath $(4)) \
-	  SLACKS=$(abspath $(5)).handoff $(call route,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log,flow/views/port_slacks.tcl)
+	  SLACKS=$(abspath $(5)).handoff $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log)
 	tclsh flow/views/compare_slacks.tcl $(5).project $(5).handoff | tee $(5).log
 	mv $(5).log $(5)
 endef
 
 define handoff_rules
-$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$(HANDOFF_SCRIPTS) \
+$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.def $$(HANDOFF_SCRIPTS) \
   $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc) $$($(1)_INPUTS) $(2) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
@@ -204,7 +211,7 @@ $$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
 $$($(1)_BUILD)/views/$(1)_%.sdc: $$($(1)_BUILD)/handoff.stamp
 	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  SDC=$$(abspath constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc) HANDOFF_SDC=$$@ \
-	  $$(call route,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
+	  $$(call timer,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
 $$($(1)_BUILD)/reports/handoff_%.rpt: $$($(1)_BUILD)/views/$(1)_%.sdc
 	$$(call check_handoff,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
 endef

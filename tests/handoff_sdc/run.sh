@@ -3,7 +3,7 @@
 # 5 ps, a file that sources the sign-off helper, one whose clocks stay ideal,
 # one output budget written as a number against the clock edge instead of
 # against the reference pin, and one whose reference pin names another
-# register.
+# register. The good file itself must pass.
 set -u
 cd "$(dirname "$0")/../.."
 good=build/sort_partition/views/sort_partition_func_slow.sdc
@@ -42,16 +42,28 @@ for name in moved helper ideal number register; do
   fi
 done
 
+check() {
+  make --no-print-directory check-handoff-sdc CHECK_LEVEL=sort_partition CHECK_MODE=func CHECK_CORNER=slow \
+    CHECK_SDC="$1" CHECK_REPORT="$PWD/$cases/$2.rpt" > "$cases/$2.log" 2>&1
+}
+
 passed=0
 failed=0
+if check "$good" good; then
+  echo "pass: the good file passes the check: $(grep -h '^slacks compared' "$cases/good.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL: the good file fails the check (see $cases/good.log)"
+  failed=$((failed + 1))
+fi
+
 expect_failure() {
   local name=$1 finding=$2
-  if make --no-print-directory check-handoff-sdc CHECK_LEVEL=sort_partition CHECK_MODE=func CHECK_CORNER=slow \
-      CHECK_SDC="$cases/$name.sdc" CHECK_REPORT="$PWD/$cases/$name.rpt" > "$cases/$name.log" 2>&1; then
+  if check "$cases/$name.sdc" "$name"; then
     echo "FAIL: $name passed the check"
     failed=$((failed + 1))
-  elif grep -q -h -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log; then
-    echo "pass: $name fails the check: $(grep -m1 -h -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log)"
+  elif grep -q -h -F -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log; then
+    echo "pass: $name fails the check: $(grep -m1 -h -F -- "$finding" "$cases/$name.log" build/sort_partition/logs/handoff_func_slow_handoff.log)"
     passed=$((passed + 1))
   else
     echo "FAIL: $name failed without the expected finding (see $cases/$name.log)"
