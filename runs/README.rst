@@ -38,6 +38,13 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         check failed
 23  both levels    make signoff  +26.2 so 0   +9.7 so  0        0     as run 21         SIGNOFF PASS, release
                                                                                         1.3 (metal_change)
+24  both levels    global route  +10.6    0   +6.6     0              39,080 top        speed_grade (937.5 ps)
+25  both levels    route         -7.4 so  0   +10.8 so 0        0                       speed_grade
+26  both levels    route         -30.5 so 0   +9.3 so  0        0                       speed_grade
+27  both levels    route         +17.9 so 0   +7.7 so  0        0     27,029, 37,225    speed_grade
+28  voxel_sorter   global route  +1.3     0   +5.2     1 place        36,875            speed_grade (taken back)
+29  both levels    make signoff  +17.9 so 0   +7.7 so  0        0     27,029, 193 x 79  SIGNOFF PASS, release
+                                                                      37,225, 414 x 276 1.4 (speed_grade)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -98,8 +105,28 @@ for byte), and their figures equal run 21's to the digits of the table. Run
 ``signoff_voxel_sorter.txt``, ``own_checks.txt`` and ``trunk_layers.txt``,
 and ``signoff.csv`` holds its figures.
 
+Runs 24 to 29 are release 1.4 at 937.5 ps (``speed_grade.rst``). Run 24
+took release 1.3's design with only the period and the budgets derived from
+it to global routing, and its setup column gives the partition's figure and
+its hold column the top's (the top's setup is -7.7 ps, on the test controls'
+paths). Runs 25 to 27 were routed and timed by sign-off's ``slack`` and
+``clocks`` checks: their setup column gives the worse level's figure and
+their hold column the top's. Run 28 is run 27's top without its kept
+placement repairs. Run 29 is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout of commit fca837d, whose stage inputs are run 27's; its
+slacks, cell counts and SLVT shares equal run 27's to the digits given.
+It ended with SIGNOFF PASS at both levels and every own check passing. Its
+setup column gives the partition's figure and its hold column the top's (the
+top's setup is +26.0 ps and the partition's hold +9.6 ps), and its cell
+counts hold the spares (720 and 864). A first attempt of the same run had
+stopped at the top's placement on a full disk, after the partition's
+sign-off had passed. Its report excerpts replace run 23's in
+``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
+``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds its
+figures. The layout pictures and the spare pictures are now run 29's.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of run 21, and ``spares_sort_partition.png`` and
+the layouts of run 29, and ``spares_sort_partition.png`` and
 ``spares_voxel_sorter.png`` show the spare groups.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in

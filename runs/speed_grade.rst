@@ -4,9 +4,9 @@ Speed grade at 937.5 ps
 Release 1.4 closes both levels with the core clock at 937.5 ps (1.0667 GHz,
 one-eighth of an 8533 MT/s memory pin rate) at SS, 0.63 V and 100 C with
 the grade. Every other target stands as in release 1.3, the port budgets in
-absolute ps among them. This record covers runs 24 to 28 of the runs table:
-the measurement of release 1.3's design at the new period, the fixes, and
-the release run.
+absolute ps among them. This record covers runs 24 to 29 of the runs table:
+the measurement of release 1.3's design at the new period, the fixes, a
+trial of the top without its placement repairs, and the release run.
 
 The path classes come from ``flow/reports/path_classes.tcl`` (a stage of one
 level, ``make path-classes``) and ``flow/reports/flat_classes.tcl`` (the
@@ -189,8 +189,22 @@ not kept    0            0       -19,803.0 ps              -970.2 ps
 With the budget in place, the kept repairs no longer carry the test
 controls' chains, and the worst path after placement is a functional one.
 Without the repairs the functional paths read 666 ps worse after placing.
-The whole top without kept repairs (``place_keep_repairs 0``) is in the
-table below, and the repairs stay.
+
+Run 28 took run 27's top without kept repairs (``place_keep_repairs 0``)
+to global routing, where the flow's stage reports read:
+
+=============== ============= ============= =================
+stage           kept (run 27) not kept      not kept, cells
+=============== ============= ============= =================
+placement       +44.0 ps      +59.9 ps      34,102 (34,635)
+clock tree      -25.3 ps      -11.6 ps      36,500 (36,807)
+global routing  +13.9 ps      +1.3 ps       36,875 (37,198)
+=============== ============= ============= =================
+
+The cells in brackets are run 27's. Without the kept repairs the top has
+323 fewer cells (0.9%) at global routing, but it keeps 12.6 ps less setup
+slack there, and its global route left one place over capacity, where run
+27's left none. The repairs stay.
 
 Runs
 ----
@@ -206,7 +220,9 @@ run change                                       partition      top            f
 25  period only, routed                          +16.7 / +9.9   -7.4 / +10.8   -6.4 / +9.9
 26  chains in bands, ECO threshold swaps         -30.5 / +9.8   -29.1 / +9.3
 27  padding only missed hold ends, scan budget   +17.9 / +9.6   +26.0 / +7.7   +17.9 / +7.7
-28  release run (``make signoff``)               see README     see README
+28  run 27 without kept placement repairs, to     see above
+    global routing (flow)
+29  release run (``make signoff``)               +17.9 / +9.6   +26.0 / +7.7   +17.9 / +7.7
 === ============================================ ============== ============== ===========
 
 Run 27's classes, by the router's timer on sign-off's parasitics:
@@ -229,6 +245,27 @@ The flat clock check of run 27 read an insertion of 484.1 ps at SS, a skew
 of 63.3 ps on ``clk`` and 10.2 ps on ``hclk``, and a clock pin slew of
 34.2 ps.
 
+Release run
+-----------
+
+Run 29, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+fca837d, rebuilt both levels and ended with SIGNOFF PASS at both, with every
+own check passing; its figures equal run 27's. The clock trees at 937.5 ps:
+
+============================= ============ ============ ==============
+figure at SS                  partition    top          flat (own
+                              (sign-off)   (sign-off)   clock check)
+============================= ============ ============ ==============
+mean ``clk`` arrival          225.3 ps     410.0 ps
+latest ``clk`` arrival                                  484.1 ps
+``clk`` skew                  18.3 ps      54.9 ps      63.3 ps
+``hclk`` skew                                           10.2 ps
+clock pin slew                20.2 ps      23.5 ps      34.2 ps
+============================= ============ ============ ==============
+
+Sign-off's clock slew is read at the typical corner, the own check's at SS.
+The SLVT share is 8.20% in the partition and 10.96% at the top.
+
 Not done or open
 ----------------
 
@@ -240,4 +277,5 @@ Not done or open
 - The router's timer and sign-off differ by up to 25 ps on single paths, in
   both directions. The flow's stages are judged by sign-off runs with
   ``--only`` between layouts.
-- The top without kept placement repairs was taken to global routing only.
+- The top without kept placement repairs was taken to global routing only
+  (run 28).
