@@ -138,7 +138,10 @@ of both levels counted the unused spare flops as scan flops off the chains.
 With that fixed it passed all 9 steps in 12 min 4 s at commit b7e70e1,
 beside the sign-off of run 22 and a release run. On release 1.3 it passed all 9 steps
 in 12 min 53 s at commit 041a51f, beside the sign-off of run 23 and a
-release run.
+release run. On release 1.4 it passed all 9 steps in 11 min 53 s at commit
+bc8d2ac, beside run 29's first attempt, and in 13 min 12 s at commit
+6cb01f2, after the design descriptions took the 937.5 ps clock, beside the
+top's release run.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are

@@ -1,6 +1,41 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is built from commit fca837d. A clean checkout of that commit,
+with its ``build/`` folder empty and linked by hand, was rebuilt by
+``make signoff SIGNOFF_ARGS=--record`` (run 29). The flow built every layer
+of both levels from the current RTL, with the core clock at 937.5 ps in the
+functional constraints. Run 29 ended with SIGNOFF PASS at both levels and
+every own check passing, and renewed ``runs/signoff.csv``. The release runs
+were made on run 29's build, each into a folder of its own, with the
+command's release bars, at four jobs, the partition's beside the top's
+sign-off and own checks of run 29, and the top's beside its own checks and
+CI's rehearsal:
+
+    signoff run signoff/sort_partition.toml --release
+    signoff run signoff/voxel_sorter.toml --release
+
+=================== ========================================================= ===========
+level               verdict                                                   time
+=================== ========================================================= ===========
+``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 30 min
+                    rebuilt, levels, faults
+``voxel_sorter``    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 38 min
+                    rebuilt, faults
+=================== ========================================================= ===========
+
+The checkout stood beside the locked copies of the specification's files, so
+the lock check ran, and the locked testbench passed it. The record check
+compared each level's figures with those that run 29 wrote, and every one
+agreed. Not applicable, with the command's reasons: ASAP7 has no antenna
+rules, no view is listed as rebuilt, no fault run is listed, nothing is
+frozen, and the partition holds no hardened block. The pending list is
+empty. The layouts are new in every layer, so no ``frozen`` check applies
+to release 1.4 as it did to release 1.3.
+
 Release 1.3
 -----------
 
