@@ -9,18 +9,16 @@ views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. The notes describe release 1.3,
-whose layouts are release 1.2's with a metal-only change at the top. Run 21
-is the ``make signoff`` from a clean checkout of commit b580a30 that built
-and signed off both levels of release 1.2, and run 23 the one of commit
-09af3ee that rebuilt release 1.2's base, made the change and signed off
-release 1.3, each with the own checks on the same layouts
-(``runs/README.rst``, ``runs/own_checks.txt``). Every sign-off and own-check
-figure below that names run 21 read the same in runs 22 and 23. Run 20 did
-the same for release 1.1 and run 18 for release 1.0. The views of release
-1.3, the hand-off constraints and their check were made by ``make views``
-in run 22's build, whose layouts equal run 23's, and compared with release
-1.2's (``runs/handoff_views.rst``).
+Each figure names the run that made it. The notes describe release 1.4,
+the faster speed grade: the core clock runs at 937.5 ps (1.0667 GHz), every
+layer of both levels is built from the RTL of release 1.3, and the port
+budgets are release 1.3's in ps. Run 29 is the ``make signoff`` from a clean
+checkout of commit fca837d that built and signed off both levels of release
+1.4, with the own checks on the same layouts (``runs/README.rst``,
+``runs/own_checks.txt``). The views of release 1.4, the hand-off constraints
+and their check were made by ``make views`` in run 29's build. Figures that
+name run 20 or 21 are of earlier releases and were not measured again. Release 1.3
+remains the 1.0 GHz release, and its own notes are in its commit, 09af3ee.
 
 Changes at the ports
 --------------------
@@ -34,6 +32,13 @@ budget of the other AHB inputs (Port budgets). The ID register reads
 0x0002_0000 instead of 0x0001_0000. Release 1.3 holds block version 2.0,
 made in metal on release 1.2's layout, so its outline, pins, partition and
 base layers are release 1.2's. Releases 1.0 to 1.2 hold block version 1.0.
+
+Release 1.4 holds block version 2.0 too, with the same ports, outline, pin
+sides and bump sites as release 1.3. Its layout is new in every layer, and
+its views replace release 1.3's. Its pins stand on the same edges and
+layers, within the ranges given under Outline and pins. The chip clocks
+``clk`` at up to 937.5 ps, and the budgets at the ports are unchanged in
+ps.
 
 Hand-off views
 --------------
@@ -118,73 +123,39 @@ Hand-off constraints
 
 The project's constraints (``constraints/<level>_<mode>.sdc``) count the
 port budgets from the mean clock arrival at the registers, through a helper
-of the sign-off installation that picks the register nearest the mean as a
-reference pin. The hand-off files stand alone. Each one is generated for one
-mode and one corner by ``flow/views/handoff_sdc.tcl``, which times the
-routed level at that corner, reads the project's constraints and writes
-every constraint again with plain numbers and the comment that stands above
-it in the project's file. Every exception keeps its reason. The grade's
-derates are written as the values of that corner. Each port delay is the
-budget moved by the clock's arrival at the reference register. An input
-delay is moved by the late arrival for ``-max`` and by the early arrival for
-``-min``, and an output delay the other way round. The arrival is stated in the file.
+of the sign-off installation that picks the register clock pin nearest the
+mean as a reference pin. The hand-off files stand alone. Each one is
+generated for one mode and one corner by ``flow/views/handoff_sdc.tcl``,
+which loads the routed level as sign-off loads it (the kit's and the SRAMs'
+LEFs, the partition's LEF at the top, the routed DEF, the corner's Liberty
+with the partition's timing view at the top, and the level's SPEF of that
+corner), reads the project's constraints and writes every constraint again
+with the comment that stands above it in the project's file. Every
+exception keeps its reason, and the grade's derates are written as the
+values of that corner. Each port delay keeps its budget and is set against
+the reference pin that the helper picked, named as in the level's netlist,
+so the budget keeps the clock path that it shares with the launching or
+capturing register, as in sign-off. The file states the pin's early and late
+arrival. The clocks are propagated.
 
-==================== ======== ================ ================ ================
-level                clock    slow (ps)        typical (ps)     fast (ps)
-==================== ======== ================ ================ ================
-``sort_partition``   ``clk``  195.7 to 245.2   147.6 to 173.3   115.1 to 141.2
-``voxel_sorter``     ``clk``  370.6 to 455.2   288.2 to 330.7   232.4 to 276.5
-``voxel_sorter``     ``hclk`` 60.8 to 78.1     45.0 to 54.0     34.5 to 42.7
-==================== ======== ================ ================ ================
-
-The arrivals in the table are early to late at the reference register, in
-both modes, on release 1.3's layouts (the ``hclk`` arrivals are 0.1 ps later
-than release 1.2's). The arrivals of earlier releases differ, so their
-hand-off files must not be used with release 1.3.
+Note that a timer built on OpenSTA can fail after an input delay that has a
+reference pin is replaced or unset. Chip-level delays must therefore be
+added with ``-add_delay``, or the line edited, and never overridden.
 
 ``make views`` checks every hand-off file against the project's constraints
-on the same routed database and SPEF. The project's constraints are read
-with the mode and corner that sign-off names. The hand-off file is read in a
-session that has sourced no file of the sign-off installation and in which
-the file may source nothing. The worst setup and hold slack through each data port, over
-the paths that a clock launches, is compared, and so is the worst slack of
-the level over those paths. ``make test-handoff-sdc`` shows the check failing on a
-budget moved by 5 ps, on a file that sources the helper, and on a file whose
-clocks stay ideal.
+in the same timer and on the same loaded layout. The project's constraints
+are read with the mode and corner that sign-off names. The hand-off file is
+read in a session that has sourced no file of the sign-off installation and
+in which the file may source nothing. The worst setup and hold slack through
+every data port and of the level, over the paths that a clock launches, and
+the paths from ``rst_n`` to registers and to outputs must agree within
+0.01 ps, with the common clock path credit on and again with it off.
+``make test-handoff-sdc`` shows the check failing on a budget moved by 5 ps,
+on a file that sources the helper, on a file whose clocks stay ideal, on an
+output budget written as a number, and on a reference pin on another
+register.
 
-With the common clock path credit turned off in both sessions, every port
-slack is equal within 0.01 ps at both levels, in both modes and at all three
-corners (2,072 slacks a file at the partition and 2,064 at the top, run
-20's layouts). With the credit on, as sign-off times, the hand-off files can
-only lose slack at outputs. A number has no clock path to share with the
-register that launches the output, while the reference pin shares the clock
-tree's trunk with it. The losses are:
-
-==================== ===== ============================================== ===================================
-level                mode  largest loss (slow, typical, fast)             worst slack at slow, project and
-                                                                          hand-off
-==================== ===== ============================================== ===================================
-``sort_partition``   func  34.0 ps at ``scan_out[3]``, 20.3, 16.2 ps      +3.2 and +3.2 ps
-``sort_partition``   shift 34.0, 20.3, 16.2 ps                            +4,652.6 and +4,627.7 ps
-``voxel_sorter``     func  74.6 ps at ``frame_done``, 41.9, 43.4 ps       +25.3 and +14.1 ps (``scan_out[17]``)
-``voxel_sorter``     shift 74.6, 41.9, 34.9 ps                            +6,353.2 and +6,353.2 ps
-==================== ===== ============================================== ===================================
-
-So the hand-off file of the top in the func mode at the slow corner shows
-``scan_out[17]`` at +14.1 ps, where the project's constraints give +46.2 ps
-(and +25.3 ps at ``scatter1_ready``, the worst port with them). The loss at
-``frame_done`` is of hold slack, 179.7 ps against 105.1 ps, and is most of
-the spread of the reference register's ``clk`` arrival. In release 1.0 the
-top's func file lost up to 61.1 ps at the slow corner and showed
-``scan_out[27]`` at -8.2 ps.
-
-A second difference is not compared. ``rst_n`` has no clock and is bounded
-by ``set_max_delay -ignore_clock_latency``. In the func mode it reaches no
-output, since ``test_mode = 0`` cuts the reset bypass cell. In the shift mode
-the timer drops the reference pin's arrival on its paths to outputs together
-with the clock latency, while the hand-off number keeps it, so these paths
-read 389 ps (slow) more slack from the hand-off file. Paths from ``rst_n`` to
-registers are compared and equal in both modes.
+@@HANDOFF@@
 
 Outline and pins
 ----------------
@@ -197,7 +168,8 @@ the orientations N, FN, FS and S, which leaves a vertical channel of
 release 1.2, whose partition core also holds the spare cells. Release 1.1's
 top was 411.696 by 274.86 um with partitions of 191.808 by 78.30 um, and
 release 1.0's top 438.48 by 292.68 um with partitions of 205.2 by 83.7 um,
-so a chip floorplan made for an earlier release must be redone.
+so a chip floorplan made for an earlier release must be redone. Release
+1.4 keeps release 1.2's outlines, and the pin ranges below are run 29's.
 Signals use M1 to M7, and M8 and M9 carry the supply mesh. The top's LEF
 obstructs M1 to M9 over the whole die, so the chip routes no wire across the
 block and meets it only at its edge pins and its M9 supply straps.
@@ -209,11 +181,11 @@ west, southwest corner   M6    y = 4.0                   ``clk``
 west                     M4    y = 141.7 to 274.4        ``ahb_*``, ``hclk``, ``hresetn``,
                                                          ``frame_*``, ``scan_in[39]``,
                                                          ``scan_out[39]``
-north                    M5    x = 185.0 to 245.7        ``interval_*``
+north                    M5    x = 202.8 to 247.7        ``interval_*``
 north                    M5    x = 8.1 to 349.5          ``scan_in[38:32]``, ``scan_out[38:32]``
 south                    M5    x = 199.6 to 214.6        ``rst_n``, ``scan_enable``, ``test_mode``,
                                                          ``scan_in[31:0]``, ``scan_out[31:0]``
-east                     M4    y = 85.3 to 99.8          ``scatterN_*``
+east                     M4    y = 85.5 to 100.0         ``scatterN_*``
 ======================== ===== ========================= =============================================
 
 The south pins sit under the vertical channel and the east pins at the
@@ -250,7 +222,7 @@ ports                                               clock   func (ps)      shift
                                                     hclk
 ``ahb_*`` inputs and outputs                        hclk    1,100          3,000
 ``hresetn``, ``scan_in[39]`` (in), ``scan_out[39]`` hclk    500            3,000
-``rst_n`` (in)                                      none    1,000 to the   10,000 to the
+``rst_n`` (in)                                      none    937.5 to the   10,000 to the
                                                             synchronizer   synchronizer
 =================================================== ======= ============== ==============
 
@@ -258,15 +230,19 @@ ports                                               clock   func (ps)      shift
 synchronizer is bounded by one ``clk`` period in the func mode and by one
 shift period in the shift mode, and it has no hold check.
 
+The budgets are release 1.3's in ps: the faster clock of release 1.4 leaves
+the chip the same time outside the block, and the block the rest.
+
 Inside the block every partition port is registered at its pin and takes a
-600 ps budget against the partition's own ``clk`` in the func mode and
-5,000 ps in the shift mode. These budgets are met within the top and need
-nothing from the chip.
+562.5 ps budget (three fifths of the period) against the partition's own
+``clk`` in the func mode, its scan ports 630 ps, and 5,000 ps in the shift
+mode. These budgets are met within the top and need nothing from the chip.
 
 Clocks
 ------
 
-``clk`` runs at up to 1.0 GHz and ``hclk`` at up to 400 MHz. Both enter at
+``clk`` runs at up to 1.0667 GHz (937.5 ps) from release 1.4, and at up to
+1.0 GHz in release 1.3, and ``hclk`` at up to 400 MHz. Both enter at
 the west edge, ``clk`` at the southwest corner, and each has its own tree in
 the block. The chip must deliver each clock to its pin with a transition of
 at most 40 ps, which is the limit on every clock path, and the block is
@@ -276,28 +252,30 @@ propagated, with 30 ps setup and 8 ps hold uncertainty on each.
 ====================================== ========= ========= ========= ==================================
 figure                                 slow      typical   fast      source
 ====================================== ========= ========= ========= ==================================
-mean ``clk`` arrival, partition alone  221.4 ps  161.5 ps  129.1 ps  sign-off, run 21
-mean ``clk`` arrival, top registers    419.2 ps  314.3 ps  258.7 ps  sign-off, run 21
-mean ``hclk`` arrival                  69.1 ps   49.2 ps   38.4 ps   sign-off, run 21
-latest ``clk`` arrival, flat           493.4 ps  not       307.4 ps  own clock check, run 21
+mean ``clk`` arrival, partition alone  225.3 ps  164.9 ps  132.2 ps  sign-off, run 29
+mean ``clk`` arrival, top registers    410.0 ps  304.2 ps  247.2 ps  sign-off, run 29
+mean ``hclk`` arrival                  82.6 ps   59.3 ps   46.6 ps   sign-off, run 29
+latest ``clk`` arrival, flat           484.1 ps  not       292.3 ps  own clock check, run 29
                                                  measured
-``clk`` skew, flat over both levels    73.9 ps   not       56.4 ps   own clock check, run 21
+``clk`` skew, flat over both levels    63.3 ps   not       38.7 ps   own clock check, run 29
                                                  measured
-``hclk`` skew                          18.7 ps   not       10.6 ps   own clock check, run 21
+``hclk`` skew                          10.2 ps   not       6.6 ps    own clock check, run 29
                                                  measured
-``clk`` skew, partition alone          18.5 ps   not       12.1 ps   own clock check, run 21
+``clk`` skew, partition alone          20.5 ps   not       15.1 ps   own clock check, run 29
                                                  measured
-port registers from the mean, ``clk``  31.0 ps   29.0 ps   28.8 ps   sign-off, run 21
+port registers from the mean, ``clk``  at most 18.4 ps over the      sign-off, run 29
+                                       corners
 ====================================== ========= ========= ========= ==================================
 
 The limits are 595 ps of insertion and 100 ps of skew. The top's timing
 models carry the tree's delay in their arcs. Every pin of both trees reads
-at most 39.7 ps of transition at the slow corner in flat timing (own clock
-check, run 21), against the 40 ps limit. These are release 1.2's figures.
-The inferred clock gates of release 1.1 add a level to part of each tree,
-so the flat skew is larger than release 1.0's 45.6 ps. The spare flops are
-sinks of the trees (on ``hclk`` at the west end), which spread the ``hclk``
-arrivals to 18.7 ps against 3.3 ps in release 1.1.
+at most 34.2 ps of transition at the slow corner in flat timing (own clock
+check, run 29), against the 40 ps limit. The flow builds and repairs the
+trees 5 ps under the limit, a margin that its constraints set and that
+sign-off's parasitics did not use up. The inferred clock gates of release
+1.1 add a level to part of each tree, so the flat skew is larger than
+release 1.0's 45.6 ps. The spare flops are sinks of the trees (on ``hclk``
+at the west end).
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
 no phase or frequency relation between them. They meet only in the register
@@ -318,7 +296,7 @@ AHB reset state           hclk to clk   ``bit_synchronizer``
 ========================= ============= ==================================================
 
 Each crossing path is bounded by the capturing clock's period
-with ``set_max_delay -ignore_clock_latency``, 1,000 ps from ``hclk`` to
+with ``set_max_delay -ignore_clock_latency``, 937.5 ps from ``hclk`` to
 ``clk`` and 2,500 ps from ``clk`` to ``hclk``, and has no hold check.
 
 Resets
@@ -368,8 +346,10 @@ low.
 ================== ================== ======== ======== =========================
 
 The 40 chains were traced and shifted in simulation by the own scan check
-in run 21. ASAP7 scan flops have an inverting output, so a chain
-may invert the data that it shifts. The flops of the reset synchronizers and
+in run 29. In a partition each chain runs out from the east edge and back
+along a horizontal band, so both its ends stand next to its scan ports.
+ASAP7 scan flops have an inverting output, so a chain may invert the data
+that it shifts. The flops of the reset synchronizers and
 the unused spare flops are on no chain. No ATPG patterns are delivered and
 no fault coverage is measured.
 
@@ -405,16 +385,17 @@ at the top, since their drops add.
 ======================== ============= ============= ======================================
 drop                     VDD           VSS           source
 ======================== ============= ============= ======================================
-partition                0.116%        0.115%        sign-off, run 21, fed at its M6 pins
-top                      0.867%        1.308%        sign-off, run 21, fed at the bump sites
-sum                      0.983%        1.423%        own drop sum, run 21
+partition                0.130%        0.116%        sign-off, run 29, fed at its M6 pins
+top                      0.894%        1.349%        sign-off, run 29, fed at the bump sites
+sum                      1.024%        1.465%        own drop sum, run 29
 ======================== ============= ============= ======================================
 
 The drops rest on the SRAM powers below and are estimates.
 
-On the two-camera workload at the typical corner the block draws an
-estimated 158.7 mW, with each partition at 22.0 mW (sign-off power,
-run 21), against 156.5 mW and 21.6 mW in release 1.1 and 182.7 mW and
+On the two-camera workload at the typical corner, with ``clk`` at 937.5 ps,
+the block draws an estimated 163.0 mW, with each partition at 22.7 mW
+(sign-off power, run 29), against 158.7 mW and 22.0 mW at 1,000 ps in
+releases 1.2 and 1.3, 156.5 mW and 21.6 mW in release 1.1 and 182.7 mW and
 27.6 mW in release 1.0. The figures are
 estimates, because the SRAMs count with the specification's 3 mW for each
 256x64 macro and 5 mW for each 256x128 macro, and the activity comes from a

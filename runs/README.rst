@@ -118,9 +118,12 @@ slacks, cell counts and SLVT shares equal run 27's to the digits given.
 It ended with SIGNOFF PASS at both levels and every own check passing. Its
 setup column gives the partition's figure and its hold column the top's (the
 top's setup is +26.0 ps and the partition's hold +9.6 ps), and its cell
-counts hold the spares (720 and 864). A first attempt of the same run had
-stopped at the top's placement on a full disk, after the partition's
-sign-off had passed. Its report excerpts replace run 23's in
+counts hold the spares (720 and 864). Two attempts came before it. The
+first, at commit bc8d2ac, was stopped after the partition's sign-off failed
+its ``power`` check and could not run ``ir``: the design descriptions still
+clocked the testbench's workload at 1 ns against the func mode's 0.9375 ns,
+which commit fca837d corrected. The second, at fca837d, passed the
+partition's sign-off and stopped at the top's placement on a full disk. Its report excerpts replace run 23's in
 ``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
 ``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds its
 figures. The layout pictures and the spare pictures are now run 29's.
@@ -139,7 +142,7 @@ With that fixed it passed all 9 steps in 12 min 4 s at commit b7e70e1,
 beside the sign-off of run 22 and a release run. On release 1.3 it passed all 9 steps
 in 12 min 53 s at commit 041a51f, beside the sign-off of run 23 and a
 release run. On release 1.4 it passed all 9 steps in 11 min 53 s at commit
-bc8d2ac, beside run 29's first attempt, and in 13 min 12 s at commit
+bc8d2ac, beside the first attempt of run 29, and in 13 min 12 s at commit
 6cb01f2, after the design descriptions took the 937.5 ps clock, beside the
 top's release run.
 
