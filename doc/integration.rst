@@ -91,14 +91,11 @@ functional constraints with ``scan_enable`` left free, so they also hold the
 scan arcs. The top's models hold no arc from ``rst_n``,
 since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
 
-On release 1.3's layouts ``make views`` passed the check of all twelve
-hand-off constraint files, as it did on release 1.2's, whose netlists hold
-260,742 and 172,983 instances with every cell and 28,052 and 39,982 without
-fill, decap and tap cells, spares included, as do release 1.3's. The other
-checks below were made on run 20's layouts (release 1.1) and not repeated
-for releases 1.2 and 1.3. Release
-1.0's views were checked the same way on the layouts of runs 9 and 10 and of
-run 17, and their figures differ.
+On release 1.4's layouts (run 29) ``make views`` passed the check of all
+twelve hand-off constraint files. The other checks below were made on run
+20's layouts (release 1.1) and not repeated for releases 1.2 to 1.4.
+Release 1.0's views were checked the same way on the layouts of runs 9 and
+10 and of run 17, and their figures differ.
 
 =================== =====================================================================
 view                check
@@ -155,7 +152,34 @@ on a file that sources the helper, on a file whose clocks stay ideal, on an
 output budget written as a number, and on a reference pin on another
 register.
 
-@@HANDOFF@@
+On run 29's layouts every file passed, with every compared slack equal to
+0.0000 ps with the credit on and off:
+
+==================== ===== ========= ======== =========================== ===========================
+level                mode  slacks a  failures worst setup and hold at     worst setup and hold at
+                           file               slow, both files            fast, both files
+==================== ===== ========= ======== =========================== ===========================
+``sort_partition``   func  2,064     0        +12.9 and +27.4 ps          +155.0 and +10.0 ps
+``sort_partition``   shift 2,064     0        +4,671.2 and +27.4 ps       +4,825.1 and +10.0 ps
+``voxel_sorter``     func  1,912     0        +27.0 and +24.5 ps          +195.4 and +8.0 ps
+``voxel_sorter``     shift 1,912     0        +6,361.5 and +24.5 ps       +6,681.0 and +8.0 ps
+==================== ===== ========= ======== =========================== ===========================
+
+The check reads the views' SPEF, which the router extracts, while sign-off
+extracts its own. Sign-off read run 29's func setup at the slow corner as
++17.9 ps in the partition and +26.0 ps at the top, against +12.9 and
++27.0 ps here. On a build with the same stage inputs, the check's session
+given sign-off's own SPEF picked sign-off's reference registers and read
+sign-off's figures, so the difference is the extraction's.
+
+Until release 1.3 the files held the budgets as numbers moved by the
+reference register's arrival, and the check ran in the router's timer. A
+number shares no clock path with the launching register, so with the credit
+on the files lost up to 84.4 ps at the top's outputs in release 1.2, and the
+router's timer counted an output budget from the reference pin's early
+arrival and added the effect of inputs that switch together to each arc. The
+check of release 1.2's top read its worst setup 5.0 ps short where sign-off
+read +31.9 ps (``runs/handoff_views.rst``).
 
 Outline and pins
 ----------------

@@ -259,3 +259,43 @@ top SDC, shift (three corners)          changed: the same arrival, 5 lines each
 
 The largest loss of common path credit at the top and the check's worst
 clocked slacks are those of release 1.2 to the digits given above.
+
+Release 1.4
+-----------
+
+``make views`` was run with 4 threads in run 29's build after the release
+runs, at commit 91342c6, whose stage inputs are those of fca837d, so only
+the physical netlists, the hand-off constraints, their check and the top's
+timing models were written again. Two changes made the files and the check
+time as sign-off does.
+
+The files set every port budget against a reference pin, the clock pin of
+the register that sign-off's helper picks near the mean clock arrival, in
+place of a number moved by that register's arrival. A budget then shares the
+clock path with the register it launches or captures, and no common path
+credit is lost. The writer and both sessions of the check now run in
+OpenROAD, loading each level as sign-off does (LEFs, routed DEF, Liberty of
+the corner, the level's SPEF), because the router's timer was seen to count
+an output budget from the reference pin's early arrival, to add the effect
+of inputs that switch together to each arc, and, without the macros' LEFs,
+to pick another reference register. The check now compares with the credit
+on and off.
+
+Every file passed, and every compared slack was equal to 0.0000 ps with the
+credit on and off (2,064 slacks a file in the partition, 1,912 at the top).
+The worst clocked slacks at the slow corner with the credit on were +12.9
+and +27.4 ps (setup and hold) in the partition's func file and +27.0 and
++24.5 ps in the top's. Sign-off read run 29 at +17.9 and +26.0 ps of setup.
+The difference is the extraction, since the views' SPEF is the router's:
+on a build with the same stage inputs, the same session given sign-off's own
+SPEF read sign-off's figures. ``make test-handoff-sdc`` passed, with the
+good file passing and each of five bad files failing:
+
+    moved: FAIL crpr=1 cfg_address[0] setup: project 135.742, hand-off 130.742
+    helper: Error: helper.sdc, 1 the hand-off constraints source /opt/signoff/sdc.tcl
+    ideal: FAIL crpr=1 level setup: project 12.865, hand-off 27.234
+    number: FAIL crpr=1 egress_data[0] setup: project 198.846, hand-off 397.026
+    register: FAIL crpr=1 cfg_address[0] setup: project 135.742, hand-off 142.323
+
+The test's lines are from the build of commit 5b020da, whose layouts had
+the same stage inputs; the test was not run again in run 29's build.
