@@ -223,3 +223,19 @@ bits 16 and 17 of the read data, which is the bad input that the proof must
 fail on. Runs 22 and 23 repeated the proof as part of ``make signoff``. The control rule
 is off in both steps, so pulses on clocks and resets are left to sign-off's
 ``equiv`` and ``rtl`` checks, which compare the same final netlist.
+
+Top (release 1.4)
+-----------------
+
+From release 1.4 every layer is built from the current RTL, so the target is
+``make eqcheck-top``, with the same two steps on the top's final netlist.
+The unchanged base no longer exists as a bad input. ``make
+test-eqcheck-top`` changes the buffer that drives one output port
+(``ahb_hresp`` by default) into an inverter, by script, and requires the RTL
+step to end not equivalent at that port when the netlist and its view are
+changed alike, and the register step when the netlist is changed alone. On
+a build of the release 1.4 flow (commit af263db) the proof took 9 s and
+ended equivalent in both steps, and the test found the inverted
+``ahb_hresp`` in both cases. The proof is not among the release's own
+checks, since sign-off's ``equiv`` and ``rtl`` checks prove the same final
+netlist against the RTL.
