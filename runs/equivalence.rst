@@ -234,8 +234,12 @@ test-eqcheck-top`` changes the buffer that drives one output port
 (``ahb_hresp`` by default) into an inverter, by script, and requires the RTL
 step to end not equivalent at that port when the netlist and its view are
 changed alike, and the register step when the netlist is changed alone. On
-a build of the release 1.4 flow (commit af263db) the proof took 9 s and
-ended equivalent in both steps, and the test found the inverted
-``ahb_hresp`` in both cases. The proof is not among the release's own
+run 29's top both steps ended equivalent, and the test found the inverted
+``ahb_hresp`` in both cases::
+
+    both/change_rtl: Found difference for PO: ahb_hresp (index 0)
+    both/change_rtl: Verdict: NOT-EQUIVALENT (exit 1)
+    netlist_only/change_scan: Found difference for PO: ahb_hresp (index 0)
+    PASS test-eqcheck-top: both steps find the inverted ahb_hresp The proof is not among the release's own
 checks, since sign-off's ``equiv`` and ``rtl`` checks prove the same final
 netlist against the RTL.
