@@ -287,8 +287,8 @@ latest ``clk`` arrival, flat           484.1 ps  not       292.3 ps  own clock c
                                                  measured
 ``clk`` skew, partition alone          20.5 ps   not       15.1 ps   own clock check, run 29
                                                  measured
-port registers from the mean, ``clk``  at most 18.4 ps over the      sign-off, run 29
-                                       corners
+port registers from the mean, ``clk``  18.4 ps   not       not       sign-off, run 29, the
+                                                 measured  measured  worst over the corners
 ====================================== ========= ========= ========= ==================================
 
 The limits are 595 ps of insertion and 100 ps of skew. The top's timing

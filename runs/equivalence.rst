@@ -240,6 +240,7 @@ run 29's top both steps ended equivalent, and the test found the inverted
     both/change_rtl: Found difference for PO: ahb_hresp (index 0)
     both/change_rtl: Verdict: NOT-EQUIVALENT (exit 1)
     netlist_only/change_scan: Found difference for PO: ahb_hresp (index 0)
-    PASS test-eqcheck-top: both steps find the inverted ahb_hresp The proof is not among the release's own
-checks, since sign-off's ``equiv`` and ``rtl`` checks prove the same final
-netlist against the RTL.
+    PASS test-eqcheck-top: both steps find the inverted ahb_hresp
+
+The proof is not among the release's own checks, since sign-off's
+``equiv`` and ``rtl`` checks prove the same final netlist against the RTL.
