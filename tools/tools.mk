@@ -12,7 +12,8 @@ lint_cells = printf '%s\n' \
   'module INVx1_ASAP7_75t_R (input A, output Y); endmodule' \
   'module AOI22xp5_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y); endmodule' \
   'module fakeram_256x64 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [63:0] wd_in, output [63:0] rd_out); endmodule' \
-  'module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out); endmodule' > $(1)
+  'module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out); endmodule' \
+  'module fakeram7_256x256 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [255:0] wd_in, output [255:0] rd_out); endmodule' > $(1)
 lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(2),--top $(top)) $(3)
 
 # equivalence: reference from the RTL, a job for each step from its template
