@@ -368,7 +368,7 @@ test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 lint:
 	@mkdir -p $(BUILD)/lint
 	$(call lint_cells,$(BUILD)/lint/cells.v)
-	$(call lint,$(BUILD)/lint/cells.v,$(PARTITION) $(TOP),$(RTL))
+	$(call lint,$(BUILD)/lint/cells.v,$(PARTITION) $(TOP) $(TOP)_w,$(RTL))
 
 clean-partition:
 	rm -rf $(P)

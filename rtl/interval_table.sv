@@ -1,4 +1,6 @@
-module interval_table (
+module interval_table #(
+  parameter int RAM_WIDTH = 128
+) (
   input  logic                clk,
   input  logic                reset,
 
@@ -17,7 +19,14 @@ module interval_table (
   output logic [7:0][107:0]   read_data
 );
 
-  for (genvar ram = 0; ram < 8; ram++) begin : g_ram
+  // Word a stands at row a[10:3] in one of eight SRAMs of 128 bits, chosen by
+  // a[2:0], or in one of four of 256 bits, chosen by a[2:1], with the even
+  // word of the pair in the low half. Only one of the two loops below is built.
+  localparam int NARROW_RAMS = (RAM_WIDTH == 128) ? 8 : 0;
+  localparam int WIDE_RAMS = (RAM_WIDTH == 256) ? 4 : 0;
+
+  // one word a row
+  for (genvar ram = 0; ram < NARROW_RAMS; ram++) begin : g_ram
     logic         read_select;
     logic         write_select;
     // verilator lint_off UNUSEDSIGNAL
@@ -37,6 +46,30 @@ module interval_table (
     );
 
     assign read_data[ram] = ram_read_data[107:0];
+  end
+
+  // an even and odd pair a row
+  for (genvar ram = 0; ram < WIDE_RAMS; ram++) begin : g_wide_ram
+    logic         read_select;
+    logic         write_select;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [255:0] ram_read_data;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign read_select = read_valid && (read_address[2:1] == 2'(ram));
+    assign write_select = write_valid && (write_all || (write_pair == 2'(ram)));
+
+    interval_ram_wide u_interval_ram (
+      .clk(clk),
+      .select(read_select || write_select),
+      .write(write_select),
+      .address(write_select ? write_row : read_address[10:3]),
+      .write_data({40'd0, write_odd, write_even}),
+      .read_data(ram_read_data)
+    );
+
+    assign read_data[2 * ram] = ram_read_data[107:0];
+    assign read_data[2 * ram + 1] = ram_read_data[215:108];
   end
 
   // the read port is closed whenever the copy or the clear writes

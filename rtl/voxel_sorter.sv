@@ -1,4 +1,6 @@
-module voxel_sorter (
+module voxel_sorter #(
+  parameter int INTERVAL_RAM_WIDTH = 128
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hclk,
@@ -708,7 +710,9 @@ module voxel_sorter (
   assign scatter_empty = &scatter_path_empty;
 
   // interval table and its read port
-  interval_table u_interval_table (
+  interval_table #(
+    .RAM_WIDTH(INTERVAL_RAM_WIDTH)
+  ) u_interval_table (
     .clk(clk),
     .reset(core_reset),
     .read_valid(read_valid),
