@@ -232,3 +232,13 @@ address     word
 127         phase in bits 1:0 (0 idle, 1 pass 1, 2 pass 2, 3 table);
             invalidates every bank's held word
 =========== ==========================================================
+
+Derivative
+----------
+
+``voxel_sorter_w`` has the ports, clocks, register map, ID and behaviour of
+``voxel_sorter`` given above, cycle for cycle. Only the interval table's SRAMs
+differ (*Voxel sorter specification*, Derivative ``voxel_sorter_w``), and no
+port shows which SRAM or half holds a word. A read accepted in cycle n returns
+in cycle n + 3 whatever words the reads before and after it address, within a
+256-bit row or across rows and SRAMs.

@@ -205,7 +205,8 @@ crossbar            16 lanes, each a direct connection from a source partition's
 prefix unit         reads bank words in cell order, one per cycle, and writes start offsets back
 copy unit           reads the four bank words 4i to 4i + 3 in one cycle (one from each
                     partition) with clear, and writes interval words 2i and 2i + 1
-interval table      eight ``interval_ram`` around ``fakeram_256x128``
+interval table      eight ``interval_ram`` around ``fakeram_256x128``, or in the derivative
+                    four ``interval_ram_wide`` around ``fakeram7_256x256``
 interval read port  accepts a read while ``interval_ready`` is high and returns it exactly
                     three cycles later
 scatter pipeline    for each partition, a credited hop into an eight-entry buffer, then a
@@ -651,3 +652,67 @@ seven spares of three groups at the west end of the north strip:
   0 at the ID. Bit 17 gets a copy of the select with its own data (an
   OAI22 and an inverter) and a NAND2 of ``hresetn`` and the register's load
   term, so it loads the ID where bit 16 did.
+
+Derivative ``voxel_sorter_w``
+-----------------------------
+
+``voxel_sorter_w`` is the block for an SoC whose memory set has no 256x128
+macro. It is the base block with the interval table held in four
+``fakeram7_256x256`` instead of eight ``fakeram_256x128``, so it holds 20
+SRAMs. Its function, ID, register map, ports, port budgets, clocks, test
+modes and targets are the base's. Both products come from one RTL source.
+The top's parameter ``INTERVAL_RAM_WIDTH`` (128 or 256) reaches the interval
+table, and ``voxel_sorter_w`` instantiates ``voxel_sorter`` with 256 as
+``u_voxel_sorter``, so the derivative's inner instance names carry that
+prefix. The hardened partition is the same layout with the same views in both
+products.
+
+Table mapping
+~~~~~~~~~~~~~
+
+========================= ============================ ================================
+                          base                         derivative
+========================= ============================ ================================
+SRAM of word ``a``        ``a[2:0]`` of eight          ``a[2:1]`` of four
+row                       ``a[10:3]``                  ``a[10:3]``
+bits of the word          107:0, 127:108 zero          even word 107:0, odd word
+                                                       215:108, 255:216 zero
+copy write of words 2i    two SRAMs ``2(i mod 4)`` and one SRAM ``i mod 4``, one
+and 2i + 1                ``2(i mod 4) + 1``, row      256-bit word at row ``i / 4``
+                          ``i / 4``
+clear after reset         all eight at each row        all four at each row
+read                      SRAM ``a[2:0]``              SRAM ``a[2:1]``, half ``a[0]``
+========================= ============================ ================================
+
+The macro has no write mask, so every write is a whole word, and the copy
+unit's pair write gives one. The read selects the SRAM and the half from the
+registered address, so the output multiplexer is still eight 108-bit words
+into one, and an accepted read returns in exactly three cycles in both
+products. The table is closed to reads during the copy and the clear in both.
+
+Floorplan and power
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is a drop-in for the base. It keeps the outline
+(414.288 x 276.48 um), every pin's layer, shape and place, the bump sites,
+the M8 and M9 mesh, the partitions' places and orientations and the 12 um
+channels. Only the north strip changes. Its four SRAMs of 33.25 x 84 um stand
+in two mirrored pairs with their pins facing a shared channel, and the read
+multiplexer and the copy path lie between them.
+
+Each 256x256 SRAM serves the traffic of two 256x128 SRAMs, and the kit gives
+both macros the same energy for each access, so the analysis takes 10 mW for
+each, and the top's interval SRAMs draw 40 mW as in the base. The drop limit
+stays 3% a rail, 1% in the partition and 2% at the top.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean ``clk`` arrival at the block's
+registers, and the derivative's tree is built anew with four SRAM clock pins
+instead of eight. An SoC closed on the base's views must lose nothing, so in
+every corner each port arc of the derivative's timing model lies within 5 ps
+of the base's in the direction that costs the SoC: a later clock-to-output or
+a larger setup requirement on the setup side, and an earlier clock-to-output
+or a larger hold requirement on the hold side. The tree's latency target is
+set for that.
