@@ -365,10 +365,12 @@ test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 	done && \
 	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top: both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
 
+# the lint rules judge the built logic of the first top alone, so each top
+# gets a run of its own
 lint:
 	@mkdir -p $(BUILD)/lint
 	$(call lint_cells,$(BUILD)/lint/cells.v)
-	$(call lint,$(BUILD)/lint/cells.v,$(PARTITION) $(TOP) $(TOP)_w,$(RTL))
+	$(foreach top,$(PARTITION) $(TOP) $(TOP)_w,$(call lint,$(BUILD)/lint/cells.v,$(top),$(RTL)) && ) true
 
 clean-partition:
 	rm -rf $(P)

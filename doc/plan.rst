@@ -661,8 +661,8 @@ macro. It is the base block with the interval table held in four
 ``fakeram7_256x256`` instead of eight ``fakeram_256x128``, so it holds 20
 SRAMs. Its function, ID, register map, ports, port budgets, clocks, test
 modes and targets are the base's. Both products come from one RTL source.
-The top's parameter ``INTERVAL_RAM_WIDTH`` (128 or 256) reaches the interval
-table, and ``voxel_sorter_w`` instantiates ``voxel_sorter`` with 256 as
+The top's one-bit parameter ``WIDE_INTERVAL_RAM`` reaches the interval table,
+and ``voxel_sorter_w`` instantiates ``voxel_sorter`` with it set as
 ``u_voxel_sorter``, so the derivative's inner instance names carry that
 prefix. The hardened partition is the same layout with the same views in both
 products.

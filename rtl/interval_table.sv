@@ -1,5 +1,5 @@
 module interval_table #(
-  parameter int RAM_WIDTH = 128
+  parameter bit WIDE_RAM = 1'b0
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -20,10 +20,11 @@ module interval_table #(
 );
 
   // Word a stands at row a[10:3] in one of eight SRAMs of 128 bits, chosen by
-  // a[2:0], or in one of four of 256 bits, chosen by a[2:1], with the even
-  // word of the pair in the low half. Only one of the two loops below is built.
-  localparam int NARROW_RAMS = (RAM_WIDTH == 128) ? 8 : 0;
-  localparam int WIDE_RAMS = (RAM_WIDTH == 256) ? 4 : 0;
+  // a[2:0], or with WIDE_RAM in one of four of 256 bits, chosen by a[2:1],
+  // with the even word of the pair in the low half. Only one of the two loops
+  // below is built, so the base keeps its instance names.
+  localparam int NARROW_RAMS = WIDE_RAM ? 0 : 8;
+  localparam int WIDE_RAMS = WIDE_RAM ? 4 : 0;
 
   // one word a row
   for (genvar ram = 0; ram < NARROW_RAMS; ram++) begin : g_ram

@@ -1,5 +1,5 @@
 module voxel_sorter #(
-  parameter int INTERVAL_RAM_WIDTH = 128
+  parameter bit WIDE_INTERVAL_RAM = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -711,7 +711,7 @@ module voxel_sorter #(
 
   // interval table and its read port
   interval_table #(
-    .RAM_WIDTH(INTERVAL_RAM_WIDTH)
+    .WIDE_RAM(WIDE_INTERVAL_RAM)
   ) u_interval_table (
     .clk(clk),
     .reset(core_reset),

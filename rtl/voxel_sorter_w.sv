@@ -51,7 +51,7 @@ module voxel_sorter_w (
 
   // the base product with the interval table in four SRAMs of 256x256
   voxel_sorter #(
-    .INTERVAL_RAM_WIDTH(256)
+    .WIDE_INTERVAL_RAM(1'b1)
   ) u_voxel_sorter (
     .clk(clk),
     .rst_n(rst_n),
