@@ -106,13 +106,18 @@ $$($(1)_BUILD)/final.png: $$($(1)_BUILD)/final.gds flow/common/picture.tcl
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $$($(1)_BUILD)/logs/final_picture.log 2>&1
 
 # hand-off views of the routed level, a session for each corner
-$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.gds flow/common/abstract.tcl $$($(1)_INPUTS) FORCE
+# The LEF and the partition's Liberty are timed on the router's extraction,
+# which the final stage leaves in views/, because both tops were built and
+# signed off with the partition's views from it. The hand-off SPEF replaces
+# that file afterwards, so the views read a copy taken right after the final
+# stage.
+$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/router.spef flow/common/abstract.tcl $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views.stamp
-	$$($(1)_ENV) CORNER=slow VIEWS=lef STAGE=final SPEF=$$($(1)_BUILD)/views/$(1)_slow.spef VIEWS_DIR=$$($(1)_BUILD)/views \
+	$$($(1)_ENV) CORNER=slow VIEWS=lef STAGE=final SPEF=$$($(1)_BUILD)/router.spef VIEWS_DIR=$$($(1)_BUILD)/views \
 	  $$(call route,$$($(1)_BUILD)/logs/views_lef.log,flow/common/abstract.tcl)
 $$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/views.stamp
-	$$($(1)_ENV) CORNER=$$* VIEWS=liberty STAGE=final SPEF=$$($(1)_BUILD)/views/$(1)_$$*.spef VIEWS_DIR=$$($(1)_BUILD)/views \
+	$$($(1)_ENV) CORNER=$$* VIEWS=liberty STAGE=final SPEF=$$($(1)_BUILD)/router.spef VIEWS_DIR=$$($(1)_BUILD)/views \
 	  $$(call route,$$($(1)_BUILD)/logs/views_$$*.log,flow/common/abstract.tcl)
 endef
 
@@ -167,22 +172,29 @@ final-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/final.png
 views-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/views/$(TOP).lef $($(TOP)_BUILD)/views/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$($(TOP)_BUILD)/views/$(TOP)_$(corner).spef)
 
-# The top's final stage also writes its netlist and parasitics, and its
-# picture needs the partition's LEF.
+# The top's final stage also writes its netlist, and its picture needs the
+# partition's LEF.
 $($(TOP)_BUILD)/views/$(TOP).v: $($(TOP)_BUILD)/final.gds ;
-$($(TOP)_BUILD)/views/$(TOP)_%.spef: $($(TOP)_BUILD)/final.gds ;
 $($(TOP)_BUILD)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
 
-# rest of the hand-off views of both levels
-# Each level adds a netlist with every cell and the constraints of each mode
-# and corner, and the top its timing models. The constraints are checked
-# against the project's on the routed level.
+# rest of the hand-off views of every level
+# Each level adds the parasitics that sign-off extracts, a netlist with every
+# cell and the constraints of each mode and corner, and each top its timing
+# models. The constraints are checked against the project's on the routed
+# level. The derivative top reuses the partition's views as they are.
+DERIVATIVE ?= voxel_sorter_w
+HANDOFF_TOPS := $(TOP) $(DERIVATIVE)
+HANDOFF_LEVELS := $(PARTITION) $(HANDOFF_TOPS)
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(sort $(wildcard flow/views/*.tcl))
 T := $($(TOP)_BUILD)
+W := $(BUILD)/$(DERIVATIVE)
 
 $(P)/views/$(PARTITION).v: $(P)/final.gds ;
-$(P)/views/$(PARTITION)_%.spef: $(P)/final.gds ;
+$(W)/views/$(DERIVATIVE).v: $(W)/final.gds ;
+
+# constraints of a level and mode, constraints/<level>_<mode>.sdc unless set
+handoff_sdc = $(or $($(1)_$(2)_SDC),constraints/$(1)_$(2).sdc)
 
 # The constraints are written and checked in OpenROAD, as sign-off times, on
 # the routed DEF with the LEFs read, so that the port budgets count from the
@@ -194,7 +206,7 @@ timer = openroad -no_init -no_splash -threads $(THREADS) -exit $(2) > $(1) 2>&1
 port_slacks = $(call timer,$(1),flow/views/port_slacks.tcl)
 define check_handoff
 	rm -f $(5).project $(5).handoff
-	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath constraints/$(1)_$(2).sdc) \
+	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SDC=$(abspath $(call handoff_sdc,$(1),$(2))) \
 	  SLACKS=$(abspath $(5)).project $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_project.log)
 	$($(1)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$(3) HANDOFF_SDC=$(abspath $(4)) \
 	  SLACKS=$(abspath $(5)).handoff $(call port_slacks,$($(1)_BUILD)/logs/handoff_$(2)_$(3)_handoff.log)
@@ -202,35 +214,62 @@ define check_handoff
 	mv $(5).log $(5)
 endef
 
+# The hand-off SPEF is extracted from the routed DEF with the commands and
+# rules that sign-off uses, and replaces the router's extraction that the
+# final stage writes under the same names. The copy of the router's file is
+# taken first, and a hand-off file in its place stops the copy.
 define handoff_rules
+$(1)_BUILD ?= $(BUILD)/$(1)
+$$($(1)_BUILD)/router.spef: $$($(1)_BUILD)/final.gds
+	@if grep -q -m 1 '^\*PROGRAM "OpenROAD"' $$($(1)_BUILD)/views/$(1)_slow.spef; then \
+	  echo "$$($(1)_BUILD)/views/$(1)_slow.spef is the hand-off extraction, not the final stage's"; exit 1; fi
+	cp $$($(1)_BUILD)/views/$(1)_slow.spef $$@
+
+$$($(1)_BUILD)/parasitics.stamp: $$($(1)_BUILD)/final.def flow/views/parasitics.tcl $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/views/$(1)_slow.spef $$($(1)_BUILD)/views/$(1)_typical.spef $$($(1)_BUILD)/views/$(1)_fast.spef &: \
+  $$($(1)_BUILD)/parasitics.stamp $$($(1)_BUILD)/router.spef
+	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) $$(call timer,$$($(1)_BUILD)/logs/views_parasitics.log,flow/views/parasitics.tcl)
+
 $$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.def $$(HANDOFF_SCRIPTS) \
-  $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc) $$($(1)_INPUTS) $(2) FORCE
+  $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_BUILD)/views/$(1)_$$(corner).spef) \
+  $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_sdc,$(1),$$(mode))) $$($(1)_INPUTS) $(2) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/views/$(1)_physical.v: $$($(1)_BUILD)/handoff.stamp
 	$$($(1)_ENV) NETLIST=$$@ $$(call route,$$($(1)_BUILD)/logs/views_physical.log,flow/views/netlist.tcl)
 $$($(1)_BUILD)/views/$(1)_%.sdc: $$($(1)_BUILD)/handoff.stamp
 	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  SDC=$$(abspath constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc) HANDOFF_SDC=$$@ \
+	  SDC=$$(abspath $$(call handoff_sdc,$(1),$$(word 1,$$(subst _, ,$$*)))) HANDOFF_SDC=$$@ \
 	  $$(call timer,$$($(1)_BUILD)/logs/views_$$*_sdc.log,flow/views/handoff_sdc.tcl)
 $$($(1)_BUILD)/reports/handoff_%.rpt: $$($(1)_BUILD)/views/$(1)_%.sdc
 	$$(call check_handoff,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
 endef
 
+# timing models of a top, a session for each corner, on the hand-off SPEF
+define top_model_rules
+$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_BUILD)/views/$(1)_$$(corner).lib): $$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/handoff.stamp
+	$$($(1)_ENV) PARTITION_VIEWS=$$(PARTITION_VIEWS) CORNER=$$* LIBERTY=$$@ \
+	  $$(call route,$$($(1)_BUILD)/logs/views_$$*_liberty.log,flow/views/timing_model.tcl)
+endef
+
 $(eval $(call handoff_rules,$(PARTITION)))
-$(eval $(call handoff_rules,$(TOP),$(PARTITION_VIEWS)/$(PARTITION)_typical.lib))
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_rules,$(top),$(PARTITION_VIEWS)/$(PARTITION)_typical.lib)))
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_model_rules,$(top))))
 
-# timing models of the top, a session for each corner
-$(foreach corner,$(VIEW_CORNERS),$(T)/views/$(TOP)_$(corner).lib): $(T)/views/$(TOP)_%.lib: $(T)/handoff.stamp
-	$($(TOP)_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$* LIBERTY=$@ \
-	  $(call route,$(T)/logs/views_$*_liberty.log,flow/views/timing_model.tcl)
-
-handoff_files = $(1)/views/$(2)_physical.v \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(2)_$(mode)_$(corner).sdc \
-  $(1)/reports/handoff_$(mode)_$(corner).rpt))
-handoff-partition: $(P)/views/$(PARTITION).v $(foreach corner,$(VIEW_CORNERS),$(P)/views/$(PARTITION)_$(corner).spef) \
-  $(call handoff_files,$(P),$(PARTITION))
-handoff-top: $(foreach corner,$(VIEW_CORNERS),$(T)/views/$(TOP)_$(corner).lib) $(call handoff_files,$(T),$(TOP))
-views: views-partition views-top handoff-partition handoff-top
+# every hand-off file of a level, the LEF and netlist, and the timing models
+# that are written by the views stage in the partition and by the rules above
+# at a top
+handoff_files = $($(1)_BUILD)/final.gds $($(1)_BUILD)/views/$(1).lef $($(1)_BUILD)/views/$(1).v \
+  $($(1)_BUILD)/views/$(1)_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$($(1)_BUILD)/views/$(1)_$(corner).lib $($(1)_BUILD)/views/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$($(1)_BUILD)/views/$(1)_$(mode)_$(corner).sdc \
+  $($(1)_BUILD)/reports/handoff_$(mode)_$(corner).rpt))
+.PHONY: views-derivative handoff-derivative
+handoff-partition: $(call handoff_files,$(PARTITION))
+handoff-top: $(call handoff_files,$(TOP))
+handoff-derivative: $(call handoff_files,$(DERIVATIVE))
+views-derivative: handoff-derivative
+views: handoff-partition handoff-top handoff-derivative
 
 # the hand-off check on a file given by name, which must fail on a bad one
 check-handoff-sdc:
