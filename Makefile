@@ -269,7 +269,7 @@ handoff-partition: $(call handoff_files,$(PARTITION))
 handoff-top: $(call handoff_files,$(TOP))
 handoff-derivative: $(call handoff_files,$(DERIVATIVE))
 views-derivative: handoff-derivative
-views: handoff-partition handoff-top handoff-derivative
+views: handoff-partition handoff-top handoff-derivative check-dropin-lef
 
 # the hand-off check on a file given by name, which must fail on a bad one
 check-handoff-sdc:
@@ -277,6 +277,21 @@ check-handoff-sdc:
 
 test-handoff-sdc: $(P)/views/$(PARTITION)_func_slow.sdc
 	tests/handoff_sdc/run.sh
+
+# The derivative is a drop-in for the base top: its LEF must have the base's
+# size and the same pins, each with the base's direction, use, layers,
+# shapes and places.
+.PHONY: check-dropin-lef test-dropin-lef
+DROPIN_BASE_LEF ?= $(T)/views/$(TOP).lef
+DROPIN_LEF ?= $(W)/views/$(DERIVATIVE).lef
+DROPIN_REPORT ?= $(W)/reports/dropin_lef.rpt
+check-dropin-lef: $(DROPIN_BASE_LEF) $(DROPIN_LEF) flow/views/dropin_lef.py
+	@mkdir -p $(dir $(DROPIN_REPORT))
+	python3 flow/views/dropin_lef.py --base $(DROPIN_BASE_LEF) --derivative $(DROPIN_LEF) | tee $(DROPIN_REPORT).log
+	mv $(DROPIN_REPORT).log $(DROPIN_REPORT)
+
+test-dropin-lef: $(DROPIN_BASE_LEF)
+	BASE_LEF=$(DROPIN_BASE_LEF) tests/dropin_lef/run.sh
 
 # picture of the placed partition
 $(P)/place.png: $(P)/6_spares.odb flow/common/picture.tcl
