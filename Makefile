@@ -269,7 +269,7 @@ handoff-partition: $(call handoff_files,$(PARTITION))
 handoff-top: $(call handoff_files,$(TOP))
 handoff-derivative: $(call handoff_files,$(DERIVATIVE))
 views-derivative: handoff-derivative
-views: handoff-partition handoff-top handoff-derivative check-dropin-lef
+views: handoff-partition handoff-top handoff-derivative check-dropin-lef check-port-arcs
 
 # the hand-off check on a file given by name, which must fail on a bad one
 check-handoff-sdc:
@@ -292,6 +292,27 @@ check-dropin-lef: $(DROPIN_BASE_LEF) $(DROPIN_LEF) flow/views/dropin_lef.py
 
 test-dropin-lef: $(DROPIN_BASE_LEF)
 	BASE_LEF=$(DROPIN_BASE_LEF) tests/dropin_lef/run.sh
+
+# In every corner each port arc of the derivative's timing model must be
+# within 5 ps of the base top's in the direction that costs the chip. The base
+# is the base top's model from the same commit, or a release's models given
+# as PORT_ARC_BASE (the path without _<corner>.lib).
+.PHONY: check-port-arcs test-port-arcs
+PORT_ARC_LIMIT_PS := 5
+PORT_ARC_BASE ?= $(T)/views/$(TOP)
+PORT_ARC_MODEL ?= $(W)/views/$(DERIVATIVE)
+PORT_ARC_REPORT ?= $(W)/reports/port_arcs.rpt
+check-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib $(PORT_ARC_MODEL)_$(corner).lib) \
+  flow/views/port_arcs.py
+	@mkdir -p $(dir $(PORT_ARC_REPORT))
+	status=0; python3 flow/views/port_arcs.py --limit $(PORT_ARC_LIMIT_PS) \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(PORT_ARC_BASE)_$(corner).lib $(PORT_ARC_MODEL)_$(corner).lib) \
+	  > $(PORT_ARC_REPORT).log || status=1; \
+	sed -n '/^Worst cost by class/,$$p' $(PORT_ARC_REPORT).log; grep '^FAIL' $(PORT_ARC_REPORT).log | head -n 1 || true; \
+	mv $(PORT_ARC_REPORT).log $(PORT_ARC_REPORT); exit $$status
+
+test-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib)
+	BASE_MODEL=$(PORT_ARC_BASE) tests/port_arcs/run.sh
 
 # picture of the placed partition
 $(P)/place.png: $(P)/6_spares.odb flow/common/picture.tcl
