@@ -43,10 +43,11 @@ ps.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from the routed database of
-each level (``final.odb``, ``final.def`` and ``final.gds``, which the final
-stage writes). Views are build products under ``build/`` and are not
-committed.
+``make views`` writes the views of every level from its routed database
+(``final.odb``, ``final.def`` and ``final.gds``, which the final stage
+writes): the partition, the base top ``voxel_sorter`` and, from release 1.5,
+the derivative top ``voxel_sorter_w``. Views are build products under
+``build/`` and are not committed.
 
 ================= ============================================= ===================== ========================
 view              file under ``build/voxel_sorter/``            corners and modes     written by
@@ -61,7 +62,8 @@ netlist           ``views/voxel_sorter.v``, without fill,       none            
                   decap and tap cells
 physical netlist  ``views/voxel_sorter_physical.v``, every      none                  ``flow/views/``
                   cell with its supply connections                                    ``netlist.tcl``
-SPEF              ``views/voxel_sorter_<corner>.spef``          slow, typical, fast   final stage
+SPEF              ``views/voxel_sorter_<corner>.spef``          slow, typical, fast   ``flow/views/``
+                                                                                      ``parasitics.tcl``
 SDC               ``views/voxel_sorter_<mode>_<corner>.sdc``    func and shift, each  ``flow/views/``
                                                                 at every corner       ``handoff_sdc.tcl``
 ================= ============================================= ===================== ========================
@@ -70,7 +72,10 @@ The partition has the same views under ``build/sort_partition/``. Its LEF
 and Liberty are the views that the top's flow reads, written by
 ``make views-partition`` one corner per session. The partition's GDS is
 merged into the top's GDS, where the partition's own cells carry its name as
-a prefix.
+a prefix. The derivative has the same views as the base top under
+``build/voxel_sorter_w/``, with ``voxel_sorter_w`` in place of
+``voxel_sorter`` in every file name, and is built on the partition's views
+as they are.
 
 ============ ============================ ======= ===========================
 corner       Liberty                      voltage temperature
@@ -80,16 +85,39 @@ typical      ASAP7 TT                     0.70 V  25 C
 fast         ASAP7 FF                     0.77 V  0 C
 ============ ============================ ======= ===========================
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-are the same parasitics. The SRAM views (``fakeram_256x64`` in each partition
-and ``fakeram_256x128`` at the top) are abstracts with typical-only Liberty,
-so every timing and power figure that includes an SRAM is an estimate.
+The SPEF of every level is extracted as sign-off extracts it, in OpenROAD
+from the routed DEF with the kit's and the partition's LEFs, the platform's
+extraction rules (``rcx_patterns.rules``) and the via resistances of the
+platform's RC settings (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7 and 6.3 on V8). The kit has one set of extraction rules, so the
+three SPEF files of a level are the same parasitics. On run 29's layouts the
+files of both levels are sign-off's parasitics byte for byte, but for the
+date in the header. The tops' timing models and the check of the hand-off
+constraints read them, and so does the own flat timing check, which reads
+sign-off's own files.
+
+The router's own extraction, which the final stage writes first under the
+same names, is kept only as ``router.spef`` in the level's build folder. The LEFs and the partition's Liberty are written from
+it, so that the views that both tops are built and signed off with never
+follow the hand-off extraction. On run 29's layout the partition's Liberty
+written from the hand-off SPEF was the same byte for byte at every corner.
+The SRAM views (``fakeram_256x64`` in each partition, ``fakeram_256x128`` in
+the base top and ``fakeram7_256x256`` in the derivative) are abstracts with
+typical-only Liberty, so every timing and power figure that includes an SRAM
+is an estimate.
 
 The timing models are written without driving cells, since a driver on the
 clock port would be counted into every arc. They are written from the
 functional constraints with ``scan_enable`` left free, so they also hold the
-scan arcs. The top's models hold no arc from ``rst_n``,
-since ``test_mode = 0`` cuts the reset bypass cell in the functional mode.
+scan arcs. The top's models hold a setup arc at ``rst_n``, its budget to the
+reset synchronizer, and no arc from it to an output, since ``test_mode = 0``
+cuts the reset bypass cell in the functional mode. Because the models are now
+timed on sign-off's extraction, the base top's models differ from those
+shipped with release 1.4, which were timed on the router's. On run 29's
+layout the arcs moved by up to 12.7 ps against the chip (the hold
+requirement of ``frame_release`` at the slow corner), and the ``clk`` insertion
+in the models grew by 4 to 6 ps. A chip closed on release 1.4's models must
+be timed again with these.
 
 On release 1.4's layouts (run 29) ``make views`` passed the check of all
 twelve hand-off constraint files. The other checks below were made on run
@@ -114,6 +142,38 @@ SDC                 read in a clean session and compared with the project's cons
 
 The netlists hold the same cells as the DEF, master by master. The top
 counts each partition as one instance, and the counts include the SRAMs.
+
+Derivative as a drop-in
+-----------------------
+
+``voxel_sorter_w`` takes the place of ``voxel_sorter`` in a chip that was
+floorplanned and closed with the base top's views. ``make views`` checks its
+views against the base top's views built from the same commit, whose layout
+is release 1.4's:
+
+* ``make check-dropin-lef`` requires the base's size and the same pins, each
+  with the base's direction, use, layers, shapes and places. The
+  obstructions are listed and not judged.
+* ``make check-port-arcs`` compares the timing models corner by corner. Each
+  port arc may cost the chip at most 5 ps: a later clock-to-output or a
+  larger setup requirement on the setup side, an earlier clock-to-output or a
+  larger hold requirement on the hold side. Every point of each base table is
+  compared with the derivative's table read at the same slew and load, and
+  an arc that one model has and the other lacks fails. The report
+  (``build/voxel_sorter_w/reports/port_arcs.rpt``) gives each port's worst
+  cost by corner and the worst of each class (``scatter``, ``interval``,
+  ``frame``, ``ahb`` with ``hresetn``, ``scan`` with ``test_mode``, and
+  ``other`` for ``rst_n``). The clock pins' insertion is listed and not
+  judged.
+
+Both models must be timed on the same extraction, so the base is the base
+top's model from the same commit and not the models shipped with release
+1.4 (see Hand-off views). ``PORT_ARC_BASE`` names other models (the path
+without ``_<corner>.lib``), such as a release's reference.
+``make test-dropin-lef`` and ``make test-port-arcs`` show each check failing
+on bad copies of the base's views: a pin moved by one track, on another
+layer, missing or turned around, and another size, and one arc made 6 ps
+worse on each side or removed.
 
 Hand-off constraints
 --------------------
@@ -152,25 +212,25 @@ on a file that sources the helper, on a file whose clocks stay ideal, on an
 output budget written as a number, and on a reference pin on another
 register.
 
-On run 29's layouts every file passed, with every compared slack equal to
-0.0000 ps with the credit on and off:
+On run 29's layouts, with the hand-off SPEF, every file passed, with every
+compared slack equal to 0.0000 ps with the credit on and off:
 
 ==================== ===== ========= ======== =========================== ===========================
 level                mode  slacks a  failures worst setup and hold at     worst setup and hold at
                            file               slow, both files            fast, both files
 ==================== ===== ========= ======== =========================== ===========================
-``sort_partition``   func  2,064     0        +12.9 and +27.4 ps          +155.0 and +10.0 ps
-``sort_partition``   shift 2,064     0        +4,671.2 and +27.4 ps       +4,825.1 and +10.0 ps
-``voxel_sorter``     func  1,912     0        +27.0 and +24.5 ps          +195.4 and +8.0 ps
-``voxel_sorter``     shift 1,912     0        +6,361.5 and +24.5 ps       +6,681.0 and +8.0 ps
+``sort_partition``   func  2,064     0        +17.9 and +26.9 ps          +155.5 and +9.6 ps
+``sort_partition``   shift 2,064     0        +4,671.0 and +26.9 ps       +4,824.4 and +9.6 ps
+``voxel_sorter``     func  1,912     0        +26.0 and +23.7 ps          +196.2 and +7.7 ps
+``voxel_sorter``     shift 1,912     0        +6,365.4 and +23.7 ps       +6,682.7 and +7.7 ps
 ==================== ===== ========= ======== =========================== ===========================
 
-The check reads the views' SPEF, which the router extracts, while sign-off
-extracts its own. Sign-off read run 29's func setup at the slow corner as
-+17.9 ps in the partition and +26.0 ps at the top, against +12.9 and
-+27.0 ps here. On a build with the same stage inputs, the check's session
-given sign-off's own SPEF picked sign-off's reference registers and read
-sign-off's figures, so the difference is the extraction's.
+These are sign-off's figures of run 29 to 0.001 ps, at the typical corner
+too. In the top's shift mode sign-off's worst setup, +6,353.3 ps at slow and
++6,670.0 ps at fast, is the path from ``rst_n`` to an output, which the check
+lists apart with the same slack. Until this release the views' SPEF was the
+router's own extraction, and the check read the partition's func setup at
+slow as +12.9 ps and the top's as +27.0 ps.
 
 Until release 1.3 the files held the budgets as numbers moved by the
 reference register's arrival, and the check ran in the router's timer. A

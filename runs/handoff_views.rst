@@ -299,3 +299,140 @@ good file passing and each of five bad files failing:
 
 These lines are from run 29's build, where the test ended with 6 passed
 and 0 failed.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the derivative top ``voxel_sorter_w``, which reuses the
+partition's views as they are. ``make views`` now builds and checks the same
+set of views for every level: the GDS, the LEF, the Liberty at the slow,
+typical and fast corners, the netlist and the physical netlist, the SPEF at
+the three corners, and the SDC of the func and shift modes at each corner.
+The derivative's LEF and timing models are also compared with the base
+top's (``make check-dropin-lef`` and ``make check-port-arcs``).
+
+The SPEF is no longer the router's own extraction, which the release 1.4
+check found 5 ps from sign-off in the partition. ``flow/views/parasitics.tcl``
+extracts each level in OpenROAD as sign-off does: the routed DEF with the
+kit's LEFs (and the partition's LEF at the top), the via resistances of the
+platform's RC settings set on the cut layers, and ``extract_parasitics``
+with the platform's ``rcx_patterns.rules``. The final stage still writes the
+router's extraction first. ``make views`` copies it to ``router.spef``, from
+which the LEFs and the partition's Liberty are written, so the views that
+both tops are built and signed off with never follow the hand-off SPEF.
+
+The rules were run with 3 threads at commit 6064060 on a copy of run 29's
+build. The copy's stamps hash the paths of run 29's build folder, so the
+first runs held every stage as built (``make -o`` on each stage file). One
+later ``make check-port-arcs`` without them rebuilt both levels from
+synthesis with the current RTL, at the default 4 threads, and the synthesized
+netlists and ``final.def`` of both levels came out equal to run 29's byte for
+byte. The figures below are from the hand-off rules run again on that rebuilt
+copy, where the partition took 8 minutes and the top 9, most of it in the
+twelve SDC files and their checks.
+
+============================= ================== ================== =========================
+file (run 29's layouts)       router's SPEF      hand-off SPEF      against sign-off's
+                              (bytes)            (bytes)            ``parasitics/SS.spef``
+============================= ================== ================== =========================
+``sort_partition_slow.spef``  23,671,521         44,352,606         equal but for ``*DATE``
+``voxel_sorter_slow.spef``    50,427,266         56,746,651         equal but for ``*DATE``
+============================= ================== ================== =========================
+
+The partition's LEF and Liberty and the top's LEF, written again from
+``router.spef``, are release 1.4's byte for byte. Written from the hand-off
+SPEF instead, the partition's Liberty was also the same at every corner.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+All twelve files passed, with every compared slack equal to 0.0000 ps with
+the common clock path credit on and off. The check now reads sign-off's
+figures of run 29 (``report.json``) to 0.001 ps at every corner::
+
+    slacks compared: 2064, failures: 0
+    worst clocked slack, crpr=1: project setup 17.9270 hold 26.9148, hand-off setup 17.9270 hold 26.9148
+    PASS
+
+=============================== =================== =================== ===================
+worst setup and hold, crpr on   check, release 1.4  check, release 1.5  sign-off, run 29
+(ps)                            (router's SPEF)     (hand-off SPEF)
+=============================== =================== =================== ===================
+partition, func, slow           +12.9, +27.4        +17.927, +26.915    +17.927, +26.915
+partition, func, typical        not recorded        +120.252, +16.156   +120.252, +16.156
+partition, func, fast           +155.0, +10.0       +155.501, +9.641    +155.501, +9.641
+top, func, slow                 +27.0, +24.5        +26.014, +23.711    +26.014, +23.711
+top, func, typical              not recorded        +160.582, +13.834   +160.582, +13.834
+top, func, fast                 +195.4, +8.0        +196.233, +7.668    +196.233, +7.668
+=============================== =================== =================== ===================
+
+The shift files agree as well. Sign-off's worst shift setup at the top
+(+6,353.3 ps at slow, +6,670.0 ps at fast) is the path from ``rst_n`` to an
+output, which the check lists apart with the same figures. Its worst
+clocked path reads +6,365.4 and +6,682.7 ps.
+
+``make test-handoff-sdc`` passed, with the good file passing and each of the
+five bad files failing::
+
+    moved: FAIL crpr=1 cfg_address[0] setup: project 134.932, hand-off 129.932
+    ideal: FAIL crpr=1 level setup: project 17.927, hand-off 32.311
+    number: FAIL crpr=1 egress_data[0] setup: project 200.108, hand-off 400.410
+    register: FAIL crpr=1 cfg_address[0] setup: project 134.932, hand-off 140.967
+    6 passed, 0 failed
+
+Its first run came right after the rebuild, whose final stage had put the
+router's extraction back in ``views/`` while the good file was still the one
+written on the hand-off SPEF. The good file then failed on 2,052 of 2,064
+slacks, by up to 0.75 ps, so the check tells apart files written on
+different parasitics.
+
+Timing models
+~~~~~~~~~~~~~
+
+The top's timing models are written from the hand-off SPEF, so they differ
+from release 1.4's, which were timed on the router's extraction. Written
+from ``router.spef`` the slow model is release 1.4's byte for byte. The port
+arc comparison of the new models against release 1.4's (``PORT_ARC_BASE`` set
+to run 29's views) fails 231 port, corner and side pairs:
+
+=========== ========================================== ==========================================
+corner      worst setup side (ps)                      worst hold side (ps)
+=========== ========================================== ==========================================
+slow        +9.02 (``scatter3_data[10]``, late          +12.74 (``frame_release``, hold to
+            clock-to-output)                            ``clk``)
+typical     +7.29 (``scatter0_data[11]``)               +8.96 (``frame_release``)
+fast        +6.57 (``scatter3_data[14]``)               +6.94 (``frame_release``)
+=========== ========================================== ==========================================
+
+The late ``clk`` insertion in the models grew by 4.2 to 6.1 ps at slow and
+3.9 to 4.3 ps at fast, and ``hclk``'s shrank by less than 0.7 ps. The derivative is therefore compared
+with the base top's models from the same commit, which are timed on the same
+extraction, and never with release 1.4's models as shipped.
+
+Derivative
+~~~~~~~~~~
+
+No layout of ``voxel_sorter_w`` existed on this branch, so its real views,
+their constraint check and both drop-in checks were not run. The rules were
+run once on a stand-in: run 29's top copied to ``build/voxel_sorter_w`` with
+its router's SPEF, the level's stage rules added from a scratch makefile and
+the base top's constraints named for both modes. All twelve SDC files
+passed with the base top's figures, and both drop-in checks passed with no
+difference (480 pins compared, every port arc within +0.00 ps).
+
+The checks' own tests passed on run 29's top views::
+
+    make test-dropin-lef: 6 passed, 0 failed
+    pass: moved fails the check: FAIL pin ahb_haddr[0]: shapes differ, base M4 rect (0 186.912 0.084 186.936), derivative M4 rect (0 187.056 0.084 187.08)
+    make test-port-arcs: 8 passed, 0 failed
+    pass: late fails the check: FAIL slow interval_data[0]: late clock-to-output from clk costs +6.00 ps on the setup side
+
+The first run of ``make test-dropin-lef`` failed its direction case. The
+parser read the line that names a pin as a statement and so lost every
+direction, which the test found.
+
+Not checked: the timing models are written by the router's timer from the
+hand-off SPEF and were not compared with flat timing in OpenSTA, the
+netlists were not simulated, and the derivative's constraint files must be
+named before this part of the Makefile (``voxel_sorter_w_<mode>_SDC``) if
+they are not ``constraints/voxel_sorter_w_<mode>.sdc``.

@@ -25,9 +25,8 @@ foreach lef $lefs {
 read_def $build/final.def
 
 # via resistances
-# The technology LEF gives the cuts no resistance, so the router's extraction
-# counts vias as shorts. The platform's RC settings give them in kilohms a
-# cut, and the database takes ohms.
+# The technology LEF gives the cuts no resistance. The platform's RC settings
+# give them in kilohms a cut, and the database takes ohms.
 set channel [open $rc_script]
 set via_count 0
 foreach line [split [read $channel] \n] {
