@@ -184,7 +184,6 @@ $($(TOP)_BUILD)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).l
 # level. The derivative top reuses the partition's views as they are.
 DERIVATIVE ?= voxel_sorter_w
 HANDOFF_TOPS := $(TOP) $(DERIVATIVE)
-HANDOFF_LEVELS := $(PARTITION) $(HANDOFF_TOPS)
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(sort $(wildcard flow/views/*.tcl))
 T := $($(TOP)_BUILD)
@@ -256,9 +255,9 @@ $(eval $(call handoff_rules,$(PARTITION)))
 $(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_rules,$(top),$(PARTITION_VIEWS)/$(PARTITION)_typical.lib)))
 $(foreach top,$(HANDOFF_TOPS),$(eval $(call top_model_rules,$(top))))
 
-# every hand-off file of a level, the LEF and netlist, and the timing models
-# that are written by the views stage in the partition and by the rules above
-# at a top
+# every hand-off file of a level
+# A top's timing models come from the rules above, the partition's from its
+# views stage.
 handoff_files = $($(1)_BUILD)/final.gds $($(1)_BUILD)/views/$(1).lef $($(1)_BUILD)/views/$(1).v \
   $($(1)_BUILD)/views/$(1)_physical.v \
   $(foreach corner,$(VIEW_CORNERS),$($(1)_BUILD)/views/$(1)_$(corner).lib $($(1)_BUILD)/views/$(1)_$(corner).spef) \
@@ -308,7 +307,8 @@ check-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib
 	status=0; python3 flow/views/port_arcs.py --limit $(PORT_ARC_LIMIT_PS) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(PORT_ARC_BASE)_$(corner).lib $(PORT_ARC_MODEL)_$(corner).lib) \
 	  > $(PORT_ARC_REPORT).log || status=1; \
-	sed -n '/^Worst cost by class/,$$p' $(PORT_ARC_REPORT).log; grep '^FAIL' $(PORT_ARC_REPORT).log | head -n 1 || true; \
+	if grep -q '^Worst cost by class' $(PORT_ARC_REPORT).log; then sed -n '/^Worst cost by class/,$$p' $(PORT_ARC_REPORT).log; \
+	  else cat $(PORT_ARC_REPORT).log; fi; \
 	mv $(PORT_ARC_REPORT).log $(PORT_ARC_REPORT); exit $$status
 
 test-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib)
