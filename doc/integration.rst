@@ -93,8 +93,8 @@ V6 and V7 and 6.3 on V8). The kit has one set of extraction rules, so the
 three SPEF files of a level are the same parasitics. On run 29's layouts the
 files of both levels are sign-off's parasitics byte for byte, but for the
 date in the header. The tops' timing models and the check of the hand-off
-constraints read them, and so does the own flat timing check, which reads
-sign-off's own files.
+constraints read them. The own flat timing check reads sign-off's own SPEF
+files, which hold the same parasitics.
 
 The router's own extraction, which the final stage writes first under the
 same names, is kept only as ``router.spef`` in the level's build folder. The LEFs and the partition's Liberty are written from
