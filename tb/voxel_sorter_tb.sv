@@ -110,7 +110,12 @@ module voxel_sorter_tb;
   wire [107:0] interval_data;
   wire  [39:0] scan_out;
 
+  // the derivative's top with VOXEL_SORTER_W, else the base's
+`ifdef VOXEL_SORTER_W
+  voxel_sorter_w dut (
+`else
   voxel_sorter dut (
+`endif
     .clk                 (clk),
     .rst_n               (rst_n),
     .hclk                (hclk),
