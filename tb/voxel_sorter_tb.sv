@@ -64,6 +64,8 @@ module voxel_sorter_tb;
   localparam int READ_SEQUENTIAL = 2;
   localparam int READ_FIXED      = 3;
   localparam int READ_RANDOM     = 4;
+  localparam int READ_PAIRS      = 5;
+  localparam int READ_PAIR_COUNT = 2048;
 
   // run options
   string test_name;
@@ -173,6 +175,8 @@ module voxel_sorter_tb;
   int   reader_mode = READ_OFF;
   logic [10:0] reader_fixed_address = 11'd0;
   int   reader_sweep_accepted;
+  int   reader_pairs_done;
+  int   reader_pairs_split;
   bit   armed = 0;
 
   ahb_master u_ahb (
@@ -216,7 +220,9 @@ module voxel_sorter_tb;
     .mode           (reader_mode),
     .fixed_address  (reader_fixed_address),
     .seed           (seed),
-    .sweep_accepted (reader_sweep_accepted)
+    .sweep_accepted (reader_sweep_accepted),
+    .pairs_done     (reader_pairs_done),
+    .pairs_split    (reader_pairs_split)
   );
 
   // two flops asserted at once and released on clk, then one more clk register
@@ -877,6 +883,30 @@ module voxel_sorter_tb;
         fail($sformatf("table sweep matched %0d of %0d words", reads_matched - matched, WORDS));
     endtask
 
+    // Reads in pairs at consecutive edges that cross a half, an SRAM or a
+    // row: 2k then 2k + 1, 2k + 1 then 2k + 2, and 2047 then 0. Each read is
+    // checked against the case like any other.
+    task read_pairs();
+      int matched;
+      longint deadline;
+      matched = reads_matched;
+      deadline = cycle + 4 * READ_PAIR_COUNT + 100;
+      @(negedge clk);
+      reader_mode = READ_PAIRS;
+      wait_cycles(3);
+      while (reader_pairs_done < READ_PAIR_COUNT && cycle < deadline)
+        @(posedge clk);
+      wait_cycles(4);
+      @(negedge clk);
+      reader_mode = READ_OFF;
+      if (reader_pairs_done != READ_PAIR_COUNT || reader_pairs_split != 0)
+        fail($sformatf("%0d of %0d read pairs taken back to back, %0d split", reader_pairs_done, READ_PAIR_COUNT,
+                       reader_pairs_split));
+      if (reads_matched - matched != 2 * READ_PAIR_COUNT)
+        fail($sformatf("read pairs matched %0d of %0d words", reads_matched - matched, 2 * READ_PAIR_COUNT));
+      $display("read pairs: %0d taken back to back, %0d words matched", reader_pairs_done, reads_matched - matched);
+    endtask
+
     task set_reader(input int mode, input int address = 0);
       @(negedge clk);
       reader_fixed_address = address[10:0];
@@ -1041,6 +1071,7 @@ module voxel_sorter_tb;
         fail($sformatf("IGNORED_STARTS model at %0d, not saturated", ignored_model));
       check_frame_registers(0, 0);
       read_table();
+      read_pairs();
       pulse_frame_release();
       if (largest_position != MAX_POINTS - 1)
         fail($sformatf("largest position %0d, expected %0d", largest_position, MAX_POINTS - 1));
