@@ -20,6 +20,8 @@ lint = gatesyn lint --rules chip --empty-blackboxes --ours $(1) $(foreach top,$(
 reference = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
 reference_boxed = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
   --remove-port scan_out -o $(3) $(4) > $(3).log 2>&1
+reference_rtl = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+  -o $(3) $(4) > $(3).log 2>&1
 equivalence_job = sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$(3)|g" -e "s|@THREADS@|$(THREADS)|g" tools/equivalence_$(1).yaml > $(4)/$(1).yaml
 equivalence = cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1
 # the same for a bad input: passes only on a proof of difference (exit 1) at
@@ -28,6 +30,11 @@ equivalence = cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1
 equivalence_differs = cd $(1) && { code=0; eqcheck --config $(2).yaml > $(2).log 2>&1 || code=$$?; \
   test $$code = 1 && grep -qF "Found difference for PO: $(3) " $(2).log; }
 equivalence_verdict = grep -h -E 'Verdict|Found difference' $(1)
+
+# netlist of an RTL that joins two proofs: every register kept under its own
+# name and polarity, the named modules as boxes, with the hints beside it
+bridge_netlist = gatesyn --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) --same-polarity \
+  --registers keep --hints $(3)_hints --threads $(THREADS) -o $(3) $(4) > $(3).log 2>&1
 
 # the same, with the output on the console, for checks
 route_shown = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) 2>&1 | grep -v -E '^(read |\[INFO )'
