@@ -365,6 +365,48 @@ test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 	done && \
 	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top: both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
 
+# equivalence of the base top's RTL with release 1.4's
+# One netlist of the current RTL, with every register kept and the partitions
+# as boxes, is proved against the reference of each RTL, so the two are equal
+# at every output and at the pins of the partitions and SRAMs. The release's
+# RTL is read from git. The test changes one line of the release's copy, and
+# the proof against it must then find the difference at that output.
+BASE_RTL_RELEASE ?= fca837d
+base_rtl_inputs = rm -rf $(1) && mkdir -p $(1)/inputs/release && \
+  for file in $$(git ls-tree --name-only $(BASE_RTL_RELEASE) rtl/); do \
+    git show $(BASE_RTL_RELEASE):$$file > $(1)/inputs/release/$$(basename $$file) || exit 1; \
+  done && \
+  $(2) \
+  $(call reference_rtl,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/release.v,$(1)/inputs/release/*.sv,$(PARTITION)) && \
+  $(call reference_rtl,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/current.v,$(RTL),$(PARTITION)) && \
+  $(call bridge_netlist,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/bridge.v,$(RTL),$(PARTITION)) && \
+  for step in base_rtl_current base_rtl_release; do \
+    $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
+  done
+
+.PHONY: eqcheck-base-rtl test-eqcheck-base-rtl
+eqcheck-base-rtl:
+	folder=$$(realpath $(BUILD))/equivalence_base_rtl && \
+	$(call base_rtl_inputs,$$folder) && \
+	$(call equivalence,$$folder,base_rtl_current) && \
+	$(call equivalence,$$folder,base_rtl_release) && \
+	$(call equivalence_verdict,$$folder/base_rtl_current.log $$folder/base_rtl_release.log)
+
+BASE_RTL_TEST_FILE := voxel_sorter.sv
+BASE_RTL_TEST_PORT := interval_data_valid
+BASE_RTL_TEST_EDIT := s/interval_data_valid = data_valid \&\& !interval_port_reset;/interval_data_valid = data_valid || !interval_port_reset;/
+test-eqcheck-base-rtl:
+	folder=$$(realpath $(BUILD))/equivalence_base_rtl_test && changed=$$folder/inputs/release/$(BASE_RTL_TEST_FILE) && \
+	$(call base_rtl_inputs,$$folder,sed -i '$(BASE_RTL_TEST_EDIT)' $$changed && \
+	  test "$$(git show $(BASE_RTL_RELEASE):rtl/$(BASE_RTL_TEST_FILE) | diff - $$changed | grep -c '^[<>]')" = 2 &&) && \
+	status=0 && \
+	{ ( $(call equivalence,$$folder,base_rtl_current) ) || \
+	  { echo "FAIL test-eqcheck-base-rtl: the current RTL was not proved equal to its own netlist"; status=1; }; } && \
+	{ ( $(call equivalence_differs,$$folder,base_rtl_release,$(BASE_RTL_TEST_PORT)) ) || \
+	  { echo "FAIL test-eqcheck-base-rtl: the changed release RTL was not shown to differ at $(BASE_RTL_TEST_PORT)"; status=1; }; } && \
+	$(call equivalence_verdict,$$folder/base_rtl_current.log $$folder/base_rtl_release.log) && \
+	if [ $$status = 0 ]; then echo "PASS test-eqcheck-base-rtl: the changed line of $(BASE_RTL_TEST_FILE) is found at $(BASE_RTL_TEST_PORT)"; else exit 1; fi
+
 lint:
 	@mkdir -p $(BUILD)/lint
 	$(call lint_cells,$(BUILD)/lint/cells.v)
