@@ -244,3 +244,52 @@ run 29's top both steps ended equivalent, and the test found the inverted
 
 The proof is not among the release's own checks, since sign-off's
 ``equiv`` and ``rtl`` checks prove the same final netlist against the RTL.
+
+Base RTL against release 1.4 (release 1.5)
+------------------------------------------
+
+Release 1.5 makes the interval table's SRAM width a parameter of
+``voxel_sorter``, so that ``voxel_sorter_w`` can hold the table in four
+256x256 SRAMs, and the base must keep release 1.4's function. ``make
+eqcheck-base-rtl`` proves the base top's RTL at commit 3037e9b (the RTL of
+commit 7201ab1) equal to the RTL of release 1.4 (commit fca837d), which the
+target reads from git. The equivalence checker does not take a reference as
+the second design, so both RTLs are proved against one netlist, synthesized
+from the current RTL with every register kept under its own name and
+polarity:
+
+#. The reference of the current RTL equals the netlist.
+#. The reference of release 1.4's RTL equals the same netlist.
+
+Both steps run with the four partitions and the eight SRAMs as boxes
+compared at their pins, both clocks named, no input held, registers free,
+any x of the reference left free, the hints of that synthesis and the control
+rule off. Each step compared 2,977 points, 335 outputs and 2,256 pins of the
+12 boxes, with none left out, and ended equivalent in 6 to 7 s on one
+thread. The whole target took 16 s. The two references were also the same
+file, byte for byte::
+
+    base_rtl_current: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+    base_rtl_release: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+
+``make test-eqcheck-base-rtl`` changes one line of the release's copy of
+``voxel_sorter.sv`` (the AND in ``interval_data_valid`` made an OR) and
+requires the second step to end not equivalent at that port, while the
+first step still passes. It did, in 36 s::
+
+    base_rtl_release: Found difference for PO: interval_data_valid (index 0)
+    base_rtl_release: Verdict: NOT-EQUIVALENT (exit 1)
+    PASS test-eqcheck-base-rtl: the changed line of voxel_sorter.sv is found at interval_data_valid
+
+A second bad input, tried once by hand, swapped the read selects of SRAMs 0
+and 1 in the release's ``interval_table.sv``. The step against it ended with
+no answer (exit 2) after its 409 s search for a register relation, not with a
+difference, so a change behind the registers may end that way. Only exit 0
+passes the target, so such a change still fails it.
+
+The proof covers the RTL, not a netlist of the base. The partitions' RTL is
+left out as a box, since none of its files changed after release 1.4 and the
+partition's layout is reused. The control rule is off, as in the top's other proofs, and
+the claim is one-way for each step (every power-up of the netlist acts as
+one of the reference). The derivative's own RTL is not proved against
+anything here; its function rests on the testbench.
