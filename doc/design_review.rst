@@ -417,3 +417,81 @@ setup and uncertainty), the three-cycle interval read, a one-cycle crossbar
 lane, the partition area at 52% and the channel track counts held. Static IR
 drop, the SLVT share and the trunk-layer share need a layout and were not
 checked in the review.
+
+Review of the derivative ``voxel_sorter_w``
+-------------------------------------------
+
+The specification's section on the derivative (release 1.5) was reviewed
+before design work by working cases through it, with the base product's RTL,
+constraints and floorplan and the kit's views of ``fakeram7_256x256`` at
+hand. It found two faults of medium severity and none of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-11
+     - The grade script finds the typical-only SRAMs by the name pattern
+       ``fakeram_*``, which ``fakeram7_256x256`` does not match, and the
+       lookup fails quietly. The four interval SRAMs then get the grade's
+       1.113 late and 0.912 early derates instead of 1.166 and 0.864, so
+       their read arc is timed 11.6 ps optimistic for setup at SS and 10 ps
+       optimistic for hold at FF. The GDS merge and the synthesis stubs
+       also name only the two ``fakeram_`` macros.
+     - medium
+     - Typical-only cells are taken from the Liberty files that hold only a
+       typical view, never by name, and the grade script stops when a macro
+       of the design is left without the extra 10% derate. The new SRAM is
+       added to the GDS merge, the synthesis stubs and the macro lists.
+     - ``make test-grade`` (the grade script fails on a design whose SRAM
+       lacks the derate). Sign-off's ``sdc`` item on ``voxel_sorter_w``,
+       and a timing report through an interval SRAM's ``rd_out`` at SS that
+       shows the late derate of 1.166.
+   * - DR-12
+     - The port budgets count from the mean ``clk`` arrival at the block's
+       registers (410.0, 304.2 and 247.2 ps at SS, TT and FF in release
+       1.4). The derivative's tree is built again, with four SRAM clock
+       pins instead of eight and the strip's registers moved. If the mean
+       arrival moves, every limit still passes, but each port arc of the
+       new timing model moves by the same amount against release 1.4's, and
+       an SoC closed on release 1.4's views loses that margin on the
+       interval, scatter and frame paths.
+     - medium
+     - In every corner each port arc of the derivative's timing model lies
+       within 5 ps of release 1.4's in the direction that costs the SoC: a
+       later clock-to-output or a larger setup requirement for setup, and an
+       earlier clock-to-output or a larger hold requirement for hold. The
+       tree's latency target is set to meet this.
+     - ``make views`` for both products, and ``make test-port-arcs``, the
+       project's own comparison of the arcs by port and corner, which is
+       seen to fail on one arc made 6 ps worse.
+
+The review also raised the analysis power of the 256x256 SRAM from 9 mW to
+10 mW, because each one serves the traffic of two 256x128 SRAMs and the kit
+gives both macros the same energy for each access. The specification and the
+locked limits use 10 mW.
+
+The copy order against the mapping, the clear after reset, the three-cycle
+read with the SRAM and the half chosen from the registered address, the
+macro's timing tables and pins, the strip geometry, the outline against the
+die-area limit and the top's drop were checked without fault. Reads back to
+back across halves and SRAMs had no test, and the ``six_camera`` run now
+reads every pair 2k then 2k + 1 and 2k + 1 then 2k + 2, and 2047 then 0. The
+review did not check the routing of each SRAM pair's channel (about 966 pin
+connections), nor any timing, drop, scan, mutant or coverage run. The instance
+names, which it left open, carry the prefix ``u_voxel_sorter.`` because the
+derivative's top wraps the base's.
+
+Review of the derivative's changes
+----------------------------------
+
+The changes that implement the derivative (the table's SRAM width as a
+parameter of the top, the wide table mapping, the testbench's choice of top
+and the wide SRAM's model, the derivative's flow and its sign-off
+configuration) are reviewed in the same way, against the specification's
+section on the derivative, and their findings take the columns above.
