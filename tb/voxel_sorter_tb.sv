@@ -80,6 +80,7 @@ module voxel_sorter_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // ports
   wire         ahb_hresetn;
@@ -157,7 +158,7 @@ module voxel_sorter_tb;
     .interval_data_valid (interval_data_valid),
     .interval_data       (interval_data),
     .scan_enable         (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (40'h0),
     .scan_out            (scan_out)
   );
@@ -238,6 +239,11 @@ module voxel_sorter_tb;
 
   always @(posedge clk)
     core_run <= sync_second;
+
+  // with test_mode high the bypass takes rst_n straight to the logic
+  always @(negedge rst_n)
+    if (test_mode)
+      core_run <= 1'b0;
 
   // The steps run in a class, whose writes Verilator shows to the design's
   // logic one cycle late, so they set the next value and this process drives
@@ -1131,8 +1137,23 @@ module voxel_sorter_tb;
       @(negedge clk);
       for (int ch = 0; ch < 4; ch++)
         sink_mode[ch] = SINK_RANDOM;
+      sink_hold = 4'b1111;
       start_frame(0);
       done_before = frames_done;
+
+      // Every channel is held from the start of pass 2 until each one shows
+      // a record, and 2,000 cycles more, so that every partition must stop on
+      // its credits behind a full top buffer.
+      while ((first_valid_cycle[0] < 0 || first_valid_cycle[1] < 0 || first_valid_cycle[2] < 0
+              || first_valid_cycle[3] < 0) && frames_done == done_before)
+        @(posedge clk);
+      wait_cycles(2000);
+      if (frames_done != done_before)
+        fail("frame_done while every scatter channel was held");
+      if (seen_count != 0)
+        fail($sformatf("%0d records taken while every scatter channel was held", seen_count));
+      @(negedge clk);
+      sink_hold = 4'b0;
       held = 0;
       while (frames_done == done_before && !held) begin
         @(posedge clk);
@@ -1301,6 +1322,33 @@ module voxel_sorter_tb;
         fail($sformatf("pass 1 of frame %0d took %0d cycles, against %0d", frames_started, pass1, reference));
     endtask
 
+    // With test_mode high the ports close in the clk cycle in which rst_n
+    // falls, before any edge. test_mode falls again while rst_n is low, so
+    // the release goes through the synchronizer as in functional mode.
+    task test_mode_reset();
+      set_reader(READ_SEQUENTIAL);
+      @(negedge clk);
+      test_mode = 1'b1;
+      wait_cycles(4);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      reset_fall_ns = $realtime;
+      #(period_ns / 8.0);
+      if (frame_busy !== 1'b1 || frame_done !== 1'b0 || interval_ready !== 1'b0 || interval_data_valid !== 1'b0
+          || scatter_valid !== 4'b0)
+        fail($sformatf("ports open after rst_n fell in test mode: busy %b done %b ready %b data_valid %b valid %b",
+                       frame_busy, frame_done, interval_ready, interval_data_valid, scatter_valid));
+      wait_cycles(int'($ceil(16.0 / period_ns)));
+      @(negedge clk);
+      test_mode = 1'b0;
+      set_reader(READ_OFF);
+      wait_cycles(4);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      wait_core_ready();
+    endtask
+
     // core reset in mid-traffic, then a sweep of frame_start over the clear
     task test_core_reset();
       logic [31:0] data;
@@ -1429,6 +1477,10 @@ module voxel_sorter_tb;
       run_frame(0);
 
       ray_phase_resets();
+
+      // a reset through the test mode bypass, and a whole frame after it
+      test_mode_reset();
+      run_frame(0);
       $display("transfers while the core was in reset: %0d", transfers_in_reset);
     endtask
 
