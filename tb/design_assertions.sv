@@ -51,6 +51,18 @@ module quantizer_assertions (
 
 endmodule
 
+module channel_pipeline_assertions (
+  input logic clk,
+  input logic reset,
+  input logic in_valid
+);
+
+  // the input valid is low at the last two edges of every reset
+  no_input_as_reset_ends: assert property (@(posedge clk)
+    $fell(reset) |-> !$past(in_valid) && !$past(in_valid, 2));
+
+endmodule
+
 module parameter_table_assertions (
   input logic       clk,
   input logic       reset,
@@ -167,6 +179,12 @@ bind parameter_table parameter_table_assertions u_parameter_table_assertions (
   .write   (write),
   .address (address),
   .phase   (phase)
+);
+
+bind channel_pipeline channel_pipeline_assertions u_channel_pipeline_assertions (
+  .clk      (clk),
+  .reset    (reset),
+  .in_valid (in_valid)
 );
 
 bind frame_controller frame_controller_assertions u_frame_controller_assertions (
