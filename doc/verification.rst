@@ -4,8 +4,29 @@ Verification
 The design is verified by one self-checking testbench of ``voxel_sorter``,
 written from the specification and the interface description, against a
 reference model of the specification. The same testbench tests the four
-partitions where they stand, and the sign-off command runs it on the RTL, on
-the synthesized and final netlists, for coverage and against mutants.
+partitions where they stand and the derivative ``voxel_sorter_w``, and the
+sign-off command runs it on the RTL, on the synthesized and final netlists,
+for coverage and against mutants.
+
+Both products
+-------------
+
+The testbench instantiates ``voxel_sorter`` as ``dut``, or ``voxel_sorter_w``
+when it is compiled with the define ``VOXEL_SORTER_W``. The two tops have the
+same ports, registers and function, so every run, case and check applies to
+both unchanged. The derivative's design description and its sign-off
+configuration set the define for the testbench and for the second bench, and
+the base's set none, so sign-off runs the same twelve runs and the same five
+runs of the second bench on each product. The bench never names an instance
+inside ``dut``, and the bound assertions attach by module, so they hold in
+the derivative below its extra level ``u_voxel_sorter``.
+
+Each SRAM has a model of the project's own in ``tb/models/``
+(``fakeram_256x64``, ``fakeram_256x128`` and the derivative's
+``fakeram7_256x256``). A write stores the word, and the read data goes
+unknown at an edge without a select. The kit's models OR each write into the
+old word, so they cannot stand in for the histogram banks or the interval
+table.
 
 Reference model and cases
 -------------------------
@@ -44,32 +65,36 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every frame's records
 are checked against the case (owner channel, position inside the cell's
 interval, each position and point index exactly once), and all 2,048 interval
 words are read back through the interval port. The review's findings map to
-the runs as the review table shows. Cycle counts are from the runs at a queue
-depth of 4.
+the runs as the review table shows. Cycle counts are from the runs of
+``voxel_sorter_w`` at a queue depth of 4 in release 1.5, and the base's runs
+take the same counts.
 
 ======================== ========== ===============================================
 run                      clk cycles checks beyond the scoreboard
 ======================== ========== ===============================================
-``workload``             46k        ``FIGURE points_per_cycle``, frame length pinned
-``six_camera``           158k       largest position, IGNORED_STARTS saturation
-``back_to_back``         94k        reads every cycle through the copy, release
+``workload``             47k        ``FIGURE points_per_cycle``, frame length pinned
+``six_camera``           166k       largest position, IGNORED_STARTS saturation,
+                                    the directed interval reads
+``back_to_back``         95k        reads every cycle through the copy, release
                                     timing, starts while busy
 ``one_cell``             88k        scatter ready low for 10,000 cycles in pass 2
-``one_bank``             110k       the same on one bank
-``bounds``               115k       CAMERA_COUNT 0 and 7 with read-back
-``backpressure``         29k        random stalls of 1 to 8 cycles, one channel held
+``one_bank``             111k       the same on one bank
+``bounds``               114k       CAMERA_COUNT 0 and 7 with read-back
+``backpressure``         32k        every channel held from the start of pass 2,
+                                    random stalls of 1 to 8 cycles, one channel held
                                     for 2,000 cycles at the end
-``core_reset``           858k       ``rst_n`` in mid-traffic, transfers after the
+``core_reset``           902k       ``rst_n`` in mid-traffic, transfers after the
                                     first edge, ``frame_start`` swept over edges 1 to
                                     274, first access after reset, ``rst_n`` in each
-                                    of 48 consecutive cycles of pass 2
+                                    of 48 consecutive cycles of pass 2, a reset
+                                    through the test mode bypass
 ``ahb_reset``            28k        ``hresetn`` in each cycle of a write handshake
-``both_resets``          74k        both resets together, ``rst_n`` in a read
+``both_resets``          77k        both resets together, ``rst_n`` in a read
                                     handshake
-``ahb_errors``           160k       error responses, zero-wait accesses, load-phase
+``ahb_errors``           168k       error responses, zero-wait accesses, load-phase
                                     hold, then a core reset and the user access
                                     steps (Privileged writes)
-``word_hazard``          52k        the held word across pass and frame boundaries
+``word_hazard``          53k        the held word across pass and frame boundaries
 ======================== ========== ===============================================
 
 The twelve runs took 32.7 s together in the sign-off's simulator at the
@@ -104,6 +129,58 @@ starts 48 frames of the ``random_small`` case and resets each one in pass 2,
 one cycle later in each frame after it. Each frame after a reset must repeat
 the reference pass 1 length, and its pass 2 records are checked until the
 next reset. A whole frame with the table read-back follows the last reset.
+
+Directed interval reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An interval read chooses the SRAM and, in the derivative, the half of its
+256-bit word from the registered address. Reads back to back across a half,
+an SRAM or a row are therefore read in pairs after the table sweep of
+``six_camera``, whose table is the fullest of the cases. The interval reader
+issues 2,048 pairs, each at two consecutive edges with an idle cycle after
+it:
+
+=================== ====================== =====================================
+pairs               reads                  what changes between the two reads
+=================== ====================== =====================================
+1,024               2k, then 2k + 1        the half in the derivative, the SRAM
+                                           in the base
+1,023               2k + 1, then 2k + 2    the SRAM, and the row every fourth
+                                           pair
+1                   2047, then 0           the SRAM and the row, at the wrap
+=================== ====================== =====================================
+
+A pair counts only when ready takes both reads back to back, and each of the
+4,096 words is checked against the case like any other read. The run fails
+unless all 2,048 pairs are taken and every word matches. In ``six_camera``
+the two words differ in 350 of the first kind of pair and 363 of the
+second, and in the last. A read of the wrong half can show only in those.
+
+``tests/interval_pairs/run.sh`` is the bad input of these reads. It runs
+``six_camera`` in a copy of the testbench that reads the pairs without the
+sweep before them, through the own reset-run check in the simulator, on a
+copy of the RTL whose read port takes the half of each word from the address
+of the read after it. Each product failed with 20 wrong words (the error
+limit), and both passed with the unchanged RTL, in 34 s for the four runs.
+The base's wrong words read unknown, because the SRAM of the other half was
+not selected.
+
+Test mode reset and full top buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, ``rst_n`` reaches the logic and the port gates
+through the bypass cells of the reset synchronizer alone. ``core_reset``
+ends with such a reset: ``test_mode`` rises while the reader reads every
+cycle, ``rst_n`` falls a quarter of a cycle after an edge, and an eighth of
+a cycle later every port must be closed. ``test_mode`` falls again while
+``rst_n`` is low, so the release runs through the synchronizer as in
+functional mode, and a whole frame follows. The bench's reset model follows
+``rst_n`` at once while ``test_mode`` is high.
+
+``backpressure`` holds every scatter channel from the start of pass 2 until
+each one shows a record, and for 2,000 cycles more, with no record taken and
+no ``frame_done``, so every partition must stop on its credits behind a full
+top buffer. Before this, a full top buffer was met only on channels 0 and 1.
 
 Privileged writes
 ~~~~~~~~~~~~~~~~~
