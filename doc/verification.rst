@@ -171,8 +171,8 @@ Test mode reset and full top buffers
 With ``test_mode`` high, ``rst_n`` reaches the logic and the port gates
 through the bypass cells of the reset synchronizer alone. ``core_reset``
 ends with such a reset: ``test_mode`` rises while the reader reads every
-cycle, ``rst_n`` falls a quarter of a cycle after an edge, and an eighth of
-a cycle later every port must be closed. ``test_mode`` falls again while
+cycle, ``rst_n`` falls at a falling edge of ``clk``, and an eighth of a cycle
+later, before any rising edge, every port must be closed. ``test_mode`` falls again while
 ``rst_n`` is low, so the release runs through the synchronizer as in
 functional mode, and a whole frame follows. The bench's reset model follows
 ``rst_n`` at once while ``test_mode`` is high.

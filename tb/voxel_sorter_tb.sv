@@ -100,6 +100,8 @@ module voxel_sorter_tb;
   logic        frame_release = 1'b0;
   logic        frame_start_next = 1'b0;
   logic        frame_release_next = 1'b0;
+  logic        test_mode_next = 1'b0;
+  logic        test_reset_next = 1'b0;
   wire         frame_busy;
   wire         frame_done;
   wire         frame_parity;
@@ -247,10 +249,13 @@ module voxel_sorter_tb;
 
   // The steps run in a class, whose writes Verilator shows to the design's
   // logic one cycle late, so they set the next value and this process drives
-  // the sideband at the falling edge.
+  // the sideband, test_mode and the test mode reset at the falling edge.
   always @(negedge clk) begin
     frame_start <= frame_start_next;
     frame_release <= frame_release_next;
+    test_mode <= test_mode_next;
+    if (test_reset_next)
+      rst_n = 1'b0;
   end
 
   // the last user write's address phase as the slave samples it, and the
@@ -1327,11 +1332,11 @@ module voxel_sorter_tb;
     // the release goes through the synchronizer as in functional mode.
     task test_mode_reset();
       set_reader(READ_SEQUENTIAL);
-      @(negedge clk);
-      test_mode = 1'b1;
+      test_mode_next = 1'b1;
       wait_cycles(4);
-      #(period_ns / 4.0);
-      rst_n = 1'b0;
+      test_reset_next = 1'b1;
+      wait (rst_n == 1'b0);
+      test_reset_next = 1'b0;
       reset_fall_ns = $realtime;
       #(period_ns / 8.0);
       if (frame_busy !== 1'b1 || frame_done !== 1'b0 || interval_ready !== 1'b0 || interval_data_valid !== 1'b0
@@ -1339,8 +1344,7 @@ module voxel_sorter_tb;
         fail($sformatf("ports open after rst_n fell in test mode: busy %b done %b ready %b data_valid %b valid %b",
                        frame_busy, frame_done, interval_ready, interval_data_valid, scatter_valid));
       wait_cycles(int'($ceil(16.0 / period_ns)));
-      @(negedge clk);
-      test_mode = 1'b0;
+      test_mode_next = 1'b0;
       set_reader(READ_OFF);
       wait_cycles(4);
       @(posedge clk);
