@@ -386,6 +386,69 @@ Weaknesses of these checks:
   ``DONE`` property with SBY stopped at the RTL's own concurrent assertions,
   which the formal front end rejected.
 
+Release 1.5
+~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 2`` on commit 3f1ed1c, for the
+derivative and again for the base. The base's RTL was proved equal to release
+1.4's (record "Partition equivalence proof", section "Base RTL against
+release 1.4 (release 1.5)").
+
+=============== ================ ================ ==============================
+item            voxel_sorter_w   voxel_sorter     bar
+=============== ================ ================ ==============================
+bench           12 of 12 runs    12 of 12 runs
+second bench    5 of 5 runs      5 of 5 runs
+line coverage   99.6%            99.6%            90%
+branch coverage 98.9%            98.9%            90%
+mutants, all    29 of 30         27 of 30         26 of 30
+control mutants 18 of 20         20 of 20         14 of 20
+runs together   36.8 s           38.3 s           40 s
+=============== ================ ================ ==============================
+
+The derivative's ``design`` item fails on one file, its flow settings
+(``flow/voxel_sorter_w/settings.tcl``), which the derivative's flow adds.
+The base's figures and its three survivors (top 18, 24 and 25) are those of
+release 1.4 above, so the new tests and the parameter changed none of them.
+The runs' times were taken at a load average of about 15 on the 15 cores.
+In a run of the bench alone at a lower load, the derivative's twelve runs
+took 31.9 s, of which ``core_reset`` took 14.7 s.
+
+The derivative's first run, on commit 3037e9b before the all-channel hold
+and the test mode reset, caught 28 of 30 and 17 of 20. Its five survivors and
+what answered them:
+
+======== ======================================= ======================================================
+mutant   change                                  answer
+======== ======================================= ======================================================
+10       the input of the reset synchronizer's   caught since by the test mode reset of
+         bypass inverter (``test_mode``) stuck   ``core_reset``
+         at 0
+21       bit 5 of the positive saturation value  survives (below)
+         cleared in partition 1's quantizer
+105      the valid flops of channel 3's read     survives: the input valid is low at the last two
+         pipeline without their reset            edges of every reset, so the flops are cleared all
+                                                 the same; bound assertion ``no_input_as_reset_ends``
+106      bit 2 of partition 3 bank 0's clear     survives: the clear still writes each of the 256 rows
+         row counter inverted at its output      once in the same 256 cycles, in another order within
+                                                 each group of eight rows, so no output changes
+107      partition 2's scatter stage sends       caught since by the all-channel hold of
+         without a credit                        ``backpressure``
+======== ======================================= ======================================================
+
+Mutant 21 changes the value that a coordinate takes when its sum
+saturates upwards, from 0x7FFFFF to 0x7FFFDF. Only ``random_small`` keeps
+such a point, in cells of 1,024 LSB, where bit 5 never moves the cell, and
+every other case drops it. A case with a saturated coordinate inside the
+grid at cells of 32 LSB or less, or with ``Z_MAX`` within 32 LSB of
+0x7FFFFF, would catch it. The cases are written by the model and were not
+changed in this release, so this survivor stays a known gap of the tests.
+
+The derivative's gate-level check was not run. Synthesis of
+``voxel_sorter_w`` stops because the flow's macro lists hold no Liberty of
+``fakeram7_256x256`` yet (DR-11), and no final netlist of it exists.
+
 Own checks
 ----------
 
