@@ -411,6 +411,9 @@ The derivative's ``design`` item fails on one file, its flow settings
 (``flow/voxel_sorter_w/settings.tcl``), which the derivative's flow adds.
 The base's figures and its three survivors (top 18, 24 and 25) are those of
 release 1.4 above, so the new tests and the parameter changed none of them.
+The partition's run on the same commit also repeats release 1.4's figures
+(100% and 98.8% coverage, 27 of 30 and 19 of 20 mutants, with survivors P2,
+P12, P22 and P92).
 The runs' times were taken at a load average of about 15 on the 15 cores.
 In a run of the bench alone at a lower load, the derivative's twelve runs
 took 31.9 s, of which ``core_reset`` took 14.7 s.
