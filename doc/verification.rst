@@ -4,8 +4,29 @@ Verification
 The design is verified by one self-checking testbench of ``voxel_sorter``,
 written from the specification and the interface description, against a
 reference model of the specification. The same testbench tests the four
-partitions where they stand, and the sign-off command runs it on the RTL, on
-the synthesized and final netlists, for coverage and against mutants.
+partitions where they stand and the derivative ``voxel_sorter_w``, and the
+sign-off command runs it on the RTL, on the synthesized and final netlists,
+for coverage and against mutants.
+
+Both products
+-------------
+
+The testbench instantiates ``voxel_sorter`` as ``dut``, or ``voxel_sorter_w``
+when it is compiled with the define ``VOXEL_SORTER_W``. The two tops have the
+same ports, registers and function, so every run, case and check applies to
+both unchanged. The derivative's design description and its sign-off
+configuration set the define for the testbench and for the second bench, and
+the base's set none, so sign-off runs the same twelve runs and the same five
+runs of the second bench on each product. The bench never names an instance
+inside ``dut``, and the bound assertions attach by module, so they hold in
+the derivative below its extra level ``u_voxel_sorter``.
+
+Each SRAM has a model of the project's own in ``tb/models/``
+(``fakeram_256x64``, ``fakeram_256x128`` and the derivative's
+``fakeram7_256x256``). A write stores the word, and the read data goes
+unknown at an edge without a select. The kit's models OR each write into the
+old word, so they cannot stand in for the histogram banks or the interval
+table.
 
 Reference model and cases
 -------------------------
@@ -44,32 +65,36 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every frame's records
 are checked against the case (owner channel, position inside the cell's
 interval, each position and point index exactly once), and all 2,048 interval
 words are read back through the interval port. The review's findings map to
-the runs as the review table shows. Cycle counts are from the runs at a queue
-depth of 4.
+the runs as the review table shows. Cycle counts are from the runs of
+``voxel_sorter_w`` at a queue depth of 4 in release 1.5, and the base's runs
+take the same counts.
 
 ======================== ========== ===============================================
 run                      clk cycles checks beyond the scoreboard
 ======================== ========== ===============================================
-``workload``             46k        ``FIGURE points_per_cycle``, frame length pinned
-``six_camera``           158k       largest position, IGNORED_STARTS saturation
-``back_to_back``         94k        reads every cycle through the copy, release
+``workload``             47k        ``FIGURE points_per_cycle``, frame length pinned
+``six_camera``           166k       largest position, IGNORED_STARTS saturation,
+                                    the directed interval reads
+``back_to_back``         95k        reads every cycle through the copy, release
                                     timing, starts while busy
 ``one_cell``             88k        scatter ready low for 10,000 cycles in pass 2
-``one_bank``             110k       the same on one bank
-``bounds``               115k       CAMERA_COUNT 0 and 7 with read-back
-``backpressure``         29k        random stalls of 1 to 8 cycles, one channel held
+``one_bank``             111k       the same on one bank
+``bounds``               114k       CAMERA_COUNT 0 and 7 with read-back
+``backpressure``         32k        every channel held from the start of pass 2,
+                                    random stalls of 1 to 8 cycles, one channel held
                                     for 2,000 cycles at the end
-``core_reset``           858k       ``rst_n`` in mid-traffic, transfers after the
+``core_reset``           902k       ``rst_n`` in mid-traffic, transfers after the
                                     first edge, ``frame_start`` swept over edges 1 to
                                     274, first access after reset, ``rst_n`` in each
-                                    of 48 consecutive cycles of pass 2
+                                    of 48 consecutive cycles of pass 2, a reset
+                                    through the test mode bypass
 ``ahb_reset``            28k        ``hresetn`` in each cycle of a write handshake
-``both_resets``          74k        both resets together, ``rst_n`` in a read
+``both_resets``          77k        both resets together, ``rst_n`` in a read
                                     handshake
-``ahb_errors``           160k       error responses, zero-wait accesses, load-phase
+``ahb_errors``           168k       error responses, zero-wait accesses, load-phase
                                     hold, then a core reset and the user access
                                     steps (Privileged writes)
-``word_hazard``          52k        the held word across pass and frame boundaries
+``word_hazard``          53k        the held word across pass and frame boundaries
 ======================== ========== ===============================================
 
 The twelve runs took 32.7 s together in the sign-off's simulator at the
@@ -104,6 +129,58 @@ starts 48 frames of the ``random_small`` case and resets each one in pass 2,
 one cycle later in each frame after it. Each frame after a reset must repeat
 the reference pass 1 length, and its pass 2 records are checked until the
 next reset. A whole frame with the table read-back follows the last reset.
+
+Directed interval reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An interval read chooses the SRAM and, in the derivative, the half of its
+256-bit word from the registered address. Reads back to back across a half,
+an SRAM or a row are therefore read in pairs after the table sweep of
+``six_camera``, whose table is the fullest of the cases. The interval reader
+issues 2,048 pairs, each at two consecutive edges with an idle cycle after
+it:
+
+=================== ====================== =====================================
+pairs               reads                  what changes between the two reads
+=================== ====================== =====================================
+1,024               2k, then 2k + 1        the half in the derivative, the SRAM
+                                           in the base
+1,023               2k + 1, then 2k + 2    the SRAM, and the row every fourth
+                                           pair
+1                   2047, then 0           the SRAM and the row, at the wrap
+=================== ====================== =====================================
+
+A pair counts only when ready takes both reads back to back, and each of the
+4,096 words is checked against the case like any other read. The run fails
+unless all 2,048 pairs are taken and every word matches. In ``six_camera``
+the two words differ in 350 of the first kind of pair and 363 of the
+second, and in the last. A read of the wrong half can show only in those.
+
+``tests/interval_pairs/run.sh`` is the bad input of these reads. It runs
+``six_camera`` in a copy of the testbench that reads the pairs without the
+sweep before them, through the own reset-run check in the simulator, on a
+copy of the RTL whose read port takes the half of each word from the address
+of the read after it. Each product failed with 20 wrong words (the error
+limit), and both passed with the unchanged RTL, in 34 s for the four runs.
+The base's wrong words read unknown, because the SRAM of the other half was
+not selected.
+
+Test mode reset and full top buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, ``rst_n`` reaches the logic and the port gates
+through the bypass cells of the reset synchronizer alone. ``core_reset``
+ends with such a reset: ``test_mode`` rises while the reader reads every
+cycle, ``rst_n`` falls at a falling edge of ``clk``, and an eighth of a cycle
+later, before any rising edge, every port must be closed. ``test_mode`` falls again while
+``rst_n`` is low, so the release runs through the synchronizer as in
+functional mode, and a whole frame follows. The bench's reset model follows
+``rst_n`` at once while ``test_mode`` is high.
+
+``backpressure`` holds every scatter channel from the start of pass 2 until
+each one shows a record, and for 2,000 cycles more, with no record taken and
+no ``frame_done``, so every partition must stop on its credits behind a full
+top buffer. Before this, a full top buffer was met only on channels 0 and 1.
 
 Privileged writes
 ~~~~~~~~~~~~~~~~~
@@ -308,6 +385,72 @@ Weaknesses of these checks:
 * No formal proof was run for any survivor. An attempt to prove the
   ``DONE`` property with SBY stopped at the RTL's own concurrent assertions,
   which the formal front end rejected.
+
+Release 1.5
+~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 2`` on commit 3f1ed1c, for the
+derivative and again for the base. The base's RTL was proved equal to release
+1.4's (record "Partition equivalence proof", section "Base RTL against
+release 1.4 (release 1.5)").
+
+=============== ================ ================ ==============================
+item            voxel_sorter_w   voxel_sorter     bar
+=============== ================ ================ ==============================
+bench           12 of 12 runs    12 of 12 runs
+second bench    5 of 5 runs      5 of 5 runs
+line coverage   99.6%            99.6%            90%
+branch coverage 98.9%            98.9%            90%
+mutants, all    29 of 30         27 of 30         26 of 30
+control mutants 18 of 20         20 of 20         14 of 20
+runs together   36.8 s           38.3 s           40 s
+=============== ================ ================ ==============================
+
+The derivative's ``design`` item fails on one file, its flow settings
+(``flow/voxel_sorter_w/settings.tcl``), which the derivative's flow adds.
+The base's figures and its three survivors (top 18, 24 and 25) are those of
+release 1.4 above, so the new tests and the parameter changed none of them.
+The partition's run on the same commit also repeats release 1.4's figures
+(100% and 98.8% coverage, 27 of 30 and 19 of 20 mutants, with survivors P2,
+P12, P22 and P92).
+The runs' times were taken at a load average of about 15 on the 15 cores.
+In a run of the bench alone at a lower load, the derivative's twelve runs
+took 31.9 s, of which ``core_reset`` took 14.7 s.
+
+The derivative's first run, on commit 3037e9b before the all-channel hold
+and the test mode reset, caught 28 of 30 and 17 of 20. Its five survivors and
+what answered them:
+
+======== ======================================= ======================================================
+mutant   change                                  answer
+======== ======================================= ======================================================
+10       the input of the reset synchronizer's   caught since by the test mode reset of
+         bypass inverter (``test_mode``) stuck   ``core_reset``
+         at 0
+21       bit 5 of the positive saturation value  survives (below)
+         cleared in partition 1's quantizer
+105      the valid flops of channel 3's read     survives: the input valid is low at the last two
+         pipeline without their reset            edges of every reset, so the flops are cleared all
+                                                 the same; bound assertion ``no_input_as_reset_ends``
+106      bit 2 of partition 3 bank 0's clear     survives: the clear still writes each of the 256 rows
+         row counter inverted at its output      once in the same 256 cycles, in another order within
+                                                 each group of eight rows, so no output changes
+107      partition 2's scatter stage sends       caught since by the all-channel hold of
+         without a credit                        ``backpressure``
+======== ======================================= ======================================================
+
+Mutant 21 changes the value that a coordinate takes when its sum
+saturates upwards, from 0x7FFFFF to 0x7FFFDF. Only ``random_small`` keeps
+such a point, in cells of 1,024 LSB, where bit 5 never moves the cell, and
+every other case drops it. A case with a saturated coordinate inside the
+grid at cells of 32 LSB or less, or with ``Z_MAX`` within 32 LSB of
+0x7FFFFF, would catch it. The cases are written by the model and were not
+changed in this release, so this survivor stays a known gap of the tests.
+
+The derivative's gate-level check was not run. Synthesis of
+``voxel_sorter_w`` stops because the flow's macro lists hold no Liberty of
+``fakeram7_256x256`` yet (DR-11), and no final netlist of it exists.
 
 Own checks
 ----------

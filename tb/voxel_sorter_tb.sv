@@ -64,6 +64,8 @@ module voxel_sorter_tb;
   localparam int READ_SEQUENTIAL = 2;
   localparam int READ_FIXED      = 3;
   localparam int READ_RANDOM     = 4;
+  localparam int READ_PAIRS      = 5;
+  localparam int READ_PAIR_COUNT = 2048;
 
   // run options
   string test_name;
@@ -78,6 +80,7 @@ module voxel_sorter_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // ports
   wire         ahb_hresetn;
@@ -97,6 +100,8 @@ module voxel_sorter_tb;
   logic        frame_release = 1'b0;
   logic        frame_start_next = 1'b0;
   logic        frame_release_next = 1'b0;
+  logic        test_mode_next = 1'b0;
+  logic        test_reset_next = 1'b0;
   wire         frame_busy;
   wire         frame_done;
   wire         frame_parity;
@@ -110,7 +115,12 @@ module voxel_sorter_tb;
   wire [107:0] interval_data;
   wire  [39:0] scan_out;
 
+  // the derivative's top with VOXEL_SORTER_W, else the base's
+`ifdef VOXEL_SORTER_W
+  voxel_sorter_w dut (
+`else
   voxel_sorter dut (
+`endif
     .clk                 (clk),
     .rst_n               (rst_n),
     .hclk                (hclk),
@@ -150,7 +160,7 @@ module voxel_sorter_tb;
     .interval_data_valid (interval_data_valid),
     .interval_data       (interval_data),
     .scan_enable         (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (40'h0),
     .scan_out            (scan_out)
   );
@@ -168,6 +178,8 @@ module voxel_sorter_tb;
   int   reader_mode = READ_OFF;
   logic [10:0] reader_fixed_address = 11'd0;
   int   reader_sweep_accepted;
+  int   reader_pairs_done;
+  int   reader_pairs_split;
   bit   armed = 0;
 
   ahb_master u_ahb (
@@ -211,7 +223,9 @@ module voxel_sorter_tb;
     .mode           (reader_mode),
     .fixed_address  (reader_fixed_address),
     .seed           (seed),
-    .sweep_accepted (reader_sweep_accepted)
+    .sweep_accepted (reader_sweep_accepted),
+    .pairs_done     (reader_pairs_done),
+    .pairs_split    (reader_pairs_split)
   );
 
   // two flops asserted at once and released on clk, then one more clk register
@@ -228,12 +242,20 @@ module voxel_sorter_tb;
   always @(posedge clk)
     core_run <= sync_second;
 
+  // with test_mode high the bypass takes rst_n straight to the logic
+  always @(negedge rst_n)
+    if (test_mode)
+      core_run <= 1'b0;
+
   // The steps run in a class, whose writes Verilator shows to the design's
   // logic one cycle late, so they set the next value and this process drives
-  // the sideband at the falling edge.
+  // the sideband, test_mode and the test mode reset at the falling edge.
   always @(negedge clk) begin
     frame_start <= frame_start_next;
     frame_release <= frame_release_next;
+    test_mode <= test_mode_next;
+    if (test_reset_next)
+      rst_n = 1'b0;
   end
 
   // the last user write's address phase as the slave samples it, and the
@@ -872,6 +894,30 @@ module voxel_sorter_tb;
         fail($sformatf("table sweep matched %0d of %0d words", reads_matched - matched, WORDS));
     endtask
 
+    // Reads in pairs at consecutive edges that cross a half, an SRAM or a
+    // row: 2k then 2k + 1, 2k + 1 then 2k + 2, and 2047 then 0. Each read is
+    // checked against the case like any other.
+    task read_pairs();
+      int matched;
+      longint deadline;
+      matched = reads_matched;
+      deadline = cycle + 4 * READ_PAIR_COUNT + 100;
+      @(negedge clk);
+      reader_mode = READ_PAIRS;
+      wait_cycles(3);
+      while (reader_pairs_done < READ_PAIR_COUNT && cycle < deadline)
+        @(posedge clk);
+      wait_cycles(4);
+      @(negedge clk);
+      reader_mode = READ_OFF;
+      if (reader_pairs_done != READ_PAIR_COUNT || reader_pairs_split != 0)
+        fail($sformatf("%0d of %0d read pairs taken back to back, %0d split", reader_pairs_done, READ_PAIR_COUNT,
+                       reader_pairs_split));
+      if (reads_matched - matched != 2 * READ_PAIR_COUNT)
+        fail($sformatf("read pairs matched %0d of %0d words", reads_matched - matched, 2 * READ_PAIR_COUNT));
+      $display("read pairs: %0d taken back to back, %0d words matched", reader_pairs_done, reads_matched - matched);
+    endtask
+
     task set_reader(input int mode, input int address = 0);
       @(negedge clk);
       reader_fixed_address = address[10:0];
@@ -1036,6 +1082,7 @@ module voxel_sorter_tb;
         fail($sformatf("IGNORED_STARTS model at %0d, not saturated", ignored_model));
       check_frame_registers(0, 0);
       read_table();
+      read_pairs();
       pulse_frame_release();
       if (largest_position != MAX_POINTS - 1)
         fail($sformatf("largest position %0d, expected %0d", largest_position, MAX_POINTS - 1));
@@ -1095,8 +1142,23 @@ module voxel_sorter_tb;
       @(negedge clk);
       for (int ch = 0; ch < 4; ch++)
         sink_mode[ch] = SINK_RANDOM;
+      sink_hold = 4'b1111;
       start_frame(0);
       done_before = frames_done;
+
+      // Every channel is held from the start of pass 2 until each one shows
+      // a record, and 2,000 cycles more, so that every partition must stop on
+      // its credits behind a full top buffer.
+      while ((first_valid_cycle[0] < 0 || first_valid_cycle[1] < 0 || first_valid_cycle[2] < 0
+              || first_valid_cycle[3] < 0) && frames_done == done_before)
+        @(posedge clk);
+      wait_cycles(2000);
+      if (frames_done != done_before)
+        fail("frame_done while every scatter channel was held");
+      if (seen_count != 0)
+        fail($sformatf("%0d records taken while every scatter channel was held", seen_count));
+      @(negedge clk);
+      sink_hold = 4'b0;
       held = 0;
       while (frames_done == done_before && !held) begin
         @(posedge clk);
@@ -1265,6 +1327,32 @@ module voxel_sorter_tb;
         fail($sformatf("pass 1 of frame %0d took %0d cycles, against %0d", frames_started, pass1, reference));
     endtask
 
+    // With test_mode high the ports close in the clk cycle in which rst_n
+    // falls, before any edge. test_mode falls again while rst_n is low, so
+    // the release goes through the synchronizer as in functional mode.
+    task test_mode_reset();
+      set_reader(READ_SEQUENTIAL);
+      test_mode_next = 1'b1;
+      wait_cycles(4);
+      test_reset_next = 1'b1;
+      wait (rst_n == 1'b0);
+      test_reset_next = 1'b0;
+      reset_fall_ns = $realtime;
+      #(period_ns / 8.0);
+      if (frame_busy !== 1'b1 || frame_done !== 1'b0 || interval_ready !== 1'b0 || interval_data_valid !== 1'b0
+          || scatter_valid !== 4'b0)
+        fail($sformatf("ports open after rst_n fell in test mode: busy %b done %b ready %b data_valid %b valid %b",
+                       frame_busy, frame_done, interval_ready, interval_data_valid, scatter_valid));
+      wait_cycles(int'($ceil(16.0 / period_ns)));
+      test_mode_next = 1'b0;
+      set_reader(READ_OFF);
+      wait_cycles(4);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      wait_core_ready();
+    endtask
+
     // core reset in mid-traffic, then a sweep of frame_start over the clear
     task test_core_reset();
       logic [31:0] data;
@@ -1393,6 +1481,10 @@ module voxel_sorter_tb;
       run_frame(0);
 
       ray_phase_resets();
+
+      // a reset through the test mode bypass, and a whole frame after it
+      test_mode_reset();
+      run_frame(0);
       $display("transfers while the core was in reset: %0d", transfers_in_reset);
     endtask
 
