@@ -1129,6 +1129,41 @@ module voxel_sorter_tb;
       run_frame(1);
       if (largest_position != CAMERA_POINTS - 1)
         fail($sformatf("largest position %0d, expected %0d", largest_position, CAMERA_POINTS - 1));
+      saturate_height(2, 1);
+      run_frame(2);
+    endtask
+
+    // The case of one slot with ego(z) equal to depth(d) + 2^23 - 1 for every
+    // point, into another slot. Every depth is positive, so each height
+    // saturates at 2^23 - 1, which is Z_MAX, and the frame keeps no point.
+    // A saturated height 32 LSB or more below 2^23 - 1 would be kept.
+    task saturate_height(input int slot, input int from);
+      slot_name[slot] = {slot_name[from], ", height saturated"};
+      slot_cameras[slot] = slot_cameras[from];
+      slot_points[slot] = slot_points[from];
+      slot_kept[slot] = 0;
+      for (int ch = 0; ch < 4; ch++)
+        slot_channel_records[slot * 4 + ch] = 0;
+      for (int p = 0; p < MAX_POINTS; p++)
+        cell_memory[slot * MAX_POINTS + p] = 16'h3FFF;
+      for (int i = 0; i < WORDS; i++)
+        interval_memory[slot * WORDS + i] = '0;
+      for (int c = 0; c < CELLS; c++)
+        end_offset[slot * CELLS + c] = '0;
+      for (int a = 0; a < 256; a++)
+        case_register[slot * 256 + a] = case_register[from * 256 + a];
+
+      case_register[slot * 256 + int'(Z_MIN[9:2])] = 32'h7F_FF00;
+      case_register[slot * 256 + int'(Z_MAX[9:2])] = 32'h7F_FFFF;
+      for (int k = 0; k < slot_cameras[slot]; k++) begin
+        case_register[slot * 256 + 16'h46 + 16 * k] = 32'h0;
+        case_register[slot * 256 + 16'h47 + 16 * k] = 32'h0;
+        case_register[slot * 256 + 16'h48 + 16 * k] = 32'h4000;
+        case_register[slot * 256 + 16'h4B + 16 * k] = 32'h7F_FFFF;
+      end
+      for (int d = 0; d < 48; d++)
+        if (case_register[slot * 256 + 16'hC0 + d] == 0)
+          fail($sformatf("case %s: depth %0d is zero", slot_name[from], d));
     endtask
 
     // random stalls on every channel, then one channel held at the end
