@@ -9,7 +9,8 @@ module histogram_bank_assertions (
   input logic       ram_write,
   input logic [7:0] ram_address,
   input logic       clearing,
-  input logic       increment_empty
+  input logic       increment_empty,
+  input logic       table_valid
 );
 
   // a miss always writes its word back in the next cycle
@@ -19,6 +20,10 @@ module histogram_bank_assertions (
   // the clear after reset meets no increment
   no_increment_in_clear: assert property (@(posedge clk) disable iff (reset)
     clearing |-> increment_empty);
+
+  // nor a table access, so only the clear's own writes reach the SRAM
+  no_table_access_in_clear: assert property (@(posedge clk) disable iff (reset)
+    clearing |-> !table_valid);
 
 endmodule
 
@@ -154,7 +159,8 @@ bind histogram_bank histogram_bank_assertions u_histogram_bank_assertions (
   .ram_write       (ram_write),
   .ram_address     (ram_address),
   .clearing        (clearing),
-  .increment_empty (increment_empty)
+  .increment_empty (increment_empty),
+  .table_valid     (table_valid)
 );
 
 bind ray_unit ray_unit_assertions u_ray_unit_assertions (
