@@ -79,7 +79,8 @@ run                      clk cycles checks beyond the scoreboard
                                     timing, starts while busy
 ``one_cell``             88k        scatter ready low for 10,000 cycles in pass 2
 ``one_bank``             111k       the same on one bank
-``bounds``               114k       CAMERA_COUNT 0 and 7 with read-back
+``bounds``               139k       CAMERA_COUNT 0 and 7 with read-back, every
+                                    height saturated at ``Z_MAX``
 ``backpressure``         32k        every channel held from the start of pass 2,
                                     random stalls of 1 to 8 cycles, one channel held
                                     for 2,000 cycles at the end
@@ -182,6 +183,20 @@ each one shows a record, and for 2,000 cycles more, with no record taken and
 no ``frame_done``, so every partition must stop on its credits behind a full
 top buffer. Before this, a full top buffer was met only on channels 0 and 1.
 
+Saturated heights
+~~~~~~~~~~~~~~~~~
+
+``bounds`` ends with a frame that the bench derives from ``one_camera``
+instead of a case file. Each camera's height row of the matrix becomes
+(0, 0, 1.0) and its height translation 0x7FFFFF, so ego(z) is depth(d) plus
+2^23 - 1 before saturation. Every depth of the case is positive, so every
+height saturates at 0x7FFFFF, which equals ``Z_MAX``, and the half-open bound
+drops every point. ``Z_MIN`` is 0x7FFF00. The bench expects no record and an
+interval table of zeros, which follows from the specification alone. A
+saturated height that loses any of bits 7 to 0 falls inside the window and is
+kept, and its first pass 2 record fails the run. The frame adds 22,254 cycles
+from ``frame_start`` to ``frame_done``.
+
 Privileged writes
 ~~~~~~~~~~~~~~~~~
 
@@ -244,7 +259,7 @@ Bound assertions
 The sign-off command does not let the testbench reach inside the design, so a
 second bench, listed as an extra bench in both sign-off configurations,
 compiles the same testbench with ``tb/design_assertions.sv``. That file binds
-assertions to inner signals of seven modules. The second bench runs
+assertions to inner signals of eight modules. The second bench runs
 ``core_reset`` with seed 7, ``both_resets`` with seed 3, ``ahb_reset`` with
 seed 4, ``ahb_errors`` with seed 5 and ``user_access`` with seed 6. It counts
 in the coverage and mutant checks, and a run of it that fails makes the
@@ -259,25 +274,40 @@ of the unmodified design on which the reason for a surviving mutant rests
 (next section). Each was seen to fail on a copy of the RTL, made outside the
 repository, with the fault below, in the run named:
 
-========================= ==================== ======================================== ===============
-assertion                 module               fault that made it fail                  run
-========================= ==================== ======================================== ===============
-``miss_written_back``     ``histogram_bank``   miss write-back addressed to the         ``workload``
-                                               increment's row
-``no_increment_in_clear`` ``histogram_bank``   clear restarted at every phase word      ``both_resets``
-``idle_ray_unit_quiet``   ``ray_unit``         ``done`` left set when the ray is taken  ``workload``
-``depth_address_idle``    ``parameter_table``  broadcast address set to word 80 between ``workload``
-                                               broadcasts
-``no_broadcast_in_done``  ``frame_controller`` ``DONE_WORD`` left at once and ``DONE``  ``workload``
-                                               held for a broadcast end
-``no_sum_as_reset_ends``  ``quantizer``        quantizer reset cut to the first cycle   ``both_resets``
-                                               of each partition reset
-``error_held``            ``register_file``    acknowledge ORed into the error term     ``ahb_errors``
-``user_write_error``      ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
-``user_write_no_request`` ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
-``error_second_cycle``    ``ahb_slave``        ``ahb_hresp`` cleared in the second      ``user_access``
-                                               ERROR cycle
-========================= ==================== ======================================== ===============
+============================ ==================== ======================================== ===============
+assertion                    module               fault that made it fail                  run
+============================ ==================== ======================================== ===============
+``miss_written_back``        ``histogram_bank``   miss write-back addressed to the         ``workload``
+                                                  increment's row
+``no_increment_in_clear``    ``histogram_bank``   clear restarted at every phase word      ``both_resets``
+``no_table_access_in_clear`` ``histogram_bank``   clear restarted at every table write     ``workload``
+``no_input_as_reset_ends``   ``channel_pipeline`` table port's read valid set, not         ``both_resets``
+                                                  cleared, by reset
+``idle_ray_unit_quiet``      ``ray_unit``         ``done`` left set when the ray is taken  ``workload``
+``depth_address_idle``       ``parameter_table``  broadcast address set to word 80 between ``workload``
+                                                  broadcasts
+``no_broadcast_in_done``     ``frame_controller`` ``DONE_WORD`` left at once and ``DONE``  ``workload``
+                                                  held for a broadcast end
+``no_sum_as_reset_ends``     ``quantizer``        quantizer reset cut to the first cycle   ``both_resets``
+                                                  of each partition reset
+``error_held``               ``register_file``    acknowledge ORed into the error term     ``ahb_errors``
+``user_write_error``         ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
+``user_write_no_request``    ``ahb_slave``        privileged term left out of ``legal``    ``user_access``
+``error_second_cycle``       ``ahb_slave``        ``ahb_hresp`` cleared in the second      ``user_access``
+                                                  ERROR cycle
+============================ ==================== ======================================== ===============
+
+The faults of the two assertions added in release 1.5 stay runnable as
+``tests/clear_access/run.sh`` and ``tests/channel_reset/run.sh``. Each copies
+the RTL into the build folder, plants its fault in the copy, and runs the
+named run of the base top with the bound assertions through the own
+reset-run check in the simulator. It requires that assertion to be the first
+to fail, and the unchanged RTL to pass. With the clear restarted, the
+prefix's accesses after its first write meet the clear (8,176 failures).
+With the read valid set in reset, which ends three cycles after the
+channels' reset, every channel's read pipeline sees its input valid high at
+the end of each core reset (60 failures), although the run's own checks
+still pass.
 
 Sign-off of the function
 ------------------------
@@ -390,33 +420,40 @@ Release 1.5
 ~~~~~~~~~~~
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 2`` on commit 3f1ed1c, for the
-derivative and again for the base. The base's RTL was proved equal to release
-1.4's (record "Partition equivalence proof", section "Base RTL against
-release 1.4 (release 1.5)").
+lock,design,bench,coverage,mutants -j 2`` on commit 8c3ddda, for the
+derivative, the base and the partition. The base's RTL was proved equal to
+release 1.4's (record "Partition equivalence proof", section "Base RTL
+against release 1.4 (release 1.5)").
 
-=============== ================ ================ ==============================
-item            voxel_sorter_w   voxel_sorter     bar
-=============== ================ ================ ==============================
-bench           12 of 12 runs    12 of 12 runs
-second bench    5 of 5 runs      5 of 5 runs
-line coverage   99.6%            99.6%            90%
-branch coverage 98.9%            98.9%            90%
-mutants, all    29 of 30         27 of 30         26 of 30
-control mutants 18 of 20         20 of 20         14 of 20
-runs together   36.8 s           38.3 s           40 s
-=============== ================ ================ ==============================
+=============== ================ ================ ================ ==============================
+item            voxel_sorter_w   voxel_sorter     sort_partition   bar
+=============== ================ ================ ================ ==============================
+bench           12 of 12 runs    12 of 12 runs    12 of 12 runs
+second bench    5 of 5 runs      5 of 5 runs      5 of 5 runs
+line coverage   99.6%            99.6%            100%             90%
+branch coverage 98.9%            98.9%            98.8%            90%
+mutants, all    30 of 30         27 of 30         27 of 30         26 of 30
+control mutants 18 of 20         20 of 20         19 of 20         14 of 20
+runs together   36.9 s           39.3 s           41.6 s           40 s
+=============== ================ ================ ================ ==============================
 
 The derivative's ``design`` item fails on one file, its flow settings
 (``flow/voxel_sorter_w/settings.tcl``), which the derivative's flow adds.
 The base's figures and its three survivors (top 18, 24 and 25) are those of
-release 1.4 above, so the new tests and the parameter changed none of them.
-The partition's run on the same commit also repeats release 1.4's figures
-(100% and 98.8% coverage, 27 of 30 and 19 of 20 mutants, with survivors P2,
-P12, P22 and P92).
-The runs' times were taken at a load average of about 15 on the 15 cores.
-In a run of the bench alone at a lower load, the derivative's twelve runs
-took 31.9 s, of which ``core_reset`` took 14.7 s.
+release 1.4 above, and so are the partition's (survivors P2, P12, P22 and
+P92), so the new tests and the parameter changed none of them. The
+derivative's two survivors are 105 and 106 (below).
+
+The partition's runs exceeded the 40 s of the specification's bench limit,
+and its bench item noted it. The three runs were made one after another at a
+load average of 10 to 16 on the 15 cores, and ``core_reset`` alone took
+16.2 s, 16.7 s and 18.9 s in them. The saturated heights frame costs little:
+run back to back on the derivative, ``bounds`` took 2.26 s and 2.50 s
+without it and 2.60 s and 2.56 s with it. The derivative's twelve runs, one
+after another on one core at a load average of about 11, took 39.7 s. Before
+the frame, at a lower load, they took 31.9 s, of which ``core_reset`` took
+14.7 s. No run of the bench on a quiet machine was made, so whether the
+partition's runs stay under 40 s there is not shown.
 
 The derivative's first run, on commit 3037e9b before the all-channel hold
 and the test mode reset, caught 28 of 30 and 17 of 20. Its five survivors and
@@ -428,25 +465,48 @@ mutant   change                                  answer
 10       the input of the reset synchronizer's   caught since by the test mode reset of
          bypass inverter (``test_mode``) stuck   ``core_reset``
          at 0
-21       bit 5 of the positive saturation value  survives (below)
-         cleared in partition 1's quantizer
+21       bit 5 of the positive saturation value  caught since by the saturated heights frame of
+         cleared in partition 1's quantizer      ``bounds`` (below)
 105      the valid flops of channel 3's read     survives: the input valid is low at the last two
          pipeline without their reset            edges of every reset, so the flops are cleared all
                                                  the same; bound assertion ``no_input_as_reset_ends``
 106      bit 2 of partition 3 bank 0's clear     survives: the clear still writes each of the 256 rows
          row counter inverted at its output      once in the same 256 cycles, in another order within
-                                                 each group of eight rows, so no output changes
+                                                 each group of eight rows, and no access meets it (below);
+                                                 bound assertions ``no_table_access_in_clear`` and
+                                                 ``no_increment_in_clear``
 107      partition 2's scatter stage sends       caught since by the all-channel hold of
          without a credit                        ``backpressure``
 ======== ======================================= ======================================================
 
-Mutant 21 changes the value that a coordinate takes when its sum
-saturates upwards, from 0x7FFFFF to 0x7FFFDF. Only ``random_small`` keeps
-such a point, in cells of 1,024 LSB, where bit 5 never moves the cell, and
-every other case drops it. A case with a saturated coordinate inside the
-grid at cells of 32 LSB or less, or with ``Z_MAX`` within 32 LSB of
-0x7FFFFF, would catch it. The cases are written by the model and were not
-changed in this release, so this survivor stays a known gap of the tests.
+Mutant 21 sits on the saturation arm of the height (ego(z)) in partition 1's
+quantizer, not on the in-range arm. Synthesis folds the two saturation
+values into one bit that selects 0x800000 or 0x7FFFFF and copies it into
+bits 21 to 0, and the mutant clears bit 5 of that copy. Only a height that
+saturates upwards changes, from 0x7FFFFF to 0x7FFFDF, and that point is then
+kept when ``Z_MIN`` is at most 0x7FFFDF and ``Z_MAX`` above it. A correct
+saturated height is never below ``Z_MAX``, so no case keeps such a point,
+and none has ``Z_MAX`` within 32 LSB of 0x7FFFFF. The cases are written by the
+model and were not changed, so the bench derives the frame of saturated
+heights (section "Saturated heights") from ``one_camera``. In the mutant
+run, records of points 540 onwards arrive in pass 2 although every point is
+dropped, and the run fails at the error limit.
+
+Mutant 106 changes only the order of the clear after reset. The counter
+shows its stored value with bit 2 inverted and counts on from what it shows,
+so each group of eight rows is written in the order 4, 1, 6, 3, 0, 5, 2, 7,
+every row once, and the clear ends after 256 cycles on row 255 as before.
+The SRAM therefore holds zeros in every row and its read port the same word
+when the clear ends. A difference could reach an output only through an
+access to the bank while the clear runs. Increments cannot arrive then
+(``no_increment_in_clear``), and table accesses come only from the prefix and
+the copy, which the frame controller starts after it has left its clear
+state, and it leaves that state only when every partition reports idle,
+which includes every bank's clear. ``no_table_access_in_clear`` checks the
+latter over the second bench's runs, which is a simulation check and not a
+proof. A core reset during the clear restarts it from row 0 in both designs.
+Mutants 105 and 106 stay survivors in the counts above, because the mutant
+runs flatten the mutated level and no assertion attaches there.
 
 The derivative's gate-level check was not run. Synthesis of
 ``voxel_sorter_w`` stops because the flow's macro lists hold no Liberty of
