@@ -1136,7 +1136,7 @@ module voxel_sorter_tb;
     // The case of one slot with ego(z) equal to depth(d) + 2^23 - 1 for every
     // point, into another slot. Every depth is positive, so each height
     // saturates at 2^23 - 1, which is Z_MAX, and the frame keeps no point.
-    // A saturated height 32 LSB or more below 2^23 - 1 would be kept.
+    // A saturated height that comes out up to 255 LSB low would be kept.
     task saturate_height(input int slot, input int from);
       slot_name[slot] = {slot_name[from], ", height saturated"};
       slot_cameras[slot] = slot_cameras[from];
