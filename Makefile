@@ -322,19 +322,21 @@ eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 # The top's netlist is proved equal to its scan-mux view register by register,
 # and the view equal to the RTL with the partitions and SRAMs as boxes. The
 # hints of the top's synthesis pair the registers and clock gates, which a
-# metal change keeps.
+# metal change keeps. EQUIVALENCE_LEVEL names the top level to prove.
 EQUIVALENCE_TOP_STAGE ?= final
+EQUIVALENCE_LEVEL ?= $(TOP)
+EQUIVALENCE_BUILD := $(BUILD)/$(EQUIVALENCE_LEVEL)
 top_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/inputs && \
-  $($(TOP)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$(1)/inputs/netlist.v SCAN_MUX_NETLIST=$(1)/inputs/scan_mux.v \
-    REMOVE_PORTS=scan_out $(call route,$(T)/logs/$(2).log,flow/equivalence/write_scan_mux_view.tcl) && \
-  cp -r $(T)/synth_hints $(1)/inputs/synth_hints && \
-  $(call reference_boxed,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/reference.v,$(RTL),$(PARTITION)) && \
+  $($(EQUIVALENCE_LEVEL)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$(1)/inputs/netlist.v SCAN_MUX_NETLIST=$(1)/inputs/scan_mux.v \
+    REMOVE_PORTS=scan_out $(call route,$(EQUIVALENCE_BUILD)/logs/$(2).log,flow/equivalence/write_scan_mux_view.tcl) && \
+  cp -r $(EQUIVALENCE_BUILD)/synth_hints $(1)/inputs/synth_hints && \
+  $(call reference_boxed,$(EQUIVALENCE_LEVEL),$(LIBERTY_SLOW),$(1)/inputs/reference.v,$(RTL),$(PARTITION)) && \
   for step in change_scan change_rtl; do \
-    $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
+    $(call equivalence_job,$$step,$(EQUIVALENCE_LEVEL),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
   done
 
-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
-	folder=$$(realpath $(T))/equivalence && \
+eqcheck-top: $(EQUIVALENCE_BUILD)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(EQUIVALENCE_BUILD))/equivalence && \
 	$(call top_equivalence_inputs,$$folder,equivalence_netlist) && \
 	$(call equivalence,$$folder,change_scan) && \
 	$(call equivalence,$$folder,change_rtl)
@@ -346,8 +348,8 @@ eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 # by register step must see. A refusal, an undecided proof or a difference
 # found at another point fails the test.
 EQUIVALENCE_TEST_PORT ?= ahb_hresp
-test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
-	folder=$$(realpath $(T))/equivalence_test && rm -rf $$folder && \
+test-eqcheck-top: $(EQUIVALENCE_BUILD)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(EQUIVALENCE_BUILD))/equivalence_test && rm -rf $$folder && \
 	$(call top_equivalence_inputs,$$folder/both,equivalence_test_netlist) && \
 	cp -r $$folder/both $$folder/netlist_only && \
 	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) \
@@ -355,15 +357,15 @@ test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) $$folder/netlist_only/inputs/netlist.v && \
 	status=0 && \
 	{ ( $(call equivalence,$$folder/both,change_scan) ) || \
-	  { echo "FAIL test-eqcheck-top: the netlist and its view, changed alike, were not proved equal"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the netlist and its view, changed alike, were not proved equal"; status=1; }; } && \
 	{ ( $(call equivalence_differs,$$folder/both,change_rtl,$(EQUIVALENCE_TEST_PORT)) ) || \
-	  { echo "FAIL test-eqcheck-top: the changed netlist was not shown to differ from the RTL at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the changed netlist was not shown to differ from the RTL at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
 	{ ( $(call equivalence_differs,$$folder/netlist_only,change_scan,$(EQUIVALENCE_TEST_PORT)) ) || \
-	  { echo "FAIL test-eqcheck-top: the netlist changed alone was not shown to differ from its view at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the netlist changed alone was not shown to differ from its view at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
 	for log in both/change_scan both/change_rtl netlist_only/change_scan; do \
 	  echo "$$log:"; $(call equivalence_verdict,$$folder/$$log.log) || echo "no verdict"; \
 	done && \
-	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top: both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
+	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top $(EQUIVALENCE_LEVEL): both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
 
 lint:
 	@mkdir -p $(BUILD)/lint
