@@ -6,9 +6,11 @@ CHECK_PYTHON ?= python3
 # levels and the final files of each
 # The netlists and parasitics default to what the sign-off runs write; point
 # these at the flow's final files to check a layout that sign-off has not seen.
+# A top's checks run on CHECK_TOP, and make own-checks runs them once for each
+# of CHECK_TOPS.
 CHECK_PARTITION ?= sort_partition
-CHECK_TOP ?= voxel_sorter
-CHECK_PARTITION_INSTANCES ?= u_partition0 u_partition1 u_partition2 u_partition3
+CHECK_TOPS ?= voxel_sorter voxel_sorter_w
+CHECK_TOP ?= $(firstword $(CHECK_TOPS))
 CHECK_PARTITION_DEF ?= $(BUILD)/$(CHECK_PARTITION)/final.def
 CHECK_TOP_DEF ?= $(BUILD)/$(CHECK_TOP)/final.def
 CHECK_PARTITION_NETLIST ?= $(BUILD)/signoff/$(CHECK_PARTITION)/layout/final.v
@@ -22,13 +24,15 @@ CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
 CHECK_SYNTH_NETLISTS ?= $(BUILD)/$(CHECK_TOP)/1_synth.v $(BUILD)/$(CHECK_PARTITION)/1_synth.v
 CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 
-# modes and corners
+# modes and corners, with each mode's constraints as the level's sign-off
+# configuration names them
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast
-CHECK_PARTITION_SDC_func ?= constraints/$(CHECK_PARTITION)_func.sdc
-CHECK_PARTITION_SDC_shift ?= constraints/$(CHECK_PARTITION)_shift.sdc
-CHECK_TOP_SDC_func ?= constraints/$(CHECK_TOP)_func.sdc
-CHECK_TOP_SDC_shift ?= constraints/$(CHECK_TOP)_shift.sdc
+check_mode_sdc = $(shell $(CHECK_PYTHON) checks/configuration.py signoff/$(1).toml --mode $(2))
+CHECK_PARTITION_SDC_func ?= $(call check_mode_sdc,$(CHECK_PARTITION),func)
+CHECK_PARTITION_SDC_shift ?= $(call check_mode_sdc,$(CHECK_PARTITION),shift)
+CHECK_TOP_SDC_func ?= $(call check_mode_sdc,$(CHECK_TOP),func)
+CHECK_TOP_SDC_shift ?= $(call check_mode_sdc,$(CHECK_TOP),shift)
 
 # kit views
 CHECK_LIBERTY_slow = $(shell tclsh flow/common/platform.tcl slow)
@@ -54,6 +58,8 @@ CHECK_TRUNK_PCT ?= 95
 CHECK_PARTITION_TRUNK_LAYERS ?= M5 M6
 CHECK_TOP_TRUNK_LAYERS ?= M6 M7
 CHECK_IR_PCT ?= 3
+CHECK_IR_PARTITION_PCT ?= 1
+CHECK_IR_TOP_PCT ?= 2
 CHECK_CHAIN_LIMIT ?= 1000
 CHECK_PARTITION_SPARE_REACH ?= 30
 CHECK_TOP_SPARE_REACH ?= 40
@@ -84,9 +90,12 @@ CHECK_XOR_THREADS ?= 4
 CHECK_XOR_TILE ?= 50
 CHECK_XOR_LIMIT ?= 10000
 
-CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-partition check-trunk-top \
-  check-utilization-partition check-utilization-top check-flat-timing check-ir-sum check-scan-partition \
-  check-scan-top check-reset-rtl check-reset-netlist check-spares-partition check-spares-top
+CHECK_PARTITION_TARGETS := check-clock-tree-partition check-trunk-partition check-utilization-partition \
+  check-spares-partition check-scan-partition
+CHECK_TOP_TARGETS := check-clock-tree-top check-flat-timing check-trunk-top check-utilization-top \
+  check-spares-top check-ir-sum check-scan-top check-equivalence-top check-reset-rtl check-reset-netlist
+CHECK_TARGETS := $(CHECK_PARTITION_TARGETS) \
+  $(foreach top,$(CHECK_TOPS),$(addsuffix -$(top),$(CHECK_TOP_TARGETS)))
 
 # The checks of a metal-only change compare a changed layout with its base.
 # Every layer of release 1.4 is built from the current RTL, so they are not
@@ -94,22 +103,35 @@ CHECK_TARGETS := check-clock-tree-partition check-clock-tree-top check-trunk-par
 # test-own-checks still sees each fail on a bad input.
 CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal check-base-record check-change-equivalence
 
-.PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_ECO_TARGETS)
+.PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_PARTITION_TARGETS) $(CHECK_TOP_TARGETS) \
+  $(CHECK_ECO_TARGETS)
 
 # every check, each run to its end
+# Each top's checks write under a folder of their own, CHECKS_BUILD/<top>.
+check_verdicts = $(foreach target,$(CHECK_PARTITION_TARGETS),$(CHECKS_BUILD)/$(target)/verdict) \
+  $(foreach top,$(CHECK_TOPS),$(foreach target,$(CHECK_TOP_TARGETS),$(CHECKS_BUILD)/$(top)/$(target)/verdict))
 own-checks:
-	@rm -f $(foreach target,$(CHECK_TARGETS),$(CHECKS_BUILD)/$(target)/verdict)
+	@rm -f $(check_verdicts)
 	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(CHECK_TARGETS) || status=1; \
 	echo "own checks:"; \
-	for target in $(CHECK_TARGETS); do \
-	  cat $(CHECKS_BUILD)/$$target/verdict 2>/dev/null || { echo "FAIL $$target: no verdict"; status=1; }; \
+	for verdict in $(check_verdicts); do \
+	  cat $$verdict 2>/dev/null || { echo "FAIL $$verdict: missing"; status=1; }; \
 	done; \
 	exit $$status
 
+# the top's checks on each top level
+define check_top_level
+$$(addsuffix -$(1),$$(CHECK_TOP_TARGETS)): %-$(1):
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$* CHECK_TOP=$(1) CHECKS_BUILD=$$(CHECKS_BUILD)/$(1)
+endef
+$(foreach top,$(CHECK_TOPS),$(eval $(call check_top_level,$(top))))
+
 # timing sessions
 # One session for each mode and corner, since each corner's views are read
-# alone. Arguments: script, target, top module, netlists, parasitics for the
-# slow corner, for the fast corner, constraints for func, for shift.
+# alone. Arguments: script, target, top module, netlists, the level's
+# parasitics for the slow corner, for the fast corner, constraints for func,
+# for shift, and the hardened blocks with their parasitics for the slow corner,
+# for the fast corner (master and file in turn).
 define check_sessions
 	@rm -rf $(CHECKS_BUILD)/$(2) && mkdir -p $(CHECKS_BUILD)/$(2)
 	@status=0; \
@@ -118,38 +140,38 @@ define check_sessions
 	    log=$(CHECKS_BUILD)/$(2)/$${mode}_$${corner}.log; \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(CHECKS_BUILD)/$(2)/work CHECK_TOP=$(3) \
 	    CHECK_NETLISTS="$(4)" CHECK_SPEF_slow="$(5)" CHECK_SPEF_fast="$(6)" \
+	    CHECK_BLOCK_SPEF_slow="$(9)" CHECK_BLOCK_SPEF_fast="$(10)" \
 	    CHECK_SDC_func="$(7)" CHECK_SDC_shift="$(8)" \
 	    CHECK_LIBERTY_slow="$(CHECK_LIBERTY_slow)" CHECK_LIBERTY_fast="$(CHECK_LIBERTY_fast)" \
 	    CHECK_INSERTION_PS=$(CHECK_INSERTION_PS) CHECK_SKEW_PS=$(CHECK_SKEW_PS) CHECK_SLEW_PS=$(CHECK_SLEW_PS) \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/$(1).tcl > $$log 2>&1 || status=1; \
-	    grep -E '^(clock|timing|Error|PASS|FAIL)' $$log || true; \
+	    grep -E '^(parasitics|clock|timing|Error|PASS|FAIL)' $$log || true; \
 	    grep -q '^PASS ' $$log || { status=1; grep -q '^FAIL ' $$log || echo "FAIL $(2) $$mode $$corner: the session ended early, see $$log"; }; \
 	  done; \
 	done; \
 	$(call check_verdict,$(2))
 endef
 
-# the last line of a target: its verdict, also kept for the summary
+# the last line of a target: its verdict and level, also kept for the summary
+check_level = $(if $(findstring -partition,$(1)),$(CHECK_PARTITION),$(CHECK_TOP))
 define check_verdict
 	verdict=$$([ $$status = 0 ] && echo PASS || echo FAIL); \
-	echo "$$verdict $(1)" | tee $(CHECKS_BUILD)/$(1)/verdict; \
+	echo "$$verdict $(1) $(call check_level,$(1))" | tee $(CHECKS_BUILD)/$(1)/verdict; \
 	exit $$status
 endef
 
-check_spef_partition = {} $(CHECK_PARTITION_SPEF_$(1))
-check_spef_top = {} $(CHECK_TOP_SPEF_$(1)) \
-  $(foreach instance,$(CHECK_PARTITION_INSTANCES),$(instance) $(CHECK_PARTITION_SPEF_$(1)))
-
 # clock tree: insertion delay, skew and slew
+check_block_spef = $(CHECK_PARTITION) $(CHECK_PARTITION_SPEF_$(1))
+
 check-clock-tree-partition:
-	$(call check_sessions,clock_tree,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),$(call check_spef_partition,slow),$(call check_spef_partition,fast),$(CHECK_PARTITION_SDC_func),$(CHECK_PARTITION_SDC_shift))
+	$(call check_sessions,clock_tree,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),$(CHECK_PARTITION_SPEF_slow),$(CHECK_PARTITION_SPEF_fast),$(CHECK_PARTITION_SDC_func),$(CHECK_PARTITION_SDC_shift))
 
 check-clock-tree-top:
-	$(call check_sessions,clock_tree,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(call check_spef_top,slow),$(call check_spef_top,fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift))
+	$(call check_sessions,clock_tree,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(call check_block_spef,slow),$(call check_block_spef,fast))
 
 # setup and hold across the hierarchy
 check-flat-timing:
-	$(call check_sessions,flat_timing,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(call check_spef_top,slow),$(call check_spef_top,fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift))
+	$(call check_sessions,flat_timing,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(call check_block_spef,slow),$(call check_block_spef,fast))
 
 # layout files: one script on the final DEF
 # Arguments: target, command line.
@@ -189,10 +211,23 @@ check-spares-top:
 	  --level $(CHECK_TOP) --reach $(CHECK_TOP_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
 	  --near $(CHECK_SPARE_NEAR))
 
-# static drop of both levels added per rail
+# static drop of both levels added per rail, and each level's share
 check-ir-sum:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/ir_budget.py --partition $(CHECK_PARTITION_REPORT) \
-	  --top $(CHECK_TOP_REPORT) --limit $(CHECK_IR_PCT))
+	  --top $(CHECK_TOP_REPORT) --limit $(CHECK_IR_PCT) --partition-limit $(CHECK_IR_PARTITION_PCT) \
+	  --top-limit $(CHECK_IR_TOP_PCT))
+
+# the top's final netlist proved equal to its RTL, by make eqcheck-top
+check-equivalence-top:
+	@rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
+	@status=0; log=$(CHECKS_BUILD)/$@/check.log; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-top EQUIVALENCE_LEVEL=$(CHECK_TOP) \
+	  > $$log 2>&1 || { status=1; tail -n 20 $$log; }; \
+	for step in change_scan change_rtl; do \
+	  verdict=$$(sed -n -E 's/^.*Verdict: ([^:]*).*$$/\1/p' $(BUILD)/$(CHECK_TOP)/equivalence/$$step.log 2>/dev/null); \
+	  echo "equivalence $(CHECK_TOP) $$step: $${verdict:-no verdict}"; \
+	done; \
+	$(call check_verdict,$@)
 
 # simulations
 # The tools include defines simulate (four-state, from X) and simulate_gates
@@ -228,12 +263,19 @@ check-scan-top:
 	$(call check_scan,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SCAN_CLOCKS))
 
 # the testbench's reset runs, four-state from X
+# The testbench takes the macros that the level's design description gives it
+# (VOXEL_SORTER_W), unless CHECK_BENCH_DEFINES is set.
 # Arguments: target, simulator function, file list options.
+check_bench_defines = $(if $(filter undefined,$(origin CHECK_BENCH_DEFINES)), \
+  defines=$$($(CHECK_PYTHON) checks/configuration.py signoff/$(CHECK_TOP).toml --defines) || status=1, \
+  defines="$(CHECK_BENCH_DEFINES)")
+
 define check_resets
 	@rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
 	@status=0; runs=; \
-	$(CHECK_PYTHON) checks/reset_runs.py files --top $(CHECK_TOP) --models $(CHECK_CELL_MODELS) $(3) \
-	  --macros $(CHECK_MACRO_MODELS) --bench $(CHECK_BENCH) --work $(CHECKS_BUILD)/$(1) \
+	$(check_bench_defines); \
+	[ $$status = 0 ] && $(CHECK_PYTHON) checks/reset_runs.py files --top $(CHECK_TOP) --models $(CHECK_CELL_MODELS) $(3) \
+	  --macros $(CHECK_MACRO_MODELS) --bench $(CHECK_BENCH) --define $$defines --work $(CHECKS_BUILD)/$(1) \
 	  --output $(CHECKS_BUILD)/$(1)/files.f || status=1; \
 	if [ $$status = 0 ]; then \
 	  for run in $(CHECK_RESET_RUNS); do \
@@ -281,7 +323,7 @@ check-base-record:
 # the changed top proved equal to the current RTL (make eqcheck-top)
 check-change-equivalence:
 	@rm -rf $(CHECKS_BUILD)/$@ && mkdir -p $(CHECKS_BUILD)/$@
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-top > $(CHECKS_BUILD)/$@/check.log 2>&1 || status=1; \
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-top EQUIVALENCE_LEVEL=$(CHECK_TOP) > $(CHECKS_BUILD)/$@/check.log 2>&1 || status=1; \
 	grep -h "Verdict" $(BUILD)/$(CHECK_TOP)/equivalence/change_*.log 2>/dev/null | sed 's/^.*Verdict/equivalence: verdict/' || status=1; \
 	$(call check_verdict,$@)
 

@@ -47,8 +47,8 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $::env(CHECK_TOP)
 
-# parasitics of each level, the partitions' under their instance paths
-foreach {path spef} $::env(CHECK_SPEF_$corner) {
+# parasitics of the level
+proc read_parasitics {spef path} {
   need_file $spef
   set stream [open $spef]
   set divider /
@@ -66,9 +66,29 @@ foreach {path spef} $::env(CHECK_SPEF_$corner) {
   }
   sta::set_path_divider /
 }
+foreach spef $::env(CHECK_SPEF_$corner) {
+  read_parasitics $spef ""
+}
+
+# each hardened block's parasitics under every instance of it
+# Instances are found by their master, so a top that wraps another keeps its
+# prefixed names (u_voxel_sorter.u_partition0).
+foreach {master spef} $::env(CHECK_BLOCK_SPEF_$corner) {
+  set instances [get_cells -hierarchical -quiet -filter "ref_name == $master"]
+  if {[llength $instances] == 0} {
+    error "no instance of $master in $::env(CHECK_TOP)"
+  }
+  puts "parasitics: $spef under [llength $instances] instances of $master: [join [lmap instance $instances {get_full_name $instance}] {, }]"
+  foreach instance $instances {
+    read_parasitics $spef [get_full_name $instance]
+  }
+}
 
 # constraints, read as after the clock tree so that port budgets follow it
 set ::clock_tree_built 1
+if {[llength $::env(CHECK_SDC_$mode)] == 0} {
+  error "no constraints for the mode $mode"
+}
 foreach sdc $::env(CHECK_SDC_$mode) {
   need_file $sdc
   read_sdc $sdc

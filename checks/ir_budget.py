@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--partition", required=True, help="the partition's sign-off report.json")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
     parser.add_argument("--limit", type=float, default=3.0, help="largest sum per rail, in percent")
+    parser.add_argument("--partition-limit", type=float, help="largest drop of the partition alone, in percent")
+    parser.add_argument("--top-limit", type=float, help="largest drop of the top alone, in percent")
     options = parser.parse_args()
 
     try:
@@ -53,6 +55,13 @@ def main():
         failed |= missed
         print(f"ir {rail}: partition {partition[rail]:.3f}% + top {top[rail]:.3f}% = {total:.3f}% "
               f"(at most {options.limit:g}%): {'FAIL' if missed else 'ok'}")
+        for level, limit in (("partition", options.partition_limit), ("top", options.top_limit)):
+            if limit is None:
+                continue
+            drop = partition[rail] if level == "partition" else top[rail]
+            missed = drop > limit
+            failed |= missed
+            print(f"ir {rail}: {level} {drop:.3f}% (at most {limit:g}%): {'FAIL' if missed else 'ok'}")
     print(f"{'FAIL' if failed else 'PASS'} ir sum")
     return 1 if failed else 0
 

@@ -28,6 +28,8 @@ def file_list(options):
     if missing:
         raise OSError(f"missing input {missing[0]}")
     with open(options.output, "w") as stream:
+        for name in options.define:
+            stream.write(f"+define+{name}\n")
         for path in files:
             stream.write(os.path.abspath(path) + "\n")
 
@@ -64,6 +66,7 @@ def main():
     first.add_argument("--netlist", nargs="*", default=[])
     first.add_argument("--macros", nargs="*", default=[], help="macro models")
     first.add_argument("--bench", nargs="+", required=True)
+    first.add_argument("--define", nargs="*", default=[], help="macros that the testbench reads")
     first.add_argument("--work", required=True)
     first.add_argument("--output", required=True)
     second = commands.add_parser("judge")

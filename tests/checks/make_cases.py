@@ -43,7 +43,8 @@ def block(chain=0, name="small_block"):
     return "\n".join(lines) + "\n"
 
 
-def top(delay=0):
+def top(delay=0, prefix=""):
+    block0, block1 = (f"\\{prefix}u_block{index} " if prefix else f"u_block{index}" for index in range(2))
     lines = [
         "module small_top (clk, d, q);",
         "  input clk;",
@@ -55,10 +56,10 @@ def top(delay=0):
         "  wire m_later;",
         "  wire n;",
         "  BUFx12f_ASAP7_75t_R root (.A(clk), .Y(clk_root));",
-        "  small_block u_block0 (.clk(clk_root), .d(d), .q(m));",
+        f"  small_block {block0} (.clk(clk_root), .d(d), .q(m));",
         "  HB1xp67_ASAP7_75t_R hold0 (.A(m), .Y(m_late));",
         "  HB1xp67_ASAP7_75t_R hold1 (.A(m_late), .Y(m_later));",
-        "  small_block u_block1 (.clk(clk_root), .d(m_later), .q(n));",
+        f"  small_block {block1} (.clk(clk_root), .d(m_later), .q(n));",
     ]
     clock = "clk_root"
     for index in range(delay):
@@ -115,6 +116,12 @@ write("timing/top_late_register.v", top(delay=60))
 write("timing/block.spef", block_spef(1.5))
 write("timing/block_heavy_leaf.spef", block_spef(200))
 write("timing/top.spef", spef("small_top", [("clk_root", "root:Y", ["u_block0:clk", "u_block1:clk"], 2.0)]))
+
+# the same top wrapped as the derivative is, so that the blocks' names carry a prefix
+write("timing/top_wrapped.v", top(prefix="u_wrap."))
+write("timing/top_wrapped_late_register.v", top(delay=60, prefix="u_wrap."))
+write("timing/top_wrapped.spef", spef("small_top", [("clk_root", "root:Y", ["u_wrap\\.u_block0:clk",
+                                                                           "u_wrap\\.u_block1:clk"], 2.0)]))
 write("timing/func.sdc", sdc(1000))
 write("timing/shift.sdc", sdc(10000))
 
@@ -156,7 +163,8 @@ def scan_block(cross=False, stuck=False, spares=False):
     ]) + "\n"
 
 
-def scan_top(spares=False):
+def scan_top(spares=False, prefix=""):
+    part = f"\\{prefix}u_part " if prefix else "u_part"
     return "\n".join([
         "module scan_top (clk, scan_enable, test_mode, d, scan_in, scan_out);",
         "  input clk;",
@@ -166,7 +174,7 @@ def scan_top(spares=False):
         "  input [2:0] scan_in;",
         "  output [2:0] scan_out;",
         "  wire t0;",
-        "  scan_block u_part (.clk(clk), .scan_enable(scan_enable), .test_mode(test_mode), .d(d),",
+        f"  scan_block {part} (.clk(clk), .scan_enable(scan_enable), .test_mode(test_mode), .d(d),",
         "    .scan_in(scan_in[1:0]), .scan_out({scan_out[1], scan_out[0]}));",
         "  SDFHx1_ASAP7_75t_R g0 (.CLK(clk), .D(d), .SE(scan_enable), .SI(scan_in[2]), .QN(t0));",
         "  BUFx2_ASAP7_75t_R buffer_out (.A(t0), .Y(scan_out[2]));",
@@ -181,6 +189,7 @@ write("scan/block_stuck.v", scan_block(stuck=True))
 write("scan/top.v", scan_top())
 write("scan/block_spares.v", scan_block(spares=True))
 write("scan/top_spares.v", scan_top(spares=True))
+write("scan/top_wrapped.v", scan_top(prefix="u_wrap."))
 
 
 # resets: a register with and without its reset, in RTL and in cells
@@ -220,13 +229,22 @@ write("reset/demo_cells_no_reset.v", "\n".join([
     "  INVx1_ASAP7_75t_SL invert (.A(stored), .Y(ready));",
     "endmodule",
 ]) + "\n")
+write("reset/demo_w.sv", "\n".join([
+    "module reset_demo_w (input logic clk, input logic rst_n, output logic ready);",
+    "  reset_demo u_reset_demo (.clk(clk), .rst_n(rst_n), .ready(ready));",
+    "endmodule",
+]) + "\n")
 write("reset/demo_tb.sv", "\n".join([
     "`timescale 1ns/1ps",
     "module reset_demo_tb;",
     "  logic clk = 1'b0;",
     "  logic rst_n = 1'b0;",
     "  wire ready;",
+    "`ifdef RESET_DEMO_W",
+    "  reset_demo_w dut (.clk(clk), .rst_n(rst_n), .ready(ready));",
+    "`else",
     "  reset_demo dut (.clk(clk), .rst_n(rst_n), .ready(ready));",
+    "`endif",
     "  always #5 clk = ~clk;",
     "  initial begin",
     "    repeat (4) @(posedge clk);",
@@ -422,6 +440,8 @@ def report(drops):
 write("ir/partition.json", report({"VDD": 0.8, "VSS": 0.7}))
 write("ir/top.json", report({"VDD": 1.9, "VSS": 1.6}))
 write("ir/top_high.json", report({"VDD": 2.3, "VSS": 1.6}))
+write("ir/top_over_share.json", report({"VDD": 2.1, "VSS": 1.6}))
+write("ir/partition_over_share.json", report({"VDD": 1.1, "VSS": 0.7}))
 write("ir/top_no_ir.json", json.dumps({"verdict": "PARTIAL", "checks": {}}))
 
 

@@ -30,13 +30,17 @@ expect() {
 }
 
 # small timing design
-timing=(CHECK_TOP=small_top CHECK_PARTITION=small_block "CHECK_PARTITION_INSTANCES=u_block0 u_block1"
+timing=(CHECK_TOP=small_top CHECK_PARTITION=small_block
   CHECK_TOP_SDC_func=$cases/timing/func.sdc CHECK_TOP_SDC_shift=$cases/timing/shift.sdc
   CHECK_PARTITION_SDC_func=$cases/timing/func.sdc CHECK_PARTITION_SDC_shift=$cases/timing/shift.sdc)
 spef_top=(CHECK_TOP_SPEF_slow=$cases/timing/top.spef CHECK_TOP_SPEF_fast=$cases/timing/top.spef)
 spef_block=(CHECK_PARTITION_SPEF_slow=$cases/timing/block.spef CHECK_PARTITION_SPEF_fast=$cases/timing/block.spef)
 spef_heavy=(CHECK_PARTITION_SPEF_slow=$cases/timing/block_heavy_leaf.spef
   CHECK_PARTITION_SPEF_fast=$cases/timing/block_heavy_leaf.spef)
+
+# the same top wrapped, with the blocks' instance names prefixed (u_wrap.u_block0)
+wrapped=(CHECK_TOP_SPEF_slow=$cases/timing/top_wrapped.spef CHECK_TOP_SPEF_fast=$cases/timing/top_wrapped.spef
+  CHECK_PARTITION_NETLIST=$cases/timing/block.v)
 
 # clock tree
 expect PASS clock_tree_good check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
@@ -53,6 +57,13 @@ expect FAIL clock_tree_no_spef check-clock-tree-top "${timing[@]}" "${spef_block
   CHECK_TOP_SPEF_slow=$cases/timing/missing.spef CHECK_TOP_SPEF_fast=$cases/timing/missing.spef \
   CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
   CHECK_MODES=func CHECK_CORNERS=slow
+expect FAIL clock_tree_no_constraints check-clock-tree-top CHECK_TOP=small_top CHECK_PARTITION=small_block \
+  "${spef_top[@]}" "${spef_block[@]}" CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=func CHECK_CORNERS=slow
+expect PASS clock_tree_wrapped_good check-clock-tree-top "${timing[@]}" "${wrapped[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v
+expect FAIL clock_tree_wrapped_heavy_leaf check-clock-tree-top "${timing[@]}" "${wrapped[@]}" "${spef_heavy[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v CHECK_MODES=shift CHECK_CORNERS=fast
 
 # flat timing
 expect PASS flat_timing_good check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
@@ -63,6 +74,12 @@ expect FAIL flat_timing_slow_path check-flat-timing "${timing[@]}" "${spef_top[@
 expect FAIL flat_timing_hold check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
   CHECK_TOP_NETLIST=$cases/timing/top_late_register.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
   CHECK_MODES=func CHECK_CORNERS=fast
+expect PASS flat_timing_wrapped_good check-flat-timing "${timing[@]}" "${wrapped[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v
+expect FAIL flat_timing_wrapped_hold check-flat-timing "${timing[@]}" "${wrapped[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped_late_register.v CHECK_MODES=func CHECK_CORNERS=fast
+expect FAIL flat_timing_no_block check-flat-timing "${timing[@]}" "${wrapped[@]}" "${spef_block[@]}" \
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v CHECK_PARTITION=other_block CHECK_MODES=func CHECK_CORNERS=slow
 
 # trunk layers
 lefs=CHECK_BLOCK_LEF=
@@ -96,6 +113,10 @@ expect FAIL spares_no_def check-spares-top "${spares[@]}" CHECK_TOP_DEF=$cases/l
 # static drop of both levels
 expect PASS ir_good check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top.json
 expect FAIL ir_high check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top_high.json
+expect FAIL ir_top_share check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json \
+  CHECK_TOP_REPORT=$cases/ir/top_over_share.json
+expect FAIL ir_partition_share check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition_over_share.json \
+  CHECK_TOP_REPORT=$cases/ir/top.json
 expect FAIL ir_not_run check-ir-sum CHECK_PARTITION_REPORT=$cases/ir/partition.json CHECK_TOP_REPORT=$cases/ir/top_no_ir.json
 
 # scan shift
@@ -103,6 +124,10 @@ scan=(CHECK_PARTITION=scan_block CHECK_TOP=scan_top CHECK_MACRO_MODELS=)
 expect PASS scan_block_good check-scan-partition "${scan[@]}" CHECK_PARTITION_NETLIST=$cases/scan/block.v
 expect PASS scan_top_good check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
   CHECK_TOP_NETLIST=$cases/scan/top.v CHECK_PARTITION_NETLIST=$cases/scan/block.v
+expect PASS scan_top_wrapped_good check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
+  CHECK_TOP_NETLIST=$cases/scan/top_wrapped.v CHECK_PARTITION_NETLIST=$cases/scan/block.v
+expect FAIL scan_top_wrapped_crossed check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
+  CHECK_TOP_NETLIST=$cases/scan/top_wrapped.v CHECK_PARTITION_NETLIST=$cases/scan/block_crossed.v
 expect FAIL scan_crossed check-scan-partition "${scan[@]}" CHECK_PARTITION_NETLIST=$cases/scan/block_crossed.v
 expect FAIL scan_stuck_enable check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=clk \
   CHECK_TOP_NETLIST=$cases/scan/top.v CHECK_PARTITION_NETLIST=$cases/scan/block_stuck.v
@@ -114,11 +139,20 @@ expect PASS scan_top_spares check-scan-top "${scan[@]}" CHECK_TOP_SCAN_CLOCKS=cl
   CHECK_TOP_NETLIST=$cases/scan/top_spares.v CHECK_PARTITION_NETLIST=$cases/scan/block_spares.v
 
 # reset runs
-reset=(CHECK_TOP=reset_demo CHECK_BENCH=$cases/reset/demo_tb.sv CHECK_BENCH_TOP=reset_demo_tb CHECK_MACRO_MODELS=)
+reset=(CHECK_TOP=reset_demo CHECK_BENCH=$cases/reset/demo_tb.sv CHECK_BENCH_TOP=reset_demo_tb CHECK_MACRO_MODELS=
+  CHECK_BENCH_DEFINES=)
+reset_wrapped=(CHECK_TOP=reset_demo_w CHECK_BENCH=$cases/reset/demo_tb.sv CHECK_BENCH_TOP=reset_demo_tb
+  CHECK_MACRO_MODELS= CHECK_BENCH_DEFINES=RESET_DEMO_W)
 expect PASS reset_rtl_good check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/demo.sv
 expect FAIL reset_rtl_no_reset check-reset-rtl "${reset[@]}" CHECK_RTL=$cases/reset/demo_no_reset.sv
 expect PASS reset_netlist_good check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells.v
 expect FAIL reset_netlist_no_reset check-reset-netlist "${reset[@]}" CHECK_SYNTH_NETLISTS=$cases/reset/demo_cells_no_reset.v
+expect PASS reset_rtl_wrapped_good check-reset-rtl "${reset_wrapped[@]}" \
+  "CHECK_RTL=$cases/reset/demo.sv $cases/reset/demo_w.sv"
+expect FAIL reset_rtl_wrapped_no_reset check-reset-rtl "${reset_wrapped[@]}" \
+  "CHECK_RTL=$cases/reset/demo_no_reset.sv $cases/reset/demo_w.sv"
+expect FAIL reset_rtl_no_configuration check-reset-rtl CHECK_TOP=reset_demo CHECK_BENCH=$cases/reset/demo_tb.sv \
+  CHECK_BENCH_TOP=reset_demo_tb CHECK_MACRO_MODELS= CHECK_RTL=$cases/reset/demo.sv
 
 # connection difference of the ECO netlist
 eco=(CHECK_TOP=eco_top CHECK_BASE_NETLIST=$cases/eco/base.v)
