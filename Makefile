@@ -380,28 +380,40 @@ include mk/ci.mk
 include checks/checks.mk
 include mk/throughput.mk
 
-# whole rebuild and sign-off of both levels, partition first, then the own checks
-# Only SIGNOFF PASS at both levels with every own check passing ends with 0.
+# whole rebuild and sign-off of every level, the partition first, then each
+# top, then the own checks
+# Only SIGNOFF PASS at every level with every own check passing ends with 0.
+# The tops are signed off one after the other, because each run takes up to
+# 30 GB of the machine's 47 GB.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR = $(BUILD)/signoff
-.PHONY: signoff signoff-partition signoff-top
-signoff-partition: views-partition
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_run,signoff/$(PARTITION).toml,$(SIGNOFF_DIR)/$(PARTITION)) > $(SIGNOFF_DIR)/$(PARTITION).log 2>&1 || true
-	@tail -n 1 $(SIGNOFF_DIR)/$(PARTITION).log
+SIGNOFF_LEVELS := $(PARTITION) $(TOP) $(TOP)_w
+SIGNOFF_NEEDS_$(PARTITION) ?= views-partition
+SIGNOFF_NEEDS_$(TOP) ?= views-top
+SIGNOFF_NEEDS_$(TOP)_w ?= $(BUILD)/$(TOP)_w/final.gds $(BUILD)/$(TOP)_w/views/$(TOP)_w.lef views-partition
 
-signoff-top: views-top
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_run,signoff/$(TOP).toml,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || true
-	@tail -n 1 $(SIGNOFF_DIR)/$(TOP).log
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $$(SIGNOFF_NEEDS_$(1))
+	@mkdir -p $$(SIGNOFF_DIR)
+	$$(call signoff_run,signoff/$(1).toml,$$(SIGNOFF_DIR)/$(1)) > $$(SIGNOFF_DIR)/$(1).log 2>&1 || true
+	@tail -n 1 $$(SIGNOFF_DIR)/$(1).log
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition: signoff-$(PARTITION)
+signoff-top: signoff-$(TOP)
 
 signoff:
-	$(MAKE) --no-print-directory signoff-partition
-	$(MAKE) --no-print-directory signoff-top
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).log)
 	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	for level in $(PARTITION) $(TOP); do \
-	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log); echo "$$verdict"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log 2>/dev/null); echo "$$level: $${verdict:-no sign-off verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
