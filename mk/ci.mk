@@ -5,10 +5,11 @@ CI_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # steps, in order; each one passes or fails on its own
-CI_STEPS := ci-function-partition ci-function-top place-partition ci-eqcheck-partition \
+CI_STEPS := ci-function-partition ci-function-top ci-function-$(TOP)_w place-partition ci-eqcheck-partition \
   check-floorplan-partition ci-early-partition place-top check-floorplan-top ci-early-top
 
-.PHONY: test ci-function-partition ci-function-top ci-eqcheck-partition ci-early-partition ci-early-top
+.PHONY: test ci-function-partition ci-function-top ci-function-$(TOP)_w ci-eqcheck-partition ci-early-partition \
+  ci-early-top
 
 test:
 	@mkdir -p $(CI_DIR); \
@@ -27,12 +28,15 @@ test:
 	cat $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
 
-# sign-off of the sources and the testbench at both levels
+# sign-off of the sources and the testbench at every level
 ci-function-partition:
 	signoff run signoff/$(PARTITION).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).function
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
+
+ci-function-$(TOP)_w:
+	signoff run signoff/$(TOP)_w.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP)_w.function
 
 # equivalence of the placed partition with the RTL
 # The three steps of the proof took about 25 s of the checker's time on four
