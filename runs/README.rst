@@ -146,6 +146,20 @@ bc8d2ac, beside the first attempt of run 29, and in 13 min 12 s at commit
 6cb01f2, after the design descriptions took the 937.5 ps clock, beside the
 top's release run.
 
+Release 1.5 adds a tenth step, the function checks of the derivative
+``voxel_sorter_w``. It was measured with every process of CI held to three
+cores and sign-off's ``-j 8``, on a clean clone of commit c5568fb merged with
+fd27ecc, which adds the derivative's configuration. The nine steps of release
+1.4 passed in 22 min 30 s, of which the base top's function step took 10 min 6
+s, and the new step of commit e66b450 alone then took 13 min 34 s, of which 13
+min 32 s were mutants. Scaled by the base top's step, which took 4 min 52 s on
+the whole machine, the new step adds about 6 min 30 s, so CI comes to about 19
+min 40 s. The derivative's placement, floorplan check and early run, which
+took the base top 1 min 49 s together, would take CI past 20 minutes, so they
+are left out. In that run the new step's design check failed because the
+derivative's flow settings were not yet in the clone, and it passed once they
+were.
+
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
 recorded in ``handoff_views.rst``.
