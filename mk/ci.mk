@@ -35,9 +35,9 @@ ci-function-partition:
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
-# The derivative stops at these checks. With them CI comes to about 20
+# The derivative stops at these checks. With them CI comes to about 18 to 20
 # minutes, and its placement, floorplan check and early run would add about
-# two more (Runs, CI).
+# two more.
 ci-function-$(TOP)_w:
 	signoff run signoff/$(TOP)_w.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP)_w.function
 

@@ -147,18 +147,23 @@ bc8d2ac, beside the first attempt of run 29, and in 13 min 12 s at commit
 top's release run.
 
 Release 1.5 adds a tenth step, the function checks of the derivative
-``voxel_sorter_w``. It was measured with every process of CI held to three
-cores and sign-off's ``-j 8``, on a clean clone of commit c5568fb merged with
-fd27ecc, which adds the derivative's configuration. The nine steps of release
-1.4 passed in 22 min 30 s, of which the base top's function step took 10 min 6
-s, and the new step of commit e66b450 alone then took 13 min 34 s, of which 13
-min 32 s were mutants. Scaled by the base top's step, which took 4 min 52 s on
-the whole machine, the new step adds about 6 min 30 s, so CI comes to about 19
-min 40 s. The derivative's placement, floorplan check and early run, which
-took the base top 1 min 49 s together, would take CI past 20 minutes, so they
-are left out. In that run the new step's design check failed because the
-derivative's flow settings were not yet in the clone, and it passed once they
-were.
+``voxel_sorter_w``. It was measured twice with every process of CI held to
+three cores and sign-off's ``-j 8``. On a clean clone of commit c5568fb merged
+with fd27ecc, which adds the derivative's configuration, the nine steps of
+release 1.4 passed in 22 min 30 s, of which the base top's function step took
+10 min 6 s, and the new step of commit e66b450 alone then took 13 min 34 s, of
+which 13 min 32 s were mutants. Its design check failed there because the
+derivative's flow settings were not yet in the clone, and passed once they
+were. On a clean clone of commit 4ebfbac merged with a2f116c, f632e96 and
+b14566c, with the derivative's flow and testbench in place, all 10 steps
+passed in 36 min 49 s, the base top's function step in 11 min 5 s and the new
+one in 10 min 46 s. Scaled by the base top's step, which took 4 min 52 s on
+the whole machine, the new step adds between 4 min 45 s and 6 min 30 s, so CI
+comes to about 18 to 19 min 40 s. In that run the partition's lock check found
+no lock folder beside the clone and judged nothing. The derivative's
+placement, floorplan check and early run, which took the base top 1 min 49 s
+together, would bring CI to between 19 min 45 s and 21 min 30 s, so they are
+not in CI.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
