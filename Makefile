@@ -397,19 +397,21 @@ eqcheck-partition: $(P)/$(EQUIVALENCE_STAGE).odb
 # The top's netlist is proved equal to its scan-mux view register by register,
 # and the view equal to the RTL with the partitions and SRAMs as boxes. The
 # hints of the top's synthesis pair the registers and clock gates, which a
-# metal change keeps.
+# metal change keeps. EQUIVALENCE_LEVEL names the top level to prove.
 EQUIVALENCE_TOP_STAGE ?= final
+EQUIVALENCE_LEVEL ?= $(TOP)
+EQUIVALENCE_BUILD := $(BUILD)/$(EQUIVALENCE_LEVEL)
 top_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/inputs && \
-  $($(TOP)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$(1)/inputs/netlist.v SCAN_MUX_NETLIST=$(1)/inputs/scan_mux.v \
-    REMOVE_PORTS=scan_out $(call route,$(T)/logs/$(2).log,flow/equivalence/write_scan_mux_view.tcl) && \
-  cp -r $(T)/synth_hints $(1)/inputs/synth_hints && \
-  $(call reference_boxed,$(TOP),$(LIBERTY_SLOW),$(1)/inputs/reference.v,$(RTL),$(PARTITION)) && \
+  $($(EQUIVALENCE_LEVEL)_ENV) STAGE=$(EQUIVALENCE_TOP_STAGE) NETLIST=$(1)/inputs/netlist.v SCAN_MUX_NETLIST=$(1)/inputs/scan_mux.v \
+    REMOVE_PORTS=scan_out $(call route,$(EQUIVALENCE_BUILD)/logs/$(2).log,flow/equivalence/write_scan_mux_view.tcl) && \
+  cp -r $(EQUIVALENCE_BUILD)/synth_hints $(1)/inputs/synth_hints && \
+  $(call reference_boxed,$(EQUIVALENCE_LEVEL),$(LIBERTY_SLOW),$(1)/inputs/reference.v,$(RTL),$(PARTITION)) && \
   for step in change_scan change_rtl; do \
-    $(call equivalence_job,$$step,$(TOP),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
+    $(call equivalence_job,$$step,$(EQUIVALENCE_LEVEL),$(shell tclsh flow/common/platform.tcl slow quoted),$(1)) || exit 1; \
   done
 
-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
-	folder=$$(realpath $(T))/equivalence && \
+eqcheck-top: $(EQUIVALENCE_BUILD)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(EQUIVALENCE_BUILD))/equivalence && \
 	$(call top_equivalence_inputs,$$folder,equivalence_netlist) && \
 	$(call equivalence,$$folder,change_scan) && \
 	$(call equivalence,$$folder,change_rtl)
@@ -421,8 +423,8 @@ eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 # by register step must see. A refusal, an undecided proof or a difference
 # found at another point fails the test.
 EQUIVALENCE_TEST_PORT ?= ahb_hresp
-test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
-	folder=$$(realpath $(T))/equivalence_test && rm -rf $$folder && \
+test-eqcheck-top: $(EQUIVALENCE_BUILD)/$(EQUIVALENCE_TOP_STAGE).odb
+	folder=$$(realpath $(EQUIVALENCE_BUILD))/equivalence_test && rm -rf $$folder && \
 	$(call top_equivalence_inputs,$$folder/both,equivalence_test_netlist) && \
 	cp -r $$folder/both $$folder/netlist_only && \
 	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) \
@@ -430,15 +432,15 @@ test-eqcheck-top: $(T)/$(EQUIVALENCE_TOP_STAGE).odb
 	python3 tests/equivalence/invert_port.py --port $(EQUIVALENCE_TEST_PORT) $$folder/netlist_only/inputs/netlist.v && \
 	status=0 && \
 	{ ( $(call equivalence,$$folder/both,change_scan) ) || \
-	  { echo "FAIL test-eqcheck-top: the netlist and its view, changed alike, were not proved equal"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the netlist and its view, changed alike, were not proved equal"; status=1; }; } && \
 	{ ( $(call equivalence_differs,$$folder/both,change_rtl,$(EQUIVALENCE_TEST_PORT)) ) || \
-	  { echo "FAIL test-eqcheck-top: the changed netlist was not shown to differ from the RTL at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the changed netlist was not shown to differ from the RTL at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
 	{ ( $(call equivalence_differs,$$folder/netlist_only,change_scan,$(EQUIVALENCE_TEST_PORT)) ) || \
-	  { echo "FAIL test-eqcheck-top: the netlist changed alone was not shown to differ from its view at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
+	  { echo "FAIL test-eqcheck-top $(EQUIVALENCE_LEVEL): the netlist changed alone was not shown to differ from its view at $(EQUIVALENCE_TEST_PORT)"; status=1; }; } && \
 	for log in both/change_scan both/change_rtl netlist_only/change_scan; do \
 	  echo "$$log:"; $(call equivalence_verdict,$$folder/$$log.log) || echo "no verdict"; \
 	done && \
-	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top: both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
+	if [ $$status = 0 ]; then echo "PASS test-eqcheck-top $(EQUIVALENCE_LEVEL): both steps find the inverted $(EQUIVALENCE_TEST_PORT)"; else exit 1; fi
 
 # equivalence of the base top's RTL with release 1.4's
 # One netlist of the current RTL, with every register kept and the partitions
@@ -497,28 +499,40 @@ include mk/ci.mk
 include checks/checks.mk
 include mk/throughput.mk
 
-# whole rebuild and sign-off of both levels, partition first, then the own checks
-# Only SIGNOFF PASS at both levels with every own check passing ends with 0.
+# whole rebuild and sign-off of every level, the partition first, then each
+# top, then the own checks
+# Only SIGNOFF PASS at every level with every own check passing ends with 0.
+# The tops are signed off one after the other, because each run takes up to
+# 30 GB of the machine's 47 GB.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR = $(BUILD)/signoff
-.PHONY: signoff signoff-partition signoff-top
-signoff-partition: views-partition
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_run,signoff/$(PARTITION).toml,$(SIGNOFF_DIR)/$(PARTITION)) > $(SIGNOFF_DIR)/$(PARTITION).log 2>&1 || true
-	@tail -n 1 $(SIGNOFF_DIR)/$(PARTITION).log
+SIGNOFF_LEVELS := $(PARTITION) $(TOP) $(TOP)_w
+SIGNOFF_NEEDS_$(PARTITION) ?= views-partition
+SIGNOFF_NEEDS_$(TOP) ?= views-top
+SIGNOFF_NEEDS_$(TOP)_w ?= $(BUILD)/$(TOP)_w/final.gds $(BUILD)/$(TOP)_w/views/$(TOP)_w.lef views-partition
 
-signoff-top: views-top
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_run,signoff/$(TOP).toml,$(SIGNOFF_DIR)/$(TOP)) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || true
-	@tail -n 1 $(SIGNOFF_DIR)/$(TOP).log
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $$(SIGNOFF_NEEDS_$(1))
+	@mkdir -p $$(SIGNOFF_DIR)
+	$$(call signoff_run,signoff/$(1).toml,$$(SIGNOFF_DIR)/$(1)) > $$(SIGNOFF_DIR)/$(1).log 2>&1 || true
+	@tail -n 1 $$(SIGNOFF_DIR)/$(1).log
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition: signoff-$(PARTITION)
+signoff-top: signoff-$(TOP)
 
 signoff:
-	$(MAKE) --no-print-directory signoff-partition
-	$(MAKE) --no-print-directory signoff-top
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).log)
 	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	for level in $(PARTITION) $(TOP); do \
-	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log); echo "$$verdict"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log 2>/dev/null); echo "$$level: $${verdict:-no sign-off verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
