@@ -14,6 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 PARTITION := sort_partition
 TOP := voxel_sorter
+DERIVATIVE := voxel_sorter_w
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
@@ -22,7 +23,8 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
-  check-floorplan-top clean-partition eqcheck-top test-eqcheck-top FORCE
+  check-floorplan-top clean-partition eqcheck-top test-eqcheck-top test-grade FORCE \
+  synth-w floorplan-w pdn-w scan-w gpl-w spares-w place-w cts-w grt-w route-w eco-w final-w views-w
 all: place-partition abstract-partition
 
 # content stamps
@@ -34,6 +36,16 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
+# A level with a base level (LEVEL_BASE) takes each stage script, floorplan
+# part and its settings from the base where it has none of its own.
+stage_script = $(firstword $(wildcard flow/$(1)/$(2)) flow/$(or $($(1)_BASE),$(1))/$(2))
+level_settings = $(wildcard flow/$(1)/settings.tcl $(if $($(1)_BASE),flow/$($(1)_BASE)/settings.tcl))
+floorplan_parts = $(sort $(wildcard flow/$(1)/floorplan_*.tcl $(if $($(1)_BASE),flow/$($(1)_BASE)/floorplan_*.tcl)))
+
+# The synthesis script can't read its libraries' files, so it gets the
+# typical-only ones by name.
+typical_only = $(shell tclsh constraints/typical_only.tcl $(LIBERTY_SLOW) $(1))
+
 # stages of one level: synthesis, then the router's stage scripts, each restarting
 # from the database that the stage before it saved
 define level_rules
@@ -41,38 +53,41 @@ $(1)_BUILD := $(BUILD)/$(1)
 $(1)_SDC ?= constraints/$(1)_func.sdc
 $(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$$(abspath $$($(1)_SDC)) \
   $$(if $$(FLOW_SETTINGS),FLOW_SETTINGS=$$(abspath $$(FLOW_SETTINGS)))
-$(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/settings.tcl) $$(FLOW_SETTINGS) \
-  $$($(1)_BLOCK_VIEWS)
+$(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl constraints/typical_only.tcl $$($(1)_SDC) $$(call level_settings,$(1)) \
+  $$(FLOW_SETTINGS) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_VIEWS)
 
-$$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl tools/synthesize.tcl flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
+$$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl constraints/typical_only.tcl tools/synthesize.tcl \
+  flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SDC))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
-	$$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$$(abspath $$($(1)_SDC)),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
+	TYPICAL_ONLY_LIBRARIES="$$(call typical_only,$$($(1)_BLOCK_LIBS))" \
+	  $$(call synthesize,$$($(1)_BUILD),$(1),$$(addprefix $(REPO)/,$$(RTL)),$$(abspath $$($(1)_SDC)),$$($(1)_BLOCK_LIBS),$$($(1)_BLOCKS))
 
-$$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v flow/$(1)/floorplan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v $$(call stage_script,$(1),floorplan.tcl) $$(call floorplan_parts,$(1)) \
+  $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/2_floorplan.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/2_floorplan.log,flow/$(1)/floorplan.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/2_floorplan.log,$$(call stage_script,$(1),floorplan.tcl))
 
-$$($(1)_BUILD)/3_pdn.stamp: $$($(1)_BUILD)/2_floorplan.odb flow/$(1)/pdn.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/3_pdn.stamp: $$($(1)_BUILD)/2_floorplan.odb $$(call stage_script,$(1),pdn.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/3_pdn.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/3_pdn.log,flow/$(1)/pdn.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/3_pdn.log,$$(call stage_script,$(1),pdn.tcl))
 
-$$($(1)_BUILD)/4_scan.stamp: $$($(1)_BUILD)/3_pdn.odb flow/$(1)/scan.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/4_scan.stamp: $$($(1)_BUILD)/3_pdn.odb $$(call stage_script,$(1),scan.tcl) $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/4_scan.odb: $$($(1)_BUILD)/4_scan.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/4_scan.log,flow/$(1)/scan.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/4_scan.log,$$(call stage_script,$(1),scan.tcl))
 
-$$($(1)_BUILD)/5_gpl.stamp: $$($(1)_BUILD)/4_scan.odb flow/$(1)/gpl.tcl $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/5_gpl.stamp: $$($(1)_BUILD)/4_scan.odb $$(call stage_script,$(1),gpl.tcl) $$(SCAN_SCRIPTS) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/5_gpl.odb: $$($(1)_BUILD)/5_gpl.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/5_gpl.log,flow/$(1)/gpl.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/5_gpl.log,$$(call stage_script,$(1),gpl.tcl))
 
-$$($(1)_BUILD)/6_place.stamp: $$($(1)_BUILD)/5_gpl.odb flow/$(1)/place.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/6_place.stamp: $$($(1)_BUILD)/5_gpl.odb $$(call stage_script,$(1),place.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/6_place.odb: $$($(1)_BUILD)/6_place.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_place.log,flow/$(1)/place.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/6_place.log,$$(call stage_script,$(1),place.tcl))
 
 $$($(1)_BUILD)/6_spares.stamp: $$($(1)_BUILD)/6_place.odb $$($(1)_INPUTS) FORCE
 	$$(stamp)
@@ -82,25 +97,25 @@ endef
 
 # clock tree, routing and the final layout, each stage restarting from the one before
 define route_rules
-$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_spares.odb flow/$(1)/cts.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_spares.odb $$(call stage_script,$(1),cts.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/7_cts.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/7_cts.log,flow/$(1)/cts.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/7_cts.log,$$(call stage_script,$(1),cts.tcl))
 
-$$($(1)_BUILD)/8_grt.stamp: $$($(1)_BUILD)/7_cts.odb flow/$(1)/grt.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/8_grt.stamp: $$($(1)_BUILD)/7_cts.odb $$(call stage_script,$(1),grt.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/8_grt.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/8_grt.log,flow/$(1)/grt.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/8_grt.log,$$(call stage_script,$(1),grt.tcl))
 
-$$($(1)_BUILD)/9_route.stamp: $$($(1)_BUILD)/8_grt.odb flow/$(1)/route.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/9_route.stamp: $$($(1)_BUILD)/8_grt.odb $$(call stage_script,$(1),route.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/9_route.odb: $$($(1)_BUILD)/9_route.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/9_route.log,flow/$(1)/route.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/9_route.log,$$(call stage_script,$(1),route.tcl))
 
-$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/9_route.odb flow/$(1)/final.tcl $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/9_route.odb $$(call stage_script,$(1),final.tcl) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.stamp
-	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/final.log,flow/$(1)/final.tcl)
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/final.log,$$(call stage_script,$(1),final.tcl))
 $$($(1)_BUILD)/final.png: $$($(1)_BUILD)/final.gds flow/common/picture.tcl
 	DEF=$$($(1)_BUILD)/final.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$$$USER \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $$($(1)_BUILD)/logs/final_picture.log 2>&1
@@ -125,17 +140,33 @@ $(TOP)_BLOCK_VIEWS = $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PA
 $(TOP)_BLOCK_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 $(TOP)_BLOCKS = $(PARTITION)
 
+# The derivative is the top with the interval table in four 256x256 SRAMs. It
+# keeps the top's constraints and partition views, and its pins are those of
+# the top's routed abstract.
+$(DERIVATIVE)_BASE := $(TOP)
+$(DERIVATIVE)_SDC := constraints/$(TOP)_func.sdc
+$(DERIVATIVE)_BLOCK_VIEWS = $($(TOP)_BLOCK_VIEWS)
+$(DERIVATIVE)_BLOCK_LIBS = $($(TOP)_BLOCK_LIBS)
+$(DERIVATIVE)_BLOCKS = $($(TOP)_BLOCKS)
+$(DERIVATIVE)_LAYOUT_VIEWS = $(BUILD)/$(TOP)/views/$(TOP).lef
+
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))
+$(eval $(call level_rules,$(DERIVATIVE)))
 $(eval $(call route_rules,$(PARTITION)))
 $(eval $(call route_rules,$(TOP)))
+$(eval $(call route_rules,$(DERIVATIVE)))
 
-# The top's final layout comes from a scripted ECO on its routed database.
-$($(TOP)_BUILD)/10_eco.stamp: $($(TOP)_BUILD)/9_route.odb flow/$(TOP)/eco.tcl $($(TOP)_INPUTS) FORCE
-	$(stamp)
-$($(TOP)_BUILD)/10_eco.odb: $($(TOP)_BUILD)/10_eco.stamp
-	$($(TOP)_ENV) $(call route,$($(TOP)_BUILD)/logs/10_eco.log,flow/$(TOP)/eco.tcl)
-$($(TOP)_BUILD)/final.stamp: $($(TOP)_BUILD)/10_eco.odb
+# A top's final layout comes from a scripted ECO on its routed database.
+define eco_rules
+$$($(1)_BUILD)/10_eco.stamp: $$($(1)_BUILD)/9_route.odb $$(call stage_script,$(1),eco.tcl) $$($(1)_INPUTS) FORCE
+	$$(stamp)
+$$($(1)_BUILD)/10_eco.odb: $$($(1)_BUILD)/10_eco.stamp
+	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/10_eco.log,$$(call stage_script,$(1),eco.tcl))
+$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/10_eco.odb
+endef
+$(eval $(call eco_rules,$(TOP)))
+$(eval $(call eco_rules,$(DERIVATIVE)))
 
 P := $($(PARTITION)_BUILD)
 
@@ -167,11 +198,30 @@ final-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/final.png
 views-top: $($(TOP)_BUILD)/final.gds $($(TOP)_BUILD)/views/$(TOP).lef $($(TOP)_BUILD)/views/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$($(TOP)_BUILD)/views/$(TOP)_$(corner).spef)
 
-# The top's final stage also writes its netlist and parasitics, and its
+W := $($(DERIVATIVE)_BUILD)
+
+synth-w: $(W)/1_synth.v
+floorplan-w: $(W)/2_floorplan.odb
+pdn-w: $(W)/3_pdn.odb
+scan-w: $(W)/4_scan.odb
+gpl-w: $(W)/5_gpl.odb
+spares-w: $(W)/6_spares.odb
+place-w: $(W)/6_spares.odb
+cts-w: $(W)/7_cts.odb
+grt-w: $(W)/8_grt.odb
+route-w: $(W)/9_route.odb
+eco-w: $(W)/10_eco.odb
+final-w: $(W)/final.gds $(W)/final.png
+views-w: $(W)/final.gds $(W)/views/$(DERIVATIVE).lef $(W)/views/$(DERIVATIVE).v \
+  $(foreach corner,$(VIEW_CORNERS),$(W)/views/$(DERIVATIVE)_$(corner).spef)
+
+# A top's final stage also writes its netlist and parasitics, and its
 # picture needs the partition's LEF.
 $($(TOP)_BUILD)/views/$(TOP).v: $($(TOP)_BUILD)/final.gds ;
 $($(TOP)_BUILD)/views/$(TOP)_%.spef: $($(TOP)_BUILD)/final.gds ;
-$($(TOP)_BUILD)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
+$(W)/views/$(DERIVATIVE).v: $(W)/final.gds ;
+$(W)/views/$(DERIVATIVE)_%.spef: $(W)/final.gds ;
+$($(TOP)_BUILD)/final.png $(W)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
 
 # rest of the hand-off views of both levels
 # Each level adds a netlist with every cell and the constraints of each mode
@@ -294,6 +344,10 @@ test-check-floorplan: $(P)/6_spares.odb
 # the stages stop on constraints that match nothing or leave ends untimed, and on SRAMs that overlap
 test-flow-checks:
 	tests/flow_checks/run.sh
+
+# the grade finds the typical-only SRAM views by their contents and stops on an SRAM left without its derate
+test-grade:
+	tests/grade/run.sh
 
 # equivalence of the placed, stitched netlist with the RTL
 # The synthesized netlist is proved equal to the RTL with the synthesis hints,

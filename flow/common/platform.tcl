@@ -7,7 +7,7 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram_256x128.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_256x256.lef]
 
 # liberty by corner
 proc corner_libraries {corner} {
@@ -24,12 +24,12 @@ proc corner_libraries {corner} {
 }
 
 # the SRAM views are typical only and in ns, so they go last
-set macro_libraries [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+set macro_libraries [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib]
 
 # layouts for the GDS merge; the SRAM abstracts have none
 set layer_map $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap flavor {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds}]
-set empty_cells {fakeram_.*}
+set empty_cells [join [lmap lef $macro_lefs {file rootname [file tail $lef]}] |]
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
