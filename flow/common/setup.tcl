@@ -7,6 +7,17 @@ set_thread_count $::env(THREADS)
 file mkdir $build/reports
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 
+# a part of a stage script, the level's own or else its base level's
+proc level_file {name} {
+  foreach folder [list $::level {*}[expr {[info exists ::base_level] ? $::base_level : ""}]] {
+    set path $::repo/flow/$folder/$name
+    if {[file exists $path]} {
+      return $path
+    }
+  }
+  error "no $name for $::level"
+}
+
 set settings $repo/flow/$level/settings.tcl
 if {[file exists $settings]} {
   source $settings

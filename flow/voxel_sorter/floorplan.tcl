@@ -36,8 +36,8 @@ proc snap_down {value grid} {
 
 set partitions [instances_of $partition_master]
 set srams [instances_of $sram_master]
-if {[llength $partitions] != 4 || [llength $srams] != 8} {
-  error "expected four $partition_master and eight $sram_master instances"
+if {[llength $partitions] != 4 || [llength $srams] != $sram_count} {
+  error "expected four $partition_master and $sram_count $sram_master instances"
 }
 lassign [master_size $partition_master] partition_width partition_height
 lassign [master_size $sram_master] sram_width sram_height
@@ -73,24 +73,10 @@ foreach name $partitions x [list $west $east $west $east] y [list $south $south 
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Interval SRAMs in the north strip, as pairs 0-1, 2-3, 4-5 and 6-7 with the
-# pins of each pair facing its channel. The copy unit writes one pair a cycle.
-# Two pairs stand on each side of the gap above the vertical channel, where
-# the table and configuration buses enter the strip.
 set head [expr {$west + $partition_width + $partition_channel / 2}]
-set pair_width [expr {2 * $sram_width + $sram_pair_channel}]
 set strip_bottom [expr {$north + $partition_height}]
 set sram_y [expr {$strip_bottom + $sram_strip_gap}]
-set pair_x [list \
-  [expr {$head - $sram_head_gap / 2 - 2 * $pair_width - $sram_back_gap}] \
-  [expr {$head - $sram_head_gap / 2 - $pair_width}] \
-  [expr {$head + $sram_head_gap / 2}] \
-  [expr {$head + $sram_head_gap / 2 + $pair_width + $sram_back_gap}]]
-foreach {even odd} $srams x $pair_x {
-  set x [snap_down $x 0.054]
-  place_macro -macro_name $even -location [list $x $sram_y] -orientation MY
-  place_macro -macro_name $odd -location [list [expr {$x + $sram_width + $sram_pair_channel}] $sram_y] -orientation R0
-}
+source [level_file floorplan_strip.tcl]
 
 # macro legality
 set core [$block getCoreArea]
@@ -118,54 +104,7 @@ foreach name $macros {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# ports by prefix
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$::block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  return [lsort -dictionary -unique $names]
-}
-
-proc scan_ports {first last} {
-  set names {}
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  return $names
-}
-
-# The clock enters at the southwest corner on M6, where its trunk starts.
-set clock_y [expr {$edge_margin / 2}]
-place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boundary
-
-# The partitions' scan, reset and test pins sit at the crossing, so their top
-# ports are on the south edge under the vertical channel.
-set array_middle [expr {$south + $partition_height + $partition_channel / 2}]
-set_io_pin_constraint -pin_names [concat [ports_matching {rst_n scan_enable test_mode}] [scan_ports 0 31]] \
-  -region bottom:[expr {$head - 30}]-[expr {$head + 30}]
-set_io_pin_constraint -pin_names [ports_matching {ahb_* hclk hresetn}] \
-  -region left:[expr {$strip_bottom + 4}]-[expr {$height - $pin_corner_gap}]
-set_io_pin_constraint -pin_names [concat [ports_matching frame_*] [scan_ports 39 39]] \
-  -region left:[expr {$strip_bottom - 36}]-$strip_bottom
-set_io_pin_constraint -pin_names [ports_matching interval_*] \
-  -region top:[expr {$width * 0.15}]-[expr {$width * 0.85}]
-set_io_pin_constraint -pin_names [ports_matching scatter*] \
-  -region right:[expr {$array_middle - 50}]-[expr {$array_middle + 50}]
-
-# the top's own chains are cut west to east, so their ports follow in order
-set segment [expr {($width - 2 * $edge_margin) / 7}]
-for {set chain 0} {$chain < 7} {incr chain} {
-  set begin [expr {$edge_margin + $chain * $segment}]
-  set_io_pin_constraint -pin_names [scan_ports [expr {32 + $chain}] [expr {32 + $chain}]] \
-    -region top:$begin-[expr {$begin + $segment}]
-}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -corner_avoidance $pin_corner_gap
+source [level_file floorplan_pins.tcl]
 
 # taps, with rows kept clear of the macro edges
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -20,6 +20,7 @@ set partition_halo 1.08
 set tap_distance 25
 
 set sram_master fakeram_256x128
+set sram_count 8
 set sram_pair_channel 20.0
 set sram_back_gap 4.32
 set sram_head_gap 36.0
