@@ -13,8 +13,16 @@ set classes {
 }
 set class_names [concat [dict keys $classes] other]
 
-# In flat timing a partition's own registers are named under its instance.
+# In flat timing a partition's own registers are named under its instance,
+# and a level that wraps the top names every instance under its prefix.
 proc path_class {start end} {
+  if {[info exists ::instance_prefix]} {
+    foreach name {start end} {
+      if {[string first $::instance_prefix [set $name]] == 0} {
+        set $name [string range [set $name] [string length $::instance_prefix] end]
+      }
+    }
+  }
   regsub {^u_partition[0-9]+/(?=.*/)} $start {} start
   regsub {^u_partition[0-9]+/(?=.*/)} $end {} end
   dict for {name patterns} $::classes {

@@ -255,6 +255,16 @@ for {set round 1} {$round <= 8} {incr round} {
   place_and_route_touched $touched $resized $moved
 }
 
+# The transition rounds change the clock tree, and with it the mean arrival
+# that the port budgets count from. Where the settings ask for it, the
+# constraints are read again, so that the swaps below judge the ports as
+# sign-off will.
+if {$eco_rebudget} {
+  read_constraints
+  set_case_analysis 0 [get_ports {scan_enable test_mode}]
+  set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
+}
+
 # setup on the extracted wires
 # Every cell of a path that ends within the margin takes its SLVT twin, in
 # rounds, until no such path has a cell left to swap. A twin keeps the

@@ -106,6 +106,9 @@ set eco_data_slew_margin 4
 set eco_trunk_slew_margin 10
 # Sign-off read the top's worst setup up to 25 ps below the flow's extraction.
 set eco_setup_margin 25
+# Release 1.4 swapped against the port budgets as read before its transition
+# rounds, and keeps doing so to stay as released.
+set eco_rebudget 0
 set eco_long_trunk 50.0
 set eco_turn 5.0
 set eco_repeater BUFx12f_ASAP7_75t_SL

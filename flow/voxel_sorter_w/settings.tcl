@@ -15,3 +15,8 @@ set base_pin_lef $repo/build/$base_level/views/$base_level.lef
 if {[info exists ::env(BASE_PIN_LEF)]} {
   set base_pin_lef $::env(BASE_PIN_LEF)
 }
+
+# routed ECO
+# The swaps count the port budgets from the mean arrival of the tree that the
+# transition rounds leave.
+set eco_rebudget 1
