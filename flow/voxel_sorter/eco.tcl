@@ -255,6 +255,82 @@ for {set round 1} {$round <= 8} {incr round} {
   place_and_route_touched $touched $resized $moved
 }
 
+# clock latency target
+# A drop-in keeps the clock edge that its port timing counts from. Where the
+# settings give the mean clk arrival of the layout that it replaces, the
+# cells that every register's clock passes take the threshold voltages that
+# bring the mean at each loaded corner nearest that target. A twin keeps the
+# footprint and pins, so no wire moves.
+proc arrival_error {} {
+  set worst 0.0
+  dict for {name target} $::clock_arrival_target {
+    set worst [expr {max($worst, abs([mean_clock_arrival clk $name] - $target))}]
+  }
+  return $worst
+}
+
+# the loads of the shared cells within the trunk's transition margin
+proc trunk_slews_met {shared} {
+  foreach entry $shared {
+    foreach iterm [[[[lindex $entry 0] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName /]] slew_max] > 40 - $::eco_trunk_slew_margin} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+if {[info exists clock_arrival_target]} {
+  set shared {}
+  set net [[$block findBTerm clk] getNet]
+  while {[llength $shared] < 4} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUFx\w+_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem]} {
+      break
+    }
+    lappend shared [list $inst $stem]
+    set net [[$inst findITerm Y] getNet]
+  }
+  set choices [list {}]
+  foreach entry $shared {
+    set next {}
+    foreach choice $choices {
+      foreach flavor {L R SL} {
+        lappend next [concat $choice [list [lindex $entry 1]$flavor]]
+      }
+    }
+    set choices $next
+  }
+  set best [lmap entry $shared {[[lindex $entry 0] getMaster] getName}]
+  set before [arrival_error]
+  set best_error $before
+  foreach choice $choices {
+    foreach entry $shared master $choice {
+      [lindex $entry 0] swapMaster [$db findMaster $master]
+    }
+    set error [arrival_error]
+    if {$error < $best_error - 0.05 && [trunk_slews_met $shared]} {
+      set best $choice
+      set best_error $error
+    }
+  }
+  foreach entry $shared master $best {
+    set inst [lindex $entry 0]
+    $inst swapMaster [$db findMaster $master]
+    lappend changes "[$inst getName] -> $master for the clock latency target"
+  }
+  set means [lmap name [dict keys $clock_arrival_target] {format "%s %.1f" $name [mean_clock_arrival clk $name]}]
+  puts [format "clock latency: mean arrival %s against %s, %.1f ps off (%.1f before)" [join $means ", "] \
+    $clock_arrival_target $best_error $before]
+}
+
 # The transition rounds change the clock tree, and with it the mean arrival
 # that the port budgets count from. Where the settings ask for it, the
 # constraints are read again, so that the swaps below judge the ports as
@@ -280,12 +356,15 @@ for {set round 1} {$round <= 10} {incr round} {
         continue
       }
       set inst [instance_of $pin]
-      if {[$inst isDoNotTouch]} {
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] && !($eco_swap_port_buffers && [regexp {^BUF} $master])} {
         continue
       }
-      set master [[$inst getMaster] getName]
       if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && [$db findMaster ${stem}SL] ne "NULL"} {
+        set protected [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [$db findMaster ${stem}SL]
+        $inst setDoNotTouch $protected
         lappend changes "[$inst getName] $master -> ${stem}SL for setup"
         incr swaps
       }

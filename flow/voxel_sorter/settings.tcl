@@ -109,6 +109,9 @@ set eco_setup_margin 25
 # Release 1.4 swapped against the port budgets as read before its transition
 # rounds, and keeps doing so to stay as released.
 set eco_rebudget 0
+# The port buffers are kept from repairs, and release 1.4 left their
+# threshold voltage as placed.
+set eco_swap_port_buffers 0
 set eco_long_trunk 50.0
 set eco_turn 5.0
 set eco_repeater BUFx12f_ASAP7_75t_SL

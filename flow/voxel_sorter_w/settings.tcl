@@ -20,3 +20,10 @@ if {[info exists ::env(BASE_PIN_LEF)]} {
 # The swaps count the port budgets from the mean arrival of the tree that the
 # transition rounds leave.
 set eco_rebudget 1
+# A port buffer on a failing path may take its SLVT twin, which keeps it a
+# buffer at the port.
+set eco_swap_port_buffers 1
+
+# Mean clk arrival at the registers of release 1.4's routed top, as the ECO
+# stage reads it (sign-off read 410.0 ps at SS and 247.2 ps at FF).
+set clock_arrival_target {slow 397.8 fast 251.6}
