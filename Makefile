@@ -314,6 +314,30 @@ path-classes: $(P)/$(PATH_STAGE).odb $($(TOP)_BUILD)/$(PATH_STAGE).odb flow/repo
 	$($(PARTITION)_ENV) STAGE=$(PATH_STAGE) PATHS=20000 $(call route,$(P)/logs/path_classes.log,flow/reports/path_classes.tcl)
 	$($(TOP)_ENV) STAGE=$(PATH_STAGE) PATHS=20000 $(call route,$($(TOP)_BUILD)/logs/path_classes.log,flow/reports/path_classes.tcl)
 
+# reports of a routed top (REPORT_LEVEL, default the derivative): the mean clk
+# arrival at the registers at each corner and the read arcs of the SRAMs at
+# SS, one corner a session, on the parasitics of the sign-off run in
+# SIGNOFF_OUT where given; and the strip's paths at a stage (PATH_STAGE)
+REPORT_LEVEL ?= $(DERIVATIVE)
+R := $($(REPORT_LEVEL)_BUILD)
+report_spef = $(if $(SIGNOFF_OUT),SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(1).spef)
+.PHONY: clock-arrival sram-read-path strip-paths
+clock-arrival: $(R)/final.gds flow/reports/clock_arrival.tcl
+	$($(REPORT_LEVEL)_ENV) CORNER=slow $(call report_spef,SS) REPORT=$(R)/reports/clock_arrival_slow.rpt \
+	  $(call timer,$(R)/logs/clock_arrival_slow.log,flow/reports/clock_arrival.tcl)
+	$($(REPORT_LEVEL)_ENV) CORNER=typical $(call report_spef,TT) REPORT=$(R)/reports/clock_arrival_typical.rpt \
+	  $(call timer,$(R)/logs/clock_arrival_typical.log,flow/reports/clock_arrival.tcl)
+	$($(REPORT_LEVEL)_ENV) CORNER=fast $(call report_spef,FF) REPORT=$(R)/reports/clock_arrival_fast.rpt \
+	  $(call timer,$(R)/logs/clock_arrival_fast.log,flow/reports/clock_arrival.tcl)
+	cat $(R)/reports/clock_arrival_slow.rpt $(R)/reports/clock_arrival_typical.rpt $(R)/reports/clock_arrival_fast.rpt
+sram-read-path: $(R)/final.gds flow/reports/sram_read_path.tcl
+	$($(REPORT_LEVEL)_ENV) CORNER=slow $(call report_spef,SS) REPORT=$(R)/reports/sram_read_path_slow.rpt \
+	  $(call timer,$(R)/logs/sram_read_path.log,flow/reports/sram_read_path.tcl)
+	sed -n '1,/^$$/p' $(R)/reports/sram_read_path_slow.rpt
+strip-paths: $(R)/$(PATH_STAGE).odb flow/reports/strip_paths.tcl
+	$($(REPORT_LEVEL)_ENV) STAGE=$(PATH_STAGE) $(call route,$(R)/logs/strip_paths_$(PATH_STAGE).log,flow/reports/strip_paths.tcl)
+	cat $(R)/reports/strip_paths_$(PATH_STAGE).rpt
+
 # power of the spare cells at the typical corner, against the level's
 .PHONY: spare-power
 spare-power: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_power.tcl
