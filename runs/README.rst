@@ -45,6 +45,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 28  voxel_sorter   global route  +1.3     0   +5.2     1 place        36,875            speed_grade (taken back)
 29  both levels    make signoff  +17.9 so 0   +7.7 so  0        0     27,029, 193 x 79  SIGNOFF PASS, release
                                                                       37,225, 414 x 276 1.4 (speed_grade)
+30  voxel_sorter_w route, ECO    -2.1 so  3.2 +8.1 so  0        0     36,326, 414 x 276 derivative
+31  voxel_sorter_w ECO budgets   -1.1 so  1.1 +8.1 so  0        0                       derivative
+32  voxel_sorter_w ECO latency   +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 derivative
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
