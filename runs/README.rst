@@ -48,6 +48,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 30  voxel_sorter_w route, ECO    -2.1 so  3.2 +8.1 so  0        0     36,326, 414 x 276 derivative
 31  voxel_sorter_w ECO budgets   -1.1 so  1.1 +8.1 so  0        0                       derivative
 32  voxel_sorter_w ECO latency   +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 derivative
+33  voxel_sorter_w sign-off      +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 SIGNOFF FAIL (levels,
+                                                                                        record), derivative
+34  voxel_sorter_w ECO, region   -21.5        +2.6     0                                derivative (taken back)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

@@ -5,10 +5,10 @@ Derivative voxel_sorter_w
 ``fakeram7_256x256`` instead of eight ``fakeram_256x128``. It keeps the base
 top's outline, pins, bump sites, grid, partition places and channels, and
 reuses the hardened ``sort_partition`` through the same views. This record
-covers runs 30 to 33 of the runs table. All four ran in the worktree's build
-(``build``, a link to ``/var/cache/dunoon-vis/flow-build``), on the
-partition of release 1.4, whose rebuild there gave a final DEF equal to run
-29's.
+covers runs 30 to 35 of the runs table. They ran in the worktree's build
+(``build``, a link to ``/var/cache/dunoon-vis/flow-build``) and run 34 in a
+copy of it, on the partition of release 1.4, whose rebuild there gave a
+final DEF equal to run 29's.
 
 Flow
 ----
@@ -54,14 +54,14 @@ in release 1.4. Global routing left no place over capacity (stage report
 ``8_grt_routes``). The strip's paths by their ends
 (``make strip-paths``, flow's timing at the slow corner, ps):
 
-================= ============ ============ ============ ============
-group             base, place  deriv., place base, groute deriv., groute
-================= ============ ============ ============ ============
-interval inputs   +272.1       +312.5       +95.1        +37.2
-interval outputs  +140.0       +146.6       +106.8       +130.9
-SRAM reads        +123.7       +177.4       +109.8       +207.1
-copy writes       +197.0       +182.8       +135.5       +176.7
-================= ============ ============ ============ ============
+================= ============== ============== ============== ==============
+group             base, place    deriv., place  base, groute   deriv., groute
+================= ============== ============== ============== ==============
+interval inputs   +272.1         +312.5         +95.1          +37.2
+interval outputs  +140.0         +146.6         +106.8         +130.9
+SRAM reads        +123.7         +177.4         +109.8         +207.1
+copy writes       +197.0         +182.8         +135.5         +176.7
+================= ============== ============== ============== ==============
 
 The reads and the copy writes gained at global routing, the worst read path
 with three cells fewer (10 against 13). The interval input path lost 58 ps
@@ -100,7 +100,8 @@ target at both loaded corners, within the trunk's transition margin. A
 uniform change above every register moves no slack inside the block. The
 means were measured in one session a corner on sign-off's parasitics
 (``make clock-arrival``), which reads release 1.4's figures exactly on run
-29's layout:
+29's layout. Sign-off's own ``clock_latency_ns`` reads the same 409.4 ps
+for run 32's layout.
 
 ========= ================= ======== ======== ========
 corner    release 1.4 (29)  run 30   run 32   change
@@ -133,7 +134,23 @@ commit 5451a80 holds.
 Run 33 is the whole sign-off of run 32's layout, with the testbench, the
 SRAM's bench model and the sign-off configuration of the verification work
 (commit 3f1ed1c) laid over 9baed81, in a copy of the tree whose build is the
-same folder. Its excerpts are in ``signoff_voxel_sorter_w.txt``.
+same folder. It passed 28 checks and failed two. ``levels`` found no sign-off
+of the partition under the build, which ``make signoff`` writes before the
+top's, and ``record`` found no row of the derivative in ``signoff.csv``. The
+partition's GDS in this build is byte-equal to run 29's, so run 35 took run
+29's partition sign-off into the build and ran with ``--record``, on the
+same layout and configuration with this record's commit. Its excerpts are in
+``signoff_voxel_sorter_w.txt``.
+
+Run 34 tried to bring the AHB domain back to the strip's west end. Sign-off
+read the mean ``hclk`` arrival of run 32 at 130.7 ps at SS against release
+1.4's 82.6 ps, because placement had drawn the AHB slave's registers from
+x = 16 um (mean) to 68 um, toward the register file beside the first SRAM
+pair. A placement region held the 84 ``hclk`` registers within 40 um of the
+west edge. The flow's mean ``hclk`` arrival fell only from 131.0 to 109.7 ps,
+while the ``clk`` tree came out 36.6 ps later than the target, and the ECO's
+trim left 28.9 ps of it and 29 pins within the transition margin. The
+region was taken back.
 
 At global routing the derivative read -2.9 ps (release 1.4: +13.9 ps) and
 36,312 cells, and after the ECO 36,324 (release 1.4: 37,225), with 9.2%
@@ -145,9 +162,25 @@ Not done or open
 - The setup margin of run 32 is 2.3 ps, on the scatter ready paths. No
   placement guide keeps the scatter skid buffers near their ports, which
   would address the cause directly.
-- The derivative's timing model was not written, and the comparison of its
-  port arcs with release 1.4's is not part of this record. Only the mean
-  arrival was matched; single arcs can move by their own paths' changes.
+- The port arcs are not within 5 ps of release 1.4's. The derivative's
+  timing models, written by ``flow/views/timing_model.tcl`` as the hand-off
+  rules write release 1.4's (which that script reproduces exactly from run
+  29's layout), were compared table by table at their first two entries.
+  At SS 582 of 1,111 tables are more than 5 ps worse on the setup side
+  (``scan_in[39]`` setup +269.8 ps, ``ahb_hrdata`` clock-to-output
+  +215.1 ps, ``interval_data`` +140.5 ps, ``hclk`` insertion +53.6 ps) and
+  274 on the hold side (``scan_enable`` hold +76.1 ps, ``interval_data_valid``
+  clock-to-output 75.4 ps earlier); at FF 530 and 253. The mean ``clk``
+  arrival is matched, but each arc follows its own port path and register,
+  and the strip's AHB slave, register file and scatter stages stand
+  elsewhere than in release 1.4. This comparison is not the project's check,
+  which is written separately.
+- The own checks of the clock tree and of the scan chains can't run on the
+  derivative: the flat clock check names the partitions as ``u_partition0``
+  to ``u_partition3``, and the chain trace has no model of
+  ``fakeram7_256x256``. The trunk (98.88% on M6 and M7), utilization (9.20%
+  SLVT), spare (every register within 30.7 um of a group) and drop sum
+  (0.673% on VDD with run 29's partition) checks passed on run 32's layout.
 - The clock latency target aims at the slow and fast corners of the ECO's
   session; the typical corner follows and was checked only by the
   measurement above.
