@@ -51,6 +51,11 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 33  voxel_sorter_w sign-off      +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 SIGNOFF FAIL (levels,
                                                                                         record), derivative
 34  voxel_sorter_w ECO, region   -21.5        +2.6     0                                derivative (taken back)
+35  voxel_sorter_w sign-off      +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 SIGNOFF FAIL (levels),
+                                                                                        derivative
+36  voxel_sorter_w ECO, wide gap -10.0        +3.0     0                                derivative (not taken)
+37  sort_partition sign-off                                           as run 29         derivative (partition on the
+                                                                                        current RTL)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

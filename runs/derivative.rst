@@ -5,10 +5,10 @@ Derivative voxel_sorter_w
 ``fakeram7_256x256`` instead of eight ``fakeram_256x128``. It keeps the base
 top's outline, pins, bump sites, grid, partition places and channels, and
 reuses the hardened ``sort_partition`` through the same views. This record
-covers runs 30 to 35 of the runs table. They ran in the worktree's build
-(``build``, a link to ``/var/cache/dunoon-vis/flow-build``) and run 34 in a
-copy of it, on the partition of release 1.4, whose rebuild there gave a
-final DEF equal to run 29's.
+covers runs 30 to 37 of the runs table. They ran in the worktree's build
+(``build``, a link to ``/var/cache/dunoon-vis/flow-build``), runs 34 and 36
+in a copy of it, on the partition of release 1.4, whose rebuild there gave
+a final DEF equal to run 29's.
 
 Flow
 ----
@@ -139,8 +139,15 @@ of the partition under the build, which ``make signoff`` writes before the
 top's, and ``record`` found no row of the derivative in ``signoff.csv``. The
 partition's GDS in this build is byte-equal to run 29's, so run 35 took run
 29's partition sign-off into the build and ran with ``--record``, on the
-same layout and configuration with this record's commit. Its excerpts are in
-``signoff_voxel_sorter_w.txt``.
+same layout and configuration with commit f632e96. It passed 28 checks, with
+setup +2.3 ps, hold +8.1 ps, a static drop of 1.35% at the top (0.13% in the
+partition), a clock skew of 51.9 ps and a port skew of 29.2 ps, and wrote
+the derivative's figures to ``signoff.csv``. ``levels`` failed again,
+because run 29's partition sign-off predates this release's change of
+``rtl/interval_table.sv`` and ``rtl/voxel_sorter.sv``, which the partition's
+design description lists. ``make signoff`` runs the partition's sign-off on
+the current RTL first. Run 37 is that run, started on the same tree. Its
+excerpts and run 35's are in ``signoff_voxel_sorter_w.txt``.
 
 Run 34 tried to bring the AHB domain back to the strip's west end. Sign-off
 read the mean ``hclk`` arrival of run 32 at 130.7 ps at SS against release
@@ -152,12 +159,25 @@ while the ``clk`` tree came out 36.6 ps later than the target, and the ECO's
 trim left 28.9 ps of it and 29 pins within the transition margin. The
 region was taken back.
 
+Run 36 kept the strip's extents of release 1.4 instead (``sram_head_gap``
+85.5 um, the SRAMs from x = 77.8 to 336.3 um), so that the strip's west end
+stays as wide as it was. The AHB registers stood at x = 49 um (mean) and the
+flow's mean ``hclk`` arrival was 109.4 ps, but the ``clk`` tree came out
+52.1 ps later than the target, 39.8 ps after the trim, and global routing
+read -46.9 ps. It was not taken. Runs 34 and 36 ran in a copy of the build
+(``/var/cache/dunoon-vis/flow-build/exp``) with uncommitted settings on
+commit f632e96's flow (run 34) and 6b8a80e's (run 36), which are the same,
+to the flow's final stage only.
+
 At global routing the derivative read -2.9 ps (release 1.4: +13.9 ps) and
 36,312 cells, and after the ECO 36,324 (release 1.4: 37,225), with 9.2%
 SLVT. The flow's static drop at the top is 0.58% (release 1.4: 0.53%).
 
 Not done or open
 ----------------
+
+- The derivative is not signed off: run 35 failed ``levels`` only, and the
+  top was not run again after the partition's own sign-off (run 37).
 
 - The setup margin of run 32 is 2.3 ps, on the scatter ready paths. No
   placement guide keeps the scatter skid buffers near their ports, which

@@ -26,3 +26,17 @@ voxel_sorter,setup_slack_ns,0.026014
 voxel_sorter,synth_cells,14369
 voxel_sorter,timed_endpoints,30106
 voxel_sorter,wire_length_um,368382
+voxel_sorter_w,bench_points_per_cycle,3.77
+voxel_sorter_w,cell_area_um2,5328.71
+voxel_sorter_w,core_area_um2,113055
+voxel_sorter_w,die_area_um2,114542
+voxel_sorter_w,excepted_endpoints,14806
+voxel_sorter_w,exceptions,15
+voxel_sorter_w,hold_slack_ns,0.008086
+voxel_sorter_w,max_delays_ns,13.4375
+voxel_sorter_w,period_ns,0.9375
+voxel_sorter_w,power_mw,150.801
+voxel_sorter_w,setup_slack_ns,0.002298
+voxel_sorter_w,synth_cells,14278
+voxel_sorter_w,timed_endpoints,30026
+voxel_sorter_w,wire_length_um,332274
