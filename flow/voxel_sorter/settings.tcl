@@ -20,6 +20,7 @@ set partition_halo 1.08
 set tap_distance 25
 
 set sram_master fakeram_256x128
+set sram_count 8
 set sram_pair_channel 20.0
 set sram_back_gap 4.32
 set sram_head_gap 36.0
@@ -105,6 +106,12 @@ set eco_data_slew_margin 4
 set eco_trunk_slew_margin 10
 # Sign-off read the top's worst setup up to 25 ps below the flow's extraction.
 set eco_setup_margin 25
+# Release 1.4 swapped against the port budgets as read before its transition
+# rounds, and keeps doing so to stay as released.
+set eco_rebudget 0
+# The port buffers are kept from repairs, and release 1.4 left their
+# threshold voltage as placed.
+set eco_swap_port_buffers 0
 set eco_long_trunk 50.0
 set eco_turn 5.0
 set eco_repeater BUFx12f_ASAP7_75t_SL
