@@ -223,9 +223,10 @@ final-w: $(W)/final.gds $(W)/final.png
 views-w: $(W)/final.gds $(W)/views/$(DERIVATIVE).lef $(W)/views/$(DERIVATIVE).v \
   $(foreach corner,$(VIEW_CORNERS),$(W)/views/$(DERIVATIVE)_$(corner).spef)
 
-# The top's final stage also writes its netlist, and its picture needs the
+# A top's final stage also writes its netlist, and its picture needs the
 # partition's LEF.
 $($(TOP)_BUILD)/views/$(TOP).v: $($(TOP)_BUILD)/final.gds ;
+$(W)/views/$(DERIVATIVE).v: $(W)/final.gds ;
 $($(TOP)_BUILD)/final.png $(W)/final.png: export BLOCK_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
 
 # rest of the hand-off views of every level
