@@ -487,11 +487,62 @@ connections), nor any timing, drop, scan, mutant or coverage run. The instance
 names, which it left open, carry the prefix ``u_voxel_sorter.`` because the
 derivative's top wraps the base's.
 
-Review of the derivative's changes
-----------------------------------
+Review of the derivative's RTL
+------------------------------
 
-The changes that implement the derivative (the table's SRAM width as a
-parameter of the top, the wide table mapping, the testbench's choice of top
-and the wide SRAM's model, the derivative's flow and its sign-off
-configuration) are reviewed in the same way, against the specification's
-section on the derivative, and their findings take the columns above.
+The change that gives the top its interval-table parameter and adds
+``voxel_sorter_w`` was reviewed by working cases through it: the table
+mapping for given words, the copy unit's pair writes and the clear against
+the new SRAMs, back-to-back reads across halves and SRAMs, the three-cycle
+read, a reset in mid-copy, the select and write enable of each SRAM in every
+kind of cycle, widths and zero fill, and the base product's names and
+function. The review had the requirements, the plan, the RTL and the kit's
+views of the new SRAM. It found one fault of medium severity and two of low
+severity, and none in the function of either product.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W-1
+     - ``voxel_sorter_w`` wraps the base top, so every inner instance name
+       of the derivative carries ``u_voxel_sorter.``. A configuration or
+       check copied from the base (the crossing declarations, the list of
+       partition instances that takes their parasitics, the report scripts'
+       ``u_partition*`` patterns, the scan exclusions) matches nothing
+       there, leaves the crossings undeclared and times the top without the
+       partitions' parasitics.
+     - medium
+     - The derivative keeps the level, and every name follows it. Its sign-off
+       configuration names the crossings under the prefix, the own checks
+       find the partitions by their master and read each mode's
+       constraints from the level's configuration, and the path class
+       rules strip the prefix. A lookup that matches nothing fails.
+     - Sign-off's ``crossings`` check on ``voxel_sorter_w``.
+       ``make test-own-checks``, whose bad inputs include a top wrapped as
+       the derivative is, a mode without constraints and a partition that
+       is not found.
+   * - W-2
+     - With a table width other than 128 or 256, neither generate loop of
+       the interval table is built and its read data has no driver.
+     - low
+     - The parameter is one bit, ``WIDE_INTERVAL_RAM``, so the table is
+       either eight 256x128 SRAMs or four 256x256 SRAMs.
+     - ``make lint`` on both tops.
+   * - W-3
+     - The lint rules judge the built logic of the first top alone, so
+       ``make lint`` only elaborated ``voxel_sorter_w``. With the odd-half
+       read deleted, the lint of all three tops in one run passed. The
+       derivative also had no SRAM model and no bench run.
+     - low
+     - ``make lint`` runs once for each top. The derivative's SRAM model is
+       the project's own, and the bench runs on both products.
+     - ``make lint``, which fails the derivative with the odd-half read
+       deleted (seen once); the ``six_camera`` run on both products, and
+       ``tests/interval_pairs/run.sh``, which fails both products on a read
+       port that takes each word's half from the next read.

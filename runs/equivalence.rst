@@ -272,6 +272,13 @@ file, byte for byte::
     base_rtl_current: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
     base_rtl_release: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
 
+The parameter then became one bit (commit c2161c6), and the target was run
+again at commit afbea86, whose RTL is the release's. Both steps ended
+equivalent again, with the same 12 boxes, in 14 s on two threads::
+
+    base_rtl_current: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+    base_rtl_release: Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+
 ``make test-eqcheck-base-rtl`` changes one line of the release's copy of
 ``voxel_sorter.sv`` (the AND in ``interval_data_valid`` made an OR) and
 requires the second step to end not equivalent at that port, while the
