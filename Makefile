@@ -48,13 +48,16 @@ typical_only = $(shell tclsh constraints/typical_only.tcl $(LIBERTY_SLOW) $(1))
 
 # stages of one level: synthesis, then the router's stage scripts, each restarting
 # from the database that the stage before it saved
+# Settings for one run are read after the level's own, from FLOW_SETTINGS for
+# every level or <level>_FLOW_SETTINGS for one.
 define level_rules
 $(1)_BUILD := $(BUILD)/$(1)
 $(1)_SDC ?= constraints/$(1)_func.sdc
+$(1)_RUN_SETTINGS = $$(or $$($(1)_FLOW_SETTINGS),$$(FLOW_SETTINGS))
 $(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$$(abspath $$($(1)_SDC)) \
-  $$(if $$(FLOW_SETTINGS),FLOW_SETTINGS=$$(abspath $$(FLOW_SETTINGS)))
+  $$(if $$($(1)_RUN_SETTINGS),FLOW_SETTINGS=$$(abspath $$($(1)_RUN_SETTINGS)))
 $(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl constraints/typical_only.tcl $$($(1)_SDC) $$(call level_settings,$(1)) \
-  $$(FLOW_SETTINGS) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_VIEWS)
+  $$($(1)_RUN_SETTINGS) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_VIEWS)
 
 $$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl constraints/typical_only.tcl tools/synthesize.tcl \
   flow/common/platform.tcl $$($(1)_BLOCK_VIEWS) FORCE
@@ -157,6 +160,9 @@ $(DERIVATIVE)_BLOCK_VIEWS = $($(TOP)_BLOCK_VIEWS)
 $(DERIVATIVE)_BLOCK_LIBS = $($(TOP)_BLOCK_LIBS)
 $(DERIVATIVE)_BLOCKS = $($(TOP)_BLOCKS)
 $(DERIVATIVE)_LAYOUT_VIEWS = $(BUILD)/$(TOP)/views/$(TOP).lef
+# The trial that keeps the port cells at the base's places
+# (flow/voxel_sorter_w/settings_port_places.tcl) reads the base's final DEF.
+$(DERIVATIVE)_LAYOUT_VIEWS += $(if $($(DERIVATIVE)_FLOW_SETTINGS),$(BUILD)/$(TOP)/final.def $(wildcard flow/$(DERIVATIVE)/port_*))
 
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))

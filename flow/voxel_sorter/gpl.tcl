@@ -71,6 +71,10 @@ proc free_output {port} {
   }
 }
 
+if {$port_places_def ne ""} {
+  source [level_file port_places.tcl]
+}
+
 global_placement -density $place_density
 
 # flops by clock
@@ -112,6 +116,9 @@ dict for {clock bits} $scan_chains {
     while {[incr turns -1] > 0 && [matches_any [[lindex $order end] getName] $scan_no_chain_end]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
+    if {$port_places_def ne ""} {
+      set order [chain_with_ends $bit $order]
+    }
 
     set input [find_port scan_in\[$bit\]]
     set previous [$input getNet]
@@ -132,6 +139,9 @@ dict for {clock bits} $scan_chains {
     $output connect $previous
     puts "chain $bit: [llength $order] flops on $clock, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
+}
+if {$port_places_def ne ""} {
+  place_port_buffers
 }
 global_connect
 

@@ -84,6 +84,8 @@ set place_density 0.60
 set place_keep_repairs 1
 set presize_slew 57
 set presize_loads 12
+# A final DEF whose port cells the placement keeps, or none.
+set port_places_def {}
 
 # clock tree and repair
 set clock_buffer_sizes {4 6f 8 10 12f 16f 24}

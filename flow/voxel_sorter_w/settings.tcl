@@ -27,3 +27,8 @@ set eco_swap_port_buffers 1
 # Mean clk arrival at the registers of release 1.4's routed top, as the ECO
 # stage reads it (sign-off read 410.0 ps at SS and 247.2 ps at FF).
 set clock_arrival_target {slow 397.8 fast 251.6}
+
+# placement
+# The trial that holds the port cells at the base's places is off
+# (settings_port_places.tcl turns it on).
+set port_places_def {}
