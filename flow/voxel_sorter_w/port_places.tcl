@@ -53,19 +53,30 @@ close $source
 puts "port cells at the base's places: $held"
 
 # a buffer at the base's place behind every port that had one
-# The cells are kept from repairs only now, because a buffer can't be
-# inserted at a kept driver.
+# An output's buffer drives the port alone, because the register behind a
+# scan output can also drive logic. The cells are kept from repairs only now,
+# because a buffer can't be inserted at a kept driver.
 proc place_port_buffers {} {
   set count 0
   foreach entry $::port_buffers {
-    lassign $entry port master x y orient
-    set net [[find_port $port] getNet]
+    lassign $entry name master x y orient
+    set port [find_port $name]
+    set net [$port getNet]
     if {$net eq "NULL"} {
       continue
     }
-    set buffer [insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer -net_name port_net \
-      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
-    hold_place [$::block findInst [get_full_name $buffer]] $master $x $y $orient
+    if {[$port getIoType] eq "OUTPUT"} {
+      set buffer [odb::dbInst_create $::block [$::db findMaster $master] port_buffer_$count]
+      set port_net [odb::dbNet_create $::block port_net_$count]
+      $port disconnect
+      $port connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      set buffer [$::block findInst [get_full_name [insert_buffer -buffer_cell $master -net [$net getName] \
+        -buffer_name port_buffer -net_name port_net]]]
+    }
+    hold_place $buffer $master $x $y $orient
     incr count
   }
   puts "port buffers at the base's places: $count"
