@@ -5,7 +5,8 @@ Derivative voxel_sorter_w
 ``fakeram7_256x256`` instead of eight ``fakeram_256x128``. It keeps the base
 top's outline, pins, bump sites, grid, partition places and channels, and
 reuses the hardened ``sort_partition`` through the same views. This record
-covers runs 30 to 37 of the runs table. They ran in the worktree's build
+covers runs 30 to 37 of the runs table and the trial run 40. Runs 30 to 37
+ran in the worktree's build
 (``build``, a link to ``/var/cache/dunoon-vis/flow-build``), runs 34 and 36
 in a copy of it, on the partition of release 1.4, whose rebuild there gave
 a final DEF equal to run 29's.
@@ -172,6 +173,65 @@ to the flow's final stage only.
 At global routing the derivative read -2.9 ps (release 1.4: +13.9 ps) and
 36,312 cells, and after the ECO 36,324 (release 1.4: 37,225), with 9.2%
 SLVT. The flow's static drop at the top is 0.58% (release 1.4: 0.53%).
+
+Port cells at the base's places (run 40, trial)
+-----------------------------------------------
+
+Run 40 placed the derivative's port cells where release 1.4's top placed
+them (commits f85afb8 and 648f8c3, in ``/var/cache/dunoon-vis/arcs-build``).
+From the base's final DEF, each port was followed through combinational cells
+to its registers. Before global placement, 309 port registers and 326 logic
+cells took the base's master, place and orientation and were held FIRM and
+dont_touch. A logic cell was matched only where its cell family appears once
+on the same port's path in both netlists. After the scan chains were
+stitched, 438 port buffers were inserted at the base's places, and each chain
+kept the base's first and last register. 129 cells were left free because the
+derivative's taps or SRAMs stand at their places, and ``rst_n``,
+``scan_enable`` and ``test_mode``, which reach more than 64 registers, were
+left as they were. The trial is off unless
+``voxel_sorter_w_FLOW_SETTINGS=flow/voxel_sorter_w/settings_port_places.tcl``
+is given, and the base top's final DEF with the unused code equals release
+1.4's.
+
+The first build shared one buffer between ``scan_out[38]`` and the
+functional output ``scatter3_data[32]`` of the chain's last register, and
+global routing read -140.4 ps. An output's buffer now drives its port alone.
+Global routing then read -15.1 ps on ``scatter3_ready`` (run 32: -2.9 ps)
+and the flow's final report -9.1 ps (run 32: -28.1 ps), with 35,281 cells
+and 11.7% SLVT. Sign-off (``--only slack,clocks,electrical``) passed with
+setup +17.9 ps at SS and hold +7.1 ps at FF, a clock skew of 32.5 ps and a
+port skew of 16.3 ps. The ``hclk`` mean arrival came back to 78.5 ps at SS
+(release 1.4: 82.6 ps, run 32: 130.7 ps).
+
+``make check-port-arcs`` still fails. The worst cost by class at SS, setup
+side and hold side in ps:
+
+========= ================= =================
+class     run 32            run 40
+========= ================= =================
+scatter   +120.4 / +94.0    +63.8 / +56.0
+interval  +138.9 / +142.7   +90.9 / +63.7
+frame     +50.5 / +28.2     +27.6 / +57.9
+ahb       +279.9 / +71.9    +55.8 / +38.3
+scan      +269.3 / +78.7    +1,068.8 / +73.6
+other     -9.3 / none       -101.7 / none
+========= ================= =================
+
+Over the three corners, 1,150 arcs fail against 1,498, and 24 of 440 ports
+are within 5 ps at every corner against 4. Three causes remain. The ``clk``
+tree came out 35.1 ps later than the ECO's latency target, and 23.3 ps after
+the trim, which took all four trunk buffers to SLVT. Sign-off read the mean
+``clk`` arrival at 433.4, 322.3 and 262.9 ps at SS, TT and FF, 23.4, 18.1
+and 15.7 ps later than release 1.4's, which moves every ``clk`` arc. The
+buffers that repair inserts between a port register and its port, and the
+hold buffers, cannot be matched by name and differ from the base's.
+``ahb_hrdata[4]`` keeps its register, master and port buffer at the base's
+places and its clock within 2.5 ps, but leaves the block 51.8 ps later at
+SS behind two BUFx2 where the base has one BUFx3. The scan enable's buffer
+tree is 53 buffers deep, against 31 in the base and 34 in run 32, and takes
+1,831 ps at SS to the AHB slave's registers, which gives the ``scan_enable``
+setup arc. Why it grew was not found. The trial was not taken, and run 32's
+layout stays the derivative's.
 
 Not done or open
 ----------------
