@@ -412,6 +412,19 @@ strip-paths: $(R)/$(PATH_STAGE).odb flow/reports/strip_paths.tcl
 	$($(REPORT_LEVEL)_ENV) STAGE=$(PATH_STAGE) $(call route,$(R)/logs/strip_paths_$(PATH_STAGE).log,flow/reports/strip_paths.tcl)
 	cat $(R)/reports/strip_paths_$(PATH_STAGE).rpt
 
+# global-route congestion of a level (REPORT_LEVEL) at a stage
+# (CONGESTION_STAGE): a picture of the wires' share of the free tracks by
+# gcell, and the worst gcells by layer in the top, the strip and the SRAM
+# pairs' pin channels
+CONGESTION_STAGE ?= 8_grt
+CONGESTION_USAGE = $(R)/reports/congestion_$(CONGESTION_STAGE).txt
+.PHONY: congestion-map
+congestion-map: $(R)/$(CONGESTION_STAGE).odb flow/reports/congestion_map.tcl flow/reports/congestion_map.py
+	$($(REPORT_LEVEL)_ENV) STAGE=$(CONGESTION_STAGE) USAGE=$(CONGESTION_USAGE) \
+	  $(call route,$(R)/logs/congestion_$(CONGESTION_STAGE).log,flow/reports/congestion_map.tcl)
+	python3 flow/reports/congestion_map.py --usage $(CONGESTION_USAGE) --title "$(REPORT_LEVEL) $(CONGESTION_STAGE), " \
+	  --output $(R)/congestion_$(CONGESTION_STAGE).png --report $(R)/reports/congestion_$(CONGESTION_STAGE).rpt
+
 # power of the spare cells at the typical corner, against the level's
 .PHONY: spare-power
 spare-power: $(P)/final.gds $($(TOP)_BUILD)/final.gds flow/reports/spare_power.tcl
