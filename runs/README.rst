@@ -142,6 +142,10 @@ figures. The layout pictures and the spare pictures are now run 29's.
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of run 29, and ``spares_sort_partition.png`` and
 ``spares_voxel_sorter.png`` show the spare groups.
+``congestion_voxel_sorter.png`` and ``congestion_voxel_sorter_w.png`` are
+the global-route congestion maps of both tops, which ``make congestion-map``
+wrote in the rehearsal build of main at commit afbea86 (the derivative's
+record, section 'The strip').
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed its 9 steps in
 12 min 51 s at commit 3780073, with two sign-off runs on the same machine, and

@@ -68,6 +68,66 @@ with three cells fewer (10 against 13). The interval input path lost 58 ps
 there, of which six hold buffers on ``read_address[2]`` take about 190 ps.
 It still meets by 37 ps, and no change was made.
 
+The congestion of the strip was judged from the global route of each top's
+``8_grt`` stage in the rehearsal build of main at commit afbea86 (``make
+congestion-map``, with ``REPORT_LEVEL`` naming the top). The router keeps the
+tracks and the used tracks of every gcell (0.57 um) and layer in the stage's
+database, and it counts tracks taken by the macros, the power grid and the
+cells' own shapes as used. The report session routes the same layout again
+with every net skipped, which leaves only those blocked tracks, so the map
+gives the wires' share of the tracks left free. Each gcell of the pictures
+shows its most crowded layer, from dark blue (none) through light blue (25%),
+green (50%), yellow (70%) and orange (85%) to red (full), with the SRAMs
+outlined in white and the partitions in grey. The strip is the band north of
+the partitions (y above 177.6 um). The pictures are generated files, written
+by the make target.
+
+.. image:: congestion_voxel_sorter.png
+   :width: 640
+
+.. image:: congestion_voxel_sorter_w.png
+   :width: 640
+
+No gcell is over capacity in either top. The worst gcell of almost every
+layer reads full, in the strip and over the top alike, because a gcell at a
+macro edge or under the power grid keeps only a few free tracks and a few
+wires fill them. The count of gcells at 90% or more tells the two tops apart:
+
+======= ====== ====== ====== ====== ====== ====== ====== ======
+layer   worst gcell, %              gcells at 90% or more
+------- --------------------------- ---------------------------
+\       strip         top           strip         pin channels
+------- ------------- ------------- ------------- -------------
+\       base   deriv. base   deriv. base   deriv. base   deriv.
+======= ====== ====== ====== ====== ====== ====== ====== ======
+M2      100.0  100.0  100.0  100.0  24     8      3      2
+M3      100.0  100.0  100.0  100.0  187    178    145    128
+M4      100.0  90.0   100.0  100.0  44     2      2      0
+M5      100.0  100.0  100.0  100.0  387    419    281    286
+M6      100.0  100.0  100.0  100.0  793    139    56     7
+M7      100.0  100.0  100.0  100.0  21     16     21     16
+======= ====== ====== ====== ====== ====== ====== ====== ======
+
+Over the whole top the derivative has 2,241 gcells at 90% or more on some
+layer, against 3,099 in the base, and in the strip 622 against 1,290. The
+hottest part of both tops is the vertical partition channel, above all where
+it crosses the horizontal one near (200, 86) um, and the strip does not
+change it. Both strips are also hot where that channel enters them, at
+x = 200 to 210 um. In the base's strip most hot gcells lie on M6 in a band
+along the SRAMs' south edge (y = 180 to 190 um), thickest at the westernmost
+SRAM. The derivative keeps that band only at the foot of its west pair, with
+139 such gcells on M6 against 793. Each of the derivative's two pin channels
+takes 966 SRAM pin connections, against 494 in each of the base's four, and
+its wires fill about twice the base's share of the channels' free tracks
+(mean 23.9% against 12.7% on M3, 23.0% against 11.7% on M5, 20.6% against
+15.3% on M4, where the SRAM pins lie). The channels hold 338 gcells at 90% or
+more (148 in the west channel and 190 in the east), against 376 in the
+base's four (244, 48, 84 and none), mostly on M5 and M3, spread over the
+SRAMs' height (y = 182 to 262 um) rather than gathered at one place. At
+global routing the strip was therefore judged routable as placed. In 102
+gcells of the derivative and 222 of the base the second route counts more
+blocked tracks than the stage's did, and their wires read as none.
+
 Closure
 -------
 
@@ -204,5 +264,6 @@ Not done or open
 - The clock latency target aims at the slow and fast corners of the ECO's
   session; the typical corner follows and was checked only by the
   measurement above.
-- The congestion of the strip was judged from the global router's overflow
-  (none) and the placement picture; no congestion map was drawn.
+- The congestion map is of the global route only. The pin access of the 966
+  connections in each pin channel is left to the detailed router, whose own
+  figures for the channels were not read.
