@@ -146,10 +146,46 @@ counts each partition as one instance, and the counts include the SRAMs.
 Derivative as a drop-in
 -----------------------
 
-``voxel_sorter_w`` takes the place of ``voxel_sorter`` in a chip that was
-floorplanned and closed with the base top's views. ``make views`` checks its
-views against the base top's views built from the same commit, whose layout
-is release 1.4's:
+``voxel_sorter_w`` is the product for a chip whose memory set has no 256x128
+SRAM. It holds the interval table in four ``fakeram7_256x256`` instead of
+eight ``fakeram_256x128``, and takes the place of ``voxel_sorter`` in a chip
+that was floorplanned and closed with the base top's views. Its figures
+come from run 39, the ``make signoff`` of release 1.5 that built and signed
+off both products (``runs/README.rst``).
+
+====================== =======================================================
+stays as in the base   outline (414.288 x 276.48 um), every pin's layer, shape
+                       and place, bump sites, M8 and M9 mesh and supply pins,
+                       partition places, port budgets, clocks and their
+                       periods, register map, ID 0x0002_0000 and software,
+                       and the mean ``clk`` arrival at the registers (409.4,
+                       304.0 and 247.2 ps at SS, TT and FF, against 410.0,
+                       304.2 and 247.2 ps)
+differs                the four interval SRAMs and their places in the north
+                       strip (two mirrored pairs with 20 um pin channels,
+                       209 um long against 258 um), the strip's logic, the
+                       clock trees, the SRAMs' and the block's power, the
+                       drop, the mean ``hclk`` arrival (130.7 ps at SS
+                       against 82.6 ps) and every port arc
+====================== =======================================================
+
+The SRAMs' analysis power is 10 mW for each 256x256 SRAM, twice the 5 mW
+of a 256x128, because each one serves the traffic of two and the kit gives
+both macros the same energy for each access. The four draw 40 mW in
+analysis, as the base's eight do. Sign-off adds each SRAM's Liberty power
+(3.0 mW on the workload) to that figure, so the derivative's interval SRAMs
+count 52.0 mW against 64.0 mW in the base, and the block draws 150.8 mW
+against 163.0 mW. The static drop at the top is 1.349% on ``VSS`` in both
+products, within the 2% share.
+
+The chip's timing is not yet a drop-in. Each port arc follows its own port
+register, its buffers and its clock branch, which the derivative's
+placement puts elsewhere than the base's, so the arcs differ from the base's
+by far more than 5 ps (Derivative's port arcs, below). A chip that uses the
+derivative must be timed again with its own views.
+
+``make views`` checks the derivative's views against the base top's views
+built from the same commit, whose layout is release 1.4's:
 
 * ``make check-dropin-lef`` requires the base's size and the same pins, each
   with the base's direction, use, layers, shapes and places. The
