@@ -508,9 +508,11 @@ proof. A core reset during the clear restarts it from row 0 in both designs.
 Mutants 105 and 106 stay survivors in the counts above, because the mutant
 runs flatten the mutated level and no assertion attaches there.
 
-The derivative's gate-level check was not run. Synthesis of
-``voxel_sorter_w`` stops because the flow's macro lists hold no Liberty of
-``fakeram7_256x256`` yet (DR-11), and no final netlist of it exists.
+The gate-level check of every level ran in run 39, the release's sign-off
+(``runs/README.rst``): 24 of 24 items passed at ``sort_partition``, at
+``voxel_sorter`` and at ``voxel_sorter_w``, on the synthesized netlists with
+the SRAMs' own models. Its verdicts came 1,740 s, 1,204 s and 1,198 s into
+the three runs.
 
 Own checks
 ----------
