@@ -480,8 +480,13 @@ flow, no role                    1.113   0.912   1.166      0.864
 
 The SRAM views exist only at the typical corner (0.7 V, 25 C) and do not
 change with the corner, so sign-off requires 10% instead of 5% on instances
-that have only a typical view. The script sets it on the ``fakeram_*``
-library cells, with the same grade on top. A ``fakeram_256x64`` read of
+that have only a typical view. The script takes those cells from the
+Liberty files that state the kit's typical conditions (0.7 V, 25 C) and
+whose first cell no other Liberty file in their folder holds, never by name,
+and sets the derate on them with the same grade on top. It stops when an
+SRAM of the design has only a typical view and no such derate. The interval
+SRAMs of both products, ``fakeram_256x128`` and ``fakeram7_256x256``, and
+the partition's ``fakeram_256x64`` are found that way. A ``fakeram_256x64`` read of
 218 ps in its view is therefore timed at 254 ps for setup at SS and at 188 ps
 for hold at FF. The derates act on delays and not on the libraries' setup and
 hold checks, so the SRAM's 50 ps setup and hold stay as its view gives them.

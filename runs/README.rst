@@ -56,6 +56,12 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 36  voxel_sorter_w ECO, wide gap -10.0        +3.0     0                                derivative (not taken)
 37  sort_partition sign-off                                           as run 29         derivative (partition on the
                                                                                         current RTL)
+38  voxel_sorter_w sign-off                                                             levels passed (``--only``),
+                                                                                        derivative
+39  three levels   make signoff  +2.3 so  0   +8.1 so  0        0     as runs 29 and 32 SIGNOFF PASS, release
+                                                                                        1.5 (port arcs open)
+40  voxel_sorter_w ECO, ports    +17.9 so 0   +7.1 so  0        0     35,281            derivative (trial, not
+                                                                                        taken)
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -139,8 +145,25 @@ partition's sign-off and stopped at the top's placement on a full disk. Its repo
 ``own_checks.txt`` and ``trunk_layers.txt``, and ``signoff.csv`` holds its
 figures. The layout pictures and the spare pictures are now run 29's.
 
+Runs 30 to 38 and 40 are the derivative's (``derivative.rst``). Run 39 is
+release 1.5: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit afbea86 with an empty build, at ``THREADS=8``. It rebuilt the
+partition and the base top byte for byte as run 29's (final DEF outside its
+header lines, the partition's GDS byte for byte) and the derivative as run
+32's, signed off the three levels in turn, made the hand-off views of every
+level with their checks, and ran the own checks. It ended with SIGNOFF PASS
+at the three levels and every own check passing, and with status 2 after
+3 h 7 min, because the derivative's port arc comparison failed
+(``port_arcs`` in ``signoff/pending``). Its setup
+and hold columns give the derivative's figures; the partition's and the
+base top's are run 29's. Its report excerpts replace run 29's in
+``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt`` and
+``own_checks.txt``, the derivative's are ``signoff_voxel_sorter_w.txt``, and
+``signoff.csv`` holds its figures.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of run 29, and ``spares_sort_partition.png`` and
+the layouts of run 29 (equal to run 39's), ``voxel_sorter_w.png`` from the
+derivative's of run 32 (equal to run 39's), and ``spares_sort_partition.png`` and
 ``spares_voxel_sorter.png`` show the spare groups.
 ``congestion_voxel_sorter.png`` and ``congestion_voxel_sorter_w.png`` are
 the global-route congestion maps of both tops, which ``make congestion-map``
@@ -179,6 +202,9 @@ no lock folder beside the clone and judged nothing. The derivative's
 placement, floorplan check and early run, which took the base top 1 min 49 s
 together, would bring CI to between 19 min 45 s and 21 min 30 s, so they are
 not in CI.
+
+At commit afbea86, the release's, CI passed all 10 steps in 20 min 18 s on
+a clean clone with an empty HOME, beside the partition's sign-off of run 39.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are

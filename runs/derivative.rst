@@ -208,7 +208,7 @@ because run 29's partition sign-off predates this release's change of
 ``rtl/interval_table.sv`` and ``rtl/voxel_sorter.sv``, which the partition's
 design description lists. ``make signoff`` runs the partition's sign-off on
 the current RTL first. Run 37 is that run, started on the same tree. Its
-excerpts and run 35's are in ``signoff_voxel_sorter_w.txt``.
+excerpts were in ``signoff_voxel_sorter_w.txt`` until run 39's replaced them.
 
 Run 34 tried to bring the AHB domain back to the strip's west end. Sign-off
 read the mean ``hclk`` arrival of run 32 at 130.7 ps at SS against release
@@ -293,11 +293,29 @@ tree is 53 buffers deep, against 31 in the base and 34 in run 32, and takes
 setup arc. Why it grew was not found. The trial was not taken, and run 32's
 layout stays the derivative's.
 
-Not done or open
+Release (run 39)
 ----------------
 
-- The derivative is not signed off: run 35 failed ``levels`` only, and the
-  top was not run again after the partition's own sign-off (run 37).
+Run 39 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit afbea86 with an empty build (``README.rst`` in this folder). Its
+derivative is run 32's layout: the final DEF is equal outside its header
+lines. Sign-off ended with SIGNOFF PASS at ``voxel_sorter_w`` with 29 checks
+passed, ``levels`` among them, at setup +2.3 ps and hold +8.1 ps, and its
+figures equal run 35's. Every own check passed on the derivative: the
+flat clock (insertion 474.3 ps, ``clk`` skew 57.2 ps, slew 35.2 ps at SS at
+every tree pin), flat timing (setup +0.0 ps printed to 0.1 ps, hold +8.1 ps),
+the trunk (98.88% on M6 and M7), SLVT (9.20%), the drop summed with the
+partition's (1.465% on VSS, 1.021% on VDD), the spares (2.07%, every
+register within 30.7 um, at least 10 registers within 10 um of each
+group), the scan chains (40 chains, 31,069 flops shifted), the reset runs
+and the equivalence of its final netlist with its RTL. ``make check-dropin-lef`` passed: the
+size and all 480 pins equal the base top's. ``make check-port-arcs``
+failed in every class, with the figures of the table under run 40 (run 32's
+column), and the row ``port_arcs`` of ``signoff/pending`` keeps them. The
+release run of the derivative on run 39's build is in ``release.rst``.
+
+Not done or open
+----------------
 
 - The setup margin of run 32 is 2.3 ps, on the scatter ready paths. No
   placement guide keeps the scatter skid buffers near their ports, which
@@ -315,12 +333,6 @@ Not done or open
   and the strip's AHB slave, register file and scatter stages stand
   elsewhere than in release 1.4. This comparison is not the project's check,
   which is written separately.
-- The own checks of the clock tree and of the scan chains can't run on the
-  derivative: the flat clock check names the partitions as ``u_partition0``
-  to ``u_partition3``, and the chain trace has no model of
-  ``fakeram7_256x256``. The trunk (98.88% on M6 and M7), utilization (9.20%
-  SLVT), spare (every register within 30.7 um of a group) and drop sum
-  (0.673% on VDD with run 29's partition) checks passed on run 32's layout.
 - The clock latency target aims at the slow and fast corners of the ECO's
   session; the typical corner follows and was checked only by the
   measurement above.

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is built from commit afbea86, which also makes its views. A
+clean checkout of that commit, with its ``build/`` folder empty and linked
+by hand, was rebuilt by ``make signoff SIGNOFF_ARGS=--record THREADS=8``
+(run 39). The flow built the partition and the base top again, equal to run
+29's layouts, and the derivative, equal to run 32's. Sign-off passed at the
+three levels in turn, ``make views`` made and checked the hand-off views of
+every level, and the own checks ran. Every own check passed at the three
+levels. Of the checks that ``make views`` runs, only the derivative's port
+arc comparison failed (``port_arcs`` in ``signoff/pending``), so ``make
+signoff`` ended with status 2 after 3 h 7 min. The record wrote the same
+figures that ``runs/signoff.csv`` already held. The release runs were made on
+run 39's build, each into a folder of its own at four jobs: the partition's
+beside the base top's sign-off of run 39, the base top's beside the
+derivative's, and the derivative's beside the views and own checks of run
+39, with the pending list's row on the derivative's port arcs (``port_arcs``,
+an own check) in the checkout:
+
+    signoff run signoff/sort_partition.toml --release
+    signoff run signoff/voxel_sorter.toml --release
+    signoff run signoff/voxel_sorter_w.toml --release
+
+=================== ========================================================= ===========
+level               verdict                                                   time
+=================== ========================================================= ===========
+``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 31 min
+                    rebuilt, levels, faults
+``voxel_sorter``    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 39 min
+                    rebuilt, faults
+``voxel_sorter_w``  SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 41 min
+                    rebuilt, faults
+=================== ========================================================= ===========
+
+The checkout stood beside the locked copies of the specification's files, so
+the lock check ran at every level and passed. The record check compared each
+level's figures with run 39's, and every one agreed. The ``levels`` check
+of each top found the partition's sign-off of run 39 on the same GDS and
+RTL. Not applicable, with the command's reasons: ASAP7 has no antenna rules,
+no view is listed as rebuilt, no fault run is listed, nothing is frozen, and
+the partition holds no hardened block.
+
 Release 1.4
 -----------
 
