@@ -1,24 +1,26 @@
 Integration notes
 =================
 
-The voxel sorter is delivered as one hard block, ``voxel_sorter``, which
-contains four placed copies of the hardened partition ``sort_partition``,
-eight interval SRAMs and the top logic. The chip places ``voxel_sorter`` as a
-macro, connects its edge pins and its M9 supply straps, and times it with the
-views below. The function of every port and register is given in the
+The voxel sorter is delivered as one hard block in two products. The base,
+``voxel_sorter``, contains four placed copies of the hardened partition
+``sort_partition``, eight interval SRAMs and the top logic. The derivative,
+``voxel_sorter_w``, holds the same partitions and logic with four wider
+interval SRAMs (Derivative as a drop-in). The chip places the block as a
+macro, connects its edge pins and its M9 supply straps, and times it with
+the views below. The function of every port and register is given in the
 interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
-Each figure names the run that made it. The notes describe release 1.4,
-the faster speed grade: the core clock runs at 937.5 ps (1.0667 GHz), every
-layer of both levels is built from the RTL of release 1.3, and the port
-budgets are release 1.3's in ps. Run 29 is the ``make signoff`` from a clean
-checkout of commit fca837d that built and signed off both levels of release
-1.4, with the own checks on the same layouts (``runs/README.rst``,
-``runs/own_checks.txt``). The views of release 1.4, the hand-off constraints
-and their check were made by ``make views`` in run 29's build. Figures that
-name run 20 or 21 are of earlier releases and were not measured again. Release 1.3
-remains the 1.0 GHz release, and its own notes are in its commit, 09af3ee.
+Each figure names the run that made it. The notes describe release 1.5.
+The core clock runs at 937.5 ps (1.0667 GHz), and the port budgets are
+release 1.3's in ps. Run 39 is the ``make signoff`` from a clean checkout of
+commit afbea86 that built and signed off the partition and both products of
+release 1.5 and made their views, with the own checks on the same layouts
+(``runs/README.rst``, ``runs/own_checks.txt``). Its partition and base top
+are release 1.4's layouts, byte for byte, so the figures of run 29, which
+built release 1.4, hold for them too. Figures that name run 20 or 21 are of
+earlier releases and were not measured again. Release 1.3 remains the
+1.0 GHz release, and its own notes are in its commit, 09af3ee.
 
 Changes at the ports
 --------------------
@@ -117,10 +119,14 @@ shipped with release 1.4, which were timed on the router's. On run 29's
 layout the arcs moved by up to 12.7 ps against the chip (the hold
 requirement of ``frame_release`` at the slow corner), and the ``clk`` insertion
 in the models grew by 4 to 6 ps. A chip closed on release 1.4's models must
-be timed again with these.
+be timed again with these. The worst move of each class and corner is in
+``runs/port_arcs_base_against_1_4.txt`` (run 39's models).
 
-On release 1.4's layouts (run 29) ``make views`` passed the check of all
-twelve hand-off constraint files. The other checks below were made on run
+In run 39 ``make views`` passed the check of all eighteen hand-off
+constraint files, six at each level, and each check read sign-off's worst
+func setup at the slow corner: +17.927 ps in the partition, +26.014 ps at
+the base top and +2.298 ps at the derivative. On release 1.4's layouts
+(run 29) it had passed the check of all twelve files. The other checks below were made on run
 20's layouts (release 1.1) and not repeated for releases 1.2 to 1.4.
 Release 1.0's views were checked the same way on the layouts of runs 9 and
 10 and of run 17, and their figures differ.
@@ -181,8 +187,10 @@ products, within the 2% share.
 The chip's timing is not yet a drop-in. Each port arc follows its own port
 register, its buffers and its clock branch, which the derivative's
 placement puts elsewhere than the base's, so the arcs differ from the base's
-by far more than 5 ps (Derivative's port arcs, below). A chip that uses the
-derivative must be timed again with its own views.
+by far more than 5 ps: up to +279.9 ps on the setup side (``ahb_hreadyout``)
+and +142.7 ps on the hold side (``interval_data``) at SS in run 39. The worst
+of each class and corner is in ``runs/port_arcs_voxel_sorter_w.txt``. A chip
+that uses the derivative must be timed again with its own views.
 
 ``make views`` checks the derivative's views against the base top's views
 built from the same commit, whose layout is release 1.4's:
