@@ -412,9 +412,19 @@ extraction, and never with release 1.4's models as shipped.
 Derivative
 ~~~~~~~~~~
 
-No layout of ``voxel_sorter_w`` existed on this branch, so its real views,
-their constraint check and both drop-in checks were not run. The rules were
-run once on a stand-in: run 29's top copied to ``build/voxel_sorter_w`` with
+In run 39, the release's ``make signoff`` from a clean checkout of afbea86,
+``make views`` made and checked the views of the three levels. All eighteen
+hand-off constraint files passed, six at each level, and each level's check
+read sign-off's worst func setup at the slow corner (+17.927 ps in the
+partition, +26.014 ps at the base top, +2.298 ps at the derivative, with
+1,912 slacks compared at the derivative). ``make check-dropin-lef`` passed:
+the size and all 480 pins equal the base top's. ``make check-port-arcs``
+failed in every class (``port_arcs_voxel_sorter_w.txt``): up to +279.9 ps on
+the setup side and +142.7 ps on the hold side at the slow corner, so the
+derivative is not a timing drop-in, which ``signoff/pending`` lists.
+
+Before the derivative's layout existed, the rules were run once on a
+stand-in: run 29's top copied to ``build/voxel_sorter_w`` with
 its router's SPEF, the level's stage rules added from a scratch makefile and
 the base top's constraints named for both modes. All twelve SDC files
 passed with the base top's figures, and both drop-in checks passed with no
@@ -435,4 +445,5 @@ Not checked: the timing models are written by the router's timer from the
 hand-off SPEF and were not compared with flat timing in OpenSTA, the
 netlists were not simulated, and the derivative's constraint files must be
 named before this part of the Makefile (``voxel_sorter_w_<mode>_SDC``) if
-they are not ``constraints/voxel_sorter_w_<mode>.sdc``.
+they are not ``constraints/voxel_sorter_w_<mode>.sdc``, as the Makefile now
+does for the base top's files.
