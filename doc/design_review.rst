@@ -450,8 +450,9 @@ hand. It found two faults of medium severity and none of high severity.
        added to the GDS merge, the synthesis stubs and the macro lists.
      - ``make test-grade`` (the grade script fails on a design whose SRAM
        lacks the derate). Sign-off's ``sdc`` item on ``voxel_sorter_w``,
-       and a timing report through an interval SRAM's ``rd_out`` at SS that
-       shows the late derate of 1.166.
+       which passed in run 39, and a timing report through an interval
+       SRAM's ``rd_out`` at SS that shows the late derate of 1.166
+       (``runs/derate_voxel_sorter_w.txt``).
    * - DR-12
      - The port budgets count from the mean ``clk`` arrival at the block's
        registers (410.0, 304.2 and 247.2 ps at SS, TT and FF in release
@@ -469,7 +470,9 @@ hand. It found two faults of medium severity and none of high severity.
        tree's latency target is set to meet this.
      - ``make views`` for both products, and ``make test-port-arcs``, the
        project's own comparison of the arcs by port and corner, which is
-       seen to fail on one arc made 6 ps worse.
+       seen to fail on one arc made 6 ps worse. In run 39 the mean arrival
+       is within 0.6 ps at every corner, but ``make check-port-arcs`` fails
+       in every class (up to +279.9 ps), which ``signoff/pending`` lists.
 
 The review also raised the analysis power of the 256x256 SRAM from 9 mW to
 10 mW, because each one serves the traffic of two 256x128 SRAMs and the kit
