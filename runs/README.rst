@@ -54,8 +54,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 35  voxel_sorter_w sign-off      +2.3 so  0   +8.1 so  0        0     36,324, 414 x 276 SIGNOFF FAIL (levels),
                                                                                         derivative
 36  voxel_sorter_w ECO, wide gap -10.0        +3.0     0                                derivative (not taken)
-37  sort_partition sign-off                                           as run 29         derivative (partition on the
-                                                                                        current RTL)
+37  sort_partition sign-off      +17.9 so 0   +9.6 so  0        0     as run 29         SIGNOFF PASS, partition
+                                                                                        on the current RTL
+38  voxel_sorter_w levels only                                                          levels passed
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

@@ -5,7 +5,7 @@ Derivative voxel_sorter_w
 ``fakeram7_256x256`` instead of eight ``fakeram_256x128``. It keeps the base
 top's outline, pins, bump sites, grid, partition places and channels, and
 reuses the hardened ``sort_partition`` through the same views. This record
-covers runs 30 to 37 of the runs table. They ran in the worktree's build
+covers runs 30 to 38 of the runs table. They ran in the worktree's build
 (``build``, a link to ``/var/cache/dunoon-vis/flow-build``), runs 34 and 36
 in a copy of it, on the partition of release 1.4, whose rebuild there gave
 a final DEF equal to run 29's.
@@ -146,8 +146,10 @@ the derivative's figures to ``signoff.csv``. ``levels`` failed again,
 because run 29's partition sign-off predates this release's change of
 ``rtl/interval_table.sv`` and ``rtl/voxel_sorter.sv``, which the partition's
 design description lists. ``make signoff`` runs the partition's sign-off on
-the current RTL first. Run 37 is that run, started on the same tree. Its
-excerpts and run 35's are in ``signoff_voxel_sorter_w.txt``.
+the current RTL first. Run 37 is that run, on the same tree: SIGNOFF PASS
+for ``sort_partition`` (29 checks, setup +17.9 ps). Run 38, ``--only
+levels`` on the derivative afterwards, passed. Run 35's excerpts are in
+``signoff_voxel_sorter_w.txt``.
 
 Run 34 tried to bring the AHB domain back to the strip's west end. Sign-off
 read the mean ``hclk`` arrival of run 32 at 130.7 ps at SS against release
@@ -176,8 +178,9 @@ SLVT. The flow's static drop at the top is 0.58% (release 1.4: 0.53%).
 Not done or open
 ----------------
 
-- The derivative is not signed off: run 35 failed ``levels`` only, and the
-  top was not run again after the partition's own sign-off (run 37).
+- The derivative is not signed off. Run 35 failed ``levels`` only, which
+  passed in run 38 after the partition's sign-off (run 37), but no whole
+  run of the top followed, so no single run shows SIGNOFF PASS.
 
 - The setup margin of run 32 is 2.3 ps, on the scatter ready paths. No
   placement guide keeps the scatter skid buffers near their ports, which
