@@ -3,6 +3,10 @@ ifndef CI_STEPS
 CI_DIR = $(BUILD)/constraints/ci
 CI_JOBS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# The function checks are mostly mutant runs, one simulation each, so they
+# take 14 of the machine's 15 cores. The derivative's step took 298 s at 14
+# against 343 s at 8.
+CI_FUNCTION_JOBS ?= 14
 
 # steps, in order; each one passes or fails on its own
 CI_STEPS := ci-function-partition ci-function-top ci-function-$(TOP)_w place-partition ci-eqcheck-partition \
@@ -30,16 +34,16 @@ test:
 
 # sign-off of the sources and the testbench at every level
 ci-function-partition:
-	signoff run signoff/$(PARTITION).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).function
+	signoff run signoff/$(PARTITION).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/signoff/$(PARTITION).function
 
 ci-function-top:
-	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/signoff/$(TOP).function
 
-# The derivative stops at these checks. With them CI comes to about 18 to 20
-# minutes, and its placement, floorplan check and early run would add about
-# two more.
+# The derivative stops at these checks. With them CI came to 22 min 19 s at
+# eight jobs on the release's commit, and its placement, floorplan check and
+# early run would add about two more.
 ci-function-$(TOP)_w:
-	signoff run signoff/$(TOP)_w.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$(TOP)_w.function
+	signoff run signoff/$(TOP)_w.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/signoff/$(TOP)_w.function
 
 # equivalence of the placed partition with the RTL
 # The three steps of the proof took about 25 s of the checker's time on four
