@@ -208,8 +208,10 @@ a clean clone with an empty HOME, beside the partition's sign-off of run 39,
 and at commit 084d197 in 22 min 19 s on an otherwise idle machine, of which
 the three function steps took 284, 341 and 343 s. The function steps then
 took 14 jobs instead of 8 (``CI_FUNCTION_JOBS``), which brought the
-derivative's step from 343 s to 298 s in the same clone, so CI should come
-to about 20 minutes. The whole CI was not run again after that change.
+derivative's step from 343 s to 298 s in the same clone. At commit a491953,
+which made that change, CI passed all 10 steps in 20 min 33 s on a clean
+clone with an empty HOME and an otherwise idle machine, the three function
+steps taking 307, 281 and 309 s.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
