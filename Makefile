@@ -348,9 +348,10 @@ test-dropin-lef: $(DROPIN_BASE_LEF)
 	BASE_LEF=$(DROPIN_BASE_LEF) tests/dropin_lef/run.sh
 
 # In every corner each port arc of the derivative's timing model must be
-# within 5 ps of the base top's in the direction that costs the chip. The base
-# is the base top's model from the same commit, or a release's models given
-# as PORT_ARC_BASE (the path without _<corner>.lib).
+# within 5 ps of the base top's in the direction that costs the chip, and each
+# clock pin's min and max tree path within 5 ps either way. The base is the
+# base top's model from the same commit, or a release's models given as
+# PORT_ARC_BASE (the path without _<corner>.lib).
 .PHONY: check-port-arcs test-port-arcs
 PORT_ARC_LIMIT_PS := 5
 PORT_ARC_BASE ?= $(T)/views/$(TOP)

@@ -207,8 +207,16 @@ built from the same commit, whose layout is release 1.4's:
   (``build/voxel_sorter_w/reports/port_arcs.rpt``) gives each port's worst
   cost by corner and the worst of each class (``scatter``, ``interval``,
   ``frame``, ``ahb`` with ``hresetn``, ``scan`` with ``test_mode``, and
-  ``other`` for ``rst_n``). The clock pins' insertion is listed and not
-  judged.
+  ``other`` for ``rst_n``). Each clock pin (``clk`` and ``hclk``) carries
+  a min and a max clock tree path (``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs, a rise and a fall table over the transition
+  at the pin), and each must lie within 5 ps of the base's either way. The
+  chip balances its own clock tree against these paths, so a move in either
+  direction shifts the block's registers against the chip's. On the max path
+  a later tree costs setup at the outputs and an earlier one setup at the
+  inputs. On the min path an earlier tree costs hold at the outputs and a
+  later one hold at the inputs. The clock pins' pulse width and minimum
+  period are listed and not judged.
 
 Both models must be timed on the same extraction, so the base is the base
 top's model from the same commit and not the models shipped with release
@@ -217,7 +225,33 @@ without ``_<corner>.lib``), such as a release's reference.
 ``make test-dropin-lef`` and ``make test-port-arcs`` show each check failing
 on bad copies of the base's views: a pin moved by one track, on another
 layer, missing or turned around, and another size, and one arc made 6 ps
-worse on each side or removed.
+worse on each side or removed, and one clock tree path moved 6 ps later
+(``clk``, max path, slow) or earlier (``hclk``, min path, fast) or removed.
+
+The clock tree paths of run 39's models, compared again with the tree paths
+judged, are given below as the range over each path's rise and fall tables.
+The mean ``clk`` arrival at the registers (410.0 ps at SS in the base) lies
+between the min and the max path, so neither path gives the mean arrival.
+
+=========== ====== ========== ================== ================== ================
+corner      clock  path       base (ps)          derivative (ps)    worst move (ps)
+=========== ====== ========== ================== ================== ================
+slow        clk    max        425.89 to 467.92   418.21 to 457.95   10.80 earlier
+slow        clk    min        358.02 to 393.67   352.42 to 388.43   8.71 earlier
+slow        hclk   max        76.71 to 95.75     126.44 to 149.88   53.85 later
+slow        hclk   min        62.84 to 81.71     112.21 to 133.12   51.13 later
+typical     clk    max        327.75 to 355.35   324.19 to 351.38   5.97 earlier
+typical     clk    min        275.10 to 299.50   272.73 to 297.43   4.78 earlier
+typical     hclk   max        57.54 to 71.74     96.03 to 112.81    40.83 later
+typical     hclk   min        47.10 to 61.41     85.29 to 101.25    39.59 later
+fast        clk    max        274.00 to 295.52   273.24 to 295.42   2.15 earlier
+fast        clk    min        226.39 to 244.82   228.38 to 247.05   2.92 later
+fast        hclk   max        46.89 to 57.65     78.87 to 91.63     33.75 later
+fast        hclk   min        38.13 to 49.08     70.06 to 82.56     33.25 later
+=========== ====== ========== ================== ================== ================
+
+Nine of the twelve paths fail, every ``hclk`` path at every corner and
+``clk`` at slow and on the max path at typical.
 
 Hand-off constraints
 --------------------

@@ -192,8 +192,11 @@ def read_arcs(path):
             pins.extend(group.children("pin"))
     arcs = {}
     clock_arcs = {}
+    clock_pins = []
     for pin in pins:
         name = pin.arguments[0]
+        if pin.attributes.get("clock") == "true":
+            clock_pins.append(name)
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin", "")
@@ -215,7 +218,9 @@ def read_arcs(path):
             arcs[key] = tables
     if not arcs:
         raise LibertyError(f"{path}: no port arcs")
-    return arcs, clock_arcs
+    if not clock_pins:
+        raise LibertyError(f"{path}: no clock pin")
+    return arcs, clock_arcs, sorted(clock_pins)
 
 
 # Each side's cost to the chip in ps: a later clock-to-output or a larger
@@ -229,6 +234,23 @@ def sides(kind, edge):
     if kind in ("rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall"):
         return {"setup": 1} if edge == "late" else {"hold": -1}
     raise LibertyError(f"arc type {kind} is not compared")
+
+
+# The chip's clock tree is balanced against each clock pin's tree path, so a
+# move either way shifts the block's registers against the chip's own. On the
+# max path a later tree costs setup at the outputs and an earlier one setup at
+# the inputs. On the min path an earlier tree costs hold at the outputs and a
+# later one hold at the inputs. Both directions are judged.
+TREE_PATHS = ("max_clock_tree_path", "min_clock_tree_path")
+TREE_COSTS = {
+    "max_clock_tree_path": {"later": "setup at the outputs", "earlier": "setup at the inputs"},
+    "min_clock_tree_path": {"later": "hold at the inputs", "earlier": "hold at the outputs"},
+}
+
+
+def table_range(tables):
+    values = [value for table in tables.values() for _, value in table.points()]
+    return min(values), max(values)
 
 
 def describe(kind, edge, related):
@@ -279,10 +301,11 @@ def main():
     # worst[corner][port][side] = (difference, arc)
     worst = {}
     clock_lines = []
+    tree_lines = []
     for corner, base_path, derivative_path in arguments.corner:
         try:
-            base, base_clocks = read_arcs(base_path)
-            derivative, derivative_clocks = read_arcs(derivative_path)
+            base, base_clocks, base_clock_pins = read_arcs(base_path)
+            derivative, derivative_clocks, derivative_clock_pins = read_arcs(derivative_path)
         except (LibertyError, OSError, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
             print(f"FAIL {corner}: {error}")
             return 1
@@ -307,7 +330,38 @@ def main():
                 entry = table.setdefault(name, {})
                 if side not in entry or cost > entry[side][0]:
                     entry[side] = (cost, arc)
+        # clock tree paths
+        if base_clock_pins != derivative_clock_pins:
+            failures.append(f"{corner}: clock pins {', '.join(base_clock_pins)} in the base, "
+                            f"{', '.join(derivative_clock_pins)} in the derivative")
+        for pin in base_clock_pins:
+            for kind in TREE_PATHS:
+                key = (pin, kind)
+                missing = [label for label, found in (("base", base_clocks), ("derivative", derivative_clocks))
+                           if key not in found]
+                if missing:
+                    failures.append(f"{corner} {pin} {kind}: not in the {' or '.join(missing)} model")
+                    continue
+                try:
+                    differences = compare_tables(base_clocks[key], derivative_clocks[key])
+                except LibertyError as error:
+                    failures.append(f"{corner} {pin} {kind}: {error}")
+                    continue
+                line = f"{corner:<8} {pin:<5} {kind:<20}"
+                for tables in (base_clocks[key], derivative_clocks[key]):
+                    low, high = table_range(tables)
+                    line += f" {low:7.2f} to {high:7.2f}"
+                for direction, sign in (("later", 1), ("earlier", -1)):
+                    cost = round(max(sign * difference for difference in differences), 2) + 0.0
+                    line += f" {cost:+8.2f}"
+                    if cost > arguments.limit:
+                        failures.append(f"{corner} {pin} {kind}: {direction} by {cost:.2f} ps, "
+                                        f"which costs {TREE_COSTS[kind][direction]}")
+                tree_lines.append(line)
+
         for key in sorted(set(base_clocks) | set(derivative_clocks)):
+            if key[1] in TREE_PATHS:
+                continue
             if key not in base_clocks or key not in derivative_clocks:
                 clock_lines.append(f"{corner} {key[0]} {key[1]}: in one model only")
                 continue
@@ -364,9 +418,15 @@ def main():
                 if cost > arguments.limit:
                     failures.append(f"{corner} {name}: {arc} costs {cost:+.2f} ps on the {side} side")
 
+    print()
+    print(f"Clock tree paths in ps, base and derivative, and the derivative's move (limit {arguments.limit:g} ps each way)")
+    print(f"{'corner':<8} {'pin':<5} {'path':<20} {'base':>18} {'derivative':>18} {'later':>8} {'earlier':>8}")
+    for line in tree_lines:
+        print(line)
+
     if clock_lines:
         print()
-        print("Clock pins, derivative less base (not judged)")
+        print("Clock pins' pulse width and period, derivative less base (not judged)")
         for line in clock_lines:
             print(line)
 

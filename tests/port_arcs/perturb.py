@@ -5,7 +5,8 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--pin", required=True)
-parser.add_argument("--arc", required=True, choices=("late", "early", "setup", "hold"))
+parser.add_argument("--arc", required=True, choices=("late", "early", "setup", "hold", "max_clock_tree_path",
+                                                      "min_clock_tree_path"))
 parser.add_argument("--delta", type=float, default=0.0)
 parser.add_argument("--remove", action="store_true")
 parser.add_argument("source")
@@ -38,6 +39,8 @@ def matches(first, last):
     kind = re.search(r"timing_type : (\w+);", body).group(1)
     if arguments.arc in ("late", "early"):
         return kind == "rising_edge" and ("sdf_cond" in body) == (arguments.arc == "early")
+    if arguments.arc.endswith("_clock_tree_path"):
+        return kind == arguments.arc
     return kind == f"{arguments.arc}_rising"
 
 
@@ -52,7 +55,8 @@ first, last = chosen[0]
 if arguments.remove:
     del lines[first:last + 1]
 else:
-    tables = ("cell_rise", "cell_fall") if arguments.arc in ("late", "early") else ("rise_constraint", "fall_constraint")
+    delay = arguments.arc in ("late", "early") or arguments.arc.endswith("_clock_tree_path")
+    tables = ("cell_rise", "cell_fall") if delay else ("rise_constraint", "fall_constraint")
     table = None
     for number in range(first, last + 1):
         text = lines[number].strip()

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # The port arc comparison must pass the base top's timing models against
 # themselves and against copies with one arc made 6 ps better or 4 ps worse,
-# and fail copies with one arc made 6 ps worse on either side (a later and an
-# earlier clock-to-output, a larger setup and a larger hold requirement) and
-# one with an arc removed.
+# or one clock tree path moved by 4 ps, and fail copies with one arc made 6 ps
+# worse on either side (a later and an earlier clock-to-output, a larger setup
+# and a larger hold requirement), one clock tree path moved 6 ps later or
+# earlier, and one arc or tree path removed.
 set -u
 cd "$(dirname "$0")/../.."
 base=${BASE_MODEL:-build/voxel_sorter/views/voxel_sorter}
@@ -44,7 +45,11 @@ make_case late slow interval_data[0] late 6 &&
 make_case early fast frame_done early -6 &&
 make_case setup typical interval_address[0] setup 6 &&
 make_case hold fast ahb_hwdata[3] hold 6 &&
-make_case removed typical scan_out[0] late remove || exit 1
+make_case removed typical scan_out[0] late remove &&
+make_case tree_within slow hclk max_clock_tree_path 4 &&
+make_case tree_later slow clk max_clock_tree_path 6 &&
+make_case tree_earlier fast hclk min_clock_tree_path -6 &&
+make_case tree_removed typical hclk max_clock_tree_path remove || exit 1
 
 check() {
   make --no-print-directory check-port-arcs PORT_ARC_BASE="$base" PORT_ARC_MODEL="$cases/$1" \
@@ -79,10 +84,14 @@ expect_failure() {
 expect_pass same
 expect_pass better
 expect_pass within
+expect_pass tree_within
 expect_failure late "FAIL slow interval_data[0]: late clock-to-output from clk costs +6.00 ps on the setup side"
 expect_failure early "FAIL fast frame_done: early clock-to-output from clk costs +6.00 ps on the hold side"
 expect_failure setup "FAIL typical interval_address[0]: setup to clk costs +6.00 ps on the setup side"
 expect_failure hold "FAIL fast ahb_hwdata[3]: hold to hclk costs +6.00 ps on the hold side"
 expect_failure removed "FAIL typical scan_out[0]: the late clock-to-output from clk arc is missing"
+expect_failure tree_later "FAIL slow clk max_clock_tree_path: later by 6.00 ps, which costs setup at the outputs"
+expect_failure tree_earlier "FAIL fast hclk min_clock_tree_path: earlier by 6.00 ps, which costs hold at the outputs"
+expect_failure tree_removed "FAIL typical hclk max_clock_tree_path: not in the derivative model"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
