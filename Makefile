@@ -332,20 +332,34 @@ check-handoff-sdc:
 test-handoff-sdc: $(P)/views/$(PARTITION)_func_slow.sdc
 	tests/handoff_sdc/run.sh
 
-# The derivative is a drop-in for the base top: its LEF must have the base's
-# size and the same pins, each with the base's direction, use, layers,
-# shapes and places.
+# release references of the base top, copied from the build folder of the
+# release's own commit (RELEASE_BUILD) into release/<version>/
+RELEASE_VERSION ?= 1.5
+RELEASE_COMMIT ?= afbea86
+RELEASE_DIR := release/$(RELEASE_VERSION)
+.PHONY: release-views
+release-views: flow/views/release_views.py
+	@test -n "$(RELEASE_BUILD)" || { echo "FAIL: RELEASE_BUILD names no build folder"; exit 1; }
+	python3 flow/views/release_views.py --views $(RELEASE_BUILD)/$(TOP)/views --level $(TOP) \
+	  --release $(RELEASE_VERSION) --commit $(RELEASE_COMMIT) --corners $(VIEW_CORNERS) --output $(RELEASE_DIR)
+
+# Both products are drop-ins for release 1.5: each LEF must have that
+# release's size and the same pins, each with its direction, use, layers,
+# shapes and places. The derivative is also held to the base of the same
+# build.
 .PHONY: check-dropin-lef test-dropin-lef
+DROPIN_RELEASE_LEF ?= $(RELEASE_DIR)/$(TOP).lef
 DROPIN_BASE_LEF ?= $(T)/views/$(TOP).lef
 DROPIN_LEF ?= $(W)/views/$(DERIVATIVE).lef
 DROPIN_REPORT ?= $(W)/reports/dropin_lef.rpt
-check-dropin-lef: $(DROPIN_BASE_LEF) $(DROPIN_LEF) flow/views/dropin_lef.py
+check-dropin-lef: $(DROPIN_RELEASE_LEF) $(DROPIN_BASE_LEF) $(DROPIN_LEF) flow/views/dropin_lef.py
 	@mkdir -p $(dir $(DROPIN_REPORT))
-	python3 flow/views/dropin_lef.py --base $(DROPIN_BASE_LEF) --derivative $(DROPIN_LEF) | tee $(DROPIN_REPORT).log
+	python3 flow/views/dropin_lef.py --release $(DROPIN_RELEASE_LEF) --release-name "release $(RELEASE_VERSION)" \
+	  --base $(DROPIN_BASE_LEF) --derivative $(DROPIN_LEF) | tee $(DROPIN_REPORT).log
 	mv $(DROPIN_REPORT).log $(DROPIN_REPORT)
 
-test-dropin-lef: $(DROPIN_BASE_LEF)
-	BASE_LEF=$(DROPIN_BASE_LEF) tests/dropin_lef/run.sh
+test-dropin-lef: $(DROPIN_RELEASE_LEF)
+	RELEASE_LEF=$(DROPIN_RELEASE_LEF) tests/dropin_lef/run.sh
 
 # In every corner each port arc of the derivative's timing model must be
 # within 5 ps of the base top's in the direction that costs the chip, and each

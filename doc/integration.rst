@@ -193,11 +193,16 @@ of each class and corner is in ``runs/port_arcs_voxel_sorter_w.txt``. A chip
 that uses the derivative must be timed again with its own views.
 
 ``make views`` checks the derivative's views against the base top's views
-built from the same commit, whose layout is release 1.4's:
+built from the same commit, whose layout is release 1.4's, and the LEF of
+both products against release 1.5's:
 
-* ``make check-dropin-lef`` requires the base's size and the same pins, each
-  with the base's direction, use, layers, shapes and places. The
-  obstructions are listed and not judged.
+* ``make check-dropin-lef`` holds the base's and the derivative's LEF to
+  release 1.5's (``release/1.5/voxel_sorter.lef``, generated from run 39's
+  LEF of the base), and the derivative's also to the base's of the same
+  build. Each must have the same size and the same pins, each with the same
+  direction, use, layers, shapes and places, so no pin can move. The
+  obstructions are listed and not judged. Run 39's LEFs of both products
+  pass against the reference with all 480 pins compared.
 * ``make check-port-arcs`` compares the timing models corner by corner. Each
   port arc may cost the chip at most 5 ps: a later clock-to-output or a
   larger setup requirement on the setup side, an earlier clock-to-output or a
@@ -223,8 +228,10 @@ top's model from the same commit and not the models shipped with release
 1.4 (see Hand-off views). ``PORT_ARC_BASE`` names other models (the path
 without ``_<corner>.lib``), such as a release's reference.
 ``make test-dropin-lef`` and ``make test-port-arcs`` show each check failing
-on bad copies of the base's views: a pin moved by one track, on another
-layer, missing or turned around, and another size, and one arc made 6 ps
+on bad copies of the views, the first on copies of release 1.5's LEF and
+the second on the base's models: a pin of the derivative moved by one track,
+on another layer, missing or turned around, another size, and a pin of the
+base moved by one track, and one arc made 6 ps
 worse on each side or removed, and one clock tree path moved 6 ps later
 (``clk``, max path, slow) or earlier (``hclk``, min path, fast) or removed.
 

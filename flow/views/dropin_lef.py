@@ -171,55 +171,71 @@ def describe(ports, units):
     return "; ".join(parts) if parts else "no shape"
 
 
+# one LEF against a reference: outline, and every pin's direction, use, layers,
+# shapes and places
+def compare(reference, other, reference_label, other_label):
+    units = reference["units"]
+    failures = []
+    title = f"{other_label} against {reference_label}"
+    print(f"{title[0].upper()}{title[1:]}:")
+    if reference["units"] != other["units"]:
+        failures.append(f"database units: {reference_label} {reference['units']}, {other_label} {other['units']}")
+    size = " by ".join(microns(value, units) for value in reference["size"])
+    if reference["size"] != other["size"]:
+        other_size = " by ".join(microns(value, other["units"]) for value in other["size"])
+        failures.append(f"size: {reference_label} {size} um, {other_label} {other_size} um")
+    else:
+        print(f"  size: {size} um in both")
+    if reference["class"] != other["class"]:
+        failures.append(f"class: {reference_label} {reference['class']}, {other_label} {other['class']}")
+
+    reference_pins = reference["pins"]
+    other_pins = other["pins"]
+    for name in sorted(set(reference_pins) - set(other_pins)):
+        failures.append(f"pin {name}: missing from {other_label}")
+    for name in sorted(set(other_pins) - set(reference_pins)):
+        failures.append(f"pin {name}: not in {reference_label}")
+    common = sorted(set(reference_pins) & set(other_pins))
+    for name in common:
+        first = reference_pins[name]
+        second = other_pins[name]
+        for key in ("direction", "use", "shape"):
+            if first[key] != second[key]:
+                failures.append(f"pin {name}: {key} {reference_label} {first[key]}, {other_label} {second[key]}")
+        if first["ports"] != second["ports"]:
+            failures.append(f"pin {name}: shapes differ, {reference_label} {describe(first['ports'], units)}, "
+                            f"{other_label} {describe(second['ports'], other['units'])}")
+
+    signal = sum(1 for pin in reference_pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    print(f"  pins: {len(reference_pins)} in {reference_label} ({signal} signal), {len(other_pins)} in "
+          f"{other_label}, {len(common)} compared by direction, use, layer, shape and place")
+    same_obstructions = reference["obstructions"] == other["obstructions"]
+    print(f"  obstructions: {'equal' if same_obstructions else 'differ'} (not judged)")
+    print(f"  failures: {len(failures)}")
+    return [f"{title}: {failure}" for failure in failures]
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True, help="the release's LEF of the base top")
+    parser.add_argument("--release-name", required=True)
     parser.add_argument("--base", required=True)
     parser.add_argument("--derivative", required=True)
     arguments = parser.parse_args()
-    try:
-        base = read_lef(arguments.base)
-        derivative = read_lef(arguments.derivative)
-    except (LefError, OSError, ValueError, IndexError, ArithmeticError) as error:
-        print(f"FAIL: {error}")
-        return 1
+    views = {}
+    for label, path in ((arguments.release_name, arguments.release), ("the base", arguments.base),
+                        ("the derivative", arguments.derivative)):
+        try:
+            views[label] = read_lef(path)
+        except (LefError, OSError, ValueError, IndexError, ArithmeticError) as error:
+            print(f"FAIL: LEF of {label}: {error}")
+            return 1
+        print(f"LEF of {label}: {path} (macro {views[label]['name']})")
 
-    units = base["units"]
     failures = []
-    print(f"base LEF: {arguments.base} (macro {base['name']})")
-    print(f"derivative LEF: {arguments.derivative} (macro {derivative['name']})")
-    if base["units"] != derivative["units"]:
-        failures.append(f"database units: base {base['units']}, derivative {derivative['units']}")
-    size = " by ".join(microns(value, units) for value in base["size"])
-    if base["size"] != derivative["size"]:
-        other = " by ".join(microns(value, derivative["units"]) for value in derivative["size"])
-        failures.append(f"size: base {size} um, derivative {other} um")
-    else:
-        print(f"size: {size} um in both")
-    if base["class"] != derivative["class"]:
-        failures.append(f"class: base {base['class']}, derivative {derivative['class']}")
-
-    base_pins = base["pins"]
-    derivative_pins = derivative["pins"]
-    for name in sorted(set(base_pins) - set(derivative_pins)):
-        failures.append(f"pin {name}: missing from the derivative")
-    for name in sorted(set(derivative_pins) - set(base_pins)):
-        failures.append(f"pin {name}: not in the base")
-    common = sorted(set(base_pins) & set(derivative_pins))
-    for name in common:
-        first = base_pins[name]
-        second = derivative_pins[name]
-        for key in ("direction", "use", "shape"):
-            if first[key] != second[key]:
-                failures.append(f"pin {name}: {key} base {first[key]}, derivative {second[key]}")
-        if first["ports"] != second["ports"]:
-            failures.append(f"pin {name}: shapes differ, base {describe(first['ports'], units)}, "
-                            f"derivative {describe(second['ports'], derivative['units'])}")
-
-    signal = sum(1 for pin in base_pins.values() if pin["use"] not in ("POWER", "GROUND"))
-    print(f"pins: {len(base_pins)} in the base ({signal} signal), {len(derivative_pins)} in the derivative, "
-          f"{len(common)} compared by direction, use, layer, shape and place")
-    same_obstructions = base["obstructions"] == derivative["obstructions"]
-    print(f"obstructions: {'equal' if same_obstructions else 'differ'} (not judged)")
+    for other, reference in (("the base", arguments.release_name), ("the derivative", arguments.release_name),
+                             ("the derivative", "the base")):
+        failures += compare(views[reference], views[other], reference, other)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"failures: {len(failures)}")

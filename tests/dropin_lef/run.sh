@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# The drop-in LEF check must pass a copy of the base top's LEF under the
-# derivative's name and fail a copy with one pin moved by one track, one pin
-# on another layer, one pin missing, one pin turned around and another size.
+# The drop-in LEF check must pass release 1.5's LEF as the base and a copy of
+# it under the derivative's name, and fail a derivative with one pin moved by
+# one track, one pin on another layer, one pin missing, one pin turned around
+# and another size, and a base with one pin moved.
 set -u
 cd "$(dirname "$0")/../.."
-base=${BASE_LEF:-build/voxel_sorter/views/voxel_sorter.lef}
+release=${RELEASE_LEF:-release/1.5/voxel_sorter.lef}
+base=$release
 cases=${CASES:-build/voxel_sorter_w/check_cases/dropin_lef}
-if [[ ! -r $base ]]; then
-  echo "FAIL: no base LEF $base"
+if [[ ! -r $release ]]; then
+  echo "FAIL: no release LEF $release"
   exit 1
 fi
 rm -rf "$cases"
@@ -35,22 +37,30 @@ awk -v pin="$pin" '$1 == "PIN" && $2 == pin { inside = 1 } inside && $1 == "DIRE
   sub(/INPUT|OUTPUT/, $2 == "INPUT" ? "OUTPUT" : "INPUT"); inside = 0 } { print }' \
   "$cases/good.lef" > "$cases/direction.lef"
 awk '$1 == "SIZE" { $2 = sprintf("%.3f", $2 + 0.216); $0 = "  " $0 } { print }' "$cases/good.lef" > "$cases/size.lef"
+awk -v pin="$pin" '$1 == "PIN" && $2 == pin { inside = 1 } inside && $1 == "RECT" {
+  $3 = sprintf("%.3f", $3 + 0.144); $5 = sprintf("%.3f", $5 + 0.144); $0 = "        " $0; inside = 0 } { print }' \
+  "$base" > "$cases/base_moved.lef"
 for name in moved layer missing direction size; do
   if cmp -s "$cases/good.lef" "$cases/$name.lef"; then
     echo "FAIL: $name.lef was not changed"
     exit 1
   fi
 done
+if cmp -s "$base" "$cases/base_moved.lef"; then
+  echo "FAIL: base_moved.lef was not changed"
+  exit 1
+fi
 
+# derivative LEF, report name and base LEF
 check() {
-  make --no-print-directory check-dropin-lef DROPIN_BASE_LEF="$base" DROPIN_LEF="$1" \
-    DROPIN_REPORT="$cases/$2.rpt" > "$cases/$2.log" 2>&1
+  make --no-print-directory check-dropin-lef DROPIN_RELEASE_LEF="$release" DROPIN_BASE_LEF="${3:-$base}" \
+    DROPIN_LEF="$1" DROPIN_REPORT="$cases/$2.rpt" > "$cases/$2.log" 2>&1
 }
 
 passed=0
 failed=0
 if check "$cases/good.lef" good; then
-  echo "pass: the renamed copy passes the check: $(grep -h '^pins:' "$cases/good.log")"
+  echo "pass: the renamed copy passes the check: $(grep -h -m1 'pins:' "$cases/good.log" | sed 's/^ *//')"
   passed=$((passed + 1))
 else
   echo "FAIL: the renamed copy fails the check (see $cases/good.log)"
@@ -58,8 +68,8 @@ else
 fi
 
 expect_failure() {
-  local name=$1 finding=$2
-  if check "$cases/$name.lef" "$name"; then
+  local name=$1 finding=$2 derivative=${3:-$cases/$1.lef} base_lef=${4:-$base}
+  if check "$derivative" "$name" "$base_lef"; then
     echo "FAIL: $name passed the check"
     failed=$((failed + 1))
   elif grep -q -F -- "$finding" "$cases/$name.log"; then
@@ -70,10 +80,11 @@ expect_failure() {
     failed=$((failed + 1))
   fi
 }
-expect_failure moved "FAIL pin $pin: shapes differ"
-expect_failure layer "FAIL pin $pin: shapes differ"
-expect_failure missing "FAIL pin $pin: missing from the derivative"
-expect_failure direction "FAIL pin $pin: direction"
-expect_failure size "FAIL size:"
+expect_failure moved "FAIL the derivative against release 1.5: pin $pin: shapes differ"
+expect_failure layer "FAIL the derivative against release 1.5: pin $pin: shapes differ"
+expect_failure missing "FAIL the derivative against release 1.5: pin $pin: missing from the derivative"
+expect_failure direction "FAIL the derivative against release 1.5: pin $pin: direction"
+expect_failure size "FAIL the derivative against release 1.5: size:"
+expect_failure base_moved "FAIL the base against release 1.5: pin $pin: shapes differ" "$cases/good.lef" "$cases/base_moved.lef"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
