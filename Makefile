@@ -384,6 +384,27 @@ check-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib
 test-port-arcs: $(foreach corner,$(VIEW_CORNERS),$(PORT_ARC_BASE)_$(corner).lib)
 	BASE_MODEL=$(PORT_ARC_BASE) tests/port_arcs/run.sh
 
+# The base top's timing models of this build against a release's
+# (RELEASE_MODEL, the path without _<corner>.lib): the largest change of each
+# class and corner on either side, and every arc against the budget of its
+# port in the func mode's hand-off constraints of the same corner.
+.PHONY: port-arcs-against-release test-port-arcs-against-release
+RELEASE_MODEL ?= $(RELEASE_DIR)/$(TOP)
+RELEASE_ARCS_MODEL ?= $(T)/views/$(TOP)
+RELEASE_ARCS_REPORT ?= $(T)/reports/port_arcs_against_release.rpt
+port-arcs-against-release: $(foreach corner,$(VIEW_CORNERS),$(RELEASE_MODEL)_$(corner).lib \
+  $(RELEASE_ARCS_MODEL)_$(corner).lib $(RELEASE_ARCS_MODEL)_func_$(corner).sdc) \
+  flow/views/release_arcs.py flow/views/port_arcs.py
+	@mkdir -p $(dir $(RELEASE_ARCS_REPORT))
+	python3 flow/views/release_arcs.py --release "release $(RELEASE_VERSION)" \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(RELEASE_MODEL)_$(corner).lib \
+	  $(RELEASE_ARCS_MODEL)_$(corner).lib $(RELEASE_ARCS_MODEL)_func_$(corner).sdc) | tee $(RELEASE_ARCS_REPORT).log
+	mv $(RELEASE_ARCS_REPORT).log $(RELEASE_ARCS_REPORT)
+
+test-port-arcs-against-release: $(foreach corner,$(VIEW_CORNERS),$(RELEASE_MODEL)_$(corner).lib \
+  $(RELEASE_MODEL)_func_$(corner).sdc)
+	RELEASE_MODEL=$(RELEASE_MODEL) tests/release_arcs/run.sh
+
 # picture of the placed partition
 $(P)/place.png: $(P)/6_spares.odb flow/common/picture.tcl
 	DEF=$(P)/6_spares.def IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \

@@ -49,7 +49,7 @@ Hand-off views
 (``final.odb``, ``final.def`` and ``final.gds``, which the final stage
 writes): the partition, the base top ``voxel_sorter`` and, from release 1.5,
 the derivative top ``voxel_sorter_w``. Views are build products under
-``build/`` and are not committed.
+``build/`` and are not committed, but for the release references below.
 
 ================= ============================================= ===================== ========================
 view              file under ``build/voxel_sorter/``            corners and modes     written by
@@ -121,6 +121,73 @@ requirement of ``frame_release`` at the slow corner), and the ``clk`` insertion
 in the models grew by 4 to 6 ps. A chip closed on release 1.4's models must
 be timed again with these. The worst move of each class and corner is in
 ``runs/port_arcs_base_against_1_4.txt`` (run 39's models).
+
+Release references
+~~~~~~~~~~~~~~~~~~
+
+The base top's LEF, timing models and func hand-off constraints of release
+1.5 are committed under ``release/1.5/`` as generated files
+(``release/README.rst``), so that later builds are checked against them
+without that release's build folder. ``make port-arcs-against-release``
+compares the base top's models of the current build with them
+(``RELEASE_MODEL`` names other models) and writes
+``build/voxel_sorter/reports/port_arcs_against_release.rpt``. For each class
+and corner it gives the largest cost and the largest gain on the setup and
+the hold side, counted as ``make check-port-arcs`` counts a cost, and the
+move of each clock tree path. These changes are reported and not judged.
+
+It then judges every arc of the current models against the budget of its
+port in the func mode's hand-off constraints of the same corner (Port
+budgets). The budget counts from the arrival of the reference register that
+the file states, early or late as the timer takes it for a port delay with
+a reference pin. The arc fails when its slack is negative:
+
+============ ====================================================================
+arc          slack
+============ ====================================================================
+input setup  period - setup uncertainty - (late arrival + max budget + setup
+             requirement)
+input hold   early arrival + min budget - hold requirement - hold uncertainty
+output setup period + early arrival - max budget - setup uncertainty - late
+             clock-to-output
+output hold  early clock-to-output - (late arrival - min budget) - hold
+             uncertainty
+============ ====================================================================
+
+Each arc is read at the constraints' output load (10 fF) and at the worst
+point over the transitions that its table spans. The models hold no common
+clock path, so no credit is taken for the clock path that a port register
+shares with the reference register. The slacks are therefore below the flat
+slacks of the hand-off constraints' check. On run 39's base models they were
+below at every port, by up to 31.5 ps on the setup side and 65.1 ps on the
+hold side, except the setup side of ``ahb_hrdata[11]`` at slow, which read
+14.4 ps above with more than 1.1 ns of slack. Arcs of a port that has no
+budget on the arc's clock or that case analysis holds in the func mode are
+listed and not judged. In run 39's models these are the arcs of
+``hresetn`` to ``clk``, whose path is a crossing bounded by its own maximum
+delay, the setup arc of ``rst_n``, and every arc of ``scan_enable``, which
+sign-off holds constant in both modes.
+
+Run 39's base models pass against their own constraints at every corner.
+The smallest slacks, every one at slow on the setup side and at fast on the
+hold side, are the release 1.5 figures:
+
+========== =================================== ===================================
+class      setup (ps)                          hold (ps)
+========== =================================== ===================================
+scatter    +12.81 (``scatter1_ready``)         +16.11 (``scatter1_valid``)
+interval   +57.20 (``interval_valid``)         +27.60 (``interval_address[7]``)
+frame      +14.14 (``frame_start``)            +26.56 (``frame_release``)
+ahb        +742.87 (``ahb_haddr[5]``)          +2.83 (``ahb_hwdata[5]``)
+scan       +15.95 (``scan_in[19]``)            +6.69 (``scan_in[39]``)
+========== =================================== ===================================
+
+``make test-port-arcs-against-release`` runs the comparison on copies of
+release 1.5's models against themselves. It passes the copy and one with the
+setup requirement of ``frame_start`` 10 ps larger at slow, and fails one
+with that requirement 20 ps larger, one with the hold requirement of
+``ahb_hwdata[5]`` 6 ps larger at fast, and constraints that state no
+arrival of ``clk``.
 
 In run 39 ``make views`` passed the check of all eighteen hand-off
 constraint files, six at each level, and each check read sign-off's worst
