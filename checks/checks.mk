@@ -66,6 +66,7 @@ CHECK_TOP_SPARE_REACH ?= 40
 CHECK_SPARE_SHARE ?= 1.5 3
 CHECK_SPARE_NEAR ?= 10 10
 CHECK_SPARE_FLOPS ?= spare_*
+CHECK_PORT_DISTANCE_UM ?= 25
 
 # inputs of the metal-only ECO checks
 # They stay empty here, so a check that is not given its files fails.
@@ -93,7 +94,8 @@ CHECK_XOR_LIMIT ?= 10000
 CHECK_PARTITION_TARGETS := check-clock-tree-partition check-trunk-partition check-utilization-partition \
   check-spares-partition check-scan-partition
 CHECK_TOP_TARGETS := check-clock-tree-top check-flat-timing check-trunk-top check-utilization-top \
-  check-spares-top check-ir-sum check-scan-top check-equivalence-top check-reset-rtl check-reset-netlist
+  check-spares-top check-ir-sum check-scan-top check-equivalence-top check-reset-rtl check-reset-netlist \
+  check-port-distance
 CHECK_TARGETS := $(CHECK_PARTITION_TARGETS) \
   $(foreach top,$(CHECK_TOPS),$(addsuffix -$(top),$(CHECK_TOP_TARGETS)))
 
@@ -103,7 +105,7 @@ CHECK_TARGETS := $(CHECK_PARTITION_TARGETS) \
 # test-own-checks still sees each fail on a bad input.
 CHECK_ECO_TARGETS := check-netlist-diff check-gds-xor check-gds-equal check-base-record check-change-equivalence
 
-.PHONY: own-checks test-own-checks $(CHECK_TARGETS) $(CHECK_PARTITION_TARGETS) $(CHECK_TOP_TARGETS) \
+.PHONY: own-checks test-own-checks test-port-distance $(CHECK_TARGETS) $(CHECK_PARTITION_TARGETS) $(CHECK_TOP_TARGETS) \
   $(CHECK_ECO_TARGETS)
 
 # every check, each run to its end
@@ -210,6 +212,27 @@ check-spares-top:
 	$(call check_layout,$@,$(CHECK_PYTHON) checks/spares.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_BLOCK_LEF) \
 	  --level $(CHECK_TOP) --reach $(CHECK_TOP_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
 	  --near $(CHECK_SPARE_NEAR))
+
+# distance from every port to the registers of its cone
+# Named alone, the target runs once for each of CHECK_TOPS; given CHECK_TOP, on
+# that top only.
+ifeq ($(origin CHECK_TOP),command line)
+check-port-distance:
+	$(call check_layout,$@,$(CHECK_PYTHON) checks/port_distance.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) \
+	  $(CHECK_BLOCK_LEF) --partition $(CHECK_PARTITION) --level $(CHECK_TOP) --limit $(CHECK_PORT_DISTANCE_UM) \
+	  $(if $(CHECK_PORT_NAMES),--ports '$(CHECK_PORT_NAMES)') --json $(CHECKS_BUILD)/$@/ports.json \
+	  --registers-out $(CHECKS_BUILD)/$@/registers.txt)
+else
+check-port-distance:
+	@status=0; for top in $(CHECK_TOPS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-port-distance-$$top || status=1; \
+	done; exit $$status
+endif
+
+# a scatter register moved 30 um away from its pin in a copy of the final DEF
+test-port-distance:
+	CHECK_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" CHECK_TOP=$(CHECK_TOP) \
+	  CHECK_TOP_DEF=$(CHECK_TOP_DEF) CHECKS_BUILD=$(CHECKS_BUILD)/$(CHECK_TOP) tests/port_distance/run.sh
 
 # static drop of both levels added per rail, and each level's share
 check-ir-sum:
