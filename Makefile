@@ -418,6 +418,25 @@ strip-paths: $(R)/$(PATH_STAGE).odb flow/reports/strip_paths.tcl
 	$($(REPORT_LEVEL)_ENV) STAGE=$(PATH_STAGE) $(call route,$(R)/logs/strip_paths_$(PATH_STAGE).log,flow/reports/strip_paths.tcl)
 	cat $(R)/reports/strip_paths_$(PATH_STAGE).rpt
 
+# clock arrival at the port registers that the port distance check finds,
+# against the mean arrival of their clock, by interface and side, at each
+# corner; R may name a copy of a level's build, whose layout is then read
+PORT_REGISTERS = $(R)/reports/port_registers.txt
+port_clock_session = $($(REPORT_LEVEL)_ENV) BUILD=$(abspath $(R)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+  CORNER=$(1) $(call report_spef,$(2)) REGISTERS=$(abspath $(PORT_REGISTERS)) REPORT=$(R)/reports/port_clocks_$(1).rpt \
+  $(call timer,$(R)/logs/port_clocks_$(1).log,flow/reports/port_clocks.tcl)
+.PHONY: port-clocks
+port-clocks: $(R)/final.gds flow/reports/port_clocks.tcl checks/port_distance.py
+	@mkdir -p $(R)/reports $(R)/logs
+	rm -f $(PORT_REGISTERS)
+	python3 checks/port_distance.py --def $(R)/final.def --lef $(CELL_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef \
+	  --partition $(PARTITION) --level $(REPORT_LEVEL) --registers-out $(PORT_REGISTERS) \
+	  > $(R)/reports/port_distance.rpt || test -s $(PORT_REGISTERS)
+	$(call port_clock_session,slow,SS)
+	$(call port_clock_session,typical,TT)
+	$(call port_clock_session,fast,FF)
+	grep -h '^group ' $(R)/reports/port_clocks_slow.rpt $(R)/reports/port_clocks_typical.rpt $(R)/reports/port_clocks_fast.rpt
+
 # global-route congestion of a level (REPORT_LEVEL) at a stage
 # (CONGESTION_STAGE): a picture of the wires' share of the free tracks by
 # gcell, and the worst gcells by layer in the top, the strip and the SRAM
