@@ -207,7 +207,9 @@ class Netlist:
         return max((longest[root] for root in roots), default=0)
 
 
-def rule_of(port, port_kind, ends):
+def rule_of(port, direction, cells, ends):
+    if direction == "INPUT" and not cells and not ends:
+        return "unused"
     if port in DISTRIBUTED:
         return "tree"
     if any(re.fullmatch(pattern, port) for pattern in EXCEPTIONS):
@@ -241,11 +243,11 @@ def measure(netlist, centres, limit, chosen):
         if boxes:
             extent = [round(min(box[0] for box in boxes), 2), round(min(box[1] for box in boxes), 2),
                       round(max(box[2] for box in boxes), 2), round(max(box[3] for box in boxes), 2)]
-        rule = rule_of(port, direction, ends)
+        rule = rule_of(port, direction, cells, ends)
         judged = [register for register in registers if register["kind"] == "register"]
         worst = max(judged, key=lambda register: register["distance"], default=None)
         problems = []
-        if not ends:
+        if not ends and rule != "unused":
             problems.append("the cone reaches no register, macro or port")
         if rule == "repeaters":
             others = sorted({master for master in cells.values() if not REPEATER.match(master)})
@@ -263,7 +265,7 @@ def measure(netlist, centres, limit, chosen):
                      "registers": registers, "other_ends": sorted(name for kind, name in ends if kind == "port"),
                      "worst": worst["distance"] if worst else None,
                      "worst_register": worst["instance"] if worst else None,
-                     "status": "FAIL" if problems else ("report" if rule in ("tree", "exception") else "pass"),
+                     "status": "FAIL" if problems else ("report" if rule in ("tree", "exception", "unused") else "pass"),
                      "problems": problems})
     return rows
 
