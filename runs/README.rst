@@ -161,6 +161,14 @@ base top's are run 29's. Its report excerpts replace run 29's in
 ``own_checks.txt``, the derivative's are ``signoff_voxel_sorter_w.txt``, and
 ``signoff.csv`` holds its figures.
 
+``port_boundary.rst`` measures run 39's layouts against the port boundary of
+release 1.6 (the distance from every port to its registers, the cones, and
+the port registers' clock arrivals by interface and side), with the full
+tables in ``port_boundary_voxel_sorter.txt`` and
+``port_boundary_voxel_sorter_w.txt``. It also finds why run 40's
+``scan_enable`` tree grew to 53 levels, on a rebuild of run 40 that equals
+its final DEF.
+
 The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
 the layouts of run 29 (equal to run 39's), ``voxel_sorter_w.png`` from the
 derivative's of run 32 (equal to run 39's), and ``spares_sort_partition.png`` and

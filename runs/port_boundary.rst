@@ -1,0 +1,209 @@
+Port boundary of release 1.5
+============================
+
+Release 1.6 holds the first and last registers of every functional port
+within 25 um of its pin and balances their clocks by interface and side
+(specification, "Port boundary (release 1.6)"). This record measures where
+release 1.5 stands against that rule. The layouts are run 39's (release 1.5,
+``make signoff`` from a clean checkout of commit afbea86), for the base top
+``voxel_sorter`` and the derivative ``voxel_sorter_w``. The distances come
+from ``make check-port-distance`` and the clock arrivals from ``make
+port-clocks``, both read on run 39's final DEFs and views. The full tables are
+in ``port_boundary_voxel_sorter.txt`` and ``port_boundary_voxel_sorter_w.txt``,
+which hold the output of ``checks/port_distance.py`` and the group lines of
+``flow/reports/port_clocks.tcl`` as they were generated.
+
+Distance to the port registers
+------------------------------
+
+An input's cone runs forward from its pin to the first registers it reaches,
+and an output's backward from its pin to the last registers that drive it.
+The distance is measured from the pin's centre to the register's origin. Of
+the 113 AHB ports, 35 inputs connect to nothing in either product
+(``ahb_haddr[31:12]``, ``ahb_hburst``, ``ahb_hprot[0]``, ``ahb_hprot[3:2]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:24]``), and they are not counted below.
+
+===================== ===== ================================= =================================
+interface             ports base: over 25 um, worst           derivative: over 25 um, worst
+===================== ===== ================================= =================================
+AHB                   78    31, 33.6 um (ahb_hwdata[19])      78, 85.1 um (ahb_hwdata[4])
+interval              122   41, 159.1 um (interval_ready)     62, 96.3 um (interval_data[8])
+scatter               152   103, 165.4 um (scatter3_valid)    91, 190.7 um (scatter2_ready)
+scan chains 32 to 38  14    12, 255.6 um (scan_in[36])        11, 244.7 um (scan_in[35])
+===================== ===== ================================= =================================
+
+The check fails 187 of the 476 ports in the base and 242 in the derivative.
+The table below gives each port group's worst distance, the largest cone in
+cells and levels, and the largest box around a cone's cells and registers.
+
+===================== ===== ====================================== ======================================
+port group            ports base: worst um, cells, levels, box um   derivative: worst um, cells, levels, box
+===================== ===== ====================================== ======================================
+ahb_haddr             12    32.8, 71, 12, 33 x 6                   72.2, 71, 15, 59 x 6
+ahb_hsel, htrans,     8     33.0, 57, 10, 33 x 8                   72.4, 60, 14, 72 x 6
+hready, hwrite,
+hsize, hprot[1]
+ahb_hwdata            24    33.6, 2, 2, 12 x 1                     85.1, 5, 5, 69 x 2
+ahb_hrdata            32    32.6, 4, 4, 30 x 2                     72.1, 8, 8, 62 x 3
+ahb_hreadyout         1     4.3, 3, 3, 1 x 1                       57.1, 8, 8, 56 x 1
+ahb_hresp             1     4.1, 3, 3, 1 x 1                       57.0, 6, 6, 54 x 1
+interval_address      11    13.7, 8, 8, 4 x 2                      13.1, 8, 8, 4 x 12
+interval_valid        1     14.6, 21, 10, 4 x 14                   12.9, 85, 11, 7 x 12
+interval_data         108   67.2, 4, 4, 3 x 63                     96.3, 9, 9, 21 x 92
+interval_data_valid   1     96.0, 24, 15, 8 x 269                  94.2, 23, 14, 12 x 267
+interval_ready        1     159.1, 27, 13, 133 x 274               94.2, 26, 15, 61 x 274
+scatterN_data         144   108.7, 8, 8, 98 x 3                    116.5, 8, 8, 101 x 3
+scatterN_valid        4     165.4, 33, 21, 211 x 173               171.8, 33, 19, 209 x 175
+scatterN_ready        4     144.9, 68, 12, 41 x 44                 190.7, 60, 14, 27 x 52
+scan_in 32 to 38      7     255.6, 10, 10, 90 x 179                244.7, 13, 13, 61 x 152
+scan_out 32 to 38     7     162.5, 8, 8, 61 x 150                  144.8, 6, 6, 58 x 131
+===================== ===== ====================================== ======================================
+
+Placement drew the port registers toward the logic that they feed or that
+feeds them. The AHB slave stands about 33 um from its pins in the base and
+72 um in the derivative. In the base, the 31 AHB ports that fail are the 20
+address-phase inputs, whose decode reaches registers up to 33.0 um away, and
+11 data bits. In the derivative every AHB port fails. The scatter valids reach
+back to a shared register of the reset synchronizer (``port_register_n[2]``,
+165.4 um), and so does ``interval_data_valid`` (``port_register_n[1]``,
+96.0 um). ``interval_ready`` of the base reaches the frame controller,
+159.1 um away. The scatter ready cone holds 15 registers (the buffer's read
+index, count and empty flag, the valid, the partition credit and five clock
+gates), at up to 144.9 um in the base and 190.7 um in the derivative. The first and last flops of the
+top chains 32 to 38 stand with the logic of their chains, up to 255.6 um
+from the scan pins.
+
+Ports reported but not judged
+-----------------------------
+
+The frame pins and chain 39's scan pins face the west band without rows, so
+their distance is reported only (design review DR-15).
+
+=============== ===== ============================ ============================
+ports           count base: worst                  derivative: worst
+=============== ===== ============================ ============================
+``frame_*``     5     162.3 um (frame_start)       200.2 um (frame_busy)
+scan_in[39],    2     48.8 um (scan_in[39])        133.7 um (scan_in[39])
+scan_out[39]
+=============== ===== ============================ ============================
+
+The 64 scan ports of chains 0 to 31 reach the partitions through buffers and
+inverters alone in both products, with at most 5 cells (base) and 6 cells
+(derivative) between pin and partition, so they pass. The four distributed
+inputs are reported with their trees. Levels are the longest chain of cells
+from the pin to a register, a partition or an SRAM, and ``scan_enable`` and
+``test_mode`` also reach the four partitions.
+
+============= ========= ======== ======== ========= ========= ======== ======== =========
+port          base                                  derivative
+------------- ------------------------------------- -------------------------------------
+\             registers cells    levels   farthest  registers cells    levels   farthest
+============= ========= ======== ======== ========= ========= ======== ======== =========
+scan_enable   6,528     1,183    31       275.7 um  6,528     1,312    35       297.7 um
+test_mode     2,562     1,284    32       275.0 um  2,562     1,386    33       297.0 um
+rst_n         2,564     1,253    34       274.5 um  2,564     1,349    32       296.5 um
+hresetn       41        59       10       36.9 um   41        61       13       98.0 um
+============= ========= ======== ======== ========= ========= ======== ======== =========
+
+The check counts every cell on the path, so the derivative's ``scan_enable``
+tree of run 39 (run 32's layout) reads 35 levels, where the derivative's
+record counts its 34 buffers without the OR2 on the same path.
+
+Clock arrival at the port registers
+-----------------------------------
+
+``make port-clocks`` reads the late rising arrival at the clock pin of every
+register that the distance check lists for a judged or reported port, at SS,
+TT and FF in the functional mode, on run 39's final DEF and the hand-off
+parasitics of each corner. Each arrival is given against the mean arrival of
+its clock as the port budgets count it. At SS that mean is 410.0 ps (base)
+and 409.4 ps (derivative) for ``clk``, and 82.6 ps (base) and 130.7 ps (derivative) for
+``hclk``; at FF it is 247.2 ps for ``clk`` in both and 46.6 and 76.4 ps for
+``hclk``. The table gives each group's mean offset and its range in ps. A
+register that serves several ports of one group is counted once there.
+
+========= ====== ==== ======================= ======================= ======================= =======================
+interface side   regs SS base                 SS derivative           FF base                 FF derivative
+========= ====== ==== ======================= ======================= ======================= =======================
+AHB       input  71   +9.4 (-5.4 to +15.9)    +13.6 (+0.1 to +20.2)   +4.5 (-3.4 to +8.3)     +6.8 (-0.4 to +11.0)
+AHB       output 34   +7.8 (+6.9 to +8.6)     +11.7 (+10.3 to +13.0)  +3.5 (+1.7 to +4.3)     +5.7 (+4.7 to +7.0)
+frame     input  36   +46.4 (+36.2 to +58.1)  +35.5 (+26.4 to +44.5)  +28.5 (+23.7 to +39.2)  +23.9 (+20.5 to +25.7)
+frame     output 4    +53.4 (+45.4 to +58.1)  +35.1 (+26.5 to +38.9)  +34.9 (+29.7 to +39.2)  +22.5 (+19.1 to +25.5)
+interval  input  12   +28.2 (+27.5 to +28.5)  +28.6 (+27.4 to +31.5)  +18.1 (+17.3 to +18.4)  +16.4 (+15.7 to +17.9)
+interval  output 111  +36.7 (+27.5 to +40.6)  +51.2 (+30.6 to +64.4)  +22.6 (+14.5 to +26.0)  +28.9 (+17.5 to +35.0)
+scan      input  8    +36.1 (+7.1 to +60.2)   +42.0 (+16.1 to +57.6)  +19.0 (+2.5 to +35.8)   +20.6 (+9.6 to +37.1)
+scan      output 8    +36.7 (+14.5 to +63.2)  +38.0 (+12.4 to +57.5)  +20.8 (+7.1 to +36.9)   +23.3 (+7.6 to +34.9)
+scatter   input  60   +26.5 (+1.7 to +47.8)   +18.3 (-16.0 to +46.8)  +8.8 (-3.6 to +20.0)    +7.8 (-7.3 to +18.7)
+scatter   output 149  +34.8 (+25.5 to +44.7)  +22.9 (+9.1 to +46.5)   +14.0 (+6.8 to +18.1)   +11.5 (+5.7 to +19.3)
+========= ====== ==== ======================= ======================= ======================= =======================
+
+The frame input group of the derivative holds 37 registers. The scan groups
+hold the first and last flops of chains 32 to 39, which are clocked by
+``clk`` and ``hclk``. Every group of release 1.5 is later than its clock's
+mean on average. At SS only the interval inputs (+28.2 and +28.6 ps) and the
+scan outputs (+36.7 and +38.0 ps) are the same in both products within 3 ps.
+
+scan_enable tree of run 40
+--------------------------
+
+Run 40 held the derivative's port cells at the base's places, and its
+``scan_enable`` tree came out 53 levels deep against the base's 31. It was
+rebuilt here with ``make views-partition final-top`` and then ``make final-w
+voxel_sorter_w_FLOW_SETTINGS=flow/voxel_sorter_w/settings_port_places.tcl``
+at ``THREADS=4``. The rebuilt partition and base top equal run 39's final
+DEFs, the derivative equals run 40's final DEF (from the components on), and
+the flow held 635 port cells and placed 438 port buffers as in run 40. The
+port distance check read the tree at every stage, and the clock tree stage
+was rerun on the saved placement with a DEF written after each of its steps:
+
+=============================== ====================== ======================
+step                            base: levels, cells    run 40: levels, cells
+=============================== ====================== ======================
+placement (``6_place``)         23, 1,062              23, 1,038
+clock tree built                23, 1,062              23, 1,038
+``repair_design``               23, 1,080              23, 1,039
+``repair_setup``                30, 1,176              53, 1,284
+``repair_hold``                 31, 1,177              53, 1,286
+final                           31, 1,183              53, 1,286
+=============================== ====================== ======================
+
+The tree grows in ``repair_setup`` of the clock tree stage. Before that
+step, the stage cuts the setup checks from ``scan_enable``, so the tree's
+nets have no required time, and the repair's buffering rounds rebuild them
+for area. They replace the fanout tree by chains of BUFx3 and BUFx5 cells,
+most of which drive five to seven scan enables and the next buffer. In run
+40's step, 280 buffers were added to the tree and 35 removed, and 5,089 of
+its 6,532 endpoint pins got a new driver. In the base, 101 were added and 5
+removed, and 2,286 pins changed driver. The base's repair kept one
+buffering round, after which setup read +0.6 ps, and took a second one back.
+Run 40's kept four (rounds 2, 4, 6 and 19), because the path to ``u_scatter0.u_buffer.empty`` stayed near -17 ps
+with the port cells held. The depth that each product gained (7 and 30
+levels) follows the number of rounds, but the rounds were not measured one
+by one.
+
+The deepest path of run 40's tree leaves the port buffer at (206.0, 1.6) um,
+climbs to y = 75 um, runs 25 buffers east along the channel at y = 90 um to
+the east edge, and climbs 22 more along it to the scan enables of
+``u_scatter3.u_buffer.storage`` at y = 168 um. The base's deepest path takes
+the same route with 16 and 10 buffers. Hold buffers are not the cause (2 on
+the deepest path and 9 in the tree), nor is ``repair_design`` (one buffer
+added, depth unchanged), nor the port cells held during placement (23 levels
+at placement in both products).
+
+With the tree's 1,026 nets kept dont_touch during ``repair_setup`` alone,
+in a copy of the stage script that was not committed, run 40's tree stayed
+at 23 levels and 1,049 cells through the stage. The repair then ended at
+-13.6 ps with 2 failing endpoints, against -7.8 ps with 4 when the tree was
+free, so keeping the tree is not free at this stage. The planned tree of
+release 1.6 must therefore be kept from ``repair_setup``, or be given a setup
+requirement in that step, and its effect on the repair must be measured on
+the new layout.
+
+Not run
+-------
+
+Sign-off was not run on these layouts. The clock arrivals are the late rising
+arrivals at each corner, read in openroad, the timer that sign-off uses. The
+reruns of the clock tree stage stopped at the stage's end and were not
+routed. The timing of the ``scan_enable`` tree itself (run 40's derivative
+record gives 1,831 ps at SS to the AHB slave) was not measured again.
