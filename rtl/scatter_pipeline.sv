@@ -20,7 +20,10 @@ module scatter_pipeline (
   logic        buffer_empty;
   logic        buffer_full;
   logic [35:0] buffer_head;
-  logic        load;
+  logic        pop;
+  logic        advance;
+  logic        skid_valid;
+  logic [35:0] skid_data;
 
   // pin register
   always_ff @(posedge clk) begin
@@ -44,34 +47,61 @@ module scatter_pipeline (
     .reset(reset),
     .push(pin_valid),
     .push_data(pin_data),
-    .pop(load),
+    .pop(pop),
     .head(buffer_head),
     .empty(buffer_empty),
     .full(buffer_full)
   );
 
-  // output stage
-  assign load = !buffer_empty && (!scatter_valid || scatter_ready);
+  // The buffer pops on registered state alone, so scatter_ready reaches only
+  // the output and skid registers beside the pins (Voxel sorter
+  // specification, section "Port boundary (release 1.6)"). Popping on ready
+  // took its cone twelve cells deep into the buffer, to registers up to
+  // 110 um from the pin (record "Port boundary", section "Scatter"). A record
+  // popped while the output register is held waits in the skid register, so
+  // one record still moves every cycle while ready is high.
+  assign pop = !buffer_empty && !skid_valid;
+  assign advance = !scatter_valid || scatter_ready;
 
+  // output and skid registers
   always_ff @(posedge clk) begin
     if (reset) begin
       scatter_valid <= 1'b0;
+      skid_valid <= 1'b0;
       partition_credit <= 1'b0;
     end else begin
-      scatter_valid <= load || (scatter_valid && !scatter_ready);
-      partition_credit <= load;
+      if (advance) begin
+        scatter_valid <= skid_valid || pop;
+      end
+      skid_valid <= !advance && (skid_valid || pop);
+      partition_credit <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      scatter_data <= buffer_head;
+    if (advance && (skid_valid || pop)) begin
+      scatter_data <= skid_valid ? skid_data : buffer_head;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (pop && !advance) begin
+      skid_data <= buffer_head;
+    end
+  end
+
+  // the skid register is full only behind a full output register
   assign empty = !pin_valid && buffer_empty && !scatter_valid;
 
   no_push_when_full: assert property (@(posedge clk) disable iff (reset) pin_valid |-> !buffer_full);
   record_held: assert property (@(posedge clk) disable iff (reset) scatter_valid && !scatter_ready |=> scatter_valid && $stable(scatter_data));
+
+  // two records at most, none lost, one a cycle while ready is high
+  skid_behind_output: assert property (@(posedge clk) disable iff (reset) skid_valid |-> scatter_valid);
+  skid_held: assert property (@(posedge clk) disable iff (reset) skid_valid && !scatter_ready |=> skid_valid && $stable(skid_data));
+  skid_to_output: assert property (@(posedge clk) disable iff (reset) skid_valid && scatter_ready |=> scatter_valid && scatter_data == $past(skid_data));
+  pop_to_output: assert property (@(posedge clk) disable iff (reset) pop && advance |=> scatter_valid && scatter_data == $past(buffer_head));
+  pop_to_skid: assert property (@(posedge clk) disable iff (reset) pop && !advance |=> skid_valid && skid_data == $past(buffer_head));
+  full_rate: assert property (@(posedge clk) disable iff (reset) scatter_valid && scatter_ready && (skid_valid || !buffer_empty) |=> scatter_valid);
 
 endmodule
