@@ -23,7 +23,7 @@ LIBERTY_SLOW = $(shell tclsh flow/common/platform.tcl slow)
 .PHONY: all lint synth-partition floorplan-partition pdn-partition scan-partition gpl-partition spares-partition \
   place-partition cts-partition grt-partition route-partition final-partition views-partition abstract-partition eco-top eqcheck-partition check-floorplan-partition test-check-floorplan test-flow-checks \
   synth-top floorplan-top pdn-top scan-top gpl-top spares-top place-top cts-top grt-top route-top final-top views-top \
-  check-floorplan-top clean-partition eqcheck-top test-eqcheck-top test-grade FORCE \
+  check-floorplan-top clean-partition eqcheck-top test-eqcheck-top test-grade test-scatter-stage FORCE \
   synth-w floorplan-w pdn-w scan-w gpl-w spares-w place-w cts-w grt-w route-w eco-w final-w views-w
 all: place-partition abstract-partition
 
@@ -465,6 +465,10 @@ test-flow-checks:
 # the grade finds the typical-only SRAM views by their contents and stops on an SRAM left without its derate
 test-grade:
 	tests/grade/run.sh
+
+# each assertion of the scatter output stage fails first on its own one-line fault
+test-scatter-stage:
+	tests/scatter_stage/run.sh
 
 # equivalence of the placed, stitched netlist with the RTL
 # The synthesized netlist is proved equal to the RTL with the synthesis hints,
