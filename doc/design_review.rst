@@ -549,3 +549,53 @@ severity, and none in the function of either product.
        deleted (seen once); the ``six_camera`` run on both products, and
        ``tests/interval_pairs/run.sh``, which fails both products on a read
        port that takes each word's half from the next read.
+
+Port boundary RTL (release 1.6)
+-------------------------------
+
+The specification's section "Port boundary (release 1.6)" requires every
+port cone to end at registers within 25 um of their pins, and names the
+scatter output stage as the one cone that reaches further. The stage was
+changed for it. The row gives the case that the change answers and the tests
+that cover it. The change has not yet been through a review round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B-1
+     - In release 1.5 ``scatterN_ready`` popped the eight-entry top scatter
+       buffer in the same cycle. Its cone ran through the buffer's read
+       pointer, count, empty flag and head multiplexer, twelve cells deep in
+       the layout, to registers up to 110 um from the pin. In the
+       synthesized netlist the cone of ``scatter0_ready`` held 29 cells, at
+       most five deep, and reached 15 register and clock gate inputs, eight
+       of them the buffer's count, empty flag and read pointer. No placement
+       keeps all of those within 25 um of the pin.
+     - high
+     - A two-entry output stage: the output register and a skid register
+       behind it. The buffer pops whenever it holds a record and the skid
+       register is empty, so the pop depends on registered state alone, and
+       ``scatterN_ready`` reaches only the two registers' valid and data
+       flops. A record popped while the output register is held waits in the
+       skid register and moves up when the held record is taken, so one
+       record still moves each cycle while ready is high, in order. The
+       partition still gets one credit for each pop, against eight buffer
+       entries. Each channel gains 37 flops.
+     - The testbench unchanged on both products at commit df8c622
+       (*Verification*, section "Release 1.6"), with the stage's
+       assertions (the skid register full only behind a full output
+       register, each record kept in order, no empty cycle while ready is
+       high and a record is waiting). ``make test-scatter-stage`` fails each
+       of those assertions first on its own one-line fault. ``make
+       throughput`` gives release 1.5's cycle counts. In the synthesized
+       netlist the cone of ``scatter0_ready`` holds 5 cells, at most two
+       deep, and ends at ``scatter_valid``, ``skid_valid`` and the enables of
+       the ten clock gates of the two data registers. The distance of those
+       registers from their pins is a layout figure (record "Port boundary",
+       section "Scatter").

@@ -253,6 +253,56 @@ The bench samples the bus to confirm the cycle in which each of the
 post-reset user writes is taken. A whole frame of the restaged case ends the
 steps.
 
+Scatter output stage
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 each scatter channel leaves the top through two registers,
+the output register and a skid register behind it, and the top buffer pops
+on registered state alone (design review B-1). The testbench is unchanged.
+``backpressure`` stalls every channel at random, and it, ``one_cell`` and
+``one_bank`` hold channels for thousands of cycles with both registers full.
+Six assertions in the stage check what the ports do not show. The two of
+release 1.5 (``record_held`` and ``no_push_when_full``) stay.
+
+With every sink always ready the stage moves each record in the same cycle
+as release 1.5's, and ``make throughput`` at commit df8c622 gives release
+1.5's cycle counts for ``workload``, ``six_camera_road`` and ``six_camera``
+(41,148, 109,989 and 152,157 cycles). In the simulator's ``backpressure``
+run, whose last hold starts from the count of records seen, pass 2 took
+12,212 cycles against 12,208 with release 1.5's stage.
+
+====================== ============================================ ================================ ================
+assertion              property                                     fault that fails it first        run
+====================== ============================================ ================================ ================
+``skid_behind_output`` the skid register is full only while the     skid valid set, not cleared, by  ``both_resets``
+                       output register is                           reset
+``skid_held``          a skid record stays while ready is low       the buffer popped into a full    ``backpressure``
+                                                                    skid register
+``skid_to_output``     a skid record moves up when the held record  the output register loaded from  ``backpressure``
+                       is taken                                     the buffer alone
+``pop_to_output``      a popped record enters the output register   the output register loaded from  ``backpressure``
+                       when that register is free or taken          the skid register alone
+``pop_to_skid``        a popped record enters the skid register     the skid register loaded from    ``backpressure``
+                       while the output register is held            the pin register
+``full_rate``          valid stays high after a record is taken     the buffer popped only into an   ``backpressure``
+                       while another one waits                      empty output register
+====================== ============================================ ================================ ================
+
+``make test-scatter-stage`` plants each fault in a copy of the RTL in the
+build folder and runs the named run of the base top through the own
+reset-run check in the simulator. It requires that assertion to be the first
+to fail, and the unchanged RTL to pass both runs. The testbench holds the
+design's assertions off until the first reset has been released, so the
+fault of the reset value shows only at the later resets of ``both_resets``.
+The testbench's own checks fail the same runs on the first five faults. The
+last one halves the channel's rate and breaks no record, so in
+``backpressure`` only ``full_rate`` sees it, but ``workload`` fails on its
+pinned frame length (pass 2 took 28,863 cycles against 18,062). The
+structural rule, that
+``scatterN_ready`` never reaches the pop, is not a simulation property. It is
+shown on the synthesized netlist, where the pin's cone ends at the stage's
+registers and clock gates (design review B-1).
+
 Bound assertions
 ----------------
 
@@ -513,6 +563,36 @@ The gate-level check of every level ran in run 39, the release's sign-off
 ``voxel_sorter`` and at ``voxel_sorter_w``, on the synthesized netlists with
 the SRAMs' own models. Its verdicts came 1,740 s, 1,204 s and 1,198 s into
 the three runs.
+
+Release 1.6
+~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 6`` on commit df8c622, which holds the
+two-entry scatter output stage, at the two products and at the partition.
+
+=============== ================ ================ ================ ==============================
+item            voxel_sorter_w   voxel_sorter     sort_partition   bar
+=============== ================ ================ ================ ==============================
+bench           12 of 12 runs    12 of 12 runs    12 of 12 runs
+second bench    5 of 5 runs      5 of 5 runs      5 of 5 runs
+line coverage   99.6%            99.6%            100%             90%
+branch coverage 98.9%            98.9%            98.8%            90%
+mutants, all    30 of 30         27 of 30         27 of 30         26 of 30
+control mutants 18 of 20         20 of 20         19 of 20         14 of 20
+runs together   45.3 s           43.0 s           42.0 s           40 s
+=============== ================ ================ ================ ==============================
+
+Every figure and survivor is that of release 1.5 (top 18, 24 and 25, the
+derivative's 105 and 106, and the partition's P2, P12, P22 and P92, with the
+reasons above). The draw put three mutants on the stage, and all three were
+caught: the credit stuck at 0 (``voxel_sorter``), the pin register's reset
+value inverted (``voxel_sorter``), and the buffer's empty flag inverted in
+the pop (``voxel_sorter_w``). The stage's assertions held in every run of
+both benches, since the bench's simulator checks them. The runs took more
+than the 40 s of the bench limit, which the bench item notes, at a load
+average of about 8 on the 15 cores. The gate-level check needs the final
+netlists and was not run.
 
 Own checks
 ----------
