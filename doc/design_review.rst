@@ -550,6 +550,89 @@ severity, and none in the function of either product.
        ``tests/interval_pairs/run.sh``, which fails both products on a read
        port that takes each word's half from the next read.
 
+Port boundary plan (release 1.6)
+--------------------------------
+
+The plan of the port boundary was reviewed before design work by working
+cases through it with release 1.5's RTL, floorplan and layouts at hand. It
+found four faults of high severity and one of medium severity. The rows name
+the test or run that holds each; a run not yet made is said so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-13
+     - A first draft let only ``ahb_hsel``, ``ahb_htrans`` and
+       ``ahb_hready`` pass gates before a register. A privileged read of ID
+       issued in cycle T would then be decoded in T+1 and answered in T+2,
+       one wait state more than release 1.5, and a refused write would take
+       a cycle more before its two ERROR cycles.
+     - high
+     - The rule bounds the cone, not its depth: the address-phase decode that
+       gives ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` stays in the
+       AHB cone, inside the AHB region. The AHB slave's RTL is unchanged.
+     - The locked testbench's AHB checks on both products (a local read with
+       no wait state, a user write with one before ERROR), which passed in
+       the function group of the two-entry scatter stage (B-1) on both tops.
+   * - DR-14
+     - With ``frame_start`` registered before its accept gate,
+       ``frame_busy`` rises at n+2 after a start in n, ``frame_parity``
+       toggles late, and a second start in n+1 sees ``frame_busy`` low but
+       is still ignored.
+     - high
+     - The accept gate that sets ``frame_busy``, ``frame_parity`` and the
+       accepted start stays in the frame cone. The frame controller's RTL
+       is unchanged.
+     - The locked testbench's frame monitor on both products, with a start
+       in the cycle after an accepted start; it passed in the function group
+       of B-1 on both tops.
+   * - DR-15
+     - The frame pins and chain 39's scan pins lie at y = 141.7 to 177.6 um
+       on the west edge beside ``u_partition2``, where the band has no rows
+       (C-2). No register can stand within 25 um of chain 39's pins.
+     - high
+     - No pin moves and the band gets no rows. These cones stand in the
+       nearest rows of the strip's west end, and the own port distance check
+       reports their distance instead of holding it to 25 um.
+     - ``make check-port-distance`` lists the frame and chain 39 ports with
+       their distance; ``make test-port-distance`` sees the check fail on a
+       register moved 30 um. No router violation in the west band: not yet
+       judged on a release 1.6 layout.
+   * - DR-16
+     - A draft let pins move in both products and judged the derivative only
+       against the base of the same build. A moved pin would still pass that
+       comparison but no longer fit the SoC's slot, and the boundary
+       registers make the output clock-to-output earlier and the input hold
+       requirements larger than release 1.5's.
+     - high
+     - No pin moves: both products' LEF must equal release 1.5's. Release
+       1.6 is stated as a new timing view, with the base's model changes
+       against release 1.5 given by class and corner and every arc inside
+       its port budget on both sides.
+     - ``make check-dropin-lef`` against the committed release 1.5 LEF,
+       seen to fail on a moved pin of either product
+       (``make test-dropin-lef``); ``make port-arcs-against-release`` with
+       its test. Both pass on release 1.5's files; not yet run on a release
+       1.6 layout.
+   * - DR-17
+     - Every minimum port budget is 0 ps at the mean arrival. With one
+       latency target for an interface, an input register beside its pin
+       needs its clock about 20 ps early at FF and an output register about
+       10 ps late, so one side fails hold.
+     - medium
+     - The input and the output registers of each interface are clocked as
+       two groups by leaf buffers of their own, each fed for its own target
+       inside sign-off's port window; hold buffers stay allowed in the cone.
+     - ``make port-clocks`` gives the groups' arrivals by corner; sign-off's
+       hold and port items at FF. Trial runs 41 to 47
+       (``runs/port_boundary.rst``); no sign-off run yet.
+
 Port boundary RTL (release 1.6)
 -------------------------------
 

@@ -210,7 +210,8 @@ interval table      eight ``interval_ram`` around ``fakeram_256x128``, or in the
 interval read port  accepts a read while ``interval_ready`` is high and returns it exactly
                     three cycles later
 scatter pipeline    for each partition, a credited hop into an eight-entry buffer, then a
-                    registered valid/ready stage at the east edge
+                    two-entry output stage (output and skid registers) at the east edge,
+                    whose buffer pop depends on registered state alone
 =================== ==========================================================================
 
 Parameters written over AHB go to the staging registers and take effect at
@@ -721,3 +722,80 @@ of the base's in the direction that costs the SoC: a later clock-to-output or
 a larger setup requirement on the setup side, and an earlier clock-to-output
 or a larger hold requirement on the hold side. The tree's latency target is
 set for that.
+
+Port boundary (release 1.6)
+---------------------------
+
+Release 1.6 reissues both products with their port timing set by the
+boundary, not by where placement draws the logic. In release 1.5 each port
+arc followed its own register, buffers and clock branch, and the derivative's
+timing models differed from the base's by up to 280 ps
+(``runs/port_boundary.rst``). The function, the cycle behaviour at every
+port (``doc/interface.rst``), the budgets, the outline, every pin, the bump
+sites, the grid, the partitions and every earlier target stay as in release
+1.5. Both products' timing models change, so release 1.6 is a new timing view
+for chip integration, not a timing drop-in for release 1.5.
+
+Port cones
+~~~~~~~~~~
+
+An input's cone is the logic from its pin to the first registers it reaches,
+an output's the logic from the last registers that drive it to its pin;
+clock gates and macros end a cone as registers do. The cone holds only what
+the interface needs within one cycle: the AHB address-phase decode that gives
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` with no wait state on a
+local read, the frame accept gate that sets ``frame_busy`` and
+``frame_parity`` the edge after ``frame_start``, the scatter output stage's
+hold control, the reset forcing of the outputs, the port buffers and any
+hold buffers. Those registers stand within 25 um of their pins, pin centre
+to register origin in the final DEF.
+
+The frame pins and chain 39's scan pins lie on the west edge beside
+``u_partition2``, in the band that has no rows (design review C-2). Their
+cones stand in the nearest rows of the strip's west end, and their distance
+is reported instead of held to 25 um. The partitions' chains cross the top
+through port buffers and repeaters only. ``scan_enable``, ``test_mode``,
+``rst_n`` and ``hresetn`` are distributed by buffer trees, not cones.
+
+The scatter output stage is a two-entry stage, so that ``scatterN_ready``
+ends at the stage's registers: the buffer pops whenever it holds a record
+and the skid register is empty, the ready pin steers only the output and
+skid registers, and a channel still moves one record a cycle while ready is
+high, with the eight credits unchanged.
+
+Placement
+~~~~~~~~~
+
+Each interface's cones stand in one exclusive placement region at its pins,
+the same boxes in both products and at most about 60% full:
+
+========= =====================================================================
+interface region
+========= =====================================================================
+scatter   the east edge margin beside the scatter pins and the east end of the
+          horizontal channel
+interval  the band between the SRAMs and the north edge, under the pins
+AHB       the strip's west end at its pins
+frame     the lowest rows of the strip's west end
+========= =====================================================================
+
+Each top chain's first and last flop stands within 25 um of its scan pin on
+the north edge, in a box of the north band under the pin where the flop
+nearest the pin after global placement stands farther.
+
+Port clocks
+~~~~~~~~~~~
+
+Every minimum port budget is 0 ps at the mean clock arrival. An input
+register beside its pin needs its clock early at FF for hold, an output
+register late. So the input registers and the output registers of each
+interface are clocked as two groups, each by leaf buffers of its own, fed
+from the tree where the group's arrival comes nearest its target inside
+sign-off's port window. The targets are set on the base. The derivative's
+groups are fed where they come nearest the base's arrivals, and its routed
+ECO brings its mean ``clk`` arrival and each group's arrival at SS and FF
+nearest the base's of the same build. Each group's arrival is the same in
+both products within 3 ps at SS, TT and FF, the mean of each clock within 5
+ps, and every port arc and each clock pin's tree path of the derivative's
+models within 5 ps of the base's. Each product meets flat setup at SS with
+at least 10 ps and flat hold at FF.
