@@ -639,8 +639,16 @@ Port boundary RTL (release 1.6)
 The specification's section "Port boundary (release 1.6)" requires every
 port cone to end at registers within 25 um of their pins, and names the
 scatter output stage as the one cone that reaches further. The stage was
-changed for it. The row gives the case that the change answers and the tests
-that cover it. The change has not yet been through a review round.
+changed for it. Row B-1 gives the case that the change answers and the tests
+that cover it. The change then had one review round by a reviewer with no
+part in it, who worked stalls, bursts, resets in mid-traffic and the credit
+count through it in a directed simulation of ten seeds and a formal proof of
+the stage's control (credits conserved, no push while full, the skid
+register full only behind a full output register, ``empty`` exact, the held
+record kept, no bubble; order by k-induction to depth 14), each seen to fail
+on six one-line faults. It found no fault of the stage. Its findings are rows
+B-2 to B-6; the proof and the directed bench were the reviewer's own and are
+not kept in the project.
 
 .. list-table::
    :header-rows: 1
@@ -680,5 +688,51 @@ that cover it. The change has not yet been through a review round.
        netlist the cone of ``scatter0_ready`` holds 5 cells, at most two
        deep, and ends at ``scatter_valid``, ``skid_valid`` and the enables of
        the ten clock gates of the two data registers. The distance of those
-       registers from their pins is a layout figure (record "Port boundary",
-       section "Scatter").
+       registers from their pins is a layout figure (``make
+       check-port-distance``).
+   * - B-2
+     - ``make eqcheck-base-rtl`` proves the base RTL against release 1.4's.
+       With the two-entry stage the buffer pops into the skid register during
+       a stall, so the credit goes back a cycle earlier, and the proof finds
+       the difference at ``u_partition2.scatter_credit``.
+     - medium
+     - The change is intended: the credit protocol allows an early credit
+       and the partition's count never exceeds eight. The proof stands for
+       release 1.5's RTL only; from release 1.6 on it is not among the
+       release's checks, which *Equivalence* and the README state.
+     - The reviewer's run of ``make eqcheck-base-rtl`` (NOT-EQUIVALENT at
+       ``u_partition2.scatter_credit``); the reviewer's formal proof of the
+       credit count.
+   * - B-3
+     - The first comment of the change cited a record and a section of the
+       specification that the project did not yet hold, and ran to seven
+       lines.
+     - low
+     - The comment is two lines and cites the specification's section
+       "Port boundary (release 1.6)", which now exists.
+     - Reading ``rtl/scatter_pipeline.sv``.
+   * - B-4
+     - Nothing in the bench or ``make test-scatter-stage`` sees the ready pin
+       reach the buffer again: a pop that reads ``scatterN_ready`` passes
+       them all.
+     - low
+     - The own port distance check traces the ready cone in each final DEF;
+       a pop on ready puts the buffer's pointers in the cone, far from the
+       pin, and fails it.
+     - ``make check-port-distance`` on both products' layouts.
+   * - B-5
+     - ``scatter_valid`` and ``scatter_data`` end the ready cone and start
+       the valid and data output cones, so they belong to the input and the
+       output side at once, and cannot be balanced as one side alone.
+     - medium (for the plan)
+     - Hold at the ready input is mended by hold buffers in the cone, which
+       the plan allows (DR-17).
+     - Sign-off's hold items at FF on both products.
+   * - B-6
+     - ``tests/scatter_stage/run.sh`` reads the simulator's own message
+       outside ``tools/``, as ``tests/channel_reset`` and
+       ``tests/clear_access`` already do.
+     - low
+     - The three tests read the first failing assertion through
+       ``tools/first_assertion.sh``, a hook in ``tools/``.
+     - ``make test-scatter-stage`` passes with the hook.

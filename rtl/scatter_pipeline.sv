@@ -53,13 +53,8 @@ module scatter_pipeline (
     .full(buffer_full)
   );
 
-  // The buffer pops on registered state alone, so scatter_ready reaches only
-  // the output and skid registers beside the pins (Voxel sorter
-  // specification, section "Port boundary (release 1.6)"). Popping on ready
-  // took its cone twelve cells deep into the buffer, to registers up to
-  // 110 um from the pin (record "Port boundary", section "Scatter"). A record
-  // popped while the output register is held waits in the skid register, so
-  // one record still moves every cycle while ready is high.
+  // two-entry output stage: the pop reads registers only, so the ready cone
+  // ends beside the pins (specification, Port boundary (release 1.6))
   assign pop = !buffer_empty && !skid_valid;
   assign advance = !scatter_valid || scatter_ready;
 

@@ -288,6 +288,13 @@ first step still passes. It did, in 36 s::
     base_rtl_release: Verdict: NOT-EQUIVALENT (exit 1)
     PASS test-eqcheck-base-rtl: the changed line of voxel_sorter.sv is found at interval_data_valid
 
+The proof held for release 1.5's RTL. The two-entry scatter output stage of
+release 1.6 (design review B-1) changes the base RTL on purpose: during a
+stall the buffer pops into the skid register, so the credit returns a cycle
+earlier. ``make eqcheck-base-rtl`` then ends NOT-EQUIVALENT at
+``u_partition2.scatter_credit`` (design review B-2, the reviewer's run), and
+it is not among release 1.6's checks.
+
 A second bad input, tried once by hand, swapped the read selects of SRAMs 0
 and 1 in the release's ``interval_table.sv``. The step against it ended with
 no answer (exit 2) after its 409 s search for a register relation, not with a

@@ -37,7 +37,7 @@ expect() {
   local run=$folder/$name/check-reset-rtl/both_resets.log
   local hits first
   hits=$(grep -c 'no_input_as_reset_ends' "$run" 2>/dev/null)
-  first=$(grep -m1 'Scope:' "$run" 2>/dev/null)
+  first=$(tools/first_assertion.sh "$run")
   if [ "$want" = FAIL ] && [ "$got" = FAIL ] && [[ "$first" != *no_input_as_reset_ends* ]]; then
     got="FAIL with another assertion first"
   fi

@@ -36,7 +36,7 @@ expect() {
   local run=$folder/$name/check-reset-rtl/workload.log
   local hits first
   hits=$(grep -c 'no_table_access_in_clear' "$run" 2>/dev/null)
-  first=$(grep -m1 'Scope:' "$run" 2>/dev/null)
+  first=$(tools/first_assertion.sh "$run")
   if [ "$want" = FAIL ] && [ "$got" = FAIL ] && [[ "$first" != *no_table_access_in_clear* ]]; then
     got="FAIL with another assertion first"
   fi

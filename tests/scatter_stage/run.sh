@@ -48,7 +48,7 @@ expect() {
     CHECK_RTL="$(ls "$folder/$rtl"/*.sv | tr '\n' ' ')" CHECK_RESET_RUNS=$run > "$log" 2>&1 || got=FAIL
   local run_log=$folder/$name.run/check-reset-rtl/$run.log
   local first
-  first=$(grep -m1 'Scope:' "$run_log" 2>/dev/null)
+  first=$(tools/first_assertion.sh "$run_log")
   if [ "$want" = PASS ] && [ -n "$first" ]; then
     got="PASS with an assertion failing"
   fi
@@ -61,7 +61,7 @@ expect() {
     failed=1
   fi
   echo "test $name ($run): expected $want${assertion:+ at $assertion}, got $got: $verdict"
-  grep -E 'Scope:|BENCH' "$run_log" 2>/dev/null | head -2 | sed 's/^ */    /'
+  { tools/first_assertion.sh "$run_log"; grep -m1 BENCH "$run_log" 2>/dev/null; } | head -2 | sed 's/^ */    /'
 }
 
 expect PASS good_backpressure good backpressure ""
