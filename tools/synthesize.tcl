@@ -29,7 +29,11 @@ read_sdc -read_dir /opt/signoff -read_dir $::env(REPO)/constraints $::env(SDC)
 # Enables of eight bits and more become clock gates, with the test enable that
 # the scan stage joins to scan_enable. The configuration words that change
 # once a frame then no longer clock every cycle, and their hold multiplexers go.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# The scatter output stage's registers keep their multiplexers: a gate's enable
+# wants 70 ps of setup at SS, and scatterN_ready drives those enables from the
+# pin within the cycle.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 \
+  -except {*u_scatter?.scatter_data* *u_scatter?.skid_data*}
 
 if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
   source $::env(SYNTH_SETTINGS)
