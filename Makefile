@@ -100,7 +100,8 @@ endef
 
 # clock tree, routing and the final layout, each stage restarting from the one before
 define route_rules
-$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_spares.odb $$(call stage_script,$(1),cts.tcl) $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/7_cts.stamp: $$($(1)_BUILD)/6_spares.odb $$(call stage_script,$(1),cts.tcl) $$($(1)_INPUTS) \
+  $$($(1)_CTS_MATCH) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/7_cts.stamp
 	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/7_cts.log,$$(call stage_script,$(1),cts.tcl))
@@ -150,8 +151,7 @@ $(TOP)_BLOCK_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 $(TOP)_BLOCKS = $(PARTITION)
 
 # The derivative is the top with the interval table in four 256x256 SRAMs. It
-# keeps the top's constraints and partition views, and its pins are those of
-# the top's routed abstract.
+# keeps the top's constraints, partition views and pins.
 $(DERIVATIVE)_BASE := $(TOP)
 $(DERIVATIVE)_SDC := constraints/$(TOP)_func.sdc
 $(DERIVATIVE)_func_SDC := constraints/$(TOP)_func.sdc
@@ -159,10 +159,20 @@ $(DERIVATIVE)_shift_SDC := constraints/$(TOP)_shift.sdc
 $(DERIVATIVE)_BLOCK_VIEWS = $($(TOP)_BLOCK_VIEWS)
 $(DERIVATIVE)_BLOCK_LIBS = $($(TOP)_BLOCK_LIBS)
 $(DERIVATIVE)_BLOCKS = $($(TOP)_BLOCKS)
-$(DERIVATIVE)_LAYOUT_VIEWS = $(BUILD)/$(TOP)/views/$(TOP).lef
+$(DERIVATIVE)_LAYOUT_VIEWS = release/1.5/$(TOP).lef
 # The trial that keeps the port cells at the base's places
 # (flow/voxel_sorter_w/settings_port_places.tcl) reads the base's final DEF.
 $(DERIVATIVE)_LAYOUT_VIEWS += $(if $($(DERIVATIVE)_FLOW_SETTINGS),$(BUILD)/$(TOP)/final.def $(wildcard flow/$(DERIVATIVE)/port_*))
+
+# The derivative's port clock groups and mean clk arrival are matched to the
+# base's of the same build, at the clock tree stage and in the routed ECO.
+$(DERIVATIVE)_CTS_MATCH = $(BUILD)/$(TOP)/reports/7_cts_port_clocks.txt
+$(DERIVATIVE)_ECO_MATCH = $(BUILD)/$(TOP)/reports/10_eco_port_clocks.txt
+$(BUILD)/$(TOP)/reports/7_cts_port_clocks.txt: $(BUILD)/$(TOP)/7_cts.odb ;
+$(BUILD)/$(TOP)/reports/10_eco_port_clocks.txt: $(BUILD)/$(TOP)/10_eco.odb ;
+
+# Both tops place their pins as release 1.5's LEF has them.
+$(TOP)_LAYOUT_VIEWS = release/1.5/$(TOP).lef
 
 $(eval $(call level_rules,$(PARTITION)))
 $(eval $(call level_rules,$(TOP)))
@@ -173,7 +183,8 @@ $(eval $(call route_rules,$(DERIVATIVE)))
 
 # A top's final layout comes from a scripted ECO on its routed database.
 define eco_rules
-$$($(1)_BUILD)/10_eco.stamp: $$($(1)_BUILD)/9_route.odb $$(call stage_script,$(1),eco.tcl) $$($(1)_INPUTS) FORCE
+$$($(1)_BUILD)/10_eco.stamp: $$($(1)_BUILD)/9_route.odb $$(call stage_script,$(1),eco.tcl) $$($(1)_INPUTS) \
+  $$($(1)_ECO_MATCH) FORCE
 	$$(stamp)
 $$($(1)_BUILD)/10_eco.odb: $$($(1)_BUILD)/10_eco.stamp
 	$$($(1)_ENV) $$(call route,$$($(1)_BUILD)/logs/10_eco.log,$$(call stage_script,$(1),eco.tcl))

@@ -130,6 +130,14 @@ foreach {even odd} $sram_clocks {
     [[$odd getInst] getName] [$grandparent getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
 }
 
+if {[info exists port_regions] && $port_clock_groups} {
+  source [level_file port_clocks.tcl]
+} else {
+  set channel [open $build/reports/7_cts_port_clocks.txt w]
+  puts $channel "# port clock groups at the clock tree stage: none built"
+  close $channel
+}
+
 # port budgets at the mean arrival
 set clock_tree_built 1
 read_constraints
@@ -144,10 +152,47 @@ report_clock_tree 7_cts_tree
 # 1 ns, they let hold repair spend the setup slack of every flop that it
 # reaches.
 repair_design
+
+# The test controls' trees stand as repair_design built them, the same way in
+# both products: with the setup checks from scan_enable cut below, the setup
+# repair would rebuild their nets for area, in chains as deep as its rounds
+# (53 levels in run 40 against 23; runs/port_boundary.rst).
+proc tree_nets_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set planned_tree_nets {}
+if {$plan_test_trees} {
+  foreach port {scan_enable test_mode} {
+    foreach net [tree_nets_below [[$block findBTerm $port] getNet]] {
+      lappend planned_tree_nets [get_nets [$net getName]]
+    }
+  }
+  set_dont_touch $planned_tree_nets
+  puts "test control trees kept as built: [llength $planned_tree_nets] nets"
+}
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_enable]
 repair_setup -setup_margin $setup_margin
 repair_hold $hold_margin
+if {[llength $planned_tree_nets] > 0} {
+  unset_dont_touch $planned_tree_nets
+}
 unset_case_analysis [get_ports test_mode]
 
 # a buffer at each port that still meets logic

@@ -8,6 +8,30 @@ foreach name $corners {
 }
 load_stage 9_route
 
+# The arrivals of the product that this one matches: its mean clk arrival is
+# the latency target, and its port clock groups the groups' targets.
+if {[info exists port_clock_match]} {
+  if {![file exists $port_clock_match]} {
+    error "no port clock arrivals at $port_clock_match"
+  }
+  set targets {}
+  set channel [open $port_clock_match]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^group (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> name slow fast]} {
+      dict set targets $name [list $slow $fast]
+    } elseif {[regexp {^mean clk ([-0-9.]+) ([-0-9.]+)$} $line -> slow fast]} {
+      set clock_arrival_target [list slow $slow fast $fast]
+      set clock_root_target $slow
+    } elseif {$line ne "" && ![string match "#*" $line] && ![string match "mean *" $line]} {
+      error "unread line in $port_clock_match: $line"
+    }
+  }
+  close $channel
+  if {![info exists clock_arrival_target]} {
+    error "$port_clock_match gives no mean clk arrival"
+  }
+}
+
 # timed as sign-off's functional mode
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 set_extraction_rules_file $extraction_rules
@@ -255,6 +279,38 @@ for {set round 1} {$round <= 8} {incr round} {
   place_and_route_touched $touched $resized $moved
 }
 
+# clock root delay
+# Both products bring the mean clk arrival at SS to one target: buffers go in
+# after the clock port, one at a time, while the mean lies more than half a
+# stage below it. The base's target is its settings', the derivative's the
+# base's mean of the same build, and the threshold voltages below then trim
+# what is left.
+if {[info exists clock_root_target]} {
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[$block findBTerm clk] getBBox]
+  set inserted {}
+  set before [mean_clock_arrival clk slow]
+  while {[llength $inserted] < $clock_root_stages} {
+    set mean [mean_clock_arrival clk slow]
+    if {$mean >= $clock_root_target - $clock_root_stage / 2} {
+      break
+    }
+    set buffer [insert_buffer -net [$port_net getName] -buffer_cell $clock_root_cell \
+      -location [list $clock_root_x [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name clock_root_delay -net_name clock_root_net]
+    lappend inserted [$block findInst [get_full_name $buffer]]
+    set port_net [[$block findBTerm clk] getNet]
+  }
+  foreach inst $inserted {
+    lappend changes "[$inst getName] inserted for the clock root target"
+  }
+  if {[llength $inserted] > 0} {
+    place_and_route_touched $inserted {} {}
+  }
+  puts [format "clock root: %d buffers, mean clk arrival %.1f ps at SS against %.1f (%.1f before)" [llength $inserted] \
+    [mean_clock_arrival clk slow] $clock_root_target $before]
+}
+
 # clock latency target
 # A drop-in keeps the clock edge that its port timing counts from. Where the
 # settings give the mean clk arrival of the layout that it replaces, the
@@ -329,6 +385,199 @@ if {[info exists clock_arrival_target]} {
   set means [lmap name [dict keys $clock_arrival_target] {format "%s %.1f" $name [mean_clock_arrival clk $name]}]
   puts [format "clock latency: mean arrival %s against %s, %.1f ps off (%.1f before)" [join $means ", "] \
     $clock_arrival_target $best_error $before]
+}
+
+source [level_file port_cones.tcl]
+
+# port clock groups
+# Each leaf of a group is fed again from the tree net whose arrival brings
+# the mean of its registers nearest the group's target at SS, among those
+# within reach, and then takes the size and threshold voltage that bring it
+# nearest its targets. The base's target is the mean arrival of the group's
+# clock at SS plus the offset of its side, the derivative's the base's
+# arrivals at SS and FF of the same build.
+source [level_file port_cones.tcl]
+
+proc port_clock_groups {} {
+  set groups {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^portclk_(.+)_leaf\d+$} [$inst getName] -> name]} {
+      dict lappend groups $name $inst
+    }
+  }
+  return $groups
+}
+
+proc leaf_registers {leaves} {
+  set registers {}
+  foreach leaf $leaves {
+    set registers [concat $registers [clocked_registers [[$leaf findITerm Y] getNet]]]
+  }
+  return $registers
+}
+
+proc group_arrival {registers property} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] $property]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+# off a target at SS, and at FF where one is given
+proc group_error {registers target} {
+  set error [expr {abs([group_arrival $registers arrival_max_rise] - [lindex $target 0])}]
+  if {[llength $target] > 1} {
+    set error [expr {max($error, abs([group_arrival $registers arrival_min_rise] - [lindex $target 1]))}]
+  }
+  return $error
+}
+
+proc leaf_masters {} {
+  set masters {}
+  foreach size $::port_clock_leaf_sizes {
+    foreach flavor {L R SL} {
+      lappend masters BUFx${size}_ASAP7_75t_$flavor
+    }
+  }
+  return $masters
+}
+
+# tree nets of a clock that may feed a leaf, with their drivers
+proc leaf_feeds {clock} {
+  set found {}
+  set pending [list [[$::block findBTerm $clock] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && ![regexp {^(portclk_|clkbuf_sram|clock_root_delay)} [$driver getName]]} {
+      lappend found [list $net $driver]
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^BUF} [$master getName]] \
+          && ![string match portclk_* [[$iterm getInst] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc feed_of {leaf} {
+  return [[$leaf findITerm A] getNet]
+}
+
+proc driver_arrival {net property} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$iterm getName /]] $property]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return 0.0
+  }
+  error "no driver on [$net getName]"
+}
+
+set port_clock_groups [port_clock_groups]
+if {[dict size $port_clock_groups] > 0} {
+  set group_targets {}
+  dict for {name leaves} $port_clock_groups {
+    if {[info exists port_clock_match]} {
+      if {![dict exists $targets $name]} {
+        error "no arrival of port clock group $name in $port_clock_match"
+      }
+      dict set group_targets $name [dict get $targets $name]
+    } else {
+      set clock [clock_root [[lindex $leaves 0] findITerm A]]
+      set side [lindex [split $name _] end]
+      set offset [dict get $port_clock_offsets $side]
+      dict set group_targets $name [list [expr {[mean_clock_arrival $clock slow] + $offset}]]
+    }
+  }
+
+  # feeds
+  set reach [expr {round($port_clock_reach * $dbu)}]
+  set fed {}
+  dict for {name leaves} $port_clock_groups {
+    set target [dict get $group_targets $name]
+    set feeds [leaf_feeds [clock_root [[lindex $leaves 0] findITerm A]]]
+    foreach leaf $leaves {
+      set registers [leaf_registers [list $leaf]]
+      set feed [feed_of $leaf]
+      set below [expr {[group_arrival $registers arrival_max_rise] - [driver_arrival $feed arrival_max_rise]}]
+      lassign [$leaf getLocation] x y
+      set best $feed
+      set best_error [expr {abs([group_arrival $registers arrival_max_rise] - [lindex $target 0])}]
+      foreach entry $feeds {
+        lassign $entry net driver
+        lassign [$driver getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > $reach} {
+          continue
+        }
+        set error [expr {abs([driver_arrival $net arrival_max_rise] + $below - [lindex $target 0])}]
+        if {$error < $best_error - 1.0} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best ne $feed} {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $best
+        lappend fed $leaf
+        lappend changes "[$leaf getName] fed from [$best getName] for port clock group $name"
+      }
+    }
+  }
+  if {[llength $fed] > 0} {
+    place_and_route_touched $fed {} {}
+  }
+
+  # sizes and threshold voltages, leaf by leaf, each kept at its best
+  set resized_leaves {}
+  dict for {name leaves} $port_clock_groups {
+    set target [dict get $group_targets $name]
+    set before [group_error [leaf_registers $leaves] $target]
+    foreach leaf $leaves {
+      set registers [leaf_registers [list $leaf]]
+      set placed [[$leaf getMaster] getName]
+      set kept $placed
+      set best_error [group_error $registers $target]
+      foreach master [leaf_masters] {
+        $leaf swapMaster [$db findMaster $master]
+        set error [group_error $registers $target]
+        if {$error < $best_error - 0.05} {
+          set kept $master
+          set best_error $error
+        }
+      }
+      $leaf swapMaster [$db findMaster $kept]
+      if {$kept ne $placed} {
+        dict set resized_leaves $leaf $kept
+        lappend changes "[$leaf getName] $placed -> $kept for port clock group $name"
+      }
+    }
+    puts [format "port clock group %s: %.1f ps off its targets %s at SS and FF (%.1f before the trim)" $name \
+      [group_error [leaf_registers $leaves] $target] $target $before]
+  }
+  if {[dict size $resized_leaves] > 0} {
+    place_and_route_touched [dict keys $resized_leaves] $resized_leaves {}
+  }
+  dict for {name leaves} $port_clock_groups {
+    set registers [leaf_registers $leaves]
+    puts [format "port clock group %s routed: %.1f / %.1f ps at SS / FF against %s" $name \
+      [group_arrival $registers arrival_max_rise] [group_arrival $registers arrival_min_rise] \
+      [dict get $group_targets $name]]
+  }
 }
 
 # The transition rounds change the clock tree, and with it the mean arrival
@@ -428,4 +677,17 @@ report_to 10_eco {
   report_worst_slack -max
   report_worst_slack -min
 }
+# the means and the port clock groups, which a product that matches this one reads
+set channel [open $build/reports/10_eco_port_clocks.txt w]
+puts $channel "# routed ECO: mean arrival of each clock and of each port clock group at SS and FF (ps)"
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+foreach clock {clk hclk} {
+  puts $channel [format "mean %s %.2f %.2f" $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+dict for {name leaves} [port_clock_groups] {
+  set registers [leaf_registers $leaves]
+  puts $channel [format "group %s %.2f %.2f" $name [group_arrival $registers arrival_max_rise] \
+    [group_arrival $registers arrival_min_rise]]
+}
+close $channel
 save_stage 10_eco

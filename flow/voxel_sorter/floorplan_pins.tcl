@@ -1,3 +1,10 @@
+# Every pin keeps the layer, shape and place of release 1.5's LEF where the
+# settings name it (Port boundary (release 1.6) in the specification).
+if {$pin_reference_lef ne ""} {
+  source [file join [file dirname [info script]] floorplan_pins_lef.tcl]
+  return
+}
+
 # ports by prefix
 proc ports_matching {patterns} {
   set names {}

@@ -29,6 +29,8 @@ set sram_north_band 8.0
 set sram_halo 1.08
 
 # pins
+# Both products keep release 1.5's pins, read from its committed LEF.
+set pin_reference_lef $repo/release/1.5/voxel_sorter.lef
 set pin_spacing_tracks 2
 set pin_corner_gap 2.0
 
@@ -87,6 +89,61 @@ set presize_loads 12
 # A final DEF whose port cells the placement keeps, or none.
 set port_places_def {}
 
+# port regions
+# Each interface's port cones stand in an exclusive region at its pins, the
+# same boxes in both products (x0 y0 x1 y1 in um). Scatter: the east edge
+# margin beside its pins and the east end of the horizontal channel.
+# Interval: the north band over the SRAMs at its pins, but for a gap that
+# takes chain 36's ends under their pins. AHB and frame: the
+# strip's west end, the frame cones in its lowest rows.
+set port_cone_limit 3000
+set port_regions_placed 1
+set port_regions {
+  scatter {ports {scatter*} boxes {{392.0 87.92 413.2 97.71} {407.23 74.0 413.2 87.92} {407.23 97.71 413.2 110.0}}}
+  interval {ports {interval_*} boxes {{222.0 264.89 231.0 275.4} {240.5 264.89 258.0 275.4}}}
+  frame {ports {frame_*} boxes {{1.08 178.7 20.0 183.5}}}
+  ahb {ports {ahb_*} boxes {{1.08 183.5 15.0 200.0}}}
+}
+
+# The top chains' first and last flops stand within reach of their scan pins
+# on the north edge, in boxes of the north band under the pins.
+set chain_end_bits {32 33 34 35 36 37 38}
+set chain_end_reach 15.0
+# A flop that must move to its pin comes from the 60 nearest, the nearest
+# whose paths keep 400 ps of setup slack.
+set chain_end_candidates 60
+set chain_end_slack 400.0
+set chain_end_box 8.0
+set chain_end_band 9.5
+
+# port clock groups
+# Input and output registers of each interface are clocked apart, each group
+# by leaf buffers of its own, fed where its mean arrival at SS comes
+# nearest the mean of its clock plus the offset of its side.
+set port_clock_groups 0
+set port_clock_leaf_cell BUFx6f_ASAP7_75t_L
+set port_clock_fanout 16
+set port_clock_reach 120.0
+set port_clock_passes 3
+# The groups aim at the mean: hold at the input registers beside their pins
+# is mended by hold buffers in the cones, which the regions hold.
+set port_clock_offsets {in 0.0 out 0.0}
+set port_clock_leaf_sizes {4 6f 8 10 12f 16f 24}
+# The top chains' first and last flops are clocked as two groups more, a leaf
+# each, since they stand apart along the north edge.
+set scan_end_ports {}
+foreach bit $chain_end_bits {
+  lappend scan_end_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+}
+set port_clock_extra [list scan [list ports $scan_end_ports fanout 1]]
+# A product that matches another's clocks brings its mean clk arrival at SS
+# up to the other's with buffers after the clock port, to within half a
+# stage, before the threshold voltages trim the rest.
+set clock_root_stage 20.0
+set clock_root_stages 4
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set clock_root_x 3.0
+
 # clock tree and repair
 set clock_buffer_sizes {4 6f 8 10 12f 16f 24}
 set clock_max_skew 40
@@ -102,6 +159,8 @@ set setup_repair_failing_only 0
 # transition limit (105 ps at SS), and they cannot be sized.
 set hold_delay_cells {}
 set port_buffer BUFx2_ASAP7_75t_L
+# the test controls' buffer trees kept from the setup and hold repairs
+set plan_test_trees 1
 
 # routed ECO
 set eco_data_slew_margin 4

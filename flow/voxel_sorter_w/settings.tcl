@@ -9,13 +9,6 @@ set sram_count 4
 set instance_prefix u_voxel_sorter.
 set scan_excluded_cells [lmap name $scan_excluded_cells {string cat $instance_prefix $name}]
 
-# pins
-# Every pin keeps the layer, shape and place of the base top's routed abstract.
-set base_pin_lef $repo/build/$base_level/views/$base_level.lef
-if {[info exists ::env(BASE_PIN_LEF)]} {
-  set base_pin_lef $::env(BASE_PIN_LEF)
-}
-
 # routed ECO
 # The swaps count the port budgets from the mean arrival of the tree that the
 # transition rounds leave.
@@ -24,9 +17,12 @@ set eco_rebudget 1
 # buffer at the port.
 set eco_swap_port_buffers 1
 
-# Mean clk arrival at the registers of release 1.4's routed top, as the ECO
-# stage reads it (sign-off read 410.0 ps at SS and 247.2 ps at FF).
-set clock_arrival_target {slow 397.8 fast 251.6}
+# Clocks as the base's of the same build
+# The port clock groups are fed where their arrivals come nearest the base's
+# at the clock tree stage, and the routed ECO brings the mean clk arrival and
+# each group's arrival at SS and FF nearest the base's after its ECO.
+set port_clock_match_cts [file join [file dirname $build] $base_level reports 7_cts_port_clocks.txt]
+set port_clock_match [file join [file dirname $build] $base_level reports 10_eco_port_clocks.txt]
 
 # placement
 # The trial that holds the port cells at the base's places is off

@@ -1,5 +1,5 @@
-# pins of the base top
-set channel [open $base_pin_lef]
+# pins at the places of a reference LEF
+set channel [open $pin_reference_lef]
 set shapes [dict create]
 set pin ""
 foreach line [split [read $channel] \n] {
@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
   incr signal_ports
   set name [$bterm getName]
   if {![dict exists $shapes $name]} {
-    error "$name has no pin in $base_pin_lef"
+    error "$name has no pin in $pin_reference_lef"
   }
   set bpin [odb::dbBPin_create $bterm]
   foreach shape [dict get $shapes $name] {
@@ -38,6 +38,6 @@ foreach bterm [$block getBTerms] {
   $bpin setPlacementStatus PLACED
 }
 if {$signal_ports != [dict size $shapes]} {
-  error "$signal_ports signal ports here against [dict size $shapes] pins in $base_pin_lef"
+  error "$signal_ports signal ports here against [dict size $shapes] pins in $pin_reference_lef"
 }
-puts "pins: $signal_ports placed as in $base_pin_lef"
+puts "pins: $signal_ports placed as in $pin_reference_lef"
