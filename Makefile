@@ -668,9 +668,13 @@ include mk/throughput.mk
 # whole rebuild and sign-off of every level, the partition first, then each
 # top, then the hand-off views with their checks and the own checks
 # Only SIGNOFF PASS at every level with every own check passing ends with 0.
-# The tops are signed off one after the other, because each run takes up to
-# 30 GB of the machine's 47 GB.
+# The partition's sign-off runs beside the two tops' builds, which go side by
+# side (SIGNOFF_TOP_JOBS), the derivative's clock stages waiting for the
+# base's. The tops are signed off after the partition and one after the
+# other, since each run with --record adds its row to signoff.csv and a top's
+# sign-off reads the partition's.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 2
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS := $(PARTITION) $(TOP) $(TOP)_w
 SIGNOFF_NEEDS_$(PARTITION) ?= views-partition
@@ -693,7 +697,11 @@ signoff-top: signoff-$(TOP)
 signoff:
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).log)
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	$(MAKE) --no-print-directory $(SIGNOFF_NEEDS_$(PARTITION)) || status=1; \
+	{ $(MAKE) --no-print-directory signoff-$(PARTITION) > $(BUILD)/signoff-partition.out 2>&1; echo $$? > $(BUILD)/signoff-partition.rc; } & \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_NEEDS_$(TOP)) $(SIGNOFF_NEEDS_$(TOP)_w) || status=1; \
+	wait; cat $(BUILD)/signoff-partition.out; [ "$$(cat $(BUILD)/signoff-partition.rc)" = 0 ] || status=1; \
+	for level in $(TOP) $(TOP)_w; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory views || { echo "views: the hand-off views or their checks failed"; status=1; }; \

@@ -34,3 +34,24 @@ dict for {interface rule} $port_regions {
   puts [format "port region %s: %d cells (%d registers), %.1f um2 of cells in %.1f um2 (%.0f%%)" $interface \
     [dict size $members] [dict size $registers] $cell_area $area [expr {100.0 * $cell_area / $area}]]
 }
+
+# registers that stand alone in a box of their own
+if {[info exists port_register_boxes]} {
+  foreach {pattern box} $port_register_boxes {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+      set region [odb::dbRegion_create $block port_register_$name]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region {*}[region_box $box]
+      [odb::dbGroup_create $region port_register_$name] addInst $inst
+      incr found
+    }
+    if {$found != 1} {
+      error "$found registers match $pattern, where one should"
+    }
+  }
+}

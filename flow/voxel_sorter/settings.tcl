@@ -95,14 +95,25 @@ set port_places_def {}
 # margin beside its pins and the east end of the horizontal channel.
 # Interval: the north band over the SRAMs at its pins, but for a gap that
 # takes chain 36's ends under their pins. AHB and frame: the
-# strip's west end, the frame cones in its lowest rows.
+# strip's west end, the frame cones in its lowest rows. A register in the
+# cones of two interfaces goes to the later one: the frame's, whose distance
+# is only reported, takes interval_ready's register, which ends the
+# frame_start cone too and whose logic lies in the frame controller (with it
+# in the interval region the derivative missed by 93.3 ps in run 50).
 set port_cone_limit 3000
 set port_regions_placed 1
 set port_regions {
   scatter {ports {scatter*} boxes {{392.0 87.92 413.2 97.71} {407.23 74.0 413.2 87.92} {407.23 97.71 413.2 110.0}}}
-  interval {ports {interval_*} boxes {{222.0 264.89 231.0 275.4} {240.5 264.89 258.0 275.4}}}
+  interval {ports {interval_*} boxes {{204.0 264.89 231.0 275.4} {240.5 264.89 258.0 275.4}}}
   frame {ports {frame_*} boxes {{1.08 178.7 20.0 183.5}}}
   ahb {ports {ahb_*} boxes {{1.08 183.5 15.0 200.0}}}
+}
+# A register shared by an interface's outputs at both ends of its pins
+# stands alone between them: the interval copy of the registered reset
+# forces interval_ready at x = 202.8 um and interval_data up to x = 247.7 um.
+# Instance names hold the escaped brackets.
+set port_register_boxes {
+  {*u_reset_synchronizer.port_register_n?\[1?\]*} {223.0 270.5 226.5 275.4}
 }
 
 # The top chains' first and last flops stand within reach of their scan pins
