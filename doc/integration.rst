@@ -12,9 +12,8 @@ interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
 Each figure names the run that made it. The notes describe release 1.5,
-and the section Release 1.6 the release that follows it. Release 1.6's
-figures will come from its record run and are marked TODO-FIGURE until
-then.
+and the section Release 1.6 the release in preparation, which has no record
+run yet and so no figures.
 The core clock runs at 937.5 ps (1.0667 GHz), and the port budgets are
 release 1.3's in ps. Run 39 is the ``make signoff`` from a clean checkout of
 commit afbea86 that built and signed off the partition and both products of
@@ -48,11 +47,12 @@ ps.
 Release 1.6
 -----------
 
-Release 1.6 reissues both products as a new timing view. The registers of
-each functional port stand at its pins, so a port's timing is set by the
+Release 1.6, in preparation, reissues both products as a new timing view.
+The registers of each functional port stand at its pins, so a port's timing is set by the
 boundary and no longer by where placement draws the logic behind it. The
-input and the output registers of each interface are clocked as two groups
-with their own latency targets, and each clock's mean arrival is held to
+plan clocks the input and the output registers of each interface as two
+groups with their own latency targets (not yet reached: trial runs 46 and
+47 in ``runs/port_boundary.rst``), and holds each clock's mean arrival to
 one target in both products. The timing models of both products therefore
 change, and release 1.6 is not a timing drop-in for release 1.5. A chip that
 was closed with release 1.5's views keeps its floorplan, its connections and
@@ -70,55 +70,22 @@ changes             timing models of both products (every port arc and each
                     registers and their arrivals), netlists, SPEF and GDS
 =================== ==============================================================
 
-The base's and the derivative's LEF equal release 1.5's in size and in
-every pin (``make check-dropin-lef``, TODO-FIGURE: pins compared, run N). The
-derivative's port arcs and clock tree paths lie within 5 ps of the base's
-at every corner (``make check-port-arcs``, TODO-FIGURE: worst cost by class,
-run N).
+Both products' LEF must equal release 1.5's in size and in every pin
+(``make check-dropin-lef``), and the derivative's port arcs and clock tree
+paths must lie within 5 ps of the base's at every corner (``make
+check-port-arcs``). In trial run 48 both LEF passed; the port arcs did not
+(``runs/port_boundary.rst``).
 
-Because the port registers now stand at the pins, the chip should expect
+Because the port registers stand at the pins, the chip should expect
 earlier clock-to-output times and larger input hold requirements than
 release 1.5's. ``make port-arcs-against-release`` gives the base's change
-against release 1.5 and the least slack of its arcs against the port
-budgets (Release references). Every arc must stay inside its budget on both
-sides. A positive change is a cost to the chip.
-
-========== ======== ======================= ======================= ======================= =======================
-class      corner   largest setup change    largest hold change     least setup slack       least hold slack
-========== ======== ======================= ======================= ======================= =======================
-scatter    slow     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-scatter    typical  TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-scatter    fast     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-interval   slow     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-interval   typical  TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-interval   fast     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-frame      slow     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-frame      typical  TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-frame      fast     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-ahb        slow     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-ahb        typical  TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-ahb        fast     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-scan       slow     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-scan       typical  TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-scan       fast     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-========== ======== ======================= ======================= ======================= =======================
-
-The clock pins' tree paths move with the new latency targets. The chip's
-clock tree must be balanced again against release 1.6's figures:
-
-======== ====== ======================= ======================= =======================
-corner   clock  max path, base          min path, base          move against 1.5
-======== ====== ======================= ======================= =======================
-slow     clk    TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-slow     hclk   TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-typical  clk    TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-typical  hclk   TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-fast     clk    TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-fast     hclk   TODO-FIGURE (run N)     TODO-FIGURE (run N)     TODO-FIGURE (run N)
-======== ====== ======================= ======================= =======================
-
-The mean clock arrivals under Clocks, from which the budgets count, are
-release 1.5's. Release 1.6's are TODO-FIGURE (run N).
+against release 1.5 by class and corner and the least slack of its arcs
+against the port budgets (Release references). Every arc must stay inside
+its budget on both sides; a positive change is a cost to the chip. The clock
+pins' tree paths move too, so the chip's clock tree must be balanced again
+against release 1.6's figures. The record run of release 1.6 will give both
+tables and the new mean clock arrivals; until then the mean arrivals under
+Clocks, from which the budgets count, are release 1.5's.
 
 Hand-off views
 --------------

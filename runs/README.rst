@@ -62,6 +62,27 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         1.5 (port arcs open)
 40  voxel_sorter_w ECO, ports    +17.9 so 0   +7.1 so  0        0     35,281            derivative (trial, not
                                                                                         taken)
+41  voxel_sorter   route         -14.1    -   +4.3     0        1,458 38,087            port boundary: regions
+                                                                                        and clock groups, old
+                                                                                        stage; route stopped
+42  voxel_sorter   route         +4.9 grt 0   +5.2     0        5,882 -                 port boundary: regions
+                                                                                        alone; route stopped
+43  both tops      final         +9.5     0   -1.9     0        0     -                 port boundary: clock
+                                                                                        groups alone
+44  voxel_sorter   final         -50.9    -   +0.3     0        0     -                 port boundary: frame and
+                                                                                        AHB regions
+45  voxel_sorter   route         +11.0    0   +5.0     0        0     -                 port boundary: interval
+                                                                                        region, two-entry stage
+                                                                                        (setup at grt)
+46  voxel_sorter   grt           -82.6    -   +5.1     0        -     -                 port boundary: all
+                                                                                        regions, chain ends
+47  voxel_sorter   final         -113.3   -   +5.1     0        0     -                 port boundary: group
+                                                                                        feeds in the ECO; not
+                                                                                        taken
+48  both tops      final         -20.6    -   -14.1    0        0     -                 port boundary: release
+                                                                                        1.5 pins, no groups
+49  both tops      slack,clocks  +22.1 so 0   +7.3 so  0        0     -                 port boundary: scatter
+                                                                                        stage without gates
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

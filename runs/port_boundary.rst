@@ -207,3 +207,81 @@ arrivals at each corner, read in openroad, the timer that sign-off uses. The
 reruns of the clock tree stage stopped at the stage's end and were not
 routed. The timing of the ``scan_enable`` tree itself (run 40's derivative
 record gives 1,831 ps at SS to the AHB slave) was not measured again.
+
+Trials toward release 1.6 (runs 41 to 49)
+=========================================
+
+The port boundary was built up in trial runs at ``THREADS=4`` to ``8``, each
+judged at global routing and then routed. Runs 42 to 45 ran in copies of the
+build with one setting changed (``voxel_sorter_FLOW_SETTINGS``). Their
+figures are the flow's own unless marked sign-off.
+
+Regions and routing (runs 41 to 45)
+-----------------------------------
+
+With release 1.5's scatter stage, exclusive regions for all four interfaces
+left detailed routing without convergence: run 41 (regions and port clock
+groups) stood at 1,435 to 1,458 violations after four rounds, most of them
+shorts on M7, M5 and M3, and run 42 (regions alone) at 5,882, of which 3,907
+lay in the vertical channel between the northern partitions (x = 200 to 220
+um, y = 140 to 160 um). Both were stopped. Run 43 (clock groups, no regions)
+routed clean, as did run 44 (frame and AHB regions) and run 45 (the interval
+region, with the two-entry scatter stage). With the two-entry stage all four
+regions route clean (runs 46 to 49): the old stage's ready cone brought the
+scatter buffer's pointers and flags into the east region, and with them the
+buffer's wiring to the channel.
+
+Port clock groups (runs 43, 46 and 47)
+--------------------------------------
+
+Each interface's input and output registers were hung on leaf buffers of
+their own, fed from the tree net whose arrival came nearest a target at the
+clock tree stage (``port_clock_groups``). At the clock tree stage the
+estimate met the targets within 1 to 14 ps, but after routing the groups
+stood up to 84 ps from them (run 46: ``frame_in`` 568.9 ps at SS against a
+mean of 485.2 ps). Run 47 chose each leaf's feed again in the routed ECO on
+the extracted tree and trimmed each leaf's size and threshold voltage; the
+groups still ended 18 to 37 ps late, the ECO's reroute moved the mean clk
+arrival to 523.2 ps, and the hold repair that followed put 17 hold buffers in
+series on ``interval_valid``, which then missed setup by 113.3 ps. In run
+43's derivative the groups came within 4.2 to 23.8 ps of the base's. The
+groups are off (``port_clock_groups 0``); their code stays for a later round.
+
+Chain ends (run 46)
+-------------------
+
+The top chains' ends at their north-edge pins add sinks to the clock tree
+where none stood: the tree's latency at the clock tree stage was 257 to 501
+ps in run 46 against 218 to 451 ps with the ends left where placement put
+them (a copy of run 46 with ``chain_end_bits`` empty, stopped at the clock
+tree), and 244 to 475 ps without the scatter region. In run 46 a chain end
+took a register of the scatter region (``port_register_n[2]``) to the north
+edge, and the valid outputs missed by 82.6 ps at global routing; since then a
+port region's register serves a chain end only within reach of its pin.
+
+Pins (run 48)
+-------------
+
+Run 48 found the base's pins placed anew by the pin placer: ``scan_in[39]``
+stood at y = 177.13 um against release 1.5's 141.71 um. Both products now
+place every pin from release 1.5's committed LEF, and ``make
+check-dropin-lef`` passes on both (run 48).
+
+Scatter clock gates (runs 48 and 49)
+------------------------------------
+
+In run 48 the derivative's ready paths missed by 20.6 ps at the enables of
+the clock gates in front of the output stage's data registers, whose setup
+is 70 ps at SS, behind three hold buffers that the routed ECO had put on the
+ready net. Synthesis now keeps those registers' hold multiplexers (run 49).
+Run 49's sign-off of slack and clocks alone (``signoff run --only
+slack,clocks``) passed on both products: setup +22.1 ps (base) and +22.9 ps
+(derivative) at SS, hold +7.3 and +8.1 ps at FF, clock latency 473.0 and
+477.2 ps, skew 57.0 and 70.2 ps, port skew 27.2 ps (base). Its port distance
+check failed 6 interval ports in the base and 3 in the derivative: the frame
+region had taken ``interval_ready``'s register, which also ends the
+``frame_start`` cone, and the interval region reached 27 um west of the data
+pins. The frame region now comes first, so a register shared with another
+interface goes to the other, the interval region spans x = 204 to 258 um,
+and the interval copy of the registered reset stands alone between the
+interval pins' ends.
