@@ -8,6 +8,36 @@ foreach name $corners {
 }
 load_stage 10_eco
 
+# The port regions served placement alone. Each member that ended outside
+# its region is listed, and the regions leave the final database: the port
+# distance check judges the places that they were for.
+set outside 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] \
+          && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      puts "outside its region [$region getName]: [$inst getName]"
+      incr outside
+    }
+  }
+}
+set regions [llength [$block getRegions]]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "port regions: $regions dropped from the final database, $outside members outside their region"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 check_placement
