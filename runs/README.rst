@@ -83,6 +83,13 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         1.5 pins, no groups
 49  both tops      slack,clocks  +22.1 so 0   +7.3 so  0        0     -                 port boundary: scatter
                                                                                         stage without gates
+50  voxel_sorter_w final         -93.3    -   +1.2     0        0     -                 port boundary:
+                                                                                        interval_ready in the
+                                                                                        north band; not taken
+51  both tops      slack,clocks  +20.7 so 0   +6.2 so  0        0     -                 port boundary: the
+                                                                                        release's layout
+52  voxel_sorter   ECO           -        -   -        0        654   -                 port boundary: narrower
+                                                                                        scatter region; stopped
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

@@ -285,3 +285,28 @@ pins. The frame region now comes first, so a register shared with another
 interface goes to the other, the interval region spans x = 204 to 258 um,
 and the interval copy of the registered reset stands alone between the
 interval pins' ends.
+
+Runs 50 to 52
+-------------
+
+Run 50 gave the frame region's registers to the interval region where a
+register ends cones of both, so that ``interval_ready``'s register stood in
+the north band. Its logic is the frame controller's, beside the frame
+region, and the derivative then missed by 93.3 ps from
+``u_scatter3.pin_valid`` through the frame controller to that register, and
+by 47.7 ps on ``scatter1_ready``, behind five hold buffers of the routed ECO.
+It was not taken: the frame region takes that register again, and
+``interval_ready`` stays 208 to 210 um from its register (pending).
+
+Run 51 is the layout of the release's commit. Its sign-off of slack and
+clocks alone passed on both products: setup +33.0 ps (base) and +20.7 ps
+(derivative), hold +6.2 and +7.1 ps. Its port distance check failed only
+``interval_ready`` in both products (210.4 and 208.5 um) and, in the
+derivative, 9 of the 74 registers of ``scatter3_ready`` at 26.1 to 26.4 um.
+The mean clk arrival in the routed ECO was 429.5 and 432.8 ps at SS and
+278.2 and 274.3 ps at FF, and the mean hclk arrival 87.2 and 87.7 ps.
+
+Run 52 narrowed the scatter region to y = 77 to 110 um and x from 394 um, at
+48% of its rows before the repairs; the base's routed ECO then left 654
+violations after its rounds of detailed routing, and the run was stopped.
+The release keeps run 51's boxes.
