@@ -90,6 +90,10 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         release's layout
 52  voxel_sorter   ECO           -        -   -        0        654   -                 port boundary: narrower
                                                                                         scatter region; stopped
+53  three levels   make signoff  -        -   -        0        -     as run 51         record of b5c621f:
+                                                                                        partition SIGNOFF PASS;
+                                                                                        base top failed
+                                                                                        placement; stopped
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
