@@ -310,3 +310,26 @@ Run 52 narrowed the scatter region to y = 77 to 110 um and x from 394 um, at
 48% of its rows before the repairs; the base's routed ECO then left 654
 violations after its rounds of detailed routing, and the run was stopped.
 The release keeps run 51's boxes.
+
+Run 53 (record of commit b5c621f)
+---------------------------------
+
+Run 53 was ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a clean
+checkout of commit b5c621f with an empty build, the partition's sign-off
+beside the two tops' builds. The partition came out equal to release 1.5's
+(the final DEF equal outside its header lines, the GDS byte for byte) and
+its sign-off ended with SIGNOFF PASS (28 passed). Both tops came out equal
+to run 51's (the same final reports). The base top's sign-off passed lock,
+size, structure, design, equiv, grid, parasitics, electrical, slack,
+corners, crossings, lvs, bench, rtl, exceptions, clocks, constrained, sdc,
+routing, macros, coverage, power, ir and gatesim, and failed placement:
+
+    fail legal: check_placement: region placement (2): rebuffer3185, u_reset_synchronizer.port_register_n[1]$_DFF_P_
+
+A repair buffer stood inside the exclusive box of the interval copy of the
+registered reset. The final database kept the port regions, which served
+placement alone, so sign-off judged them. The run was stopped before the
+derivative's sign-off, the views and the own checks. The final stage now
+lists any member outside its region and drops the regions before it saves
+the final database (commit 9cd87a7); a rebuild of that stage passed
+sign-off's placement check (4 of 4) with no member outside its region.
