@@ -592,7 +592,9 @@ the pop (``voxel_sorter_w``). The stage's assertions held in every run of
 both benches, since the bench's simulator checks them. The runs took more
 than the 40 s of the bench limit, which the bench item notes, at a load
 average of about 8 on the 15 cores. The gate-level check needs the final
-netlists and was not run.
+netlists: in run 53 it passed on the partition and on the base top (24 of 24
+items), where the scatter stage's data and skid registers keep their hold
+multiplexers; the derivative's was not reached (``runs/port_boundary.rst``).
 
 Own checks
 ----------
