@@ -94,6 +94,11 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         partition SIGNOFF PASS;
                                                                                         base top failed
                                                                                         placement; stopped
+54  both tops      sign-off      +20.7 so 0   +6.2 so  0        0     as run 51         fix of run 53: base fails
+                                                                                        record only, derivative
+                                                                                        electrical and record
+55  voxel_sorter_w electrical    -        -   -        0        0     -                 ECO slew margin 6 ps; not
+                                                                                        taken
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

@@ -333,3 +333,44 @@ derivative's sign-off, the views and the own checks. The final stage now
 lists any member outside its region and drops the regions before it saves
 the final database (commit 9cd87a7); a rebuild of that stage passed
 sign-off's placement check (4 of 4) with no member outside its region.
+
+Run 54 (sign-off of both tops after the fix)
+--------------------------------------------
+
+Run 54 rebuilt the tops' final stage on run 53's build with commit 9cd87a7
+and ran the whole sign-off of both tops, side by side at four jobs each,
+without ``--record`` (``signoff run signoff/NAME.toml``):
+
+=============== ============================================ ============================================
+item            ``voxel_sorter``                             ``voxel_sorter_w``
+=============== ============================================ ============================================
+verdict         SIGNOFF FAIL: 29 passed; failed: record      SIGNOFF FAIL: 28 passed; failed: electrical,
+                                                             record
+setup at SS     +33.0 ps                                     +20.7 ps
+hold at FF      +6.2 ps                                      +7.1 ps
+clock latency   439.2 ps (mean)                              447.5 ps (mean)
+clock skew      57.6 ps                                      37.6 ps
+port skew       25.5 ps                                      18.1 ps
+cell area       5,636.4 um2 (release 1.5: 5,397.9, +4.4%)    5,552.4 um2 (release 1.5: 5,328.7, +4.2%)
+power           164.2 mW (release 1.5: 163.0)                151.5 mW (release 1.5: 150.8)
+=============== ============================================ ============================================
+
+The record check fails as it must on a run without ``--record``: it holds
+each figure to the release's row in ``runs/signoff.csv``, and the cell area
+grew past its 2% (and the derivative's synthesized cells, 14,945 against
+14,278). The growth is the scatter stage's skid registers (37 flops a
+channel) with the hold multiplexers that replace the clock gates of its data
+registers, and the port cones' buffers in the regions. The derivative's
+electrical check fails on 3 pins of the ``scan_enable`` tree, up to 61.3 ps
+against the 60 ps limit at SS, which the routed ECO read within its 4 ps
+margin. Everything else passed on both tops, drc, lvs, gatesim, mutants
+(base 27 of 30 and 20 of 20, derivative 30 of 30 and 18 of 20, the survivors
+of release 1.5) and levels among them.
+
+Run 55 widened the routed ECO's data transition margin to 6 ps in a copy of
+the flow's settings; the derivative's electrical check then failed on 5
+clock tree pins at up to 66.9 ps, and the setting was not taken.
+
+The layout pictures of run 54 are ``port_boundary_voxel_sorter.png`` and
+``port_boundary_voxel_sorter_w.png``, and ``signoff_run54.txt`` holds the
+failing items and figures of its two sign-off logs.
