@@ -41,6 +41,8 @@ endef
 stage_script = $(firstword $(wildcard flow/$(1)/$(2)) flow/$(or $($(1)_BASE),$(1))/$(2))
 level_settings = $(wildcard flow/$(1)/settings.tcl $(if $($(1)_BASE),flow/$($(1)_BASE)/settings.tcl))
 floorplan_parts = $(sort $(wildcard flow/$(1)/floorplan_*.tcl $(if $($(1)_BASE),flow/$($(1)_BASE)/floorplan_*.tcl)))
+# the port scripts that the stage scripts source, inputs of every stage
+port_parts = $(sort $(wildcard flow/$(1)/port_*.tcl $(if $($(1)_BASE),flow/$($(1)_BASE)/port_*.tcl)))
 
 # The synthesis script can't read its libraries' files, so it gets the
 # typical-only ones by name.
@@ -57,6 +59,7 @@ $(1)_RUN_SETTINGS = $$(or $$($(1)_FLOW_SETTINGS),$$(FLOW_SETTINGS))
 $(1)_ENV = LEVEL=$(1) BUILD=$$($(1)_BUILD) THREADS=$(THREADS) SDC=$$(abspath $$($(1)_SDC)) \
   $$(if $$($(1)_RUN_SETTINGS),FLOW_SETTINGS=$$(abspath $$($(1)_RUN_SETTINGS)))
 $(1)_INPUTS = $$(FLOW_COMMON) constraints/grade.tcl constraints/typical_only.tcl $$($(1)_SDC) $$(call level_settings,$(1)) \
+  $$(call port_parts,$(1)) \
   $$($(1)_RUN_SETTINGS) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_VIEWS)
 
 $$($(1)_BUILD)/1_synth.stamp: $$(RTL) $$($(1)_SDC) constraints/grade.tcl constraints/typical_only.tcl tools/synthesize.tcl \
