@@ -736,3 +736,97 @@ not kept in the project.
      - The three tests read the first failing assertion through
        ``tools/first_assertion.sh``, a hook in ``tools/``.
      - ``make test-scatter-stage`` passes with the hook.
+
+The ``interval_ready`` register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 51 the register of ``interval_ready`` stood 210.4 um (base) and
+208.5 um (derivative) from its pin, the last port to miss the 25 um. The
+frame controller changed for it (row B-7). The change had one review round
+by a reviewer with no part in it, who worked the new set condition through
+reset, the clear after reset, a ``frame_start`` in the clear's last cycle,
+the copy and the state codes outside the enum, with ``make eqcheck-base-rtl
+BASE_RTL_RELEASE=16c9ee1`` (the RTL before the change), the testbench on both
+products, five one-line faults of the new term and the synthesis of the top
+before and after. It found no fault of the change. Its findings are rows
+B-8 to B-12; the fault copies and the cone trace were the reviewer's own and
+are not kept in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B-7
+     - ``interval_ready`` rose when ``state == CLEAR && state_next ==
+       IDLE``. Synthesis shared the ``state_next == IDLE`` decode with
+       ``frame_busy``'s, which holds the ``frame_start`` accept, so the
+       register ended the ``frame_start`` cone as well, the flow kept it with
+       the frame cones at the west end, and it stood over 200 um from its pin.
+     - medium
+     - The set condition reads ``state == CLEAR && clear_done &&
+       seen_empty``, which is when ``state_next`` leaves CLEAR for IDLE,
+       without the shared decode. The register then ends no frame cone and
+       stands in the interval region.
+     - ``make eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1``: EQUIVALENT in
+       both steps. The function group (lock, design, bench, coverage,
+       mutants) on both products: 3.77 points per cycle, mutants as in
+       release 1.5. ``make check-port-distance``: 23.1 um (base) and 22.7 um
+       (derivative) in run 57.
+   * - B-8
+     - Run 50's miss of 93.3 ps with the register at its pin came through
+       the pass-empty terms (``quiet`` and ``seen_empty``) from
+       ``u_scatter3.pin_valid``, not through ``frame_start``. The change
+       keeps those terms in the register's cone, nine logic levels deep, so
+       the miss could come back.
+     - high
+     - ``interval_ready`` must rise at the edge at which ``frame_busy``
+       falls, so the terms stay. Both products were laid out with the
+       register in the interval region (runs 56 and 57).
+     - Run 57, the flow's timing of the final layouts: setup at the
+       register's D pin +119.7 ps (base) and +119.9 ps (derivative) at SS,
+       from ``u_scatter0.scatter_valid``.
+   * - B-9
+     - A fault that drops ``clear_done`` from the new term passes the
+       testbench: in every clear the bench makes, ``clear_done`` rises 12
+       cycles before ``seen_empty``. The CLEAR arm of the phase sequence was
+       already so. Sign-off's equivalence check compares a netlist with the
+       RTL of its own commit and would not see it either.
+     - low
+     - None in the design. The evidence for the change is the proof against
+       the RTL before it, named in row B-7 and in the verification notes.
+     - The reviewer's runs: the 17 bench runs pass with the fault, and
+       ``make eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1`` ends NOT-EQUIVALENT
+       at ``interval_ready``.
+   * - B-10
+     - The end of the clear is written twice, as the CLEAR arm's condition
+       and in the set condition, so an edit of one copy alone would make
+       ``interval_ready`` and the state disagree, unseen by the bench where
+       the term is redundant from reset (B-9).
+     - low
+     - Not taken in release 1.6. Naming the condition once changes the
+       synthesized netlist and with it both layouts, which runs 56 and 57
+       closed. It goes with the next change of the frame controller, under
+       the same proof.
+     - Reading ``rtl/frame_controller.sv``.
+   * - B-11
+     - The first comment of the change cited the specification and spoke of
+       an accept term of ``state_next``'s CLEAR arm, which has none.
+     - low
+     - One plain sentence on why the clear's end is decoded there.
+     - Reading ``rtl/frame_controller.sv``.
+   * - B-12
+     - The port region comment of the flow's settings, the README's open
+       items and the pending row ``port_distance`` said that the register
+       ends the ``frame_start`` cone, and the README named only release 1.4
+       as the reference of ``make eqcheck-base-rtl``.
+     - low
+     - The settings comment changed with the RTL, the README and the pending
+       list with run 57's figures, and the README names
+       ``BASE_RTL_RELEASE``.
+     - Reading ``flow/voxel_sorter/settings.tcl``, ``README.rst`` and
+       ``signoff/pending``.

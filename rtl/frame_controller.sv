@@ -217,7 +217,9 @@ module frame_controller (
       if (accept) begin
         frame_parity <= !frame_parity;
       end
-      if ((state == CLEAR && state_next == IDLE) || (state == COPY && copy_done)) begin
+      // The clear's end is decoded here, not from state_next, whose shared decode
+      // holds the frame_start accept and would put this register in that cone.
+      if ((state == CLEAR && clear_done && seen_empty) || (state == COPY && copy_done)) begin
         interval_ready <= 1'b1;
       end else if (copy_start) begin
         interval_ready <= 1'b0;

@@ -96,10 +96,10 @@ set port_places_def {}
 # Interval: the north band over the SRAMs at its pins, but for a gap that
 # takes chain 36's ends under their pins. AHB and frame: the
 # strip's west end, the frame cones in its lowest rows. A register in the
-# cones of two interfaces goes to the later one: the frame's, whose distance
-# is only reported, takes interval_ready's register, which ends the
-# frame_start cone too and whose logic lies in the frame controller (with it
-# in the interval region the derivative missed by 93.3 ps in run 50).
+# cones of two interfaces goes to the later one, whose distance is only
+# reported for the frame's. interval_ready's register ends no frame cone
+# since the frame controller decodes the clear's end on its own (design
+# review B-7), so it stands in the interval region.
 set port_cone_limit 3000
 set port_regions_placed 1
 set port_regions {
