@@ -25,6 +25,10 @@ estimate_parasitics -placement
 repair_setup
 detailed_placement
 
+if {[info exists port_regions] && $port_register_reach > 0} {
+  source [level_file port_reach.tcl]
+}
+
 check_placement
 global_connect
 

@@ -108,6 +108,12 @@ set port_regions {
   frame {ports {frame_*} boxes {{1.08 178.7 20.0 183.5}}}
   ahb {ports {ahb_*} boxes {{1.08 183.5 15.0 200.0}}}
 }
+# A cone's register past the reach, but within the pull, changes places after
+# placement with a register of the same cell that is within the reach there
+# (port_reach.tcl); 2 um of the 25 um are left for the later stages'
+# legalisations. A reach of 0 turns it off.
+set port_register_reach 23.0
+set port_register_pull 30.0
 # A register shared by an interface's outputs at both ends of its pins
 # stands alone between them: the interval copy of the registered reset
 # forces interval_ready at x = 202.8 um and interval_data up to x = 247.7 um.
