@@ -32,12 +32,34 @@ if {[info exists port_clock_match]} {
   }
 }
 
+# The slews are read with the test controls free. Held at 0, as for the
+# functional timing, the scan_enable and test_mode trees carry no transition
+# and are never read, while sign-off judges their slews: in run 54 three pins
+# of the derivative's scan_enable tree read 61.3 ps at SS there (61.0 ps in
+# this extraction), and none here.
+proc free_test_controls_slews {} {
+  unset_case_analysis [get_ports {scan_enable test_mode}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports {scan_enable test_mode}]
+  return $text
+}
+
+# the same into a report of its own
+proc write_slews {name} {
+  set channel [open $::build/reports/$name.rpt w]
+  puts $channel [free_test_controls_slews]
+  close $channel
+}
+
+
 # timed as sign-off's functional mode
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
+write_slews 10_eco_before_slews
 report_to 10_eco_before {
-  report_check_types -max_slew -violators
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -55,9 +77,7 @@ source $repo/flow/common/trunk_nets.tcl
 set_max_transition [expr {60 - $eco_data_slew_margin}] [current_design]
 
 proc pins_near_limit {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  set text [free_test_controls_slews]
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
@@ -127,6 +147,25 @@ proc over_macro {x y} {
     }
   }
   return 0
+}
+
+# a place next to a pin, out of the block that it belongs to
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [list $x $y]
+  }
+  set outline [$inst getBBox]
+  set step [expr {2 * $::dbu}]
+  set sides [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $step}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $step}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $step}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $step}]]]
+  lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
 }
 
 # Only the touched cells move in the legalization, and only their nets are
@@ -206,6 +245,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set resized {}
   set moved {}
   set repeaters {}
+  set buffered {}
   foreach pin_name $pins {
     set driver [driver_of $pin_name]
     if {$driver eq ""} {
@@ -213,6 +253,29 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     set inst [instance_of $driver]
     set master [[$inst getMaster] getName]
+
+    # A partition's output or a logic cell can't go a size up here, so its
+    # net gets a strong buffer at the driver. In a derivative trial, nets of
+    # partition outputs detoured by routing kept 90 to 150 ps to the end.
+    if {![regexp {^BUF} $master]} {
+      set net [$block findNet [get_full_name [get_nets -of_objects $driver]]]
+      if {$net eq "NULL" || [dict exists $buffered [$net getName]]} {
+        continue
+      }
+      set driver_iterm ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_iterm $iterm
+        }
+      }
+      if {$driver_iterm eq "" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      dict set buffered [$net getName] 1
+      lappend repeaters [list driver [$net getName] {*}[beside_pin $driver_iterm]]
+      lappend changes "buffer at the driver [get_full_name $driver] for $pin_name"
+      continue
+    }
     if {![regexp {^(BUFx\w+)_ASAP7_75t_SL$} $master -> size] || [dict exists $resized $inst]} {
       continue
     }
@@ -267,9 +330,15 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set touched [concat [dict keys $resized] [dict keys $moved]]
   foreach repeater $repeaters {
-    lassign $repeater pin_name x y
-    set added [insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins $pin_name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_repeater -net_name eco_repeater_net]
+    if {[lindex $repeater 0] eq "driver"} {
+      lassign $repeater kind net_name x y
+      set added [insert_buffer -net $net_name -buffer_cell $eco_repeater \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_driver_buffer -net_name eco_driver_net]
+    } else {
+      lassign $repeater pin_name x y
+      set added [insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_repeater -net_name eco_repeater_net]
+    }
     lappend touched [$block findInst [get_full_name $added]]
   }
   if {[llength $touched] == 0} {
@@ -652,6 +721,86 @@ if {[llength $added] > 0} {
 } else {
   filler_placement $fill_cells
 }
+
+# hold buffers that cost setup
+# Hold repair puts its buffers where the hold ends' paths meet, so they
+# delay every other end of that segment too: in a base trial four of them on
+# scatter1_ready's cone made the skid registers miss setup by 12.5 ps at
+# sign-off. A hold buffer on a path within eco_hold_trim_setup of a miss goes
+# where the hold slack through it, less its own delay at the fast corner,
+# keeps the hold margin and eco_hold_trim_guard more. One goes at a time, as
+# each moves the others' slacks.
+proc hold_buffer_to_trim {kept} {
+  set best ""
+  set best_setup 1e9
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]] \
+        || [dict exists $kept [$inst getName]]} {
+      continue
+    }
+    set input [get_pins -quiet [$inst getName]/A]
+    set output [get_pins -quiet [$inst getName]/Y]
+    if {$input eq "" || $output eq ""} {
+      continue
+    }
+    set setup [get_property $output slack_max]
+    if {![string is double -strict $setup] || $setup >= $::eco_hold_trim_setup || $setup >= $best_setup} {
+      continue
+    }
+    set hold [get_property $output slack_min]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[string is double -strict $hold] && $hold - $delay >= $::hold_margin + $::eco_hold_trim_guard} {
+      set best $inst
+      set best_setup $setup
+    }
+  }
+  return $best
+}
+
+# The cells on the joined net are placed and routed again: its driver, or
+# its loads where a port drives it.
+set removed 0
+set rerouted {}
+set refused {}
+while {$removed < $eco_hold_trim_limit} {
+  set inst [hold_buffer_to_trim $refused]
+  if {$inst eq ""} {
+    break
+  }
+  set name [$inst getName]
+  set ends {}
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ends [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $ends] == 0} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend ends [[$iterm getInst] getName]
+      }
+    }
+  }
+  set setup [get_property [get_pins $name/Y] slack_max]
+  remove_buffers [get_cells $name]
+  if {[$block findInst $name] ne "NULL"} {
+    dict set refused $name 1
+    continue
+  }
+  lappend changes [format "%s removed, setup %.1f ps through it" $name $setup]
+  incr removed
+  lappend rerouted {*}$ends
+}
+set rerouted [lmap name [lsort -unique $rerouted] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+if {[llength $rerouted] > 0} {
+  place_and_route_touched $rerouted {} {}
+}
+puts "eco: $removed hold buffers removed for setup"
 set_case_analysis 0 [get_ports scan_enable]
 
 foreach line $changes {
@@ -662,9 +811,7 @@ foreach pin $left {
   puts "still within the margin: $pin"
 }
 puts "eco: [llength $changes] changes, [llength $left] pins still within the margin"
-report_to 10_eco_margin {
-  report_check_types -max_slew -violators
-}
+write_slews 10_eco_margin
 
 # the limits of the constraints again for the reports
 read_constraints

@@ -193,6 +193,10 @@ set eco_swap_port_buffers 0
 set eco_long_trunk 50.0
 set eco_turn 5.0
 set eco_repeater BUFx12f_ASAP7_75t_SL
+# hold buffers that cost setup (ps), at most eco_hold_trim_limit of them
+set eco_hold_trim_setup 10.0
+set eco_hold_trim_guard 3.0
+set eco_hold_trim_limit 40
 
 # fill, largest first, in each threshold voltage
 set fill_cells {}
