@@ -596,6 +596,15 @@ netlists: in run 53 it passed on the partition and on the base top (24 of 24
 items), where the scatter stage's data and skid registers keep their hold
 multiplexers; the derivative's was not reached (``runs/port_boundary.rst``).
 
+The change of ``interval_ready``'s set condition (design review B-7) gave
+the same figures and the same survivors in the same runs on commit 12f7d0e,
+at the two products, with 3.77 points per cycle. Its evidence is ``make
+eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1``, which proves the base top's
+RTL equal to that of the commit before the change (EQUIVALENT in both
+steps). The bench cannot tell the new term's ``clear_done`` from the rest of
+it, since in every clear it makes ``clear_done`` rises 12 cycles before
+``seen_empty`` (B-9).
+
 Own checks
 ----------
 
