@@ -99,6 +99,15 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         electrical and record
 55  voxel_sorter_w electrical    -        -   -        0        0     -                 ECO slew margin 6 ps; not
                                                                                         taken
+56  both tops      slack         -12.5 so -   +6.2 so  0        0     -                 port boundary:
+                                                                                        interval_ready RTL, port
+                                                                                        register swap, free test
+                                                                                        controls in the ECO
+57  both tops      slack,clocks  +2.6 so  0   +6.2 so  0        0     -                 port boundary: ECO driver
+                                                                                        buffers and hold buffer
+                                                                                        trim
+58  both tops      ECO           -19.5    -   -        0        0     -                 hold trim to 2 ps; not
+                                                                                        taken
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are

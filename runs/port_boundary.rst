@@ -374,3 +374,66 @@ clock tree pins at up to 66.9 ps, and the setting was not taken.
 The layout pictures of run 54 are ``port_boundary_voxel_sorter.png`` and
 ``port_boundary_voxel_sorter_w.png``, and ``signoff_run54.txt`` holds the
 failing items and figures of its two sign-off logs.
+
+Runs 56 to 58
+-------------
+
+Run 54's misses had three causes, each found in its layout:
+
+* ``interval_ready``'s register ended the ``frame_start`` cone, since
+  synthesis shared the next-state decode that holds the ``frame_start``
+  accept with its set condition. The frame controller now decodes the
+  clear's end from the state (design review B-7), proved equal to the RTL
+  before it by ``make eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1``.
+* Nine of the derivative's ``scatter3_ready`` registers stood 1.1 to 1.4 um
+  past the reach. A first placement moved such registers towards the pin and
+  legalised them, and they came back to 24.2 to 25.5 um, as the sites near
+  the pin were taken. After placement, a port register 23 to 30 um from its
+  pin now changes places with a register of the same cell and region that is
+  within the reach there (``port_reach.tcl``).
+* The routed ECO held ``scan_enable`` and ``test_mode`` at 0, so their trees
+  carried no transition and none of their pins was read. Run 54's statement
+  that the ECO read the three pins within its margin was wrong: they read
+  61.0 ps in the flow's extraction with the ports free, and 6.1 ps and less
+  with them held. Sign-off's functional mode leaves both ports free. The ECO
+  now reads transitions so.
+
+Run 56 built both tops with the three changes. The port distance check
+passed on both products: ``interval_ready`` 23.1 um (base) and 22.7 um
+(derivative), and no other port past 25 um but the listed frame and chain
+39 ports, whose distances are only reported. The base's sign-off of
+slack read -12.5 ps at SS, on ``scatter1_ready`` to the skid registers,
+through four hold buffers that the repairs had put where the hold ends'
+paths meet. The derivative's setup was +20.5 ps, but its electrical check
+failed: nets driven by partition outputs, detoured by routing, kept up to
+171 ps, and the ECO mends only at buffers.
+
+Run 57 added two classes to the routed ECO: a net driven by a partition or
+a logic cell gets a strong buffer at its driver (six in the derivative), and
+a hold buffer on a path within 10 ps of a setup miss goes where its hold
+slack allows (25 in the base). Sign-off of slack, electrical and clocks
+(``signoff run ... --only``):
+
+=============== ============================ ============================
+item            ``voxel_sorter``             ``voxel_sorter_w``
+=============== ============================ ============================
+setup at SS     +2.6 ps                      +17.2 ps
+hold at FF      +7.3 ps                      +6.2 ps
+electrical      pass                         pass
+clocks          pass                         pass
+=============== ============================ ============================
+
+The base's worst paths are still the scatter ready inputs. The input delay
+counts from the mean clk arrival, and the skid registers are clocked about
+100 ps before it, while two hold buffers on the shared segment of
+``scatter2_ready``'s cone serve the skid registers clocked latest
+(``skid_data[0]``, 10.5 ps of hold at FF against 30.5 ps at the worst setup
+end). In the flow's timing ``interval_ready``'s register met setup by
++119.7 ps (base) and +119.9 ps (derivative), from ``u_scatter0.scatter_valid``.
+
+Run 58 let the trim go down to 2 ps of hold in the flow, up to 60 buffers.
+It took 60 buffers, none of them on the worst path, whose two buffers its
+hold still needs, and the base's worst setup stayed at -19.5 ps in the
+flow's timing (run 57: -19.4 ps). It was stopped and not taken. The worst
+path needs those buffers moved to the skid registers that need them, or the
+port registers balanced as groups (DR-17).
