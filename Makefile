@@ -539,6 +539,19 @@ test-grade:
 test-scatter-stage:
 	tests/scatter_stage/run.sh
 
+# interval_ready's set condition with the pass-empty window closing before
+# the clear is done, which the testbench never makes (design review B-9)
+INTERVAL_READY_RTL ?= rtl/frame_controller.sv
+INTERVAL_READY_BUILD ?= $(BUILD)/interval_ready
+.PHONY: interval-ready-bench test-interval-ready
+interval-ready-bench:
+	@mkdir -p $(INTERVAL_READY_BUILD)
+	printf '%s\n' $(abspath $(INTERVAL_READY_RTL)) $(abspath tests/interval_ready/bench.sv) > $(INTERVAL_READY_BUILD)/files.f
+	cd $(INTERVAL_READY_BUILD) && $(call simulate,files.f,interval_ready_tb,) > bench.log 2>&1; \
+	  cat bench.log | tail -n 5; grep -q '^INTERVAL-READY PASS' bench.log
+test-interval-ready:
+	tests/interval_ready/run.sh
+
 # equivalence of the placed, stitched netlist with the RTL
 # The synthesized netlist is proved equal to the RTL with the synthesis hints,
 # which pair the registers behind inferred clock gates. A view of the placed

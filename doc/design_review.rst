@@ -797,11 +797,15 @@ are not kept in the project.
        already so. Sign-off's equivalence check compares a netlist with the
        RTL of its own commit and would not see it either.
      - low
-     - None in the design. The evidence for the change is the proof against
-       the RTL before it, named in row B-7 and in the verification notes.
+     - None in the design. The proof against the RTL before the change is
+       named in row B-7 and in the verification notes, and a bench of the
+       frame controller alone closes the pass-empty window before the clear
+       is done, which the testbench never does.
      - The reviewer's runs: the 17 bench runs pass with the fault, and
        ``make eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1`` ends NOT-EQUIVALENT
-       at ``interval_ready``.
+       at ``interval_ready``. ``make test-interval-ready``: the new bench
+       passes the frame controller and fails with ``clear_done`` dropped,
+       ``seen_empty`` dropped and ``clear_done`` inverted.
    * - B-10
      - The end of the clear is written twice, as the CLEAR arm's condition
        and in the set condition, so an edit of one copy alone would make

@@ -603,7 +603,10 @@ eqcheck-base-rtl BASE_RTL_RELEASE=16c9ee1``, which proves the base top's
 RTL equal to that of the commit before the change (EQUIVALENT in both
 steps). The bench cannot tell the new term's ``clear_done`` from the rest of
 it, since in every clear it makes ``clear_done`` rises 12 cycles before
-``seen_empty`` (B-9).
+``seen_empty`` (B-9). ``make test-interval-ready`` runs a bench of the frame
+controller alone that closes the pass-empty window first and then the other
+way round. It passes on the RTL and fails on each of three one-line faults
+of the set condition, the dropped ``clear_done`` among them.
 
 Own checks
 ----------
