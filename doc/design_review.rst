@@ -602,8 +602,9 @@ the test or run that holds each; a run not yet made is said so.
        reports their distance instead of holding it to 25 um.
      - ``make check-port-distance`` lists the frame and chain 39 ports with
        their distance; ``make test-port-distance`` sees the check fail on a
-       register moved 30 um. No router violation in the west band: not yet
-       judged on a release 1.6 layout.
+       register moved 30 um. In run 59 it passed on both products, with the
+       frame ports at 19.4 and 19.1 um and chain 39's at 47.0 and 46.8 um,
+       and sign-off's routing check found no router violation.
    * - DR-16
      - A draft let pins move in both products and judged the derivative only
        against the base of the same build. A moved pin would still pass that
@@ -618,8 +619,10 @@ the test or run that holds each; a run not yet made is said so.
      - ``make check-dropin-lef`` against the committed release 1.5 LEF,
        seen to fail on a moved pin of either product
        (``make test-dropin-lef``); ``make port-arcs-against-release`` with
-       its test. Both pass on release 1.5's files; not yet run on a release
-       1.6 layout.
+       its test. In run 59 both products' LEF equal release 1.5's, and the
+       base's arcs stay inside their budgets but the setup arcs of the four
+       ``scatterN_ready`` at SS, by 5.8 to 11.3 ps (``port_budgets`` in
+       ``signoff/pending``).
    * - DR-17
      - Every minimum port budget is 0 ps at the mean arrival. With one
        latency target for an interface, an input register beside its pin
@@ -631,7 +634,10 @@ the test or run that holds each; a run not yet made is said so.
        inside sign-off's port window; hold buffers stay allowed in the cone.
      - ``make port-clocks`` gives the groups' arrivals by corner; sign-off's
        hold and port items at FF. Trial runs 41 to 47
-       (``runs/port_boundary.rst``); no sign-off run yet.
+       (``runs/port_boundary.rst``). Not met in run 59: the groups are not
+       balanced (only AHB's within 3 ps of the base's), hold passes at FF
+       (+7.3 and +6.2 ps) and sign-off's port skew item passes, but the
+       base's scatter ready inputs keep a flat setup margin of +4.2 ps.
 
 Port boundary RTL (release 1.6)
 -------------------------------

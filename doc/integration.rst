@@ -12,8 +12,9 @@ interface description (*Voxel sorter interface*). This note gives what the
 chip needs beyond it, so that integration needs no RTL.
 
 Each figure names the run that made it. The notes describe release 1.5,
-and the section Release 1.6 the release in preparation, which has no record
-run yet and so no figures.
+and the section Release 1.6 what release 1.6 changes, with the figures of
+its record, run 59 (``make signoff`` from a clean checkout of commit
+5912893).
 The core clock runs at 937.5 ps (1.0667 GHz), and the port budgets are
 release 1.3's in ps. Run 39 is the ``make signoff`` from a clean checkout of
 commit afbea86 that built and signed off the partition and both products of
@@ -47,17 +48,16 @@ ps.
 Release 1.6
 -----------
 
-Release 1.6, in preparation, reissues both products as a new timing view.
-The registers of each functional port stand at its pins, so a port's timing is set by the
-boundary and no longer by where placement draws the logic behind it. The
-plan clocks the input and the output registers of each interface as two
-groups with their own latency targets (not yet reached: trial runs 46 and
-47 in ``runs/port_boundary.rst``), and holds each clock's mean arrival to
-one target in both products. The timing models of both products therefore
-change, and release 1.6 is not a timing drop-in for release 1.5. A chip that
-was closed with release 1.5's views keeps its floorplan, its connections and
-its budgets, and must be timed again with release 1.6's timing models and
-hand-off constraints.
+Release 1.6 reissues both products as a new timing view. The registers of
+each functional port stand within 25 um of its pins (the frame ports and
+scan chain 39's, on the west edge beside a partition, within 47 um in run 59), so a
+port's timing is set at the boundary and no longer by where placement draws
+the logic behind it. Each clock's mean arrival, from which the budgets
+count, is held to one target in both products. The timing models of both
+products therefore change, and release 1.6 is not a timing drop-in for
+release 1.5. A chip that was closed with release 1.5's views keeps its
+floorplan, its connections and its budgets, and must be timed again with
+release 1.6's timing models and hand-off constraints.
 
 =================== ==============================================================
 stays as in 1.5     function and cycle behaviour at every port (*Voxel sorter
@@ -70,23 +70,43 @@ changes             timing models of both products (every port arc and each
                     registers and their arrivals), netlists, SPEF and GDS
 =================== ==============================================================
 
-Both products' LEF must equal release 1.5's in size and in every pin
-(``make check-dropin-lef``), and the derivative's port arcs and clock tree
-paths must lie within 5 ps of the base's at every corner (``make
-check-port-arcs``). In trial run 48 both LEF passed; the port arcs did not
-(``runs/port_boundary.rst``).
+Both products' LEF equal release 1.5's in size and in every pin (``make
+check-dropin-lef`` in run 59: 480 pins compared, no failure). The mean
+arrivals at SS in run 59, with release 1.5's (run 39):
 
-Because the port registers stand at the pins, the chip should expect
-earlier clock-to-output times and larger input hold requirements than
-release 1.5's. ``make port-arcs-against-release`` gives the base's change
-against release 1.5 by class and corner and the least slack of its arcs
-against the port budgets (Release references). Every arc must stay inside
-its budget on both sides; a positive change is a cost to the chip. The clock
-pins' tree paths move too, so the chip's clock tree must be balanced again
-against release 1.6's figures. The record run of release 1.6 will give both
-tables and the new mean clock arrivals; until then the mean arrivals under
-Clocks, from which the budgets count, are release 1.5's.
+=============== ================ ================ ================
+clock           base             derivative       release 1.5 base
+=============== ================ ================ ================
+``clk`` SS      460.5 ps         457.9 ps         410.0 ps
+``clk`` TT      340.5 ps         339.3 ps         304.2 ps
+``clk`` FF      275.0 ps         275.6 ps         247.2 ps
+``hclk`` SS     89.7 ps          86.2 ps          82.6 ps
+=============== ================ ================ ================
 
+The base's models against release 1.5's, from ``make port-arcs-against-release``
+on run 59's build (``runs/port_arcs_base_against_1_5.txt``), worst cost to
+the chip in ps at SS, setup side / hold side:
+
+========= ================ =================================================
+class     change           least slack against the port budget, setup / hold
+========= ================ =================================================
+scatter   +231.8 / +83.4   -11.3 (``scatter2_ready``) / +27.9
+interval  +161.5 / +81.4   +17.6 / +41.5
+frame     +26.0 / +89.3    +2.5 / +53.3
+ahb       +106.7 / +76.8   +661.2 / +26.0
+scan      +123.0 / +108.8  +2.5 / +35.6
+========= ================ =================================================
+
+A positive change is a cost to the chip. The ``clk`` tree paths are 46 to
+61 ps later at SS than release 1.5's, ``hclk``'s 2 to 6 ps, so the chip's
+clock tree must be balanced again against these figures. Every arc of both
+sides and corners is inside its port budget but four: ``scatter0_ready`` to
+``scatter3_ready`` miss their setup budget at SS by 5.8 to 11.3 ps, since
+the scatter stages' registers are clocked about 100 ps before the
+reference register from which the budget counts (``port_budgets`` in
+``signoff/pending``). The derivative's models are not within 5 ps of the
+base's (``make check-port-arcs``, Derivative as a drop-in), so a chip that
+takes the derivative times it with the derivative's own models.
 Hand-off views
 --------------
 
@@ -300,9 +320,15 @@ The chip's timing is not yet a drop-in. Each port arc follows its own port
 register, its buffers and its clock branch, which the derivative's
 placement puts elsewhere than the base's, so the arcs differ from the base's
 by far more than 5 ps: up to +279.9 ps on the setup side (``ahb_hreadyout``)
-and +142.7 ps on the hold side (``interval_data``) at SS in run 39. The worst
-of each class and corner is in ``runs/port_arcs_voxel_sorter_w.txt``. A chip
-that uses the derivative must be timed again with its own views.
+and +142.7 ps on the hold side (``interval_data``) at SS in run 39. A chip
+that uses the derivative must be timed again with its own views. In release
+1.6 (run 59) the mean arrivals are matched (``clk`` 457.9 ps against 460.5
+ps at SS, ``hclk`` 86.2 against 89.7 ps) and the ``hclk`` tree paths lie
+within 3.6 ps of the base's, but the ``clk`` tree paths are up to 16.9 ps
+later and the port arcs still differ by up to +212.1 ps on the setup side
+(``interval_data[51]``) and +105.6 ps on the hold side (``scatter1_data[34]``)
+at SS. The worst of each class and corner in run 59 is in
+``runs/port_arcs_voxel_sorter_w.txt``.
 
 ``make views`` checks the derivative's views against the base top's views
 built from the same commit, whose layout is release 1.4's, and the LEF of

@@ -108,6 +108,12 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         trim
 58  both tops      ECO           -19.5    -   -        0        0     -                 hold trim to 2 ps; not
                                                                                         taken
+59  three levels   make signoff  +2.6 so  0   +6.2 so  0        0     142,506, 414 x    record of 5912893:
+                                                                  276               SIGNOFF PASS at three
+                                                                                    levels, release 1.6
+60  voxel_sorter   ECO           -16.9    -   -        0        -     -                 hold buffers moved to
+                                                                                        their ends; stopped, not
+                                                                                        taken
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -205,7 +211,24 @@ and hold columns give the derivative's figures; the partition's and the
 base top's are run 29's. Its report excerpts replace run 29's in
 ``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt`` and
 ``own_checks.txt``, the derivative's are ``signoff_voxel_sorter_w.txt``, and
-``signoff.csv`` holds its figures.
+``signoff.csv`` holds its figures. Run 59's replace them in turn (below);
+run 39's stay in its commit.
+
+Runs 41 to 58 and 60 are the port boundary's trials (``port_boundary.rst``).
+Run 59 is release 1.6: ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from
+a clean checkout of commit 5912893 with an empty build. It rebuilt the
+partition byte for byte as release 1.5's (DEF and GDS) and both tops from
+the current RTL, signed off the three levels in turn with SIGNOFF PASS, made
+the hand-off views of every level with their checks, and ran the own
+checks, and ended with status 2 after 2 h 55 min. The derivative's port arc
+comparison, the base's flat timing and the spare check of both tops failed
+(``signoff/pending``). Its setup and hold columns give the base top's setup
+and the derivative's hold, the worst of the two tops. Its report excerpts
+are ``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
+``signoff_voxel_sorter_w.txt``, ``own_checks.txt``, ``trunk_layers.txt`` and
+``port_arcs_voxel_sorter_w.txt``, ``port_arcs_base_against_1_5.txt`` holds
+the base's models against release 1.5's on its build, and ``signoff.csv``
+its figures.
 
 ``port_boundary.rst`` measures run 39's layouts against the port boundary of
 release 1.6 (the distance from every port to its registers, the cones, and
@@ -215,9 +238,10 @@ tables in ``port_boundary_voxel_sorter.txt`` and
 ``scan_enable`` tree grew to 53 levels, on a rebuild of run 40 that equals
 its final DEF.
 
-The layout pictures are ``sort_partition.png`` and ``voxel_sorter.png``, from
-the layouts of run 29 (equal to run 39's), ``voxel_sorter_w.png`` from the
-derivative's of run 32 (equal to run 39's), and ``spares_sort_partition.png`` and
+The layout pictures are ``sort_partition.png``, from the layout of run 29
+(equal to runs 39's and 59's), ``voxel_sorter.png`` and
+``voxel_sorter_w.png``, from run 59's tops (``make final-top final-w`` on its
+build, scaled to 1,200 pixels), and ``spares_sort_partition.png`` and
 ``spares_voxel_sorter.png`` show the spare groups.
 ``congestion_voxel_sorter.png`` and ``congestion_voxel_sorter_w.png`` are
 the global-route congestion maps of both tops, which ``make congestion-map``

@@ -424,8 +424,9 @@ clocks          pass                         pass
 =============== ============================ ============================
 
 The base's worst paths are still the scatter ready inputs. The input delay
-counts from the mean clk arrival, and the skid registers are clocked about
-100 ps before it, while two hold buffers on the shared segment of
+counts from the clock arrival at the hand-off constraints' reference
+register (493.6 ps at SS in the flow's timing), and the skid registers are
+clocked about 100 ps before it (390.4 ps), while two hold buffers on the shared segment of
 ``scatter2_ready``'s cone serve the skid registers clocked latest
 (``skid_data[0]``, 10.5 ps of hold at FF against 30.5 ps at the worst setup
 end). In the flow's timing ``interval_ready``'s register met setup by
@@ -437,3 +438,47 @@ hold still needs, and the base's worst setup stayed at -19.5 ps in the
 flow's timing (run 57: -19.4 ps). It was stopped and not taken. The worst
 path needs those buffers moved to the skid registers that need them, or the
 port registers balanced as groups (DR-17).
+
+Run 59 (record of commit 5912893)
+---------------------------------
+
+Run 59 was ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a clean
+checkout of commit 5912893, whose flow is run 57's; both tops' routed
+ECO reports equal run 57's. Sign-off passed at the three levels:
+
+=============== ============================================ ============================================
+item            ``voxel_sorter``                             ``voxel_sorter_w``
+=============== ============================================ ============================================
+verdict         SIGNOFF PASS: 29 passed                      SIGNOFF PASS: 29 passed
+setup at SS     +2.6 ps (flat +4.2 ps)                       +17.2 ps (flat +17.9 ps)
+hold at FF      +7.3 ps (flat +7.3 ps)                       +6.2 ps (flat +6.2 ps)
+clock latency   460.5 ps (mean)                              457.9 ps (mean)
+clock skew      57 ps                                        64 ps
+port skew       21.4 ps                                      17.6 ps
+cell area       5,619.5 um2 (release 1.5: 5,397.9, +4.1%)    5,585.6 um2 (release 1.5: 5,328.7, +4.8%)
+power           163.8 mW (release 1.5: 163.0)                151.6 mW (release 1.5: 150.8)
+=============== ============================================ ============================================
+
+The port distance check and the LEF check against release 1.5 passed on both
+products, and the port arc check failed in every class. The base's models
+stay inside their port budgets but for the setup arcs of the four
+``scatterN_ready`` at SS (5.8 to 11.3 ps), the paths of its flat setup
+margin. The own spare check failed on both tops: five groups, in the north
+band but one of the derivative's, have 1 to 4 registers within 10 um, since
+the spare placement gives the chain ends and interval port registers there
+groups of their own. The figures by class are in the README's section Port
+boundary.
+
+Run 60
+------
+
+Run 60, beside run 59, took the hold buffers that the trim could not take
+out of the paths within 10 ps of a setup miss (up to 20), and repaired hold
+again, so that the ends that then missed got buffers behind their own
+drivers. It moved 8 buffers, and hold repair added 53 at the ends. The base's
+worst setup in the flow's timing went from -19.4 to -16.9 ps, and the
+worst path, ``scatter0_ready`` to ``skid_data[12]``, then ran through a hold
+buffer at the register's own D pin, which the register's other paths need.
+It was stopped and not taken: each skid register's D pin carries the ready
+path and shorter paths of its own, so hold and setup meet at the same pin,
+and only clocking the port registers as groups (DR-17) frees both.

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is built from commit 5912893, which also makes its views. A
+clean checkout of that commit, with its ``build/`` folder empty and linked
+by hand, was rebuilt by ``make signoff SIGNOFF_ARGS=--record THREADS=6``
+(run 59). The flow built the partition again, equal to release 1.5's layout
+byte for byte (DEF and GDS), and both tops from the current RTL. Sign-off
+passed at the three levels in turn, and ``make views`` made and checked the
+hand-off views of every level. The derivative's port arc comparison failed
+(``port_arcs`` in ``signoff/pending``), and of the own checks the base's flat
+timing (``flat_setup_margin``) and the spare check of both tops
+(``spare_groups``), so ``make signoff`` ended with status 2 after 2 h 55 min.
+The record wrote the new figures of both tops to ``runs/signoff.csv``; the
+partition's equal release 1.5's. The release runs were made on run 59's
+build, each into a folder of its own at four jobs: the partition's beside
+the base top's sign-off of run 59, the base top's beside the derivative's,
+and the derivative's beside the views and own checks of run 59, with the
+pending list in the checkout:
+
+    signoff run signoff/sort_partition.toml --release
+    signoff run signoff/voxel_sorter.toml --release
+    signoff run signoff/voxel_sorter_w.toml --release
+
+=================== ========================================================= ===========
+level               verdict                                                   time
+=================== ========================================================= ===========
+``sort_partition``  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, 31 min
+                    rebuilt, levels, faults
+``voxel_sorter``    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 38 min
+                    rebuilt, faults
+``voxel_sorter_w``  SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, 40 min
+                    rebuilt, faults
+=================== ========================================================= ===========
+
+The checkout stood beside the locked copies of the specification's files, so
+the lock check ran at every level and passed. The record check compared each
+level's figures with run 59's, and every one agreed. The ``levels`` check of
+each top found the partition's sign-off of run 59 on the same GDS and RTL.
+Not applicable, with the command's reasons: ASAP7 has no antenna rules, no
+view is listed as rebuilt, no fault run is listed, nothing is frozen, and
+the partition holds no hardened block.
+
 Release 1.5
 -----------
 

@@ -13,30 +13,30 @@ sort_partition,synth_cells,20706
 sort_partition,timed_endpoints,27130
 sort_partition,wire_length_um,146411
 voxel_sorter,bench_points_per_cycle,3.77
-voxel_sorter,cell_area_um2,5397.91
+voxel_sorter,cell_area_um2,5619.47
 voxel_sorter,core_area_um2,113055
 voxel_sorter,die_area_um2,114542
-voxel_sorter,excepted_endpoints,14806
+voxel_sorter,excepted_endpoints,14814
 voxel_sorter,exceptions,15
-voxel_sorter,hold_slack_ns,0.007668
+voxel_sorter,hold_slack_ns,0.007257
 voxel_sorter,max_delays_ns,13.4375
 voxel_sorter,period_ns,0.9375
-voxel_sorter,power_mw,162.969
-voxel_sorter,setup_slack_ns,0.026014
-voxel_sorter,synth_cells,14369
-voxel_sorter,timed_endpoints,30106
-voxel_sorter,wire_length_um,368382
+voxel_sorter,power_mw,163.841
+voxel_sorter,setup_slack_ns,0.00262
+voxel_sorter,synth_cells,15002
+voxel_sorter,timed_endpoints,30658
+voxel_sorter,wire_length_um,364703
 voxel_sorter_w,bench_points_per_cycle,3.77
-voxel_sorter_w,cell_area_um2,5328.71
+voxel_sorter_w,cell_area_um2,5585.55
 voxel_sorter_w,core_area_um2,113055
 voxel_sorter_w,die_area_um2,114542
-voxel_sorter_w,excepted_endpoints,14806
+voxel_sorter_w,excepted_endpoints,14814
 voxel_sorter_w,exceptions,15
-voxel_sorter_w,hold_slack_ns,0.008086
+voxel_sorter_w,hold_slack_ns,0.006165
 voxel_sorter_w,max_delays_ns,13.4375
 voxel_sorter_w,period_ns,0.9375
-voxel_sorter_w,power_mw,150.801
-voxel_sorter_w,setup_slack_ns,0.002298
-voxel_sorter_w,synth_cells,14278
-voxel_sorter_w,timed_endpoints,30026
-voxel_sorter_w,wire_length_um,332274
+voxel_sorter_w,power_mw,151.607
+voxel_sorter_w,setup_slack_ns,0.017224
+voxel_sorter_w,synth_cells,14965
+voxel_sorter_w,timed_endpoints,30578
+voxel_sorter_w,wire_length_um,345300
