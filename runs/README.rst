@@ -108,9 +108,9 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
                                                                                         trim
 58  both tops      ECO           -19.5    -   -        0        0     -                 hold trim to 2 ps; not
                                                                                         taken
-59  three levels   make signoff  +2.6 so  0   +6.2 so  0        0     142,506, 414 x    record of 5912893:
-                                                                  276               SIGNOFF PASS at three
-                                                                                    levels, release 1.6
+59  three levels   make signoff  +2.6 so  0   +6.2 so  0        0     142,506           record of 5912893:
+                                                                                        SIGNOFF PASS at three
+                                                                                        levels, release 1.6
 60  voxel_sorter   ECO           -16.9    -   -        0        -     -                 hold buffers moved to
                                                                                         their ends; stopped, not
                                                                                         taken
