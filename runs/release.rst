@@ -19,7 +19,8 @@ partition's equal release 1.5's. The release runs were made on run 59's
 build, each into a folder of its own at four jobs: the partition's beside
 the base top's sign-off of run 59, the base top's beside the derivative's,
 and the derivative's beside the views and own checks of run 59, with the
-pending list in the checkout:
+pending list of commit 5912893 in the checkout, whose rows are all the
+project's own and so take no part in sign-off's verdict:
 
     signoff run signoff/sort_partition.toml --release
     signoff run signoff/voxel_sorter.toml --release
