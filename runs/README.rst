@@ -291,6 +291,10 @@ which made that change, CI passed all 10 steps in 20 min 33 s on a clean
 clone with an empty HOME and an otherwise idle machine, the three function
 steps taking 307, 281 and 309 s.
 
+At commits 7da5fbe and 09acd93, release 1.6's documents after its record,
+CI passed all 10 steps in 18 min 16 s and 18 min 18 s on clean clones with
+an empty HOME, on an otherwise idle machine.
+
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
 recorded in ``handoff_views.rst``.
