@@ -63,7 +63,7 @@ reason = "core reset, asserted asynchronously by the two flops of the reset sync
 scheme = "qualified"
 from = ["u_voxel_sorter.u_ahb_slave.request_index", "u_voxel_sorter.u_ahb_slave.request_write",
   "u_voxel_sorter.u_ahb_slave.request_data", "u_voxel_sorter.u_register_file.read_data", "u_voxel_sorter.u_register_file.error"]
-reason = "capture registers held steady from before the request until after the synchronized acknowledge, and taken only under the synchronized request or acknowledge"
+reason = "capture registers held steady from before the request until after the synchronized acknowledge, and taken only under the synchronized request or acknowledge, with each of rst_n and hresetn held low for at least its minimum length in cycles of both clocks"
 
 [[crossing]]
 scheme = "synchroniser"
