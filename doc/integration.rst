@@ -45,6 +45,12 @@ layers, within the ranges given under Outline and pins. The chip clocks
 ``clk`` at up to 937.5 ps, and the budgets at the ports are unchanged in
 ps.
 
+The minimum lengths of ``rst_n`` and ``hresetn`` (Resets) count cycles of
+both clocks as well as time, and every release needs them. At clocks far
+below the rated ones, a pulse of only 16 ns or four ``hclk`` cycles can let
+a register access cut by the reset act after it, or leave records moving on
+the scatter channels during the clear.
+
 Release 1.6
 -----------
 
@@ -587,7 +593,9 @@ at the west end).
 ``clk`` and ``hclk`` are asynchronous to each other, and the block assumes
 no phase or frequency relation between them. They meet only in the register
 handshake between the AHB slave and the register file, and in the reset
-states that each domain passes to the other.
+states that each domain passes to the other. Either clock may stop while the
+other runs. A register file access then waits until ``clk`` runs, and the
+core runs frames while ``hresetn`` is low, whether or not ``hclk`` runs.
 
 ========================= ============= ==================================================
 crossing                  direction     scheme
@@ -604,17 +612,24 @@ AHB reset state           hclk to clk   ``bit_synchronizer``
 
 Each crossing path is bounded by the capturing clock's period
 with ``set_max_delay -ignore_clock_latency``, 937.5 ps from ``hclk`` to
-``clk`` and 2,500 ps from ``clk`` to ``hclk``, and has no hold check.
+``clk`` and 2,500 ps from ``clk`` to ``hclk``, and has no hold check. The
+capture registers stay steady across their handshake only while each reset
+is held low for at least its minimum length in cycles of both clocks (see
+Resets), and the sign-off configurations' waiver of these crossings rests on
+the same condition.
 
 Resets
 ------
 
-============ ============================ ================== =============================================
-reset        asserted                     minimum length     released
-============ ============================ ================== =============================================
-``rst_n``    low, asynchronously          16 ns              through two ``clk`` flops and one register
-``hresetn``  low, in step with ``hclk``   4 ``hclk`` cycles  in step with ``hclk``
-============ ============================ ================== =============================================
+============ ============================ ============================= ==========================================
+reset        asserted                     minimum length                released
+============ ============================ ============================= ==========================================
+``rst_n``    low, asynchronously          16 ns, 4 ``hclk`` cycles and  through two ``clk`` flops and one register
+                                          8 ``clk`` cycles, with
+                                          ``clk`` running
+``hresetn``  low, in step with ``hclk``   4 ``hclk`` cycles and 4       in step with ``hclk``
+                                          ``clk`` cycles
+============ ============================ ============================= ==========================================
 
 The two resets may be applied in any order, alone or together. A reset of
 one domain alone leaves the other running, and each domain's reset state
@@ -711,12 +726,14 @@ run without cell delays, so glitch power is left out.
 Interval port and frame control
 -------------------------------
 
-A read is accepted at a ``clk`` edge at which ``interval_valid`` and
-``interval_ready`` are both high, one read per cycle. A read accepted at
-edge n returns its word on ``interval_data`` with ``interval_data_valid``
-high at edge n + 3, so the latency is exactly three cycles. ``interval_ready``
-is low during the copy of a frame and during the clear after reset, and a
-read is not accepted then.
+A read is taken only at a ``clk`` edge at which ``interval_valid`` and
+``interval_ready`` are both high, one read per cycle, and ``interval_valid``
+and ``interval_address`` need not be held. A read accepted at edge n returns
+its word on ``interval_data`` with ``interval_data_valid`` high at edge
+n + 3, so the latency is exactly three cycles. ``interval_ready`` is low
+while the copy of a frame writes the table and during the clear after reset,
+and a read is not accepted then. It is high while the copy phase waits for
+``frame_release``.
 
 The interval table holds the end offsets of one frame from its
 ``frame_done`` pulse until the pooling engine pulses ``frame_release``. The

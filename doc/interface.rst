@@ -12,9 +12,9 @@ Top ports
 ================================ ===== ===== ======= ========================================
 port                             dir   width clock   function
 ================================ ===== ===== ======= ========================================
-``clk``                          in    1             core clock, 1.0667 GHz (937.5 ps)
+``clk``                          in    1             core clock, up to 1.0667 GHz (937.5 ps)
 ``rst_n``                        in    1             core reset, asynchronous, active low
-``hclk``                         in    1             AHB clock, 400 MHz
+``hclk``                         in    1             AHB clock, up to 400 MHz
 ``hresetn``                      in    1     hclk    AHB reset, active low
 ``ahb_hsel``                     in    1     hclk    slave select
 ``ahb_haddr``                    in    32    hclk    byte address
@@ -88,24 +88,32 @@ offset       name                kind reset     function
 ============ =================== ==== ========= =================================================
 0x000        ID                  RO   0x20000   local, block version, major in bits 31:16 and
                                                 minor in bits 15:0 (2.0)
-0x004        LOCAL_STATUS        RO   0x1       local, bit 0: the core is in reset
+0x004        LOCAL_STATUS        RO   0x1       local, bit 0: the core's reset, from the first
+                                                ``clk`` edge after ``rst_n`` falls to edge 3
+                                                after it rises, seen through two ``hclk``
+                                                flops
 0x010        CAMERA_COUNT        RW   6         bits 2:0, 1 to 6; a write whose bits 23:0 hold
-                                                another value ends with ERROR and keeps the
-                                                old value
+                                                another value ends with ERROR after the
+                                                handshake and keeps the old value
 0x014        CELL_SHIFT          RW   7         bits 3:0
 0x018        X_MIN               RW   0         bits 23:0, signed, 2^-8 m
 0x01C        Y_MIN               RW   0         bits 23:0, signed
 0x020        Z_MIN               RW   0         bits 23:0, signed
 0x024        Z_MAX               RW   0         bits 23:0, signed
-0x028        FRAME_STATUS        RO   0x1       bit 0 frame_busy, bit 1 frame_parity,
+0x028        FRAME_STATUS        RO   0x171     bit 0 frame_busy, bit 1 frame_parity,
                                                 bits 6:4 phase (0 idle, 1 load, 2 pass 1,
                                                 3 prefix, 4 pass 2, 5 copy, 6 done, 7 clear),
-                                                bit 8 table released
+                                                bit 8 table released; phase 1 (load) is never
+                                                read, since register file accesses wait for
+                                                the load phase to end
 0x02C        IGNORED_STARTS      RW   0         bits 15:0, cycles with frame_start high while
-                                                busy, saturating; any write clears it
+                                                busy and the core out of reset, saturating;
+                                                any privileged write clears it
 0x030        FRAME_COUNT         RO   0         bits 15:0, frames completed, wrapping
-0x034        PASS1_CYCLES        RO   0         bits 23:0, length of the last pass 1
-0x038        PASS2_CYCLES        RO   0         bits 23:0, length of the last pass 2
+0x034        PASS1_CYCLES        RO   0         bits 23:0, length of the last pass 1,
+                                                wrapping
+0x038        PASS2_CYCLES        RO   0         bits 23:0, length of the last pass 2,
+                                                wrapping
 0x100 +      CAMERA_k_M_i_j      RW   0         bits 15:0, m(i,j) of camera k, at
 0x40k + 12i                                     0x100 + 0x40k + 4(3i + j)
 + 4j
@@ -131,8 +139,8 @@ increments to one word from several partitions   all are counted; the bank queue
                                                  lanes
 four lanes into one bank in one cycle            one moves per cycle, round-robin; the others
                                                  wait in their lane buffers
-copy against interval reads                      no conflict: ``interval_ready`` is low for
-                                                 the whole copy
+copy against interval reads                      no conflict: ``interval_ready`` is low while
+                                                 the copy writes the table
 interval read in the cycle ``interval_ready``    not accepted
 falls
 AHB write in the load phase                      held with wait states; written to the
@@ -140,11 +148,18 @@ AHB write in the load phase                      held with wait states; written 
                                                  it takes effect at the next frame
 AHB read in the load phase                       held with wait states, returns the staging
                                                  value
-``frame_start`` while busy                       ignored, counted in IGNORED_STARTS
+``frame_start`` while busy                       ignored, and counted in IGNORED_STARTS unless
+                                                 the core is in reset
 ``frame_start`` and ``frame_release`` in one     both act: the release frees the table for
 cycle                                            the copy of the frame that starts
 ``frame_release`` before ``frame_done``          ignored when the table is already released,
                                                  otherwise frees it
+``frame_release`` in the ``frame_done`` cycle    releases the new table
+staging write against the ``frame_start`` that   a frame takes the staging values written by
+loads it                                         the edge that accepts its ``frame_start``. A
+                                                 write still in its handshake may land in that
+                                                 frame or the next, so software ends a frame's
+                                                 writes before the frame starts.
 ``rst_n`` in a scatter or interval transfer      the transfer at the first edge completes,
                                                  none after it; outstanding reads are dropped
 ``rst_n`` in a register handshake                ERROR, unless the acknowledge was raised

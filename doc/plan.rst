@@ -32,17 +32,19 @@ prefix   bank words are read in cell order and counts replaced by     4,096 plus
          start offsets
 pass 2   points are generated again, and each point's index is       about 59,600
          scattered to its position
-copy     waits until the previous table is released, then copies      1,024 plus latency
+copy     waits until the previous table is released, then copies      1,034 after the release
          end offsets into the interval table and clears the banks
-done     waits until every scatter path is empty, then pulses         a few
-         ``frame_done``
+done     waits until every scatter path is empty, then pulses         at most 9 after the copy
+         ``frame_done``                                               ends
 ======== =========================================================== ==========================
 
 ``frame_busy`` is high from the assertion of ``rst_n`` until the clear that
-follows reset has finished, and from an accepted ``frame_start`` until the
-cycle after the ``frame_done`` pulse. A ``frame_start`` while ``frame_busy``
-is high is ignored, and each such cycle increments the IGNORED_STARTS
-register. ``frame_parity`` toggles at every accepted ``frame_start``, so the
+follows reset has finished, and from an accepted ``frame_start`` through the
+``frame_done`` pulse. ``frame_busy`` is low in the cycle after the
+``frame_done`` pulse, and a ``frame_start`` in that cycle is accepted. A
+``frame_start`` while ``frame_busy`` is high is ignored, and each such cycle
+outside the core's reset increments the IGNORED_STARTS register (see
+Resets). ``frame_parity`` toggles at every accepted ``frame_start``, so the
 NPU can place alternate frames in alternate halves of its output area.
 
 The interval table belongs to the pooling engine from ``frame_done`` until
@@ -256,11 +258,14 @@ c + 1 (the total of kept points for the last cell).
 Copy and interval reads
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``interval_ready`` is low during the copy and during the clear after reset,
-and high otherwise, so the copy never stalls and no read sees two frames. A
-read accepted in cycle n (``interval_valid`` and ``interval_ready`` high)
-returns with ``interval_data_valid`` high and the word on ``interval_data``
-in cycle n + 3. Reads may be accepted in every cycle. The order of point
+``interval_ready`` is low while the copy writes the table and during the
+clear after reset, and high otherwise, also while the copy phase waits for
+``frame_release``. The copy therefore never stalls and no read sees two
+frames. ``interval_valid`` and ``interval_address`` need not be held. A read
+is taken only at an edge at which ``interval_valid`` and ``interval_ready``
+are both high. A read accepted in cycle n returns with
+``interval_data_valid`` high and the word on ``interval_data`` in cycle
+n + 3. Reads may be accepted in every cycle. The order of point
 indices within one cell's interval is free, and the set is exact.
 
 Credits
@@ -307,17 +312,22 @@ output changes only after a ``clk`` edge.
   status returns through three registers and the frame controller waits for
   eight quiet cycles in a row, so ``frame_busy`` falls and ``interval_ready``
   rises at edge 273. A ``frame_start`` sampled at edge 274 is the first that
-  is accepted. One sampled at an earlier edge is ignored and counted in
-  IGNORED_STARTS.
-* ``rst_n`` must stay low for at least 16 ns, which covers the
-  synchronizer, the two reset stages to each partition, the clock gates'
-  latches and the AHB side's notice of the reset.
+  is accepted. One sampled at edges 4 to 273 is ignored and counted in
+  IGNORED_STARTS, and one sampled earlier is ignored.
+* ``rst_n`` must stay low for at least 16 ns, four ``hclk`` cycles and eight
+  ``clk`` cycles, with ``clk`` running. The ``clk`` cycles cover the
+  synchronizer, the two reset stages to each partition and the clock gates'
+  latches, and the ``hclk`` cycles the AHB side's notice of the reset. A
+  shorter pulse can let a register access cut by the reset land after it, or
+  let the partitions hand the top records and credits during the clear.
 
 ``hresetn`` is the AHB reset, active low, asserted and released in step with
 ``hclk``, and used directly as the AHB domain's synchronous reset. An access
 in the first cycle after its release is served. It must stay low for at
-least four ``hclk`` cycles. The AHB side's copy of the core's reset state is
-not cleared by ``hresetn``, so that access sees the core as it is.
+least four ``hclk`` cycles and four ``clk`` cycles, so that the core drops
+the acknowledge of a cut access before the first access after the release.
+The AHB side's copy of the core's reset state is not cleared by
+``hresetn``, so that access sees the core as it is.
 
 * A reset of one domain alone leaves the other running. Each domain's reset
   state reaches the other through a ``bit_synchronizer``.
@@ -336,8 +346,10 @@ not cleared by ``hresetn``, so that access sees the core as it is.
 Clocks and test
 ---------------
 
-``clk`` runs at 1.0667 GHz (937.5 ps) and ``hclk`` at 400 MHz, asynchronous
-to each other.
+``clk`` runs at up to 1.0667 GHz (937.5 ps) and ``hclk`` at up to 400 MHz,
+asynchronous to each other and with no phase or frequency relation. Each
+reset's minimum length is therefore given in cycles of both clocks (see
+Resets).
 Logic uses reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` both
 clock ports run at 100 MHz and ``scan_enable`` and ``test_mode`` are held
@@ -370,6 +382,18 @@ at most 15%. PASS1_CYCLES and PASS2_CYCLES count each pass from the first
 pixel dispatched to the cycle in which the pass is seen to be empty, pass 2
 including the drain of the scatter paths. The testbench's workload run reads
 them and prints ``FIGURE points_per_cycle``.
+
+The 3.4 points per cycle are measured on the testbench's case ``workload``,
+a road scene seen by two cameras, on which 49,729 of the 67,584 points are
+kept. Both cameras are pinholes of 44 by 16 pixels with a focal length of 32
+pixels, which gives a field of view of about 69 by 28 degrees. Both stand
+1.5 m above the road and are pitched 2 degrees down, and ego height 0 is at
+the cameras. The front camera stands 1.8 m ahead of the ego origin at a
+heading of 0 degrees, and the front-left one 1.5 m ahead and 0.9 m to the
+left at 55 degrees. The depth table steps geometrically from 1 m at bin 0 to
+60 m at bin 47. The grid has 0.5 m cells (CELL_SHIFT 7) from X_MIN = -8 m
+and Y_MIN = -24 m, so it covers x from -8 m to 56 m and y from -24 m to
+24 m, and the height window runs from Z_MIN = -2 m to Z_MAX = 4 m.
 
 Pass 1 runs near the peak because four increments a cycle over 16 banks
 load each bank to 0.25 of a cycle, against a capacity of 0.5 new words and
