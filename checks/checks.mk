@@ -16,8 +16,10 @@ CHECK_TOP_DEF ?= $(BUILD)/$(CHECK_TOP)/final.def
 CHECK_PARTITION_NETLIST ?= $(BUILD)/signoff/$(CHECK_PARTITION)/layout/final.v
 CHECK_TOP_NETLIST ?= $(BUILD)/signoff/$(CHECK_TOP)/layout/final.v
 CHECK_PARTITION_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/SS.spef
+CHECK_PARTITION_SPEF_typical ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/TT.spef
 CHECK_PARTITION_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/FF.spef
 CHECK_TOP_SPEF_slow ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/SS.spef
+CHECK_TOP_SPEF_typical ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/TT.spef
 CHECK_TOP_SPEF_fast ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/FF.spef
 CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
@@ -26,8 +28,11 @@ CHECK_BLOCK_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 
 # modes and corners, with each mode's constraints as the level's sign-off
 # configuration names them
+# The clock check reads every corner that sign-off times; the flat timing
+# check reads the slow and fast ones, where setup and hold bind.
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast
+CHECK_CLOCK_CORNERS ?= slow typical fast
 check_mode_sdc = $(shell $(CHECK_PYTHON) checks/configuration.py signoff/$(1).toml --mode $(2))
 CHECK_PARTITION_SDC_func ?= $(call check_mode_sdc,$(CHECK_PARTITION),func)
 CHECK_PARTITION_SDC_shift ?= $(call check_mode_sdc,$(CHECK_PARTITION),shift)
@@ -36,6 +41,7 @@ CHECK_TOP_SDC_shift ?= $(call check_mode_sdc,$(CHECK_TOP),shift)
 
 # kit views
 CHECK_LIBERTY_slow = $(shell tclsh flow/common/platform.tcl slow)
+CHECK_LIBERTY_typical = $(shell tclsh flow/common/platform.tcl typical)
 CHECK_LIBERTY_fast = $(shell tclsh flow/common/platform.tcl fast)
 CHECK_LEFS = $(shell echo 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
 CHECK_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -130,21 +136,21 @@ $(foreach top,$(CHECK_TOPS),$(eval $(call check_top_level,$(top))))
 
 # timing sessions
 # One session for each mode and corner, since each corner's views are read
-# alone. Arguments: script, target, top module, netlists, the level's
-# parasitics for the slow corner, for the fast corner, constraints for func,
-# for shift, and the hardened blocks with their parasitics for the slow corner,
-# for the fast corner (master and file in turn).
+# alone. Arguments: script, target, top module, netlists, the name of the
+# level's parasitics variables (the corner appended), constraints for func,
+# for shift, the corners, and, when not empty, that the partition's
+# parasitics are read under each of its instances.
 define check_sessions
 	@rm -rf $(CHECKS_BUILD)/$(2) && mkdir -p $(CHECKS_BUILD)/$(2)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
-	  for corner in $(CHECK_CORNERS); do \
+	  for corner in $(8); do \
 	    log=$(CHECKS_BUILD)/$(2)/$${mode}_$${corner}.log; \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(CHECKS_BUILD)/$(2)/work CHECK_TOP=$(3) \
-	    CHECK_NETLISTS="$(4)" CHECK_SPEF_slow="$(5)" CHECK_SPEF_fast="$(6)" \
-	    CHECK_BLOCK_SPEF_slow="$(9)" CHECK_BLOCK_SPEF_fast="$(10)" \
-	    CHECK_SDC_func="$(7)" CHECK_SDC_shift="$(8)" \
-	    CHECK_LIBERTY_slow="$(CHECK_LIBERTY_slow)" CHECK_LIBERTY_fast="$(CHECK_LIBERTY_fast)" \
+	    CHECK_NETLISTS="$(4)" CHECK_SDC_func="$(6)" CHECK_SDC_shift="$(7)" \
+	    $(foreach corner,$(8),CHECK_SPEF_$(corner)="$($(5)_$(corner))" \
+	      CHECK_BLOCK_SPEF_$(corner)="$(if $(9),$(call check_block_spef,$(corner)))" \
+	      CHECK_LIBERTY_$(corner)="$(CHECK_LIBERTY_$(corner))") \
 	    CHECK_INSERTION_PS=$(CHECK_INSERTION_PS) CHECK_SKEW_PS=$(CHECK_SKEW_PS) CHECK_SLEW_PS=$(CHECK_SLEW_PS) \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/$(1).tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(parasitics|clock|timing|Error|PASS|FAIL)' $$log || true; \
@@ -166,14 +172,14 @@ endef
 check_block_spef = $(CHECK_PARTITION) $(CHECK_PARTITION_SPEF_$(1))
 
 check-clock-tree-partition:
-	$(call check_sessions,clock_tree,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),$(CHECK_PARTITION_SPEF_slow),$(CHECK_PARTITION_SPEF_fast),$(CHECK_PARTITION_SDC_func),$(CHECK_PARTITION_SDC_shift))
+	$(call check_sessions,clock_tree,$@,$(CHECK_PARTITION),$(CHECK_PARTITION_NETLIST),CHECK_PARTITION_SPEF,$(CHECK_PARTITION_SDC_func),$(CHECK_PARTITION_SDC_shift),$(CHECK_CLOCK_CORNERS))
 
 check-clock-tree-top:
-	$(call check_sessions,clock_tree,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(call check_block_spef,slow),$(call check_block_spef,fast))
+	$(call check_sessions,clock_tree,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),CHECK_TOP_SPEF,$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(CHECK_CLOCK_CORNERS),block)
 
 # setup and hold across the hierarchy
 check-flat-timing:
-	$(call check_sessions,flat_timing,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(call check_block_spef,slow),$(call check_block_spef,fast))
+	$(call check_sessions,flat_timing,$@,$(CHECK_TOP),$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),CHECK_TOP_SPEF,$(CHECK_TOP_SDC_func),$(CHECK_TOP_SDC_shift),$(CHECK_CORNERS),block)
 
 # layout files: one script on the final DEF
 # Arguments: target, command line.

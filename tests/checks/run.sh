@@ -33,14 +33,17 @@ expect() {
 timing=(CHECK_TOP=small_top CHECK_PARTITION=small_block
   CHECK_TOP_SDC_func=$cases/timing/func.sdc CHECK_TOP_SDC_shift=$cases/timing/shift.sdc
   CHECK_PARTITION_SDC_func=$cases/timing/func.sdc CHECK_PARTITION_SDC_shift=$cases/timing/shift.sdc)
-spef_top=(CHECK_TOP_SPEF_slow=$cases/timing/top.spef CHECK_TOP_SPEF_fast=$cases/timing/top.spef)
-spef_block=(CHECK_PARTITION_SPEF_slow=$cases/timing/block.spef CHECK_PARTITION_SPEF_fast=$cases/timing/block.spef)
+spef_top=(CHECK_TOP_SPEF_slow=$cases/timing/top.spef CHECK_TOP_SPEF_typical=$cases/timing/top.spef
+  CHECK_TOP_SPEF_fast=$cases/timing/top.spef)
+spef_block=(CHECK_PARTITION_SPEF_slow=$cases/timing/block.spef CHECK_PARTITION_SPEF_typical=$cases/timing/block.spef
+  CHECK_PARTITION_SPEF_fast=$cases/timing/block.spef)
 spef_heavy=(CHECK_PARTITION_SPEF_slow=$cases/timing/block_heavy_leaf.spef
+  CHECK_PARTITION_SPEF_typical=$cases/timing/block_heavy_leaf.spef
   CHECK_PARTITION_SPEF_fast=$cases/timing/block_heavy_leaf.spef)
 
 # the same top wrapped, with the blocks' instance names prefixed (u_wrap.u_block0)
-wrapped=(CHECK_TOP_SPEF_slow=$cases/timing/top_wrapped.spef CHECK_TOP_SPEF_fast=$cases/timing/top_wrapped.spef
-  CHECK_PARTITION_NETLIST=$cases/timing/block.v)
+wrapped=(CHECK_TOP_SPEF_slow=$cases/timing/top_wrapped.spef CHECK_TOP_SPEF_typical=$cases/timing/top_wrapped.spef
+  CHECK_TOP_SPEF_fast=$cases/timing/top_wrapped.spef CHECK_PARTITION_NETLIST=$cases/timing/block.v)
 
 # clock tree
 expect PASS clock_tree_good check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
@@ -49,21 +52,30 @@ expect PASS clock_tree_block_good check-clock-tree-partition "${timing[@]}" "${s
   CHECK_PARTITION_NETLIST=$cases/timing/block.v
 expect FAIL clock_tree_late_register check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
   CHECK_TOP_NETLIST=$cases/timing/top_late_register.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
-  CHECK_MODES=func CHECK_CORNERS=slow
+  CHECK_MODES=func CHECK_CLOCK_CORNERS=slow
 expect FAIL clock_tree_heavy_leaf check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_heavy[@]}" \
   CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
-  CHECK_MODES=shift CHECK_CORNERS=fast
+  CHECK_MODES=shift CHECK_CLOCK_CORNERS=fast
 expect FAIL clock_tree_no_spef check-clock-tree-top "${timing[@]}" "${spef_block[@]}" \
-  CHECK_TOP_SPEF_slow=$cases/timing/missing.spef CHECK_TOP_SPEF_fast=$cases/timing/missing.spef \
+  CHECK_TOP_SPEF_slow=$cases/timing/missing.spef CHECK_TOP_SPEF_typical=$cases/timing/missing.spef \
+  CHECK_TOP_SPEF_fast=$cases/timing/missing.spef \
   CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
-  CHECK_MODES=func CHECK_CORNERS=slow
+  CHECK_MODES=func CHECK_CLOCK_CORNERS=slow
 expect FAIL clock_tree_no_constraints check-clock-tree-top CHECK_TOP=small_top CHECK_PARTITION=small_block \
   "${spef_top[@]}" "${spef_block[@]}" CHECK_TOP_NETLIST=$cases/timing/top.v CHECK_PARTITION_NETLIST=$cases/timing/block.v \
-  CHECK_MODES=func CHECK_CORNERS=slow
+  CHECK_MODES=func CHECK_CLOCK_CORNERS=slow
 expect PASS clock_tree_wrapped_good check-clock-tree-top "${timing[@]}" "${wrapped[@]}" "${spef_block[@]}" \
   CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v
 expect FAIL clock_tree_wrapped_heavy_leaf check-clock-tree-top "${timing[@]}" "${wrapped[@]}" "${spef_heavy[@]}" \
-  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v CHECK_MODES=shift CHECK_CORNERS=fast
+  CHECK_TOP_NETLIST=$cases/timing/top_wrapped.v CHECK_MODES=shift CHECK_CLOCK_CORNERS=fast
+# The typical corner is read: the heavy leaf or a missing extraction there
+# alone fails the check at its default corners.
+expect FAIL clock_tree_heavy_leaf_typical check-clock-tree-partition "${timing[@]}" "${spef_block[@]}" \
+  CHECK_PARTITION_SPEF_typical=$cases/timing/block_heavy_leaf.spef CHECK_PARTITION_NETLIST=$cases/timing/block.v \
+  CHECK_MODES=func
+expect FAIL clock_tree_no_typical_spef check-clock-tree-top "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
+  CHECK_TOP_SPEF_typical=$cases/timing/missing.spef CHECK_TOP_NETLIST=$cases/timing/top.v \
+  CHECK_PARTITION_NETLIST=$cases/timing/block.v CHECK_MODES=func
 
 # flat timing
 expect PASS flat_timing_good check-flat-timing "${timing[@]}" "${spef_top[@]}" "${spef_block[@]}" \
