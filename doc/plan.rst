@@ -534,8 +534,12 @@ three-cell session a design limit of 1,000 ps left the Liberty's 320 ps in
 force. With the grade's own settings the same session held the clock tree's
 pins to the design's 60 ps and not to the clock-path limit, so the own clock
 tree check measures the slew at every pin of the clock tree against 40 ps,
-in each mode at the slow and fast corners. The script sets no capacitance or
-fanout limit, so the Liberty's limits stand.
+in each mode at the slow, typical and fast corners, which are the corners
+that sign-off times. On release 1.6's layouts (run 62) the worst pin reads
+31.9, 25.9 and 24.2 ps in the partition, 33.7, 29.5 and 28.0 ps flat in the
+base and 32.3, 28.1 and 27.1 ps flat in the derivative, at SS, TT and FF in
+both modes. The script sets no capacitance or fanout limit, so the Liberty's
+limits stand.
 
 The uncertainty is 30 ps for setup and 8 ps for hold on every clock, in both
 modes. The kit sets none. Clocks are propagated in sign-off and after the
