@@ -114,6 +114,12 @@ run level          stage         setup    TNS hold     overflow DRC   cells, die
 60  voxel_sorter   ECO           -16.9    -   -        0        -     -                 hold buffers moved to
                                                                                         their ends; stopped, not
                                                                                         taken
+61  three levels   make signoff  +2.6 so  0   +6.2 so  0        0     as run 59         rebuild of release 1.6
+                                                                                        at 149d1d1: SIGNOFF
+                                                                                        PASS, figures as run 59
+62  three levels   clock check   -        -   -        -        -     as run 61         own clock check at SS,
+                                                                                        TT and FF: PASS, 33.7 ps
+                                                                                        worst slew
 === ============== ============= ======== === ======== ======== ===== ================= =========================
 
 "so" marks a sign-off figure. QD is the bank queue depth. Runs 9 and 10 are
@@ -230,6 +236,27 @@ are ``signoff_sort_partition.txt``, ``signoff_voxel_sorter.txt``,
 the base's models against release 1.5's on its build, and ``signoff.csv``
 its figures.
 
+Run 61 rebuilt release 1.6: ``make signoff THREADS=6`` from a clean checkout
+of commit 149d1d1, whose flow inputs are 5912893's, with an empty build. It
+signed off the three levels with SIGNOFF PASS (29, 30 and 30 checks passed),
+and sign-off's record check found every figure of run 59's rows in
+``signoff.csv``. Every line of its own checks, of its port arc comparison
+and of its trunk check equals the line in ``own_checks.txt``,
+``port_arcs_voxel_sorter_w.txt`` and ``trunk_layers.txt``, except the paths
+of the parasitics files and the sign-off verdict lines, which count the
+record check that a run with ``--record`` leaves out. Run 59's excerpts
+therefore stand for it. It ended with status
+2 after 4 h 29 min, on the same three failing checks as run 59, with the
+mutant runs and CI sharing the machine.
+
+Run 62 is the own clock check of commit a1ae49c, which reads the typical
+corner as well as the slow and fast ones, on run 61's build
+(``make check-clock-tree-partition check-clock-tree-top-voxel_sorter
+check-clock-tree-top-voxel_sorter_w`` with ``BUILD`` at that build). Every
+session passed, and the slow and fast lines equal run 59's. The partition
+took 4 min 33 s and each top about 17 min. The sessions' lines are in
+``clock_tree_corners.txt``.
+
 ``port_boundary.rst`` measures run 39's layouts against the port boundary of
 release 1.6 (the distance from every port to its registers, the cones, and
 the port registers' clock arrivals by interface and side), with the full
@@ -294,6 +321,9 @@ steps taking 307, 281 and 309 s.
 At commits 7da5fbe and 09acd93, release 1.6's documents after its record,
 CI passed all 10 steps in 18 min 16 s and 18 min 18 s on clean clones with
 an empty HOME, on an otherwise idle machine.
+At commit a271fd9, with the reset lengths in the documents and the clock
+check at three corners, CI passed all 10 steps in 25 min 4 s on a clean clone
+with an empty HOME, beside the own checks of run 61.
 
 The hand-off views written from the layouts of runs 9 and 10 (release 1.0)
 and of run 20 (release 1.1), and the check of their constraints, are
